@@ -1,0 +1,412 @@
+Aare-BIN specification
+======================
+
+Aare-BIN is the path-segment tile binner of the 2D vector graphics engine.
+It takes line segments from the flattener, one a cycle, and writes a
+record for every tile of 16 x 16 pixels that a segment touches inside the
+current window. At the end of each pass it sorts the records by tile into
+the list memory with a counting sort, and sends a header for every tile
+that holds records and for every run of record-free tiles that lies inside
+a fill. The design runs on one clock (``clk``) at 1.0604 GHz in ASAP7.
+
+This specification is what the RTL, the reference model and the testbench
+are written from. The ports, registers and stream formats are in the
+interface description, and the floorplan and the long buses in the bus
+plan.
+
+Structure
+---------
+
+The top level ``aare_bin`` holds five hardened partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+   * - top
+     - ``aare_bin``
+     - 1
+     - none
+   * - lane
+     - ``bin_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - ``WALKERS`` x fakeram_256x64 (record stores), 4 x fakeregfile_128x64
+       (counter banks)
+   * - compactor
+     - ``bin_compactor``
+     - ``u_compactor``
+     - 8 x fakeregfile_128x64 (offset banks)
+
+``WALKERS`` is a parameter of ``bin_lane`` with a range of 1 to 3. The
+top sets it to 2 for all four lanes. A lane learns its index from the
+two-bit strap ``lane_id``, which the top ties off. No other parameter
+differs between lanes.
+
+Units and coordinates
+---------------------
+
+Coordinates are signed 12.4 fixed point, 16 bits, in units of 1/16 pixel
+(written u below). A tile is 16 pixels, which is 256 u. The tile column of
+a coordinate x is ``x >>> 8`` (arithmetic shift, so -1 u lies in tile -1).
+
+A pass covers a window of W x H tiles (1 to 64 each) whose top-left tile
+is (``ox``, ``oy``), signed 8-bit tile coordinates. Window tile (r, c),
+with row r in 0 to H-1 and column c in 0 to W-1, covers absolute tile
+(ox + c, oy + r), which spans x from 256 (ox + c) to 256 (ox + c) + 255 u
+and y from 256 (oy + r) to 256 (oy + r) + 255 u. Lane k owns the window
+rows r with r mod 4 = k. Its lane row j is r div 4 (0 to 15).
+
+Binning
+-------
+
+Segment preparation
+~~~~~~~~~~~~~~~~~~~
+
+A segment (x0, y0, x1, y1) is first ordered so that y runs downward. If
+the original y1 is less than y0 the endpoints are swapped and the
+direction ``d`` is -1, else ``d`` is +1. A segment with y0 = y1 is
+dropped by every lane and changes nothing.
+
+After ordering, ``dy = y1 - y0`` (1 to 65535) and ``adx = |x1 - x0|``
+(0 to 65535), and ``sx`` is the sign of x1 - x0.
+
+Rows of a segment
+~~~~~~~~~~~~~~~~~
+
+A segment lies in the window rows r whose band [Yt, Yt + 256), with
+``Yt = 256 (oy + r)``, meets [y0, y1). That is every r from
+``(y0 >>> 8) - oy`` to ``((y1 - 1) >>> 8) - oy``, cut to 0 to H-1. A row
+whose top is at or below the segment start (y0 <= Yt) is crossed at its
+top edge.
+
+Slope
+~~~~~
+
+The x position of the segment at a row boundary comes from a fixed-point
+slope. We use a reciprocal table instead of a divider because the setup
+pipeline has five cycles (see Latency).
+
+For a value v from 1 to 65535, let ``n`` be the number of leading zeros of
+v in 16 bits, ``m = v << n`` (bit 15 set), ``i = m[14:6]`` (9 bits) and
+
+    recip(v) = floor(2^24 / (32768 + 64 i + 32))
+
+which lies in 256 to 511. The x slope is ``M = adx * recip(dy)`` with
+``ny`` the leading-zero count of dy, and the shift is ``sh = 24 - ny``.
+
+The x position at a boundary Y (y0 < Y < y1) is
+
+    xoff(Y) = min(((Y - y0) * M) >> sh, adx)
+
+    x(Y) = x0 + sx * xoff(Y)
+
+At the segment's own ends x(y0) = x0 and x(y1) = x1. The positions form a
+polyline with a vertex on every row boundary that the segment crosses.
+Every lane evaluates x(Y) with the same formula, so the polyline is the
+same on both sides of a boundary and no gap can open between lanes. Its
+vertices lie within ``adx / 512 + 1`` u of the true line, which is below
+1/16 pixel for segments up to 32 pixels wide. The flattener splits longer
+lines where an exact edge matters (see the integration notes).
+
+Per-row part
+~~~~~~~~~~~~
+
+For each window row r of the segment:
+
+- ``ya = max(y0, Yt)`` and ``yb = min(y1, Yt + 256)``
+- ``xa = x(ya)`` and ``xb = x(yb)``
+- ``ca = (xa >>> 8) - ox`` and ``cb = (xb >>> 8) - ox``
+- the row touches the window columns from max(min(ca, cb), 0) to
+  min(max(ca, cb), W - 1), which may be empty.
+
+Records
+~~~~~~~
+
+Every window tile (r, c) in that column range gets one record. A record
+holds the row's part of the segment, (xa, ya) to (xb, yb), relative to
+the tile's top-left corner: y is clipped to the tile and x is given
+relative to the tile's left edge, for the fine rasterizer to clip. The
+record format is in the interface description. Each record adds 1 to the
+tile's count.
+
+Crossings
+~~~~~~~~~
+
+If row r is crossed at its top edge (y0 <= Yt), let ``cc = ca`` (the
+column of xa = x(Yt)). Then
+
+- cc < 0: the crossing sum of tile (r, 0) takes d
+- 0 <= cc < W - 1: the crossing sum of tile (r, cc + 1) takes d
+- cc >= W - 1: nothing happens.
+
+A crossing at column cc always comes with a record in tile (r, cc) when cc
+lies inside the window, so the backdrop of a row changes only at column 0
+and just to the right of a tile that holds records.
+
+Counts are unsigned and crossing sums are signed, both 16 bits, and wrap
+modulo 2^16. A count can't exceed 256 x ``WALKERS`` within one pass.
+
+A lane drops a segment that has neither a record nor a crossing in the
+lane's rows. The result of a pass does not depend on which walker takes a
+segment, or on the order in which the counter updates are made.
+
+Counter banks
+~~~~~~~~~~~~~
+
+Each lane keeps the count and crossing sum of its 1,024 tiles in four
+counter banks (fakeregfile_128x64, one read and one masked write port).
+Tile (lane row j, column c) sits in bank ((c div 2) + j) mod 4, word
+8 j + c div 8, half c mod 2. A half is 32 bits, crossing sum in bits
+31:16 and count in bits 15:0, and half 1 is bits 63:32 of the word.
+
+A walker that moves along a row visits the four banks in turn, and one
+that moves down a column changes bank at every row. Each bank takes one
+read-modify-write a cycle. An update reads the word, adds to it one cycle
+later and writes it in the cycle after that, so two updates that follow
+each other into one word are forwarded from the later stages. A walker
+makes at most two updates a cycle, its record's count and a crossing, and
+merges the two when they fall into one word. The lane's arbiter grants a
+walker either all its updates of a cycle or none. It serves the walker
+with the older segment first and stalls a walker that loses.
+
+After reset each lane writes zero into every counter word, which takes 128
+cycles. The segment input is not ready until every lane has done so.
+
+Walkers
+~~~~~~~
+
+A lane has ``WALKERS`` walkers, each with its own record store of 256
+records (fakeram_256x64). A segment that the lane keeps goes to the next
+free walker, lowest index first. A walker steps down through the lane's
+rows of the segment and emits one record a cycle, clipped to one tile,
+with the row's crossing made in the cycle of the row's first record (or in
+a cycle of its own for a row with no record).
+
+The setup stage picks the walker's first row so that the first record
+comes out early: the first lane row in which the segment has a tile inside
+the window, estimated from the entry point of the segment into the
+window. The walker starts there and walks down to the segment's last lane
+row. The rows above its start, which hold no records, only crossings, are
+visited after that. The estimate affects timing only, never the result.
+
+A walker halts on its own store's full flag in the cycle that it writes
+the 256th record, so a store is never overwritten.
+
+Passes
+------
+
+The pass controller in the top runs each pass through four phases: bin,
+drain, scan and scatter.
+
+Configuration
+~~~~~~~~~~~~~
+
+Register writes go to shadow copies. When a new pass starts, the
+controller copies the shadows into the active configuration and sends it
+to the lanes as an in-order configuration command, and to the compactor.
+A continuation pass keeps the configuration of the pass that it
+continues. A pass is therefore binned under one configuration in every
+lane, whatever the host writes while it runs.
+
+Bin
+~~~
+
+Each accepted segment is held in the top's input queue and broadcast to
+the four lanes. A broadcast needs a credit from every lane's segment
+queue (16 entries). A lane returns a credit for every queue entry that it
+frees.
+
+A pass ends in one of three ways:
+
+1. a segment with the path-end flag is broadcast while
+   ``CTRL.pass_per_path`` is set
+2. the host writes ``PASS_END`` during the bin phase
+3. a lane reports a full record store.
+
+For the first two the controller stops broadcasting and sends an end
+command behind the last segment, so each lane finishes its queue first.
+For the third it sends a stop command, which each lane acts on as soon as
+it reaches the lane's station, ahead of its queue: the walkers halt where
+they stand, mid-segment, and the lane reports stopped once its counter
+updates are written.
+
+Drain
+~~~~~
+
+The lanes' ended and stopped flags reach the top through the same
+stations as everything else, so the controller waits a fixed drain count
+of 16 cycles after it sends an end or stop command before it reads the
+flags. A command reaches lane 3's queue 6 cycles after it leaves the
+controller (broadcast register, four stations, queue), and a flag comes
+back in 6 (status register, four stations, top register), so 12 cycles
+would do. We keep 4 cycles of margin.
+
+After an end command the controller waits until every lane is ended (the
+end command left its queue, walkers idle, updates written). If a lane
+reports a full store meanwhile, the controller sends a stop command and
+waits for stopped instead.
+
+Scan
+~~~~
+
+The controller sends a scan command to the lanes and starts the
+compactor's scan. Each lane reads its counters one tile a cycle and clears
+each word once both its halves are read. Lane k sends tile (row 4 j + k,
+column c) in scan step t = W j + c, for j from 0 to ceil(H / 4) - 1 and c
+from 0 to W - 1. A lane whose row 4 j + k lies outside the window sends a
+zero tile in its place, so the compactor always gets four tiles a step. A
+full 64 x 64 pass scans in 1,024 steps.
+
+The compactor takes the four tiles of a step in lane order. It keeps one
+running crossing sum per lane, cleared at column 0, whose value after a
+tile is that tile's backdrop (the prefix sum of crossings along the row,
+including the tile). It keeps one running count total across all tiles in
+scan order, whose value before a tile is the tile's list offset. It writes
+the offsets into its offset banks.
+
+Headers
+~~~~~~~
+
+For each row the compactor tracks the run of record-free tiles that ends
+at the current tile. The backdrop is constant along such a run. A tile
+with records gets a tile header, which also gives the length of the run
+just left of it when the run's backdrop is not zero (its span field). A
+run that reaches the window's last column with a non-zero backdrop gets a
+span header. Each row therefore gives at most one header a step, and a
+fill of the whole window gives one span header per row. Runs with a zero
+backdrop give nothing.
+
+Headers leave in scan order, in lane order within a step, through a
+16-entry header queue that drains one header a cycle. The scan stalls
+only while that queue can't take four more headers. A pass with more than
+about 1,000 headers in 1,024 steps is therefore bound by the header rate,
+one a cycle.
+
+Scatter
+~~~~~~~
+
+The controller sends a scatter command to the lanes and starts the
+compactor's scatter. Each lane reads its stores in order, store 0 first,
+one record a cycle, and sends them to compactor slice k. For each record
+the slice reads the tile's offset, sends the record on list-write channel
+k with slot ``LIST_BASE + offset`` (modulo 2^16), and writes the offset
+plus one back. Consecutive records of one offset word are forwarded. Four
+lanes scatter four records a cycle, and slices never share an offset
+bank: tile i = 64 j + c of lane k sits in offset bank 2 k + (i div 512),
+word (i mod 512) div 4, field i mod 4 (16 bits).
+
+The records of one tile take the slots from its header's slot to slot +
+count - 1. Which record takes which of those slots is free. When every
+store is empty and every list-write channel and the header queue have
+drained, the compactor sends a pass-end header and the pass ends.
+
+Continuation
+~~~~~~~~~~~~
+
+After a pass that a stop ended, the next pass is a continuation: the
+controller sends a resume command, the walkers go on with the same
+segments, and every header of the new pass has its continuation bit set.
+The records and crossing sums of a pass and its continuations add up to
+those that one pass with large enough stores would give, so the consumer
+adds their coverage per tile. If the stop came during the drain after an
+end command, that end command is still in the lane queues, and the
+continuation pass ends behind it.
+
+Throughput
+----------
+
+Peak binning is one record per walker per cycle, 4 x ``WALKERS`` a cycle.
+The testbench workload must sustain 75% of that, measured as
+
+    bin_efficiency_pct = 100 x RECORDS / (4 x WALKERS x BIN_CYCLES)
+
+from the register port's counters. ``RECORDS`` counts records written to
+the stores. ``BIN_CYCLES`` counts the cycles in which some lane reports a
+busy walker at the top. Since the input carries one segment a cycle, only
+segments that average more than 0.75 x 4 x ``WALKERS`` records can reach
+the target. The workload states its segment statistics.
+
+A full pass scans in 1,024 cycles plus the pipeline fill, unless it has
+more headers than that, and scatters four records a cycle.
+
+Latency
+-------
+
+Both bounds are measured on an idle binner with every ready input held
+high, for segments whose first tile lies in lane 3 and for segments that
+enter the window from its left. Cycle 0 is the cycle after the clock edge
+at which the input register captures the segment.
+
+.. list-table:: First record in lane 3, from the south edge
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - input register holds the segment
+     - 0
+   * - broadcast register (the input queue is bypassed when empty)
+     - 1
+   * - stations in lanes 0, 1, 2 and 3
+     - 2 to 5
+   * - lane queue bypass and setup, five stages
+     - 6 to 10
+   * - walker holds the first tile
+     - 11
+   * - store write enable at the macro pins
+     - 12
+   * - bound
+     - 13
+
+.. list-table:: Record read in lane 3 to its list-write beat at the south edge
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - store read enable at the macro pins
+     - 0
+   * - read data registered
+     - 1
+   * - record-bus register in lane 3
+     - 2
+   * - stations in lanes 2, 1 and 0
+     - 3 to 5
+   * - compactor input queue (bypassed when empty)
+     - 6
+   * - offset read and slot register
+     - 7 to 8
+   * - list-write queue and port register
+     - 9 to 10
+   * - bound
+     - 12
+
+The list memory's arbiter and the pass drain count are sized on these two
+bounds.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It passes two registers at the
+pin and one register per partition in the top's west channel, and each
+partition registers it once more before its own fan-out, so every level,
+the top's own logic included, leaves reset on the same edge, four cycles
+after the pin rises. ``rst_n`` must be held low for at least 8 cycles.
+
+In reset no port accepts a transfer: ``seg_ready``, ``reg_ack``,
+``hdr_valid`` and every ``lwK_valid`` are low. The register port answers
+from the first cycle in which every level has left reset. ``seg_ready``
+rises once every lane has cleared its counter banks (about 140 cycles).
+A reset in mid-traffic drops every segment, record and header in flight.
+The configuration registers return to their reset values.
+
+Test
+----
+
+Every flip-flop is scanned. There are 12 chains, two in each partition
+and two in the top, with ports ``scan_in[11:0]``, ``scan_out[11:0]`` and
+``scan_en``. Scan shift runs at 10 ns. Clock gates have their test enable
+on ``scan_en``, so every register is clocked during shift. The chains of
+partition p (lane 0 to 3, then the compactor) are chains 2 p and 2 p + 1,
+and the top's own are chains 10 and 11.
