@@ -123,24 +123,26 @@ Records
    * - 51
      - up
      - 1 when the original segment ran upward (direction -1)
-   * - 50:43
-     - ya
-     - upper end, ya - Yt (0 to 255)
-   * - 42:35
-     - yb
-     - lower end, yb - Yt - 1 (0 to 255)
-   * - 34:18
-     - xa
-     - x at ya minus the tile's left edge, signed 17 bits
-   * - 17:1
-     - xb
-     - x at yb minus the tile's left edge, signed 17 bits
-   * - 0
+   * - 50:42
+     - x_in
+     - x where the segment enters the tile (0 to 256)
+   * - 41:33
+     - y_in
+     - y where the segment enters the tile (0 to 256)
+   * - 32:24
+     - x_out
+     - x where the segment leaves the tile (0 to 256)
+   * - 23:15
+     - y_out
+     - y where the segment leaves the tile (0 to 256)
+   * - 14:0
      - 
      - 0
 
-The left edge of tile (r, c) is 256 (ox + c) u. The x fields wrap modulo
-2^17, which can only happen for a segment more than 4,080 pixels wide.
+Coordinates are in u from the tile's top-left corner, whose absolute
+position is (256 (ox + c), 256 (oy + r)). The segment runs from the entry
+to the exit point with y never decreasing, whatever its original
+direction, which the up bit gives.
 
 Headers
 ~~~~~~~
@@ -224,7 +226,8 @@ continuation pass.
 Register port
 -------------
 
-A request starts when ``reg_req`` is high at a clock edge. ``reg_we``,
+A request starts when ``reg_req`` is high at a clock edge at which the
+design is out of reset (see the specification, Reset). ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` are held with it until ``reg_ack`` is seen
 high. ``reg_ack`` is high for exactly one cycle, in the cycle after the
 request is taken, and carries ``reg_rdata`` for a read (0 for a write).
@@ -291,7 +294,7 @@ has left reset.
      - ``BIN_CYCLES``
      - r
      - 0
-     - cycles in which a lane reports a busy walker
+     - cycles of the bin and drain phases in which a lane reports busy
    * - 10
      - ``SCAN_CYCLES``
      - r
@@ -313,14 +316,17 @@ Where requests meet
 - A write to ``CTRL``, ``ORIGIN``, ``SIZE`` or ``LIST_BASE`` changes the
   shadow copy at once and a read returns the shadow. The binner uses the
   shadows from the next pass that is not a continuation.
-- A write to ``PASS_END`` outside the bin phase, or in the bin phase of a
-  continuation pass whose end command was already sent, does nothing.
-  Two writes in one bin phase end it once.
-- A write to ``PASS_END`` in the same cycle that a path-end segment ends
-  the pass ends it once.
-- A path-end segment ends the pass after it, whatever order the host
-  writes come in, provided ``pass_per_path`` was set when the pass
-  started.
+- A new pass takes the shadows in the cycle in which its first segment
+  leaves the input queue. A write acknowledged before that cycle belongs
+  to the pass, and one acknowledged later to the next pass.
+- A write to ``PASS_END`` ends the pass after the last segment accepted
+  before its acknowledge, in whatever phase it comes and across stops and
+  continuations. It does nothing if no segment was accepted since the
+  last pass ended, or if that segment already ended a pass by its
+  path-end flag. Two writes with no segment accepted between them end
+  one pass.
+- A path-end segment ends the pass after it when ``pass_per_path`` was
+  set at the start of the pass, whatever the host writes meanwhile.
 - Counters read the value before the cycle of the read.
 - Two records of one tile take two different slots of the tile's range;
   which takes which is free.
@@ -453,7 +459,7 @@ ignored.
    * - 1
      - ended
      - the end command left the queue, walkers are idle and updates
-       written (cleared by configuration and resume)
+       written (cleared by a configuration command only)
    * - 2
      - stopped
      - a stop arrived, walkers are halted and updates written (cleared by
@@ -463,7 +469,7 @@ ignored.
      - a record store is full (cleared by scatter)
    * - 4
      - busy
-     - some walker holds a segment
+     - some walker holds a segment and the lane is not stopped
    * - 6:5
      - records
      - records written to the stores in this cycle

@@ -40,8 +40,10 @@ The top level ``aare_bin`` holds five hardened partitions.
      - ``u_compactor``
      - 8 x fakeregfile_128x64 (offset banks)
 
-``WALKERS`` is a parameter of ``bin_lane`` with a range of 1 to 3. The
-top sets it to 2 for all four lanes. A lane learns its index from the
+``WALKERS`` is a parameter of ``bin_lane`` with a range of 1 to 3, set to
+the value whose lane comes nearest 23,000 placed cells among those that
+sustain the 75% binning rate in the throughput model. That is 2, and the
+top instantiates every lane with it. A lane learns its index from the
 two-bit strap ``lane_id``, which the top ties off. No other parameter
 differs between lanes.
 
@@ -82,22 +84,25 @@ A segment lies in the window rows r whose band [Yt, Yt + 256), with
 whose top is at or below the segment start (y0 <= Yt) is crossed at its
 top edge.
 
-Slope
-~~~~~
+Slopes
+~~~~~~
 
-The x position of the segment at a row boundary comes from a fixed-point
-slope. We use a reciprocal table instead of a divider because the setup
-pipeline has five cycles (see Latency).
+The x position of the segment at a row boundary, and its y position at a
+column boundary, come from fixed-point slopes. We use a reciprocal table
+instead of a divider because the setup pipeline has five cycles (see
+Latency).
 
 For a value v from 1 to 65535, let ``n`` be the number of leading zeros of
-v in 16 bits, ``m = v << n`` (bit 15 set), ``i = m[14:6]`` (9 bits) and
+v in 16 bits, ``m = v << n`` (bit 15 set), ``i = m[14:6]`` (9 bits),
+``q = 32768 + 64 i + 32`` and
 
-    recip(v) = floor(2^24 / (32768 + 64 i + 32))
+    recip(v) = floor((2^26 + q) / (2 q))
 
-which lies in 256 to 511. The x slope is ``M = adx * recip(dy)`` with
-``ny`` the leading-zero count of dy, and the shift is ``sh = 24 - ny``.
+which is 2^25 / q rounded to the nearest integer and lies in 512 to 1023.
 
-The x position at a boundary Y (y0 < Y < y1) is
+The x slope is ``M = adx * recip(dy)`` with ``ny`` the leading-zero count
+of dy and the shift ``sh = 25 - ny``. The x position at a row boundary
+Y (y0 < Y < y1) is
 
     xoff(Y) = min(((Y - y0) * M) >> sh, adx)
 
@@ -106,10 +111,20 @@ The x position at a boundary Y (y0 < Y < y1) is
 At the segment's own ends x(y0) = x0 and x(y1) = x1. The positions form a
 polyline with a vertex on every row boundary that the segment crosses.
 Every lane evaluates x(Y) with the same formula, so the polyline is the
-same on both sides of a boundary and no gap can open between lanes. Its
-vertices lie within ``adx / 512 + 1`` u of the true line, which is below
-1/16 pixel for segments up to 32 pixels wide. The flattener splits longer
-lines where an exact edge matters (see the integration notes).
+same on both sides of a boundary and no gap can open between lanes. The
+table's scale error is at most 1/697 over every dy, so the vertices lie
+within ``adx / 697 + 1`` u of the true line, which is 1 u (1/16 pixel) for
+segments up to 43 pixels wide and 2 u up to 87. The flattener splits
+longer lines where an exact edge matters (see the integration notes).
+
+The y slope is ``N = dy * recip(adx)`` with ``nx`` the leading-zero count
+of adx and ``shx = 25 - nx``, for adx of 1 or more. The y position at a
+column boundary X is
+
+    y(X) = y0 + min((|X - x0| * N) >> shx, dy)
+
+Within a row it is cut to the row's part, [ya, yb] below. A segment with
+adx = 0 never needs it, since it lies in one column.
 
 Per-row part
 ~~~~~~~~~~~~
@@ -125,12 +140,22 @@ For each window row r of the segment:
 Records
 ~~~~~~~
 
-Every window tile (r, c) in that column range gets one record. A record
-holds the row's part of the segment, (xa, ya) to (xb, yb), relative to
-the tile's top-left corner: y is clipped to the tile and x is given
-relative to the tile's left edge, for the fine rasterizer to clip. The
-record format is in the interface description. Each record adds 1 to the
-tile's count.
+Every window tile (r, c) in that column range gets one record, in the
+order of travel along the row, from the column nearest ca to the column
+nearest cb. A record holds the part of the segment inside the tile, from
+the point where the segment enters the tile to the point where it leaves
+it, in tile coordinates (u from the tile's top-left corner, 0 to 256 on
+both axes):
+
+- it enters at (xa, ya) in tile ca, and otherwise through the tile's left
+  edge ``XL = 256 (ox + c)`` when sx is positive or its right edge
+  ``XL + 256`` when sx is negative, at y(X) cut to [ya, yb]
+- it leaves at (xb, yb) in tile cb, and otherwise through the other
+  vertical edge, again at y(X) cut to [ya, yb].
+
+Two tiles that share an edge use the same point on it, so the pieces join
+up. The record format is in the interface description. Each record adds 1
+to the tile's count.
 
 Crossings
 ~~~~~~~~~
@@ -180,20 +205,26 @@ Walkers
 
 A lane has ``WALKERS`` walkers, each with its own record store of 256
 records (fakeram_256x64). A segment that the lane keeps goes to the next
-free walker, lowest index first. A walker steps down through the lane's
-rows of the segment and emits one record a cycle, clipped to one tile,
-with the row's crossing made in the cycle of the row's first record (or in
-a cycle of its own for a row with no record).
+free walker, lowest index first. A walker visits each lane row of the
+segment once and emits one record a cycle, clipped to one tile, with the
+row's crossing made in the cycle of the row's first record (or in a cycle
+of its own for a row with no record).
 
 The setup stage picks the walker's first row so that the first record
-comes out early: the first lane row in which the segment has a tile inside
-the window, estimated from the entry point of the segment into the
+comes out early: an estimate of the first lane row in which the segment
+has a tile inside the window, from the segment's entry point into the
 window. The walker starts there and walks down to the segment's last lane
-row. The rows above its start, which hold no records, only crossings, are
-visited after that. The estimate affects timing only, never the result.
+row, then visits the lane rows above its start. Those rows get their
+records and crossings like any other, so the estimate affects timing only,
+never the result.
+
+An in-order command (configuration or end) leaves the segment queue only
+when setup and every walker are empty, so everything before it in the
+queue is finished when it acts.
 
 A walker halts on its own store's full flag in the cycle that it writes
-the 256th record, so a store is never overwritten.
+the 256th record, so a store is never overwritten. A stop freezes the
+segment queue, setup and every walker where they stand.
 
 Passes
 ------
@@ -204,12 +235,15 @@ drain, scan and scatter.
 Configuration
 ~~~~~~~~~~~~~
 
-Register writes go to shadow copies. When a new pass starts, the
-controller copies the shadows into the active configuration and sends it
-to the lanes as an in-order configuration command, and to the compactor.
-A continuation pass keeps the configuration of the pass that it
-continues. A pass is therefore binned under one configuration in every
-lane, whatever the host writes while it runs.
+Register writes go to shadow copies. A new pass starts in the cycle in
+which its first segment leaves the input queue, and the controller then
+copies the shadows (``CTRL``, ``ORIGIN``, ``SIZE`` and ``LIST_BASE``)
+into the active configuration and sends it to the lanes as an in-order
+configuration command, just ahead of that segment. Writes acknowledged
+before that cycle therefore belong to the pass. A continuation pass keeps
+the configuration of the pass that it continues, except that its list
+starts where that pass's list ended. A pass is therefore binned under one
+configuration in every lane, whatever the host writes while it runs.
 
 Bin
 ~~~
@@ -223,8 +257,14 @@ A pass ends in one of three ways:
 
 1. a segment with the path-end flag is broadcast while
    ``CTRL.pass_per_path`` is set
-2. the host writes ``PASS_END`` during the bin phase
+2. the last segment accepted before a ``PASS_END`` write is acknowledged
+   has been broadcast
 3. a lane reports a full record store.
+
+A ``PASS_END`` write stays pending through stops and continuations until
+its segment has been broadcast. It does nothing if no segment was accepted
+since the last pass ended, or if its segment ended a pass by its path-end
+flag.
 
 For the first two the controller stops broadcasting and sends an end
 command behind the last segment, so each lane finishes its queue first.
@@ -247,14 +287,17 @@ would do. We keep 4 cycles of margin.
 After an end command the controller waits until every lane is ended (the
 end command left its queue, walkers idle, updates written). If a lane
 reports a full store meanwhile, the controller sends a stop command and
-waits for stopped instead.
+waits for every lane to be ended or stopped instead. Only a configuration
+command clears a lane's ended flag, so a lane that took the end command
+before the stop still reports ended after the resume.
 
 Scan
 ~~~~
 
 The controller sends a scan command to the lanes and starts the
 compactor's scan. Each lane reads its counters one tile a cycle and clears
-each word once both its halves are read. Lane k sends tile (row 4 j + k,
+each word once its last window tile is read, so every counter of the
+window is zero after the scan, for odd widths too. Lane k sends tile (row 4 j + k,
 column c) in scan step t = W j + c, for j from 0 to ceil(H / 4) - 1 and c
 from 0 to W - 1. A lane whose row 4 j + k lies outside the window sends a
 zero tile in its place, so the compactor always gets four tiles a step. A
@@ -289,7 +332,9 @@ Scatter
 ~~~~~~~
 
 The controller sends a scatter command to the lanes and starts the
-compactor's scatter. Each lane reads its stores in order, store 0 first,
+compactor's scatter. A continuation pass's base is the base of the pass
+before it plus that pass's record count, so its records never overwrite
+the ones that pass wrote. Each lane reads its stores in order, store 0 first,
 one record a cycle, and sends them to compactor slice k. For each record
 the slice reads the tile's offset, sends the record on list-write channel
 k with slot ``LIST_BASE + offset`` (modulo 2^16), and writes the offset
@@ -310,8 +355,9 @@ After a pass that a stop ended, the next pass is a continuation: the
 controller sends a resume command, the walkers go on with the same
 segments, and every header of the new pass has its continuation bit set.
 The records and crossing sums of a pass and its continuations add up to
-those that one pass with large enough stores would give, so the consumer
-adds their coverage per tile. If the stop came during the drain after an
+those that one pass with large enough stores would give. The consumer
+therefore adds the signed winding of the passes per tile first and applies
+the fill rule to the sum. If the stop came during the drain after an
 end command, that end command is still in the lane queues, and the
 continuation pass ends behind it.
 
@@ -324,8 +370,9 @@ The testbench workload must sustain 75% of that, measured as
     bin_efficiency_pct = 100 x RECORDS / (4 x WALKERS x BIN_CYCLES)
 
 from the register port's counters. ``RECORDS`` counts records written to
-the stores. ``BIN_CYCLES`` counts the cycles in which some lane reports a
-busy walker at the top. Since the input carries one segment a cycle, only
+the stores. ``BIN_CYCLES`` counts the cycles of the bin and drain phases
+in which some lane reports, as seen at the top, a walker that holds a
+segment and is not halted by a stop. Since the input carries one segment a cycle, only
 segments that average more than 0.75 x 4 x ``WALKERS`` records can reach
 the target. The workload states its segment statistics.
 
@@ -390,13 +437,18 @@ Reset
 
 ``rst_n`` is active low and synchronous. It passes two registers at the
 pin and one register per partition in the top's west channel, and each
-partition registers it once more before its own fan-out, so every level,
-the top's own logic included, leaves reset on the same edge, four cycles
-after the pin rises. ``rst_n`` must be held low for at least 8 cycles.
+partition registers it once more before its own fan-out. The top's own
+logic takes it through the same four registers, so every level enters and
+leaves reset on the same edge. If ``rst_n`` is first low at clock edge n,
+the reset acts at edge n + 4, and the ports show their reset values from
+then on. If it is first high again at edge m, edge m + 4 is the first at
+which the design acts, for example at which a register request is taken,
+so the ports keep their reset values until then. ``rst_n`` must be held
+low for at least 8 cycles.
 
 In reset no port accepts a transfer: ``seg_ready``, ``reg_ack``,
-``hdr_valid`` and every ``lwK_valid`` are low. The register port answers
-from the first cycle in which every level has left reset. ``seg_ready``
+``hdr_valid`` and every ``lwK_valid`` are low. The register port takes
+requests from edge m + 4 on. ``seg_ready``
 rises once every lane has cleared its counter banks (about 140 cycles).
 A reset in mid-traffic drops every segment, record and header in flight.
 The configuration registers return to their reset values.
