@@ -1,0 +1,168 @@
+// Register port, shadow configuration and counters
+//
+// A request is taken at a clock edge where reg_req is high and no acknowledge is pending, and reg_ack
+// follows in the next cycle with the read data. Writes land in the shadow copies at once, and the pass
+// controller moves them into its active configuration when a pass starts. Counters read the value they
+// held in the cycle in which the request was taken.
+module top_registers (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Register port
+  input  logic        reg_req,
+  output logic        reg_ack,
+  input  logic        reg_we,
+  input  logic [4:0]  reg_addr,
+  input  logic [15:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+
+  // Shadow configuration
+  output logic        pass_per_path,
+  output logic [7:0]  origin_x,
+  output logic [7:0]  origin_y,
+  output logic [5:0]  width_m1,
+  output logic [5:0]  height_m1,
+  output logic [15:0] list_base,
+  output logic        pass_end_write,
+
+  // Status
+  input  logic        lanes_ready,
+  input  logic [1:0]  phase,
+  input  logic        continuation,
+
+  // Counter events
+  input  logic        segment_accepted,
+  input  logic [3:0]  records_added,
+  input  logic        lanes_busy,
+  input  logic        scanning,
+  input  logic        scan_finish,
+  input  logic        header_sent,
+  input  logic        pass_end_sent
+);
+
+  localparam logic [4:0] ADDR_CTRL = 5'd0;
+  localparam logic [4:0] ADDR_ORIGIN = 5'd1;
+  localparam logic [4:0] ADDR_SIZE = 5'd2;
+  localparam logic [4:0] ADDR_LIST_BASE = 5'd3;
+  localparam logic [4:0] ADDR_PASS_END = 5'd4;
+  localparam logic [4:0] ADDR_STATUS = 5'd5;
+  localparam logic [4:0] ADDR_PASSES = 5'd6;
+  localparam logic [4:0] ADDR_SEGMENTS = 5'd7;
+  localparam logic [4:0] ADDR_RECORDS = 5'd8;
+  localparam logic [4:0] ADDR_BIN_CYCLES = 5'd9;
+  localparam logic [4:0] ADDR_SCAN_CYCLES = 5'd10;
+  localparam logic [4:0] ADDR_HEADERS = 5'd11;
+
+  logic        take;
+  logic        write;
+  logic        read;
+  logic [31:0] read_value;
+
+  logic [31:0] passes;
+  logic [31:0] segments;
+  logic [31:0] records;
+  logic [31:0] bin_cycles;
+  logic [31:0] scan_cycles;
+  logic [31:0] headers;
+  logic [31:0] scan_count;
+  logic [31:0] header_count;
+
+  assign take = reg_req & !reg_ack;
+  assign write = take & reg_we;
+  assign read = take & !reg_we;
+  assign pass_end_write = write & (reg_addr == ADDR_PASS_END);
+
+  // Read data
+  always_comb begin
+    case (reg_addr)
+      ADDR_CTRL: read_value = {31'd0, pass_per_path};
+      ADDR_ORIGIN: read_value = {16'd0, origin_y, origin_x};
+      ADDR_SIZE: read_value = {18'd0, height_m1, 2'b00, width_m1};
+      ADDR_LIST_BASE: read_value = {16'd0, list_base};
+      ADDR_STATUS: read_value = {27'd0, continuation, 1'b0, phase, lanes_ready};
+      ADDR_PASSES: read_value = passes;
+      ADDR_SEGMENTS: read_value = segments;
+      ADDR_RECORDS: read_value = records;
+      ADDR_BIN_CYCLES: read_value = bin_cycles;
+      ADDR_SCAN_CYCLES: read_value = scan_cycles;
+      ADDR_HEADERS: read_value = headers;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // Handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack <= take;
+      reg_rdata <= read ? read_value : 32'd0;
+    end
+  end
+
+  // Shadow configuration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_per_path <= 1'b0;
+      origin_x <= 8'd0;
+      origin_y <= 8'd0;
+      width_m1 <= 6'd63;
+      height_m1 <= 6'd63;
+      list_base <= 16'd0;
+    end else if (write) begin
+      if (reg_addr == ADDR_CTRL) begin
+        pass_per_path <= reg_wdata[0];
+      end
+      if (reg_addr == ADDR_ORIGIN) begin
+        origin_x <= reg_wdata[7:0];
+        origin_y <= reg_wdata[15:8];
+      end
+      if (reg_addr == ADDR_SIZE) begin
+        width_m1 <= reg_wdata[5:0];
+        height_m1 <= reg_wdata[13:8];
+      end
+      if (reg_addr == ADDR_LIST_BASE) begin
+        list_base <= reg_wdata[15:0];
+      end
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passes <= 32'd0;
+      segments <= 32'd0;
+      records <= 32'd0;
+      bin_cycles <= 32'd0;
+      scan_cycles <= 32'd0;
+      headers <= 32'd0;
+      scan_count <= 32'd0;
+      header_count <= 32'd0;
+    end else begin
+      if (segment_accepted) begin
+        segments <= segments + 32'd1;
+      end
+      records <= records + {28'd0, records_added};
+      if (lanes_busy) begin
+        bin_cycles <= bin_cycles + 32'd1;
+      end
+
+      if (scan_finish) begin
+        scan_cycles <= scan_count;
+        scan_count <= 32'd0;
+      end else if (scanning) begin
+        scan_count <= scan_count + 32'd1;
+      end
+
+      if (pass_end_sent) begin
+        passes <= passes + 32'd1;
+        headers <= header_count;
+        header_count <= 32'd0;
+      end else if (header_sent) begin
+        header_count <= header_count + 32'd1;
+      end
+    end
+  end
+
+endmodule
