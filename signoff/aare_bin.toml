@@ -1,0 +1,43 @@
+# Top level: four lanes and the compactor as hardened blocks
+include = "signoff/aare_bin.limits.toml"
+design = "designs/aare_bin.json"
+patience = 4
+
+[files]
+synth = "build/aare_bin/synth/aare_bin.v"
+def = "build/aare_bin/6_final.def"
+gds = "build/aare_bin/views/aare_bin.gds"
+
+[[macro]]
+name = "bin_lane"
+lef = "build/bin_lane/views/bin_lane.lef"
+gds = "build/bin_lane/views/bin_lane.gds"
+lib = { slow = "build/bin_lane/views/bin_lane_SS.lib", typical = "build/bin_lane/views/bin_lane_TT.lib", fast = "build/bin_lane/views/bin_lane_FF.lib" }
+
+[[macro]]
+name = "bin_compactor"
+lef = "build/bin_compactor/views/bin_compactor.lef"
+gds = "build/bin_compactor/views/bin_compactor.gds"
+lib = { slow = "build/bin_compactor/views/bin_compactor_SS.lib", typical = "build/bin_compactor/views/bin_compactor_TT.lib", fast = "build/bin_compactor/views/bin_compactor_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aare_bin_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aare_bin_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
