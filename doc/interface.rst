@@ -268,7 +268,7 @@ has left reset.
      - ``PASS_END``
      - w
      - 
-     - any write ends the pass in its bin phase
+     - a write ends the pass after the last segment accepted before it
    * - 5
      - ``STATUS``
      - r
@@ -316,9 +316,10 @@ Where requests meet
 - A write to ``CTRL``, ``ORIGIN``, ``SIZE`` or ``LIST_BASE`` changes the
   shadow copy at once and a read returns the shadow. The binner uses the
   shadows from the next pass that is not a continuation.
-- A new pass takes the shadows in the cycle in which its first segment
-  leaves the input queue. A write acknowledged before that cycle belongs
-  to the pass, and one acknowledged later to the next pass.
+- A new pass takes the shadows at the edge at which, with no pass open,
+  the binner accepts a segment or holds one in its input queue. A write
+  taken at an earlier edge belongs to the pass, and one taken at that edge
+  or later to the next pass.
 - A write to ``PASS_END`` ends the pass after the last segment accepted
   before its acknowledge, in whatever phase it comes and across stops and
   continuations. It does nothing if no segment was accepted since the

@@ -235,12 +235,14 @@ drain, scan and scatter.
 Configuration
 ~~~~~~~~~~~~~
 
-Register writes go to shadow copies. A new pass starts in the cycle in
-which its first segment leaves the input queue, and the controller then
-copies the shadows (``CTRL``, ``ORIGIN``, ``SIZE`` and ``LIST_BASE``)
-into the active configuration and sends it to the lanes as an in-order
-configuration command, just ahead of that segment. Writes acknowledged
-before that cycle therefore belong to the pass. A continuation pass keeps
+Register writes go to shadow copies. A new pass starts at the first clock
+edge at which, with no pass open, the binner accepts a segment or holds
+one in its input queue. At that edge the controller copies the shadows
+(``CTRL``, ``ORIGIN``, ``SIZE`` and ``LIST_BASE``) into the active
+configuration and sends it to the lanes as an in-order configuration
+command, and the segment follows it in the next cycle, so the first
+segment of a pass is not delayed. A write taken at an earlier edge
+belongs to the pass, and one taken at that edge or later to the next. A continuation pass keeps
 the configuration of the pass that it continues, except that its list
 starts where that pass's list ended. A pass is therefore binned under one
 configuration in every lane, whatever the host writes while it runs.

@@ -115,6 +115,7 @@ module aare_bin
   // Input queue
   logic        lanes_ready;
   logic        segment_accepted;
+  logic [2:0]  held;
   logic        head_valid;
   logic [63:0] head_data;
   logic        head_path_end;
@@ -130,6 +131,7 @@ module aare_bin
     .seg_data     (seg_data),
     .seg_path_end (seg_path_end),
     .accepted     (segment_accepted),
+    .held         (held),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_path_end(head_path_end),
@@ -147,7 +149,7 @@ module aare_bin
   logic [1:0]  phase;
   logic        continuation;
   logic [3:0]  records_added;
-  logic        lanes_busy;
+  logic        bin_busy;
   logic        scanning;
   logic        scan_finish;
   logic        header_sent;
@@ -174,7 +176,7 @@ module aare_bin
     .continuation    (continuation),
     .segment_accepted(segment_accepted),
     .records_added   (records_added),
-    .lanes_busy      (lanes_busy),
+    .bin_busy        (bin_busy),
     .scanning        (scanning),
     .scan_finish     (scan_finish),
     .header_sent     (header_sent),
@@ -209,6 +211,7 @@ module aare_bin
     .height_m1     (height_m1),
     .list_base     (list_base),
     .pass_end_write(pass_end_write),
+    .held          (held),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_path_end (head_path_end),
@@ -230,7 +233,7 @@ module aare_bin
     .phase         (phase),
     .continuation  (continuation),
     .records_added (records_added),
-    .lanes_busy    (lanes_busy),
+    .bin_busy      (bin_busy),
     .scanning      (scanning),
     .scan_finish   (scan_finish)
   );

@@ -14,6 +14,7 @@ module top_input_queue (
   input  logic [63:0] seg_data,
   input  logic        seg_path_end,
   output logic        accepted,
+  output logic [2:0]  held,
   output logic        head_valid,
   output logic [63:0] head_data,
   output logic        head_path_end,
@@ -50,6 +51,7 @@ module top_input_queue (
   assign push = input_valid & !(pop & queue_empty);
   assign count_next = count + {2'b00, push} - {2'b00, pop_entry};
   assign occupied_next = {1'b0, count_next} + {3'b000, accepted};
+  assign held = count + {2'b00, input_valid} + {2'b00, accepted};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,10 +1,11 @@
 // Pass controller, lane credits and the segment broadcast register
 //
-// A pass opens with a configuration command, or with a resume command when it continues a stopped pass,
-// then broadcasts segments from the input queue until an end or stop command closes it. After a fixed
-// drain count the controller waits for the lanes' ended or stopped flags, then runs the compactor's scan
-// and scatter. Every in-order command takes one credit from each lane's segment queue, and the lanes'
-// status slots come back through one register at the output of lane 0.
+// A new pass opens with a configuration command once its first segment stands at the head of the input
+// queue, and a pass that continues a stopped one opens with a resume command. Segments are broadcast until
+// an end or stop command closes the pass. After a fixed drain count the controller waits for the lanes'
+// ended or stopped flags, then runs the compactor's scan and scatter. Every in-order command takes one
+// credit from each lane's segment queue, and the lanes' status slots come back through one register at
+// the output of lane 0.
 module top_pass_control
   import aare_pkg::*;
 (
@@ -21,7 +22,8 @@ module top_pass_control
   input  logic [15:0] list_base,
   input  logic        pass_end_write,
 
-  // Input queue head
+  // Input queue
+  input  logic [2:0]  held,
   input  logic        head_valid,
   input  logic [63:0] head_data,
   input  logic        head_path_end,
@@ -49,13 +51,12 @@ module top_pass_control
   output logic [1:0]  phase,
   output logic        continuation,
   output logic [3:0]  records_added,
-  output logic        lanes_busy,
+  output logic        bin_busy,
   output logic        scanning,
   output logic        scan_finish
 );
 
   typedef enum logic [2:0] {
-    STATE_WAIT_READY,
     STATE_START,
     STATE_BIN,
     STATE_DRAIN,
@@ -84,10 +85,12 @@ module top_pass_control
   logic [3:0]  credit_available;
   logic        credit_ok;
 
-  logic        end_pending;
+  logic [4:0]  end_mark;
+  logic [4:0]  write_mark;
+  logic [4:0]  marked;
+  logic        unended;
   logic        end_sent;
   logic        stopped;
-  logic [3:0]  ended_mask;
   logic [4:0]  drain_count;
   logic        drain_done;
   logic        any_full;
@@ -110,8 +113,6 @@ module top_pass_control
   logic        issue_any;
   logic        take_credit;
   logic [2:0]  command;
-  logic        bin_phase;
-  logic        pass_end_accept;
   logic        path_end_hit;
   logic        pass_complete;
   logic        load_data;
@@ -133,7 +134,7 @@ module top_pass_control
   assign credit_ok = &credit_available;
   assign any_full = |lane_full;
   assign all_stopped = &lane_stopped;
-  assign all_ended = &(lane_ended | ended_mask);
+  assign all_ended = &lane_ended;
   assign drain_done = (drain_count == 5'd0);
   assign drain_flags = stopped ? all_stopped : all_ended;
 
@@ -148,16 +149,14 @@ module top_pass_control
     issue_resume = 1'b0;
     state_next = state;
     case (state)
-      STATE_WAIT_READY: begin
-        if (lanes_ready) begin
-          state_next = STATE_START;
-        end
-      end
+      // A new pass needs no credit check, because every lane has taken the end command of the pass
+      // before, so all credits are back. The configuration leaves at the edge that accepts the pass's
+      // first segment, which then follows it from the input register without losing a cycle.
       STATE_START: begin
         if (continuation) begin
           issue_resume = 1'b1;
           state_next = end_sent ? STATE_DRAIN : STATE_BIN;
-        end else if (credit_ok) begin
+        end else if (held != 3'd0) begin
           issue_config = 1'b1;
           state_next = STATE_BIN;
         end
@@ -166,7 +165,7 @@ module top_pass_control
         if (any_full) begin
           issue_stop = 1'b1;
           state_next = STATE_DRAIN;
-        end else if (end_pending) begin
+        end else if (end_mark[0]) begin
           if (credit_ok) begin
             issue_end = 1'b1;
             state_next = STATE_DRAIN;
@@ -195,7 +194,7 @@ module top_pass_control
         end
       end
       default: begin
-        state_next = STATE_WAIT_READY;
+        state_next = STATE_START;
       end
     endcase
   end
@@ -222,24 +221,31 @@ module top_pass_control
   assign pop = issue_segment;
   assign pass_complete = (state == STATE_SCATTER) & pass_done;
 
-  // End requests
-  assign bin_phase = (state == STATE_WAIT_READY) | (state == STATE_START) | (state == STATE_BIN);
-  assign pass_end_accept = pass_end_write & bin_phase & !end_sent;
+  // End marks
+  // Bit 0 owes an end command behind the last broadcast segment, and bit i one behind the i-th of the up to
+  // four segments held in the input queue. A PASS_END write marks the youngest segment accepted up to its
+  // edge, and the marks move with the queue, so they hold across stops and continuations. unended is low
+  // once an end command covers the last broadcast segment, and a write then marks nothing.
+  for (genvar i = 0; i < 5; i++) begin : g_write_mark
+    assign write_mark[i] = pass_end_write & (held == 3'(i));
+  end
+
+  assign marked = end_mark | (write_mark & {4'b1111, unended});
   assign path_end_hit = issue_segment & head_path_end & active_pass_per_path;
 
   // Controller state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= STATE_WAIT_READY;
+      state <= STATE_START;
       lane_status <= '0;
       scan_done <= 1'b0;
       pass_done <= 1'b0;
       lanes_ready <= 1'b0;
-      end_pending <= 1'b0;
+      end_mark <= 5'b00000;
+      unended <= 1'b0;
       end_sent <= 1'b0;
       stopped <= 1'b0;
       continuation <= 1'b0;
-      ended_mask <= 4'b0000;
       drain_count <= 5'd0;
     end else begin
       state <= state_next;
@@ -250,10 +256,16 @@ module top_pass_control
         lanes_ready <= 1'b1;
       end
 
-      if (issue_end) begin
-        end_pending <= 1'b0;
-      end else if (pass_end_accept | path_end_hit) begin
-        end_pending <= 1'b1;
+      if (pop) begin
+        end_mark <= {1'b0, marked[4:2], marked[1] | path_end_hit};
+      end else begin
+        end_mark <= {marked[4:1], marked[0] & !issue_end};
+      end
+
+      if (issue_segment) begin
+        unended <= 1'b1;
+      end else if (issue_end) begin
+        unended <= 1'b0;
       end
 
       if (issue_end) begin
@@ -270,13 +282,6 @@ module top_pass_control
 
       if (pass_complete) begin
         continuation <= stopped;
-      end
-
-      // A lane that took the end command before the stop has nothing left to end after the resume
-      if (issue_scan & stopped) begin
-        ended_mask <= ended_mask | lane_ended;
-      end else if (pass_complete & !stopped) begin
-        ended_mask <= 4'b0000;
       end
 
       if (issue_end | issue_stop | (issue_resume & end_sent)) begin
@@ -374,7 +379,7 @@ module top_pass_control
     end
   end
 
-  assign lanes_busy = |lane_busy;
+  assign bin_busy = (|lane_busy) & !phase[1];
   assign scanning = (state == STATE_SCAN) & !scan_done;
   assign scan_finish = issue_scatter;
 

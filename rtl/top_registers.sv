@@ -33,7 +33,7 @@ module top_registers (
   // Counter events
   input  logic        segment_accepted,
   input  logic [3:0]  records_added,
-  input  logic        lanes_busy,
+  input  logic        bin_busy,
   input  logic        scanning,
   input  logic        scan_finish,
   input  logic        header_sent,
@@ -144,7 +144,7 @@ module top_registers (
         segments <= segments + 32'd1;
       end
       records <= records + {28'd0, records_added};
-      if (lanes_busy) begin
+      if (bin_busy) begin
         bin_cycles <= bin_cycles + 32'd1;
       end
 
