@@ -56,11 +56,11 @@ input queues near its north edge, so its own flight to lane 0 is short.
    :header-rows: 1
 
    * - Flight
-     - Sender estimate
-     - Outside estimate
-     - Receiver estimate
+     - Sender
+     - Outside
+     - Receiver
      - Sender share
-     - Outside share with skew
+     - Outside share with the skew
      - Receiver share
    * - lane to lane, every bus
      - 255
@@ -74,14 +74,14 @@ input queues near its north edge, so its own flight to lane 0 is short.
      - 148
      - 62
      - 506
-     - 437 (with the receiver)
-     -
-   * - top broadcast register to lane 0
-     - 253 (with the channel)
-     -
+     - 314
+     - 123
+   * - top broadcast register to lane 0, over the compactor
+     - 253
+     - 0
      - 62
-     - 761 (with the skew)
-     -
+     - 741
+     - 20
      - 182
    * - compactor credits to lane 0
      - 145
@@ -99,7 +99,7 @@ input queues near its north edge, so its own flight to lane 0 is short.
      - 175
    * - compactor to the top's port registers, and short flights on the west edge
      - 145
-     -
+     - 0
      - 62
      - 647
      - 20
@@ -169,8 +169,13 @@ the hold cells that a receiver would need right behind its pins ate into its
 175 ps (run ``r03``). In the shift mode every port has 2.0 ns, with the same
 hold budgets.
 
-The re-sized lanes and compactor are lower than the plan's 78 and 63 um, so
-every flight is shorter than its estimate. The
-budgets assume a register right behind every input pin; where the RTL puts
-logic between a pin and its first register, that logic has to fit in the
-receiver's share.
+The re-sized lane is 69 um high (run ``r06``), below the plan's 78 um, so its
+flights are shorter than estimated. The compactor is 66 um high, 3 um above
+the plan, which lengthens only its own short flights, well within their
+shares.
+
+The budgets assume a register right behind every input pin. Where the RTL
+puts logic between a pin and its first register, or enables a clock gate
+from the pin, that logic has to fit in the receiver's share, and a clock
+gate's own clock comes 100 to 140 ps ahead of the registers' mean (runs
+``r03`` and ``r05``).

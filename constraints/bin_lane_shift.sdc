@@ -1,0 +1,33 @@
+# Lane partition, scan shift (ps, fF)
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Shift mode holds the scan enable, so every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macros have a typical view only, so they take twice the derate.
+set macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 2 [all_outputs]
+# Lane 0 drives its status over the compactor to the pass controller.
+set_load 12 [get_ports sbc_out*]
+
+# Port budgets count from the mean clock arrival at the lane's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every port
+set inputs [get_ports {rst_n lane_id* scan_in* sb_in_* sbc_in* rb_in* rbc_in*}]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 20 $inputs
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min -40 [all_outputs]

@@ -1,0 +1,58 @@
+# Compactor layout settings, by stage
+
+# Floorplan
+set utilization 0.54
+set macro_halo 1.08
+set least_die_height 40.0
+# The header unit lies west of slice 0.
+set header_width 20.0
+
+# Macros
+set bank_master fakeregfile_128x64
+
+# Pins
+set pin_sides {
+  rb_in* north rbc_out* north
+  hdr_* south lw* south
+  clk west rst_n west scan_* west ctl_* west sts_* west
+}
+set header_column 11.0
+set west_pins {clk rst_n scan_en scan_in* scan_out* ctl_valid ctl_cmd* ctl_width_m1* ctl_height_m1* ctl_base* \
+  ctl_cont ctl_stopped sts_scan_done sts_pass_done}
+set west_start 1.2
+
+# Cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG*DC_*}
+# Hold buffers into the macros come cheaper with the delay cells.
+set free_cells {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Placement
+set place_density 0.62
+# The check holds the placed cells under this share of the free area.
+set utilization_ceiling 0.70
+set scan_chains 2
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# ECO
+set eco_hold_margin 5
+
+# Fill
+# Fillers of every threshold, since each must match its neighbours' implant
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+  DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}

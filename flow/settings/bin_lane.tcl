@@ -1,0 +1,60 @@
+# Lane layout settings, by stage
+
+# Floorplan
+set utilization 0.54
+set macro_halo 1.08
+# The record store and the room under it set the least height.
+set least_die_height 48.6
+
+# Macros
+set store_master fakeram_256x64
+set bank_master fakeregfile_128x64
+# Room under the west store for the clock, reset and scan pins and their first cells
+set store_south_gap 4.32
+# Room for the pins of a macro that face the back of its neighbour
+set bank_gap 4.32
+
+# Pins
+set pin_sides {
+  sb_in_* south sbc_out* south rb_out* south rbc_in* south
+  sb_out_* north sbc_in* north rb_in* north rbc_out* north
+  clk west rst_n west lane_id* west scan_* west
+}
+set west_pins {clk rst_n lane_id* scan_en scan_in* scan_out*}
+set west_start 1.2
+
+# Cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG*DC_*}
+# Hold buffers into the macros come cheaper with the delay cells.
+set free_cells {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Placement
+set place_density 0.62
+# The check holds the placed cells under this share of the free area.
+set utilization_ceiling 0.70
+set scan_chains 2
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# ECO
+set eco_hold_margin 5
+
+# Fill
+# Fillers of every threshold, since each must match its neighbours' implant
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+  DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}

@@ -1,0 +1,27 @@
+# Hand-off views of one corner, in a session of its own, so that no other
+# corner's delays leak into its timing model
+set design $::env(DESIGN)
+set corner $::env(CORNER)
+set flow_dir [file dirname [file normalize [info script]]]
+set views [file dirname $::env(STAGE_OUT)]
+set_thread_count $::env(THREADS)
+
+foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] { read_liberty $lib }
+read_db $::env(STAGE_IN)
+
+# Constraints without the driving cells, which the model would count into every arc
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules {*}$::env(LAYOUT_EXTRACT_PAST_FAULTS)
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+if {$corner eq "SS"} {
+  # The top crosses the partition on M7 alone.
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog $views/$design.v
+}
