@@ -113,8 +113,8 @@ polyline with a vertex on every row boundary that the segment crosses.
 Every lane evaluates x(Y) with the same formula, so the polyline is the
 same on both sides of a boundary and no gap can open between lanes. The
 table's scale error is at most 1/697 over every dy, so the vertices lie
-within ``adx / 697 + 1`` u of the true line, which is 1 u (1/16 pixel) for
-segments up to 43 pixels wide and 2 u up to 87. The flattener splits
+within ``adx / 697 + 1`` u of the true line, which is under 2 u (1/8 pixel)
+for segments up to 43 pixels wide and under 3 u up to 87. The flattener splits
 longer lines where an exact edge matters (see the integration notes).
 
 The y slope is ``N = dy * recip(adx)`` with ``nx`` the leading-zero count

@@ -148,6 +148,12 @@ module bin_lane #(
   assign scatter_now = station_valid && station_cmd == CMD_SCATTER;
   assign resume_now = station_valid && station_cmd == CMD_RESUME;
 
+  // A stop holds the queue, setup and walkers from the cycle in which it arrives
+  logic stop_flag;
+  logic halt;
+
+  assign halt = stop_flag || stop_now;
+
   // Counter clearing after reset
   logic       cleared;
   logic [6:0] sweep_addr;
@@ -180,11 +186,11 @@ module bin_lane #(
   assign head_cmd = queue_empty ? station_cmd[1:0] : queue_head[65:64];
   assign head_data = queue_empty ? station_data : queue_head[63:0];
 
-  // Configuration and end wait until every segment ahead of them is finished
+  // Configuration and end wait until every segment ahead of them is finished, and a stop holds the queue
   always_comb begin
     case (head_cmd)
       CMD_SEGMENT[1:0]: head_accept = setup_ready && cleared;
-      default: head_accept = lane_idle;
+      default: head_accept = lane_idle && !halt;
     endcase
   end
 
@@ -236,7 +242,7 @@ module bin_lane #(
   logic               setup_empty;
   logic               setup_valid;
   logic               setup_take;
-  logic [24:0]        seg_slope;
+  logic [25:0]        seg_slope;
   logic [3:0]         seg_shift;
   logic [15:0]        seg_adx;
   logic               seg_left;
@@ -252,11 +258,20 @@ module bin_lane #(
   logic               seg_first_is_start;
   logic               seg_last_is_end;
   logic               seg_skipped_rows;
+  logic [33:0]        seg_edge_base;
+  logic [33:0]        seg_edge_step;
+  logic signed [17:0] seg_row_zero;
   logic               seg_top_is_start;
-  logic               seg_bottom_is_end;
-  logic [16:0]        seg_upper_u;
-  logic [16:0]        seg_lower_u;
+  logic [8:0]         seg_ya;
+  logic [8:0]         seg_yb;
+  logic [15:0]        seg_low;
+  logic [15:0]        seg_high;
+  logic [7:0]         seg_upper_x;
+  logic [7:0]         seg_lower_x;
+  logic               seg_upper_inside;
+  logic               seg_lower_inside;
   logic [5:0]         seg_first_col;
+  logic [6:0]         seg_first_edge;
   logic [5:0]         seg_last_col;
   logic               seg_one_col;
   logic               seg_has_records;
@@ -266,10 +281,10 @@ module bin_lane #(
   logic               seg_next_valid;
   logic               seg_next_up;
   logic [3:0]         seg_next_j;
-  logic signed [42:0] seg_next_top;
-  logic signed [42:0] seg_next_bottom;
-  logic signed [42:0] seg_above_top;
-  logic signed [42:0] seg_above_bottom;
+  logic signed [43:0] seg_next_top;
+  logic signed [43:0] seg_next_bottom;
+  logic signed [43:0] seg_above_top;
+  logic signed [43:0] seg_above_bottom;
 
   lane_setup u_setup (
     .clk                (clk),
@@ -280,6 +295,7 @@ module bin_lane #(
     .origin_y           (origin_y),
     .width_m1           (width_m1),
     .height_m1          (height_m1),
+    .hold               (halt),
     .in_valid           (head_valid && head_cmd == CMD_SEGMENT[1:0] && cleared),
     .in_data            (head_data),
     .in_ready           (setup_ready),
@@ -302,11 +318,20 @@ module bin_lane #(
     .first_is_start     (seg_first_is_start),
     .last_is_end        (seg_last_is_end),
     .skipped_rows       (seg_skipped_rows),
+    .edge_base          (seg_edge_base),
+    .edge_step          (seg_edge_step),
+    .row_zero           (seg_row_zero),
     .start_top_is_start (seg_top_is_start),
-    .start_bottom_is_end(seg_bottom_is_end),
-    .row_upper_u        (seg_upper_u),
-    .row_lower_u        (seg_lower_u),
+    .row_ya             (seg_ya),
+    .row_yb             (seg_yb),
+    .row_band_low       (seg_low),
+    .row_band_high      (seg_high),
+    .row_upper_x        (seg_upper_x),
+    .row_lower_x        (seg_lower_x),
+    .row_upper_inside   (seg_upper_inside),
+    .row_lower_inside   (seg_lower_inside),
     .row_first_col      (seg_first_col),
+    .row_first_edge     (seg_first_edge),
     .row_last_col       (seg_last_col),
     .row_one_col        (seg_one_col),
     .row_has_records    (seg_has_records),
@@ -325,8 +350,6 @@ module bin_lane #(
   // ---------------------------------------------------------------------------
   // Walkers and their record stores
 
-  logic                    stop_flag;
-  logic                    halt;
   logic [WALKERS-1:0]      walker_request;
   logic [WALKERS-1:0][3:0] walker_banks;
   logic [WALKERS-1:0][3:0][6:0] walker_addr;
@@ -342,8 +365,6 @@ module bin_lane #(
   logic [7:0]              store_read_addr;
   logic [WALKERS-1:0]      store_release;
   logic [WALKERS-1:0][63:0] store_rdata;
-
-  assign halt = stop_flag || stop_now;
 
   // The next segment goes to the free walker with the lowest index
   always_comb begin
@@ -390,13 +411,22 @@ module bin_lane #(
       .seg_first_is_start(seg_first_is_start),
       .seg_last_is_end   (seg_last_is_end),
       .seg_skipped_rows  (seg_skipped_rows),
+      .seg_edge_base     (seg_edge_base),
+      .seg_edge_step     (seg_edge_step),
+      .seg_row_zero      (seg_row_zero),
       .seg_above_top     (seg_above_top),
       .seg_above_bottom  (seg_above_bottom),
       .seg_top_is_start  (seg_top_is_start),
-      .seg_bottom_is_end (seg_bottom_is_end),
-      .seg_upper_u       (seg_upper_u),
-      .seg_lower_u       (seg_lower_u),
+      .seg_ya            (seg_ya),
+      .seg_yb            (seg_yb),
+      .seg_low           (seg_low),
+      .seg_high          (seg_high),
+      .seg_upper_x       (seg_upper_x),
+      .seg_lower_x       (seg_lower_x),
+      .seg_upper_inside  (seg_upper_inside),
+      .seg_lower_inside  (seg_lower_inside),
       .seg_first_col     (seg_first_col),
+      .seg_first_edge    (seg_first_edge),
       .seg_last_col      (seg_last_col),
       .seg_one_col       (seg_one_col),
       .seg_has_records   (seg_has_records),
@@ -589,7 +619,7 @@ module bin_lane #(
     status[STS_ENDED] = ended;
     status[STS_STOPPED] = stop_flag && drained;
     status[STS_FULL] = |store_full;
-    status[STS_BUSY] = |walker_busy;
+    status[STS_BUSY] = (|walker_busy) && !halt;
     status[STS_RECORDS +: 2] = records;
     status[STS_READY] = cleared;
   end

@@ -48,6 +48,21 @@ module lane_arbiter #(
     end
   end
 
-  one_take : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(take));
+`ifndef SYNTHESIS
+  // Checks judge only the cycles after this lane's own reset, since before it the state is unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_take : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(take));
+`endif
 
 endmodule

@@ -103,6 +103,21 @@ module lane_bank (
 
   assign idle = !read_update && !add_valid && !wen;
 
-  no_clash : assert property (@(posedge clk) disable iff (!rst_n) !(add_valid && clear));
+`ifndef SYNTHESIS
+  // Checks judge only the cycles after this lane's own reset, since before it the state is unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_clash : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(add_valid && clear));
+`endif
 
 endmodule

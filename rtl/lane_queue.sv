@@ -64,8 +64,23 @@ module lane_queue #(
     assign entry[i] = stored;
   end
 
+`ifndef SYNTHESIS
+  // Checks judge only the cycles after this lane's own reset, since before it the state is unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The sender's credits keep the queue from overflowing
-  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == (PTR_BITS + 1)'(DEPTH)));
-  underflow : assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && count == (PTR_BITS + 1)'(DEPTH)));
+  underflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty));
+`endif
 
 endmodule

@@ -1,8 +1,8 @@
 // Scan and scatter readout of the lane onto its record-bus slot. The scan
 // sends every tile of the lane's rows in the window, one a cycle, and clears
-// each counter word once both its tiles are read. The scatter sends the
-// records of store 0, then store 1 and so on. Both end with an end item and
-// send only while the compactor's input queue has given a credit.
+// each counter word once its last tile in the window is read. The scatter
+// sends the records of store 0, then store 1 and so on. Both end with an end
+// item and send only while the compactor's input queue has given a credit.
 module lane_readout
   import aare_pkg::*;
 #(

@@ -2,11 +2,14 @@
 module lane_recip (
   input  logic [15:0] value,
   output logic [3:0]  zeros,
-  output logic [8:0]  recip
+  output logic [9:0]  recip
 );
 
-  function automatic logic [8:0] table_entry(input int index);
-    return 9'((32'd1 << 24) / (32'd32768 + 32'd64 * 32'(index) + 32'd32));
+  // Entry i is 2^25 / q rounded to the nearest integer, q = 32768 + 64 i + 32
+  function automatic logic [9:0] table_entry(input int index);
+    int unsigned q;
+    q = 32'd32768 + 32'd64 * 32'(index) + 32'd32;
+    return 10'(((32'd1 << 26) + q) / (32'd2 * q));
   endfunction
 
   logic [8:0]  index;
@@ -25,7 +28,7 @@ module lane_recip (
 
   // Table
   always_comb begin
-    recip = 9'd0;
+    recip = 10'd0;
     for (int i = 0; i < 512; i++) begin
       if (index == 9'(i)) begin
         recip = table_entry(i);

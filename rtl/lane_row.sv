@@ -1,7 +1,7 @@
 // Column range, crossing and end points of one row of a segment
 module lane_row (
-  input  logic [41:0]        product_top,
-  input  logic [41:0]        product_bottom,
+  input  logic [42:0]        product_top,
+  input  logic [42:0]        product_bottom,
   input  logic [3:0]         shift,
   input  logic [15:0]        adx,
   input  logic               left,
@@ -10,9 +10,12 @@ module lane_row (
   input  logic               top_is_start,
   input  logic               bottom_is_end,
   input  logic [5:0]         width_m1,
-  output logic [16:0]        upper_u,
-  output logic [16:0]        lower_u,
+  output logic [7:0]         upper_x,
+  output logic [7:0]         lower_x,
+  output logic               upper_inside,
+  output logic               lower_inside,
   output logic [5:0]         first_col,
+  output logic [6:0]         first_edge,
   output logic [5:0]         last_col,
   output logic               one_col,
   output logic               has_records,
@@ -39,8 +42,8 @@ module lane_row (
 
   // x offsets at the row boundaries
   // A top product is negative only in the segment's first row, whose top point is the start itself.
-  assign quotient_top = 33'(product_top >> (6'd9 + 6'(shift)));
-  assign quotient_bottom = 33'(product_bottom >> (6'd9 + 6'(shift)));
+  assign quotient_top = 33'(product_top >> (6'd10 + 6'(shift)));
+  assign quotient_bottom = 33'(product_bottom >> (6'd10 + 6'(shift)));
   assign over_top = quotient_top > 33'(adx);
   assign over_bottom = quotient_bottom > 33'(adx);
 
@@ -51,8 +54,8 @@ module lane_row (
   assign moved_bottom = left ? start_u - offset_bottom : start_u + offset_bottom;
   assign point_upper = top_is_start ? start_u : (over_top ? end_u : moved_top);
   assign point_lower = (bottom_is_end || over_bottom) ? end_u : moved_bottom;
-  assign upper_u = point_upper[16:0];
-  assign lower_u = point_lower[16:0];
+  assign upper_x = point_upper[7:0];
+  assign lower_x = point_lower[7:0];
 
   // Columns
   assign col_upper = point_upper[17:8];
@@ -64,14 +67,27 @@ module lane_row (
   assign has_records = (col_high >= 10'sd0) && (col_low <= last_window_col);
   assign one_col = (col_upper == col_lower) || (col_high <= 10'sd0) || (col_low >= last_window_col);
   assign beyond = col_low > last_window_col;
+  assign upper_inside = (col_upper >= 10'sd0) && (col_upper <= last_window_col);
+  assign lower_inside = (col_lower >= 10'sd0) && (col_lower <= last_window_col);
+
+  // The first column leaves by edge c + 1 from the window's left edge when the segment moves right, and by
+  // edge W - c from its right edge when it moves left.
+  logic [6:0] edge_right;
+  logic [6:0] edge_left;
+
+  assign edge_right = {1'b0, col_upper[5:0]} + 7'd1;
+  assign edge_left = {1'b0, width_m1} + 7'd1 - {1'b0, col_upper[5:0]};
 
   always_comb begin
     if (col_upper < 10'sd0) begin
       first_col = 6'd0;
+      first_edge = left ? {1'b0, width_m1} + 7'd1 : 7'd1;
     end else if (col_upper > last_window_col) begin
       first_col = width_m1;
+      first_edge = left ? 7'd1 : {1'b0, width_m1} + 7'd1;
     end else begin
       first_col = col_upper[5:0];
+      first_edge = left ? edge_left : edge_right;
     end
   end
 

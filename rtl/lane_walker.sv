@@ -4,6 +4,8 @@
 // lane row and then up through the rows above the start. The next row's
 // boundary products are kept ahead in a register, so a row change costs no
 // cycle, and the next segment is taken in the cycle of the last update.
+// Where a tile ends on a column edge, y comes from that edge's product, one
+// small multiply a cycle, and the next tile starts from the same point.
 module lane_walker (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,7 +16,7 @@ module lane_walker (
 
   // Segment from setup
   input  logic               take,
-  input  logic [24:0]        seg_slope,
+  input  logic [25:0]        seg_slope,
   input  logic [3:0]         seg_shift,
   input  logic [15:0]        seg_adx,
   input  logic               seg_left,
@@ -30,13 +32,22 @@ module lane_walker (
   input  logic               seg_first_is_start,
   input  logic               seg_last_is_end,
   input  logic               seg_skipped_rows,
-  input  logic signed [42:0] seg_above_top,
-  input  logic signed [42:0] seg_above_bottom,
+  input  logic [33:0]        seg_edge_base,
+  input  logic [33:0]        seg_edge_step,
+  input  logic signed [17:0] seg_row_zero,
+  input  logic signed [43:0] seg_above_top,
+  input  logic signed [43:0] seg_above_bottom,
   input  logic               seg_top_is_start,
-  input  logic               seg_bottom_is_end,
-  input  logic [16:0]        seg_upper_u,
-  input  logic [16:0]        seg_lower_u,
+  input  logic [8:0]         seg_ya,
+  input  logic [8:0]         seg_yb,
+  input  logic [15:0]        seg_low,
+  input  logic [15:0]        seg_high,
+  input  logic [7:0]         seg_upper_x,
+  input  logic [7:0]         seg_lower_x,
+  input  logic               seg_upper_inside,
+  input  logic               seg_lower_inside,
   input  logic [5:0]         seg_first_col,
+  input  logic [6:0]         seg_first_edge,
   input  logic [5:0]         seg_last_col,
   input  logic               seg_one_col,
   input  logic               seg_has_records,
@@ -46,8 +57,8 @@ module lane_walker (
   input  logic               seg_next_valid,
   input  logic               seg_next_up,
   input  logic [3:0]         seg_next_j,
-  input  logic signed [42:0] seg_next_top,
-  input  logic signed [42:0] seg_next_bottom,
+  input  logic signed [43:0] seg_next_top,
+  input  logic signed [43:0] seg_next_bottom,
 
   // Counter updates
   output logic               request,
@@ -73,7 +84,7 @@ module lane_walker (
   // ---------------------------------------------------------------------------
   // Segment
 
-  logic [24:0]        slope;
+  logic [25:0]        slope;
   logic [3:0]         shift;
   logic [15:0]        adx;
   logic               left;
@@ -89,8 +100,11 @@ module lane_walker (
   logic               first_is_start;
   logic               last_is_end;
   logic               skipped_rows;
-  logic signed [42:0] above_top;
-  logic signed [42:0] above_bottom;
+  logic [33:0]        edge_base;
+  logic [33:0]        edge_step;
+  logic signed [17:0] row_zero;
+  logic signed [43:0] above_top;
+  logic signed [43:0] above_bottom;
   logic               segment_clk;
 
   clock_gate u_segment_gate (.clk(clk), .en(take), .test_en(scan_en), .gclk(segment_clk));
@@ -112,6 +126,9 @@ module lane_walker (
     first_is_start <= seg_first_is_start;
     last_is_end <= seg_last_is_end;
     skipped_rows <= seg_skipped_rows;
+    edge_base <= seg_edge_base;
+    edge_step <= seg_edge_step;
+    row_zero <= seg_row_zero;
     above_top <= seg_above_top;
     above_bottom <= seg_above_bottom;
   end
@@ -122,14 +139,17 @@ module lane_walker (
   logic               next_valid;
   logic               next_up;
   logic [3:0]         next_j;
-  logic signed [42:0] next_top;
-  logic signed [42:0] next_bottom;
+  logic signed [43:0] next_top;
+  logic signed [43:0] next_bottom;
   logic               next_top_is_start;
   logic               next_bottom_is_end;
 
-  logic [16:0]        next_upper_u;
-  logic [16:0]        next_lower_u;
+  logic [7:0]         next_upper_x;
+  logic [7:0]         next_lower_x;
+  logic               next_upper_inside;
+  logic               next_lower_inside;
   logic [5:0]         next_first_col;
+  logic [6:0]         next_first_edge;
   logic [5:0]         next_last_col;
   logic               next_one_col;
   logic               next_has_records;
@@ -138,8 +158,8 @@ module lane_walker (
   logic               next_beyond;
 
   lane_row u_row (
-    .product_top   (next_top[41:0]),
-    .product_bottom(next_bottom[41:0]),
+    .product_top   (next_top[42:0]),
+    .product_bottom(next_bottom[42:0]),
     .shift         (shift),
     .adx           (adx),
     .left          (left),
@@ -148,9 +168,12 @@ module lane_walker (
     .top_is_start  (next_top_is_start),
     .bottom_is_end (next_bottom_is_end),
     .width_m1      (width_m1),
-    .upper_u       (next_upper_u),
-    .lower_u       (next_lower_u),
+    .upper_x       (next_upper_x),
+    .lower_x       (next_lower_x),
+    .upper_inside  (next_upper_inside),
+    .lower_inside  (next_lower_inside),
     .first_col     (next_first_col),
+    .first_edge    (next_first_edge),
     .last_col      (next_last_col),
     .one_col       (next_one_col),
     .has_records   (next_has_records),
@@ -164,17 +187,23 @@ module lane_walker (
 
   logic               row_valid;
   logic [3:0]         row_j;
-  logic [16:0]        row_upper_u;
-  logic [16:0]        row_lower_u;
+  logic [7:0]         row_upper_x;
+  logic [7:0]         row_lower_x;
+  logic               row_upper_inside;
+  logic               row_lower_inside;
+  logic               row_first;
+  logic [15:0]        row_low;
+  logic [15:0]        row_high;
   logic [5:0]         row_col;
+  logic [6:0]         row_edge;
   logic [5:0]         row_end_col;
   logic               row_at_end;
   logic               row_down;
   logic               row_has_records;
   logic               row_cross;
   logic [5:0]         row_cross_col;
-  logic [7:0]         row_ya;
-  logic [7:0]         row_yb;
+  logic [8:0]         row_ya;
+  logic [8:0]         row_yb;
   logic               row_last;
   logic               row_jump;
 
@@ -210,9 +239,12 @@ module lane_walker (
   assign free = !halt && !full && (!busy || (grant && segment_final && !(row_has_records && last_entry)));
 
   // Row that is loaded: the start row at a take, else the next row
-  logic [16:0]        load_upper_u;
-  logic [16:0]        load_lower_u;
+  logic [7:0]         load_upper_x;
+  logic [7:0]         load_lower_x;
+  logic               load_upper_inside;
+  logic               load_lower_inside;
   logic [5:0]         load_first_col;
+  logic [6:0]         load_first_edge;
   logic [5:0]         load_last_col;
   logic               load_one_col;
   logic               load_has_records;
@@ -220,20 +252,21 @@ module lane_walker (
   logic [5:0]         load_cross_col;
   logic               load_beyond;
   logic               load_top_is_start;
-  logic               load_bottom_is_end;
   logic [3:0]         load_j;
   logic               load_up;
   logic               load_left;
   logic               load_right;
   logic [7:0]         load_start_frac;
-  logic [7:0]         load_end_frac;
   logic [3:0]         load_first_j;
   logic [3:0]         load_last_j;
   logic               load_skipped;
 
-  assign load_upper_u = take ? seg_upper_u : next_upper_u;
-  assign load_lower_u = take ? seg_lower_u : next_lower_u;
+  assign load_upper_x = take ? seg_upper_x : next_upper_x;
+  assign load_lower_x = take ? seg_lower_x : next_lower_x;
+  assign load_upper_inside = take ? seg_upper_inside : next_upper_inside;
+  assign load_lower_inside = take ? seg_lower_inside : next_lower_inside;
   assign load_first_col = take ? seg_first_col : next_first_col;
+  assign load_first_edge = take ? seg_first_edge : next_first_edge;
   assign load_last_col = take ? seg_last_col : next_last_col;
   assign load_one_col = take ? seg_one_col : next_one_col;
   assign load_has_records = take ? seg_has_records : next_has_records;
@@ -241,13 +274,11 @@ module lane_walker (
   assign load_cross_col = take ? seg_cross_col : next_cross_col;
   assign load_beyond = take ? seg_beyond : next_beyond;
   assign load_top_is_start = take ? seg_top_is_start : next_top_is_start;
-  assign load_bottom_is_end = take ? seg_bottom_is_end : next_bottom_is_end;
   assign load_j = take ? seg_start_j : next_j;
   assign load_up = take ? 1'b0 : next_up;
   assign load_left = take ? seg_left : left;
   assign load_right = take ? seg_right : right;
   assign load_start_frac = take ? seg_start_frac : start_frac;
-  assign load_end_frac = take ? seg_end_frac : end_frac;
   assign load_first_j = take ? seg_first_j : first_j;
   assign load_last_j = take ? seg_last_j : last_j;
   assign load_skipped = take ? seg_skipped_rows : skipped_rows;
@@ -263,20 +294,45 @@ module lane_walker (
   assign load_next_exists = load_up ? (load_j != load_first_j) : (!load_down_last || load_skipped);
   assign load_crossed = !load_top_is_start || (load_start_frac == 8'd0);
 
+  // Row band in the tile (ya, yb) and relative to the segment start (low, high), formed ahead of the take
+  logic [8:0]         next_ya;
+  logic [8:0]         next_yb;
+  logic signed [17:0] next_row_top;
+  logic [15:0]        next_low;
+  logic [15:0]        next_high;
+  logic [8:0]         load_ya;
+  logic [8:0]         load_yb;
+  logic [15:0]        load_low;
+  logic [15:0]        load_high;
+
+  assign next_ya = next_top_is_start ? {1'b0, start_frac} : 9'd0;
+  assign next_yb = next_bottom_is_end ? {1'b0, end_frac} + 9'd1 : 9'd256;
+  assign next_row_top = row_zero + $signed({4'd0, next_j, 10'd0});
+  assign next_low = 16'(next_row_top + $signed({9'd0, next_ya}));
+  assign next_high = 16'(next_row_top + $signed({9'd0, next_yb}));
+  assign load_ya = take ? seg_ya : next_ya;
+  assign load_yb = take ? seg_yb : next_yb;
+  assign load_low = take ? seg_low : next_low;
+  assign load_high = take ? seg_high : next_high;
+
   logic row_clk;
 
   clock_gate u_row_gate (.clk(clk), .en(row_load), .test_en(scan_en), .gclk(row_clk));
 
   always_ff @(posedge row_clk) begin
     row_j <= load_j;
-    row_upper_u <= load_upper_u;
-    row_lower_u <= load_lower_u;
+    row_upper_x <= load_upper_x;
+    row_lower_x <= load_lower_x;
+    row_upper_inside <= load_upper_inside;
+    row_lower_inside <= load_lower_inside;
+    row_low <= load_low;
+    row_high <= load_high;
     row_end_col <= load_last_col;
     row_down <= load_left;
     row_has_records <= load_has_records;
     row_cross_col <= load_cross_col;
-    row_ya <= load_top_is_start ? load_start_frac : 8'd0;
-    row_yb <= load_bottom_is_end ? load_end_frac : 8'd255;
+    row_ya <= load_ya;
+    row_yb <= load_yb;
     row_last <= load_terminal ? !(!load_up && load_skipped) : !load_next_exists;
     row_jump <= load_terminal && !load_up && load_skipped && !load_down_last;
   end
@@ -312,10 +368,14 @@ module lane_walker (
   always_ff @(posedge clk) begin
     if (row_load) begin
       row_col <= load_first_col;
+      row_edge <= load_first_edge;
       row_at_end <= load_one_col;
+      row_first <= 1'b1;
     end else if (grant && row_has_records && !row_done) begin
       row_col <= step_col;
+      row_edge <= row_edge + 7'd1;
       row_at_end <= (step_col == row_end_col);
+      row_first <= 1'b0;
     end
   end
 
@@ -324,9 +384,9 @@ module lane_walker (
 
   // The upward walk starts from the products of the row above the start row
   logic               use_above;
-  logic signed [42:0] row_step;
-  logic signed [42:0] stepped_top;
-  logic signed [42:0] stepped_bottom;
+  logic signed [43:0] row_step;
+  logic signed [43:0] stepped_top;
+  logic signed [43:0] stepped_bottom;
   logic [3:0]         stepped_j;
   logic               next_more;
   logic [3:0]         new_next_j;
@@ -405,16 +465,59 @@ module lane_walker (
   end
 
   // ---------------------------------------------------------------------------
-  // Record store port: written while binning, read while scattering
+  // End points of the tile
 
-  logic [16:0] upper_rel;
-  logic [16:0] lower_rel;
+  // y at a column edge, cut to the row band, in the tile's own coordinates
+  function automatic logic [8:0] band_y(input logic [16:0] offset, input logic [15:0] low,
+                                        input logic [15:0] high, input logic [8:0] ya, input logic [8:0] yb,
+                                        input logic [8:0] base);
+    if (offset < {1'b0, low}) begin
+      return ya;
+    end else if (offset > {1'b0, high}) begin
+      return yb;
+    end else begin
+      return offset[8:0] + base;
+    end
+  endfunction
+
+  // The tile leaves by edge row_edge, counted as setup counts the edges
+  logic [33:0] exit_product;
+  logic [8:0]  band_base;
+  logic [8:0]  exit_y;
+  logic [8:0]  edge_y;
+  logic [8:0]  y_prev;
+  logic [8:0]  x_in;
+  logic [8:0]  y_in;
+  logic [8:0]  x_out;
+  logic [8:0]  y_out;
   logic [63:0] record;
 
-  // x fields wrap modulo 2^17
-  assign upper_rel = row_upper_u - {3'd0, row_col, 8'd0};
-  assign lower_rel = row_lower_u - {3'd0, row_col, 8'd0};
-  assign record = {row_j, lane_id, row_col, up, row_ya, row_yb, upper_rel, lower_rel, 1'b0};
+  assign exit_product = edge_base + 34'(row_edge * edge_step);
+  assign band_base = 9'(-row_zero);
+  assign exit_y = band_y(17'(exit_product >> 17), row_low, row_high, row_ya, row_yb, band_base);
+  assign edge_y = band_y(17'(edge_base >> 17), row_low, row_high, row_ya, row_yb, band_base);
+
+  always_comb begin
+    if (row_first && row_upper_inside) begin
+      x_in = {1'b0, row_upper_x};
+      y_in = row_ya;
+    end else begin
+      x_in = row_down ? 9'd256 : 9'd0;
+      y_in = row_first ? edge_y : y_prev;
+    end
+    if (row_at_end && row_lower_inside) begin
+      x_out = {1'b0, row_lower_x};
+      y_out = row_yb;
+    end else begin
+      x_out = row_down ? 9'd0 : 9'd256;
+      y_out = exit_y;
+    end
+  end
+
+  assign record = {row_j, lane_id, row_col, up, x_in, y_in, x_out, y_out, 15'd0};
+
+  // ---------------------------------------------------------------------------
+  // Record store port: written while binning, read while scattering
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -447,10 +550,26 @@ module lane_walker (
 
   always_ff @(posedge data_clk) begin
     store_wdata <= record;
+    y_prev <= y_out;
+  end
+
+`ifndef SYNTHESIS
+  // Checks judge only the cycles after this lane's own reset, since before it the state is unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   // The two updates of one cycle never share a bank unless they share a word
-  merged_word : assert property (@(posedge clk) disable iff (!rst_n)
+  merged_word : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (record_on && cross_on && record_bank == cross_bank) |-> (row_col[5:1] == row_cross_col[5:1]));
+`endif
 
 endmodule
