@@ -7,17 +7,17 @@ Partition budgets
 Every port of a lane and of the compactor is register-to-pin or
 pin-to-register, since each bus has one register station per lane. A flight
 therefore runs from a register in the sending partition, through that
-partition to its pin, across a channel, and from the receiving pin to a
-register. We split the 943 ps of each flight between the three parts in
-proportion to their delays at the slow corner, estimated from their lengths
-in the floorplan of the specification (lane 78 um high, compactor 63 um,
-channels of 5 um between partitions and 12 um in the south). The scaled
-shares add up to the period less 20 ps, which the top keeps for the skew
-between the partitions' mean clock arrivals. Each partition still charges
-its own clock uncertainty of 28 ps inside its share.
+partition to its pin, across a channel, and from the receiving pin through
+whatever logic the receiver has there to its first register or clock-gate
+enable. We split the 943 ps of each flight between the three parts in
+proportion to their delays at the slow corner. The scaled shares add up to
+the period less 20 ps, which the top keeps for the skew between the
+partitions' mean clock arrivals. Each partition still charges its own clock
+uncertainty of 28 ps inside its share.
 
 The delay of each part comes from a few figures of the kit at the slow
-corner (run ``r01``, a timing probe of the cells):
+corner (run ``r01``, a timing probe of the cells) and from the receiving
+paths of the first layouts (run ``r06``):
 
 .. list-table::
    :header-rows: 1
@@ -32,25 +32,107 @@ corner (run ``r01``, a timing probe of the cells):
      - 2.0 ps per um
    * - pin stage (one buffer and up to 10 um of wire)
      - 40 ps
-   * - receiving part (pin stage and setup)
+   * - sender across a lane (register at one edge, 75 um to the far edge)
+     - 255 ps
+   * - sender beside its pin
+     - 145 ps
+   * - receiver with logic or a clock gate behind the pin
+     - 280 ps
+   * - receiver with a register right behind the pin
      - 62 ps
 
 For a southbound bus the station sits at the lane's north edge, so the
 sender carries the record or status down the whole lane. For a northbound
-bus the station sits at the south edge and the sender carries it up. As an
-example, a record-bus slot from lane 2 to lane 1 takes 105 + 2.0 x 75 =
-255 ps in lane 2, 10 ps in the channel and 62 ps in lane 1, which is 327 ps.
-Scaled to 923 ps, lane 2 gets 720 ps, the channel with the skew 48 ps and
-lane 1 175 ps. Lane 2's output delay is therefore 48 + 175 = 223 ps and lane
-1's input delay 720 + 48 = 768 ps.
+bus the station sits at the south edge and the sender carries it up. The
+lane is 69 um high in run ``r06``, and the estimate allows 75 um for the
+logic that the lane RTL still gains. The compactor's header and list-write
+registers can sit anywhere in its 66 um height, so its sender takes
+105 + 2.0 x 33 + 40 = 211 ps.
+
+Receivers
+~~~~~~~~~
+
+The first budgets took every receiver as a register right behind its pin.
+The valid bits of the segment broadcast and of the record bus, however,
+enable the clock gates of the stations and of the compactor's input queue
+entries, and a clock gate takes its clock 100 to 140 ps before the registers'
+mean, because it drives the subtree below it. The compactor's ready inputs
+also run through a few gates before their register or clock gate. The table
+gives the worst receiving paths of run ``r06`` at SS, from the pin to the
+endpoint, with the endpoint's setup and the lead of its clock on the mean
+(ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Endpoint
+     - Pin to endpoint
+     - Setup
+     - Clock lead
+     - Sum
+   * - lane ``sb_in_valid``
+     - station clock gate
+     - 19
+     - 45
+     - 99
+     - 164
+   * - lane ``rb_in`` valid bit
+     - slot clock gate
+     - 23
+     - 46
+     - 98
+     - 167
+   * - compactor ``rb_in`` valid bit
+     - input queue entry clock gate
+     - 79
+     - 44
+     - 114
+     - 237
+   * - compactor ``rb_in`` valid bit
+     - input queue fill count
+     - 182
+     - 14
+     - 47
+     - 243
+   * - compactor ``hdr_ready``
+     - header queue output gate
+     - 100
+     - 52
+     - 114
+     - 265
+   * - compactor ``lw2_ready``
+     - slice hold register
+     - 188
+     - 36
+     - 57
+     - 281
+
+We take 280 ps for every partition input with logic or a clock gate behind
+it, and for the top's port stages, whose valid inputs enable clock gates too.
+The reset and scan inputs, and the status register of the pass controller in
+the top, have a register right behind the pin and keep 62 ps.
+
+Splits
+~~~~~~
+
+As an example, a record-bus slot from lane 2 to lane 1 takes 255 ps in
+lane 2, 10 ps in the 5 um channel and 280 ps in lane 1, which is 545 ps.
+Scaled to 923 ps, lane 2 gets 432 ps, the channel with the skew 37 ps and
+lane 1 474 ps. Lane 2's output delay is therefore 37 + 474 = 511 ps and
+lane 1's input delay 432 + 37 = 469 ps. After its uncertainty each side keeps
+150 to 170 ps beyond its estimate.
 
 One lane constraint set serves all four placements, with the worst of them
-for each port. Lane 0 drives its status slots over the compactor to the pass
-controller (74 um of the top's wire), which gives ``sbc_out`` the largest
-output delay. The segment broadcast that reaches lane 0 from the top has a
-slightly shorter outside part (761 ps) than a flight from the lane below, so
-the lane keeps 768 ps for ``sb_in``. The compactor sends credits from its
-input queues near its north edge, so its own flight to lane 0 is short.
+for each port. Every lane bus takes the lane-to-lane split, and so do the
+compactor's record input and credit output, since lane 0's flights to and
+from the compactor cross the same 5 um channel. Lane 0 drives its status
+over the compactor to the pass controller (74 um of the top's wire, into a
+register), which alone would give ``sbc_out`` an output delay of 437 ps. The
+segment broadcast that reaches lane 0 from the top's register over the
+compactor would give ``sb_in`` an input delay of 458 ps. In both cases the
+lane-to-lane figure is the tighter one for the lane, so the lane keeps it
+and the top's side of the flight gets the rest of the cycle.
 
 .. list-table:: Flights and their split (max delays, ps)
    :header-rows: 1
@@ -65,10 +147,24 @@ input queues near its north edge, so its own flight to lane 0 is short.
    * - lane to lane, every bus
      - 255
      - 10
-     - 62
-     - 720
-     - 48
-     - 175
+     - 280
+     - 432
+     - 37
+     - 474
+   * - lane 0 records to the compactor
+     - 255
+     - 10
+     - 280
+     - 432
+     - 37
+     - 474
+   * - compactor credits to lane 0, as lane to lane
+     - 145
+     - 10
+     - 280
+     - 432
+     - 37
+     - 474
    * - lane 0 status to the pass controller
      - 255
      - 148
@@ -79,25 +175,25 @@ input queues near its north edge, so its own flight to lane 0 is short.
    * - top broadcast register to lane 0, over the compactor
      - 253
      - 0
-     - 62
-     - 741
+     - 280
+     - 438
      - 20
-     - 182
-   * - compactor credits to lane 0
+     - 485
+   * - compactor to the top's port stages
+     - 211
+     - 0
+     - 280
+     - 397
+     - 20
+     - 526
+   * - top's port stages and pass controller to the compactor
      - 145
-     - 10
-     - 62
-     - 617
-     - 63
-     - 264
-   * - lane 0 records to the compactor
-     - 255
-     - 10
-     - 62
-     - 720
-     - 48
-     - 175
-   * - compactor to the top's port registers, and short flights on the west edge
+     - 0
+     - 280
+     - 315
+     - 20
+     - 608
+   * - reset tap and scan, and the compactor's status to the pass controller
      - 145
      - 0
      - 62
@@ -115,23 +211,23 @@ input queues near its north edge, so its own flight to lane 0 is short.
      - Output load (fF)
    * - lane
      - ``sb_in_*``, ``sb_out_*``
-     - 768
-     - 223
+     - 469
+     - 511
      - 2
    * - lane
      - ``sbc_in``, ``sbc_out``
-     - 768
-     - 437
+     - 469
+     - 511
      - 12
    * - lane
      - ``rb_in``, ``rb_out``
-     - 768
-     - 223
+     - 469
+     - 511
      - 2
    * - lane
      - ``rbc_in``, ``rbc_out``
-     - 768
-     - 223
+     - 469
+     - 511
      - 2
    * - lane
      - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -145,37 +241,33 @@ input queues near its north edge, so its own flight to lane 0 is short.
      -
    * - compactor
      - ``rb_in``, ``rbc_out``
-     - 768
-     - 326
+     - 469
+     - 511
      - 2
    * - compactor
      - ``hdr_*``, ``lw*``
-     - 667
-     - 297
+     - 335
+     - 546
      - 3
    * - compactor
-     - ``rst_n``, ``ctl_*``, ``scan_*``, ``sts_*``
+     - ``ctl_*``
+     - 335
+     -
+     -
+   * - compactor
+     - ``rst_n``, ``scan_*``, ``sts_*``
      - 667
      - 297
      - 3
 
 The loads are the outside wire at 0.15 fF per um and one receiving pin. Every
-input is driven by a BUFx2. For hold, a sender keeps its outputs steady for
-40 ps after its mean clock arrival (output delay -40 ps), and a receiver takes
-an input as changing 20 ps after its own mean arrival (input delay 20 ps), so
-the 20 ps of skew between partitions are covered. We put the larger part on
-the sender, because the sender has most of the setup time of a flight, and
-the hold cells that a receiver would need right behind its pins ate into its
-175 ps (run ``r03``). In the shift mode every port has 2.0 ns, with the same
-hold budgets.
+input, the clock included, is driven by a BUFx2. For hold, a sender keeps its
+outputs steady for 40 ps after its mean clock arrival (output delay -40 ps),
+and a receiver takes an input as changing 20 ps after its own mean arrival
+(input delay 20 ps), so the 20 ps of skew between partitions are covered. We
+put the larger part on the sender, because hold cells that a receiver would
+need right behind its pins eat into its setup share (run ``r03``). In the
+shift mode every port has 2.0 ns, with the same hold budgets.
 
-The re-sized lane is 69 um high (run ``r06``), below the plan's 78 um, so its
-flights are shorter than estimated. The compactor is 66 um high, 3 um above
-the plan, which lengthens only its own short flights, well within their
-shares.
-
-The budgets assume a register right behind every input pin. Where the RTL
-puts logic between a pin and its first register, or enables a clock gate
-from the pin, that logic has to fit in the receiver's share, and a clock
-gate's own clock comes 100 to 140 ps ahead of the registers' mean (runs
-``r03`` and ``r05``).
+The sign-off configurations of both partitions give these figures as their
+port budgets, so the sign-off fails an SDC that is easier than this table.

@@ -12,13 +12,12 @@ are the five setup stages, the reciprocal slope, row-clipped records, the
 span field, the scan order, configuration at the start of a pass, the lane
 flags and drain count, ``BIN_CYCLES`` and the end of a pass after a stop.
 
-The specification and the interface description do not have the fixes of
-R11 onward yet. The last column names the run that must cover each finding,
-among the ``+test`` runs of the testbench and the separate latency
-testbench. As read for this review, the testbench has the cases of R1 to R4,
-R7 and R9 in the runs named and none of the cases of R11 onward. It was not
-run for this review. The latency testbench, the trial-synthesis run record
-and the floorplan check do not exist yet.
+The specification and the interface description now carry the fixes of
+R11 to R23; where they took another fix than the one first proposed, the
+fix column gives the one they took. R24 records where the choice of
+``WALKERS`` departs from the plan's rule. The last column names the run
+that covers each finding, among the ``+test`` runs of the testbench and
+the separate latency testbench.
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +194,12 @@ and the floorplan check do not exist yet.
        store write moves from cycle 12 to 13, which leaves no margin on the
        bound.
      - serious
-     - Define the start row on the polyline. It is the first lane row
-       whose part has a window tile, found from the estimate and checked
-       with xoff at that row's boundary within the five setup stages. The
-       rows above the start then hold no records, and the latency table
-       stays at 12.
+     - Every lane row of the segment gets its records and crossing,
+       including the rows above the start estimate, which the walker
+       visits after its walk down, so the estimate affects only the
+       latency (the specification, Walkers). The lane's estimate errs
+       early: 21 of 1,200 sampled entering segments started one row early
+       (first store write in cycle 13), none late.
      - The latency testbench with both segments, and ``+test=edge``
        checking their records.
    * - R14
@@ -291,7 +291,13 @@ and the floorplan check do not exist yet.
        whole first pass is then binned at origin (0, 0) and is not ended
        at its path end. ``ORIGIN`` and ``SIZE`` written on either side of a
        pass start give that pass a window the host never set.
-     - serious
+     - A new pass starts at the first clock edge at which, with no pass
+       open, the binner accepts a segment or holds one in its input
+       queue. The shadows are taken at that edge and the configuration
+       command goes ahead of the segment without delaying it, so a
+       write taken at an earlier edge belongs to the pass (the
+       specification, Configuration; the interface description, Where
+       requests meet).
      - State the start. The first pass after reset starts in the cycle in
        which ``seg_ready`` first rises, and each later pass starts in the
        cycle after the previous pass-end header. A write acknowledged
@@ -357,6 +363,20 @@ and the floorplan check do not exist yet.
        the first request.
      - ``+test=reset`` in mid-traffic and with an access in the first
        cycle after each reset ends.
+   * - R24
+     - The plan picks ``WALKERS`` as the value whose lane comes nearest
+       23,000 placed cells among those that sustain 75% in the throughput
+       model. Synthesis gives 20,496 cells at one walker and 23,880 at two;
+       with the 23% that placement and hold repair added in the lane's
+       layout run, one walker comes nearer 23,000 placed cells, so the rule
+       read alone picks one.
+     - minor
+     - Keep two walkers. One walker halves the planned peak of 8 records a
+       cycle and leaves five macros a lane against the six of the size
+       estimate, and function ranks above size in the requirements. The
+       lane is over the estimate because of its setup, not its walkers.
+     - The trial-synthesis and throughput figures in the walker run record
+       (r00).
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16
@@ -368,4 +388,4 @@ that are still in the compactor's pipeline. The R2 rectangle gives no
 conflict under the new mapping, in even or in odd columns. All record and
 header fields hold their ranges, and the x fields wrap only for a row part
 wider than 65,280 u (4,080 pixels). These cases were worked from the two
-documents and were not run on the RTL.
+documents by hand and in small scripts, not on the RTL.

@@ -40,10 +40,12 @@ The top level ``aare_bin`` holds five hardened partitions.
      - ``u_compactor``
      - 8 x fakeregfile_128x64 (offset banks)
 
-``WALKERS`` is a parameter of ``bin_lane`` with a range of 1 to 3, set to
-the value whose lane comes nearest 23,000 placed cells among those that
-sustain the 75% binning rate in the throughput model. That is 2, and the
-top instantiates every lane with it. A lane learns its index from the
+``WALKERS`` is a parameter of ``bin_lane`` with a range of 1 to 3. It is
+2, the planned value, which keeps the peak of 8 records a cycle and the six
+macros of the size estimate while sustaining the 75% binning rate in the
+throughput model. The walker run record gives the trial synthesis and the
+model's figures for 1, 2 and 3 walkers. The top instantiates every lane
+with the default. A lane learns its index from the
 two-bit strap ``lane_id``, which the top ties off. No other parameter
 differs between lanes.
 
