@@ -1,6 +1,241 @@
 Bus plan
 ========
 
+The top of Aare-BIN is a column of five hardened partitions: the compactor
+just above the south channel and the four lanes stacked above it, lane 0
+lowest, all in orientation R0. Every wide interface leaves the south edge
+under the compactor, so the buses of the lanes run down the column through
+the lanes below them and through short hops across the channels. The top's
+own logic sits in the south and west channels, and its clock runs up the
+west channel.
+
+Floorplan
+---------
+
+The outline is 2.5 times as high as it is wide. We derive it from the
+partitions' footprints in the floorplan script: the stack of partitions and
+channels sets the height, the widest partition and the west channel set the
+least width, and whichever of the two asks for the larger die wins. Height
+beyond the stack widens the channels between partitions up to 12 um, and any
+rest goes to the north channel. Partition corners snap to the 0.048 um pitch
+of M4 and M5, on which the partitions' pins lie.
+
+With the footprints of run ``t06`` (lane 153.216 x 67.5 um, compactor
+153.216 x 66.42 um) the stack needs 376.4 um with channels of 5 um between
+partitions, while a die 163.296 um wide must be 408.24 um high, so the
+channels between partitions open to their limit.
+
+.. list-table:: Floorplan of run ``t06``
+   :header-rows: 1
+
+   * - Region
+     - Place, south to north
+     - Size (um)
+     - Utilization
+   * - south channel
+     - along the south edge
+     - 163.296 x 12.000
+     - 30.4%
+   * - west channel
+     - west edge, above the south channel
+     - 10.032 wide
+     - 20.6%
+   * - ``u_compactor``
+     - above the south channel
+     - 153.216 x 66.42
+     -
+   * - channels between partitions
+     - between each pair
+     - 11.964 to 11.988
+     - no rows
+   * - ``u_lane0`` to ``u_lane3``
+     - stacked, lane 0 lowest
+     - 153.216 x 67.5 each
+     -
+   * - north channel
+     - above lane 3
+     - 11.892
+     - 1.2% (ties only)
+   * - east channel
+     - east edge
+     - 0.048
+     - no rows
+
+The outline is 163.296 x 408.24 um. Rows stand only in the south, west and
+north channels, and placement blockages cover the partitions, so the top's
+7,158 cells (1,064 um2 without taps and fill, 9.0% SLVT) stay in the
+channels. The north channel holds only the ties of lane 3's north inputs. The
+port stage of each stream sits in a region under its compactor slice, 2.5 um
+wider on each side than the stream's pins. The input queue, the pass
+controller with its broadcast register and the register block have no region
+of their own. The placer puts them at the foot of the west channel, below
+170 um (the bottom of lane 1), between their pins near the south-west corner
+and lane 0's west band.
+
+The lanes must be at least 67.4 um high at their width of 153.216 um. Below
+that the stack can't fill 2.5 times the least width even with every channel
+at 12 um, and the north channel grows past its limit (run ``t04``). A
+narrower partition eases this: at 139.5 um the present areas fit with 5 um
+channels.
+
+Pins
+~~~~
+
+The pin file (``flow/top/aare_bin.pins``) gives every port's edge, layer and
+order. The south edge carries, west to east: the segment input, the headers
+and list-write 0 to 3, two M5 tracks apart. Each stream's pins are centred
+under the compactor's pins of the same names, so its bits drop straight
+through the port stage. The register port, ``clk``, ``rst_n`` and the scan
+pins stand on the west edge on M4, between 3 and 14.3 um from the south-west
+corner.
+
+Buses
+-----
+
+Every lane carries the same ports. Each bus has one register station in
+every lane, and the flights between stations are register to register.
+Between two lanes a flight is a single wire across the channel, because the
+channels have no rows for repeaters, and the flow keeps repair off the 1,388
+nets that join two partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width (bits)
+     - Route and layers
+     - Stations
+     - Repeaters
+     - Lane ports
+   * - segment broadcast ``sb``
+     - 68
+     - broadcast register in the west channel, then east through the
+       channel above the compactor (M2, M4 and M6 across, M5 up) to lane
+       0's west band, then up each lane's west band and straight across
+       each channel on M5
+     - broadcast register, one per lane
+     - the top's repair buffers up the west channel, the lanes' own
+     - ``sb_in_*`` south, ``sb_out_*`` north, same x
+   * - segment credits and status ``sbc``
+     - 4 x 8
+     - down the lanes, one slot column east at each channel, then from lane
+       0's south edge west through the channel above the compactor (mostly
+       M4 and M6) to the pass controller's status register
+     - one per lane, status register in the top
+     - the top's repair buffers in the west channel
+     - ``sbc_in`` north, ``sbc_out`` south
+   * - record bus ``rb``
+     - 4 x 67
+     - straight through each lane's record columns, one column east at each
+       channel between lanes (M2, M4 and M6 across), then straight down from
+       lane 0 into the compactor above slice k on M5
+     - one per lane, compactor input queue
+     - none in the top
+     - ``rb_in`` north, ``rb_out`` south
+   * - record credits ``rbc``
+     - 4
+     - from the compactor's north edge up the lanes, one column west at
+       each channel
+     - one per lane
+     - none in the top
+     - ``rbc_in`` south, ``rbc_out`` north
+   * - list-write ``lw0`` to ``lw3``
+     - 4 x 82
+     - compactor slice k straight south through its port stage to the pins
+       below it, mostly on M4 and M5
+     - compactor queue, top port stage (two entries)
+     - none
+     - none
+   * - headers ``hdr``
+     - 66
+     - header unit straight south through its port stage
+     - header queue, top port stage
+     - none
+     - none
+   * - scan
+     - 12 chains and ``scan_en``
+     - west channel, from the pins near the south-west corner to each
+       partition's west edge, the long runs mostly on M7
+     - none at 100 MHz
+     - repair buffers in the west channel; ``scan_en`` drives a tree of
+       181 buffers in 8 levels to its 1,663 loads
+     - ``scan_in``, ``scan_out``, ``scan_en`` west
+
+Crossing a channel
+~~~~~~~~~~~~~~~~~~
+
+A lane passes slot i of a southbound bus straight through from its north
+pins to its south pins and adds its own traffic as slot 0, so slot i leaves
+a lane in the column where it came in, and the shift to slot i + 1 happens
+in the channel below. For example, lane 2's ``rb_out`` slot 1 stands in
+record column 1 and drops into lane 1's ``rb_in`` slot 1, whose pins stand
+in column 2, so the wires jog one column east (about 25 um) in the channel.
+Slot 3 of ``rb_in`` is never used by a lane, and its pins stand in column 0,
+so the wires of slot 3 run back across most of the lane's width. Those 204
+flights (slot 3 of ``rb`` and of ``rbc`` in each channel) get wires of twice
+the width and spacing, which took the slew at their receiving pins from up to
+408 ps to under the lanes' limit of 320 ps (run ``t05``). Between lane 0 and
+the compactor every slot drops straight down.
+
+Clock, reset and scan
+---------------------
+
+The clock enters at ``clk`` on the west edge near the south corner. Rows
+stand only in the channels, so the tree's trunk is a spine up the west
+channel: in run ``t06`` the root buffer stands near the pin, a second level
+at 134 um, and branches reach each partition's ``clk`` pin on its west edge
+through a leaf buffer beside it. The tree builder lines up each partition's
+latest register with the top's registers. The budgets count from mean
+arrivals, so after the tree the flow takes a partition's mean as its pin's
+arrival plus the middle of its view's clock tree paths, and adds a buffer on
+its ``clk`` pin while the partition is more than one buffer early. In run
+``t06`` the compactor got one buffer and the lanes none.
+
+.. list-table:: Mean clock arrival at the registers, flat timing of run ``t06`` (ps)
+   :header-rows: 1
+
+   * - Registers
+     - Slow corner, late
+     - Fast corner, early
+   * - top
+     - 540.1
+     - 253.2
+   * - ``u_compactor``
+     - 519.2
+     - 253.7
+   * - ``u_lane0``
+     - 516.1
+     - 251.2
+   * - ``u_lane1`` to ``u_lane3``
+     - 514.1 to 514.3
+     - 249.5 to 249.8
+
+The partitions agree within 5 ps at the slow corner and 4 ps at the fast one.
+The top's own registers come 21 to 26 ps after the partitions' at the slow
+corner, which is a little more than the 20 ps that the budgets keep.
+
+The reset passes the two pin registers and one tap register per partition,
+all within 7 um of the west edge, each tap placed by timing between the pin
+registers and its partition's ``rst_n`` pin. The top's own two scan chains
+(10 and 11) are stitched by location after the first placement: chain 10
+runs out along the south half of the south channel and back along its north
+half (789 flops), chain 11 the same way up and down the west channel (853
+flops). Both start and end on the west edge.
+
+Power grid
+----------
+
+The top's grid is a mesh of M7, M8 and M9 straps over the whole die: M7 pairs
+of 0.544 um every 5.184 um, M8 and M9 pairs of 1.6 um every 10.8 um. M7 joins
+each partition's M6 straps with vias on a 0.078 um cut pitch, M8 meets M9 on
+0.114 um, and M2 rails in the channels reach M7 through via stacks. Supply
+pins on M9, 16 um long, stand for pads on a 50 um grid for each rail, the
+two rails in the same rows with VSS half a pitch east of VDD. The drop
+analysis of run ``t06`` at the typical corner, with each partition drawing 40
+mW, reads 1.40% on VDD and 1.97% on VSS against the top's share of 2%. The
+partitions' power is an estimate until their own power runs give it, so these
+drops are estimates too.
+
 Partition budgets
 -----------------
 
@@ -271,3 +506,103 @@ shift mode every port has 2.0 ns, with the same hold budgets.
 
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
+
+Flight slacks
+-------------
+
+Flat timing reads both levels together: the top's routed netlist and
+parasitics, and each partition's final netlist with its own parasitics read
+into every copy (``make aare_bin-flat``). The functional mode uses the top's
+final constraints, so port budgets count from the top's own registers, with
+5% derates and 10% on the memories, whose views are typical only. Figures
+are from run ``t06``, with the partitions' views of the same time.
+
+.. list-table:: Worst slack of each flight in the functional mode, run ``t06`` (ps)
+   :header-rows: 1
+
+   * - Flight
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ``sb``, broadcast register to lane 0
+     - 426.2
+     - 69.5
+   * - ``sb``, lane to lane
+     - 400.4
+     - 92.8
+   * - ``sbc``, lane to lane
+     - 477.6
+     - 80.3
+   * - ``sbc``, lane 0 to the pass controller
+     - 457.0
+     - 71.7
+   * - ``rb``, lane to lane
+     - 366.3
+     - 101.3
+   * - ``rb``, lane 0 to the compactor
+     - 293.7
+     - 85.8
+   * - ``rbc``, compactor to lane 0
+     - 468.7
+     - 88.8
+   * - ``rbc``, lane to lane
+     - 404.6
+     - 106.8
+   * - ``hdr``, compactor to port stage
+     - 141.7
+     - 46.0
+   * - ``hdr``, port stage to pins
+     - 2.3
+     - 26.1
+   * - ``lw0`` to ``lw3``, compactor to port stage
+     - 164.8
+     - 54.8
+   * - ``lw0`` to ``lw3``, port stage to pins
+     - 25.3
+     - 28.1
+   * - pass controller and compactor (``ctl``, ``sts``)
+     - 212.2
+     - 43.2
+   * - reset taps
+     - 477.2
+     - 34.4
+   * - ``scan_en``
+     - -1597.7
+     - 112.6
+   * - scan chains of the partitions
+     - 3.0
+     - 18.5
+   * - segment input
+     - 11.9
+     - 16.1
+   * - register port
+     - 9.2
+     - 21.7
+
+In the scan shift mode the chains of the partitions have 7,554 ps of setup
+slack and 14.4 ps of hold, and the top's own chains 7,734 ps and 13.4 ps.
+
+Every bus meets at its stations and layers. The one miss is ``scan_en`` in
+the functional mode. The top's functional constraints leave it free, while
+the partitions' own hold it at 0, so only flat timing sees its paths inside
+the partitions. The top delivers it to the compactor's pin 724 ps after the
+mean clock arrival, 57 ps past the compactor's input budget of 667 ps,
+because three hold buffers for the compactor's hold check on that pin sit in
+the top's part. Inside the compactor a chain of inserted buffers then takes
+about 1.4 ns to its clock gates, which no share of the top can make up.
+The tightest flights that meet are the port stage of the headers to its pins
+and the scan chain of lane 3 to ``scan_out[6]``. There the lane reaches its
+pin 229 ps after its clock and four repeaters take the next 130 ps over
+330 um, which leaves 3 ps.
+
+Estimates and open points
+-------------------------
+
+- The drop figures rest on 40 mW per partition, an estimate.
+- Flat timing includes the memories' paths inside the partitions by their
+  typical-only views with a 10% derate, so slacks on those paths are
+  estimates. None of the worst paths of the flights above starts or ends at
+  a memory.
+- The top's registers are 21 to 26 ps later than the partitions' at the
+  slow corner, against a skew budget of 20 ps.
+- The lane height leaves no room: at 67.5 um the channels between partitions
+  and the north channel are within 0.11 um of their limit.

@@ -8,15 +8,21 @@ starting 25 um from the south-west corner. With each partition drawing 40
 mW (an estimate: its memories' 17 to 20 mW and a guess for its logic) the
 drop analysis at the typical corner read:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   Net              : VDD
-   Total power      : 2.04e-01 W
-   Worstcase IR drop: 1.64e-02 V
-   Percentage drop  : 2.34 %
-   Net              : VSS
-   Worstcase IR drop: 1.97e-02 V
-   Percentage drop  : 2.81 %
+   * - Net
+     - Power
+     - Worst drop
+     - Share of 0.70 V
+   * - VDD
+     - 204 mW
+     - 16.4 mV
+     - 2.34%
+   * - VSS
+     - 204 mW
+     - 19.7 mV
+     - 2.81%
 
 The worst points were lane 3 and the north-east corner for VDD, and the
 compactor and the west channel for VSS, because the pad grid stopped 41 um

@@ -32,10 +32,8 @@ arrival at the top's registers, which sits near 300 ps at FF. A register
 whose clock comes later than the mean, with the 5% derate on a tree that
 long, misses hold by up to some 50 ps, and every such bit needs padding.
 
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 465 endpoints with hold violations.
-           0 |       0 |       0 |            0 |    +0.0% | -82.452 | -8353.967 | u_reset_pin.first_n$_DFF_P_/SI
+At the tree, hold repair found 465 endpoints short, the worst by 82 ps at the
+scan input of the first reset register, which takes ``scan_in[11]``.
 
 We kept the margin at 5 ps, because flat timing has read hold inside blocks
 a few ps worse than their own runs. The buffers fit the channels (south

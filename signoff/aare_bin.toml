@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/aare_bin/synth/aare_bin.v"
-def = "build/aare_bin/6_final.def"
+def = "build/aare_bin/9_final.def"
 gds = "build/aare_bin/views/aare_bin.gds"
 
 [[macro]]

@@ -1,0 +1,82 @@
+# Top level aare_bin: synthesis against the partitions' views, layout, hand-off views and checks
+
+TOP_BUILD ?= $(BUILD)/aare_bin
+LANE_VIEWS ?= $(BUILD)/bin_lane/views
+COMPACTOR_VIEWS ?= $(BUILD)/bin_compactor/views
+export LANE_VIEWS COMPACTOR_VIEWS
+
+RTL_aare_bin := rtl/aare_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/top_*.sv)) rtl/aare_bin.sv
+TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(LANE_VIEWS)/bin_lane_$(corner).lib $(COMPACTOR_VIEWS)/bin_compactor_$(corner).lib)
+TOP_VIEW_LEFS := $(LANE_VIEWS)/bin_lane.lef $(COMPACTOR_VIEWS)/bin_compactor.lef
+TOP_FLOW := flow/top/settings.tcl flow/top/aare_bin.pins constraints/aare_bin_func.sdc
+
+.PHONY: aare_bin-synth aare_bin-floorplan aare_bin-place aare_bin-cts aare_bin-route aare_bin-eco \
+	aare_bin-final aare_bin-views aare_bin-check aare_bin-flat
+
+# Synthesis, with the partitions as black boxes by their slow views. Their views take the place of the
+# memories' in this recipe alone; without private, make would hand them on to the partitions' own rules.
+$(TOP_BUILD)/stamps/synth: $(RTL_aare_bin) constraints/aare_bin_func.sdc tools/synth.tcl $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+$(TOP_BUILD)/synth/aare_bin.v: private MACRO_LIBS = $(LANE_VIEWS)/bin_lane_SS.lib $(COMPACTOR_VIEWS)/bin_compactor_SS.lib
+$(TOP_BUILD)/synth/aare_bin.v: private MACRO_LEFS = $(TOP_VIEW_LEFS)
+$(TOP_BUILD)/synth/aare_bin.v: $(TOP_BUILD)/stamps/synth
+	$(call synthesize,aare_bin,$(TOP_BUILD)/synth)
+aare_bin-synth: $(TOP_BUILD)/synth/aare_bin.v
+
+# Layout stages in order: stage name, script
+TOP_STAGES := 1_floorplan:floorplan 2_pins:pins 3_grid:grid 4_place:place 5_cts:cts 6_route:route \
+	7_fill:fill 8_eco:eco 9_final:final
+
+# $(call top_stage_rules,stage,previous stage)
+define top_stage_rules
+$(TOP_BUILD)/stamps/$(call stage_name,$(1)): \
+		$(if $(2),$(TOP_BUILD)/$(call stage_name,$(2)).odb,$(TOP_BUILD)/synth/aare_bin.v) \
+		flow/top/$(call stage_script,$(1)).tcl $(TOP_FLOW) $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+$(TOP_BUILD)/$(call stage_name,$(1)).odb: $(TOP_BUILD)/stamps/$(call stage_name,$(1))
+	$$(call layout,aare_bin,top/$(call stage_script,$(1)),$(if $(2),$(TOP_BUILD)/$(call stage_name,$(2)).odb,$(TOP_BUILD)/synth/aare_bin.v),$(TOP_BUILD)/$(call stage_name,$(1)))
+	$$(call layout_log_check,$(TOP_BUILD)/logs/$(call stage_name,$(1)).log)
+endef
+$(foreach i,$(shell seq 1 $(words $(TOP_STAGES))),$(eval $(call top_stage_rules,$(word $(i),$(TOP_STAGES)),$(if $(filter 1,$(i)),,$(word $(shell expr $(i) - 1),$(TOP_STAGES))))))
+
+aare_bin-floorplan: $(TOP_BUILD)/3_grid.odb
+aare_bin-place: $(TOP_BUILD)/4_place.odb
+aare_bin-cts: $(TOP_BUILD)/5_cts.odb
+aare_bin-route: $(TOP_BUILD)/6_route.odb
+aare_bin-eco: $(TOP_BUILD)/8_eco.odb
+aare_bin-final: $(TOP_BUILD)/9_final.odb
+
+# Hand-off: merged GDS and a picture for the README
+TOP_CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TOP_BUILD)/views/aare_bin.gds: $(TOP_BUILD)/9_final.odb flow/top/merge_gds.py \
+		$(LANE_VIEWS)/bin_lane.gds $(COMPACTOR_VIEWS)/bin_compactor.gds
+	mkdir -p $(TOP_BUILD)/views
+	klayout -zz -rd routed_def=$(TOP_BUILD)/9_final.def -rd out=$@ -rd tech_lef=$(TECH_LEF) \
+		-rd lefs="$(CELL_LEFS) $(TOP_VIEW_LEFS)" \
+		-rd gds="$(TOP_CELL_GDS) $(LANE_VIEWS)/bin_lane.gds $(COMPACTOR_VIEWS)/bin_compactor.gds" \
+		-rd layer_map=$(KIT)/KLayout/asap7.lyt -r flow/top/merge_gds.py \
+		> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+$(TOP_BUILD)/views/aare_bin.png: $(TOP_BUILD)/9_final.odb flow/top/picture.tcl
+	mkdir -p $(TOP_BUILD)/views
+	PICTURE_DEF=$(TOP_BUILD)/9_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+aare_bin-views: $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.png
+
+# Floorplan targets of the top, on the routed database
+aare_bin-check: $(TOP_BUILD)/9_final.odb scripts/check_top_floorplan.py
+	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/9_final.def flow/top/aare_bin.pins $(CELL_LEFS) $(TOP_VIEW_LEFS) \
+		> $(TOP_BUILD)/logs/check.log 2>&1 || { cat $(TOP_BUILD)/logs/check.log; exit 1; }
+	cat $(TOP_BUILD)/logs/check.log
+
+# Flat timing across both levels with extracted parasitics, every bus flight at SS and FF
+TOP_FLAT_INPUTS := $(TOP_BUILD)/9_final.odb scripts/flat_timing.tcl constraints/aare_bin_shift.sdc \
+	$(LANE_VIEWS)/bin_lane.v $(LANE_VIEWS)/bin_lane_SS.spef $(LANE_VIEWS)/bin_lane_FF.spef \
+	$(COMPACTOR_VIEWS)/bin_compactor.v $(COMPACTOR_VIEWS)/bin_compactor_SS.spef $(COMPACTOR_VIEWS)/bin_compactor_FF.spef
+aare_bin-flat: $(TOP_FLAT_INPUTS)
+	mkdir -p $(TOP_BUILD)/flat
+	failed=0; for mode in func shift; do \
+		MODE=$$mode FLAT_OUT=$(TOP_BUILD)/flat TOP_RESULTS=$(TOP_BUILD) $(LAYOUT_TOOL) -exit scripts/flat_timing.tcl \
+			> $(TOP_BUILD)/flat/flat_$$mode.log 2>&1 || failed=1; \
+		cat $(TOP_BUILD)/flat/flights_$$mode.rpt || failed=1; \
+	done; exit $$failed

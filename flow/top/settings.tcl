@@ -1,0 +1,166 @@
+# aare_bin layout settings, by stage
+
+# Kit and views
+set platform $::env(KIT)
+set build [file dirname $::env(STAGE_OUT)]
+set partition_views [dict create \
+  bin_lane $::env(LANE_VIEWS) \
+  bin_compactor $::env(COMPACTOR_VIEWS)]
+set_thread_count $::env(THREADS)
+
+# Floorplan
+set aspect_ratio 2.5
+set channel_south 12.0
+set channel_west 10.0
+set channel_between 5.0
+set channel_between_least 4.0
+set channel_north 8.0
+set channel_limit 12.0
+set lane_order {u_lane0 u_lane1 u_lane2 u_lane3}
+# Partition corners snap to the M5 and M4 pitch, so that the partitions' pins lie on the top's tracks.
+set snap_x 0.048
+set snap_y 0.048
+set tap_cell TAPCELL_ASAP7_75t_R
+set row_halo 1.0
+
+# Pins
+set pin_file [file join [file dirname [info script]] aare_bin.pins]
+set pin_pitch_tracks 2
+set pin_west_start 3.0
+set pin_group_gap 1.0
+
+# Power grid
+set rail_width 0.018
+set strap_m7 {width 0.544 spacing 0.448 pitch 5.184 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+set pad_pitch 50.0
+set pad_length 16.0
+
+# Placement
+set port_region_margin 2.5
+set wide_flight_span 40.0
+set place_density 0.45
+
+# Clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 20
+set clock_balance_cell BUFx4_ASAP7_75t_R
+set clock_balance_step 40.0
+set clock_balance_buffers 4
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 5.0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set partition_blocked_layers {M1 M2 M3 M4 M5 M6}
+
+# Drop analysis: the partitions' power at the typical corner, an estimate until their own runs give it
+set partition_power_mw {bin_lane 40.0 bin_compactor 40.0}
+set supply_volts 0.70
+
+# Fill
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# Libraries of one corner: the kit's cells, then the partitions' views
+proc corner_libraries {corner} {
+  global platform partition_views
+  set lib $platform/lib/NLDM
+  set files {}
+  foreach vt {R L SL} {
+    set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib/asap7sc7p5t_${group}_${vt_name}_${corner}_nldm_${release}.lib.gz
+    }
+    lappend files $lib/asap7sc7p5t_SEQ_${vt_name}_${corner}_nldm_220123.lib
+  }
+  dict for {level folder} $partition_views {
+    lappend files $folder/${level}_${corner}.lib
+  }
+  return $files
+}
+
+proc read_views {} {
+  global platform partition_views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  dict for {level folder} $partition_views {
+    read_lef $folder/$level.lef
+  }
+  define_corners slow fast typical
+  foreach file [corner_libraries SS] { read_liberty -corner slow $file }
+  foreach file [corner_libraries FF] { read_liberty -corner fast $file }
+  foreach file [corner_libraries TT] { read_liberty -corner typical $file }
+}
+
+# The stage before, with port budgets behind the tree once it is built
+proc open_stage {{clock_tree none}} {
+  read_views
+  read_db $::env(STAGE_IN)
+  set ::clock_tree_built [expr {$clock_tree eq "built"}]
+  read_sdc $::env(SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::platform/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc save_stage {} {
+  write_db $::env(STAGE_OUT).odb
+  write_def $::env(STAGE_OUT).def
+}
+
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDefUnits]} }
+
+# Clock arrival at the top's registers and at each partition's pin, corner by corner
+proc report_clock_balance {} {
+  foreach corner {slow fast} {
+    puts "Clock at the $corner corner"
+    report_clock_latency -scenes $corner -include_internal_latency
+    report_clock_skew -scenes $corner -include_internal_latency
+    foreach name [list u_compactor {*}$::lane_order] {
+      report_arrival -scene $corner $name/clk
+    }
+  }
+}
+
+# Buffers from the clock pin to each partition's clk pin, with their places
+proc report_clock_spine {} {
+  set block [ord::get_db_block]
+  foreach name [list u_compactor {*}$::lane_order] {
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    set chain {}
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      lassign [$driver getLocation] x y
+      set chain [linsert $chain 0 [format "%s %s (%.1f, %.1f)" [$driver getName] [[$driver getMaster] getName] \
+        [microns $x] [microns $y]]]
+      set input ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+      }
+      set net $input
+    }
+    puts "clock spine to $name/clk: [llength $chain] cells"
+    foreach cell $chain { puts "  $cell" }
+  }
+}

@@ -1,0 +1,151 @@
+# Flat timing of aare_bin across both levels, with every partition's routed netlist and parasitics
+set out $::env(FLAT_OUT)
+set mode $::env(MODE)
+set results $::env(TOP_RESULTS)
+set views [dict create bin_lane $::env(LANE_VIEWS) bin_compactor $::env(COMPACTOR_VIEWS)]
+set instances {u_lane0 bin_lane u_lane1 bin_lane u_lane2 bin_lane u_lane3 bin_lane u_compactor bin_compactor}
+file mkdir $out
+
+# Libraries: the kit's cells and the memories; the partitions come as netlists, not as their views
+define_corners slow fast
+foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] { read_liberty -corner slow $lib }
+foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] { read_liberty -corner fast $lib }
+
+# Netlists of both levels
+read_verilog $results/aare_bin.v
+dict for {level folder} $views {
+  read_verilog $folder/$level.v
+}
+link_design aare_bin
+
+# Parasitics: each copy of a partition takes its own extraction, the top its own
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner $results/aare_bin_$name.spef
+  foreach {instance level} $instances {
+    read_spef -corner $corner -path $instance [dict get $views $level]/${level}_$name.spef
+  }
+}
+
+# Constraints of the top for the mode, with the tree built in both levels. In the functional mode the
+# top's final constraints are read, whose port budgets count from the mean clock arrival at the top's
+# own registers as at sign-off; read afresh here, that mean would take in every partition's register.
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_sdc $results/aare_bin_func.sdc
+} else {
+  read_sdc constraints/aare_bin_$mode.sdc
+}
+set_propagated_clock [all_clocks]
+# The memories have only a typical view, so they take 10% either way.
+set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
+if {[llength $memories] == 0} { error "no memory cells found for their derate" }
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# Flights: name, then the options that select its paths. Scan shift times only the chains.
+set shift_flights {
+  "scan chains of the partitions"         {-through {u_lane*/scan_in* u_lane*/scan_out* u_compactor/scan_in* u_compactor/scan_out*}}
+  "scan chains of the top"                {-through {scan_in[10] scan_in[11] scan_out[10] scan_out[11]}}
+}
+set func_flights {
+  "sb: broadcast register to lane 0"      {-through u_lane0/sb_in_*}
+  "sb: lane 0 to lane 1"                  {-through u_lane1/sb_in_*}
+  "sb: lane 1 to lane 2"                  {-through u_lane2/sb_in_*}
+  "sb: lane 2 to lane 3"                  {-through u_lane3/sb_in_*}
+  "sbc: lane 3 to lane 2"                 {-through u_lane2/sbc_in*}
+  "sbc: lane 2 to lane 1"                 {-through u_lane1/sbc_in*}
+  "sbc: lane 1 to lane 0"                 {-through u_lane0/sbc_in*}
+  "sbc: lane 0 to pass controller"        {-through u_lane0/sbc_out*}
+  "rb: lane 3 to lane 2"                  {-through u_lane2/rb_in*}
+  "rb: lane 2 to lane 1"                  {-through u_lane1/rb_in*}
+  "rb: lane 1 to lane 0"                  {-through u_lane0/rb_in*}
+  "rb: lane 0 to compactor"               {-through u_compactor/rb_in*}
+  "rbc: compactor to lane 0"              {-through u_lane0/rbc_in*}
+  "rbc: lane 0 to lane 1"                 {-through u_lane1/rbc_in*}
+  "rbc: lane 1 to lane 2"                 {-through u_lane2/rbc_in*}
+  "rbc: lane 2 to lane 3"                 {-through u_lane3/rbc_in*}
+  "hdr: compactor to port register"       {-through {u_compactor/hdr_valid u_compactor/hdr_data* u_compactor/hdr_ready}}
+  "hdr: port register to pins"            {-through {hdr_valid hdr_data* hdr_ready}}
+  "lw0: compactor to port register"       {-through u_compactor/lw0_*}
+  "lw0: port register to pins"            {-through lw0_*}
+  "lw1: compactor to port register"       {-through u_compactor/lw1_*}
+  "lw1: port register to pins"            {-through lw1_*}
+  "lw2: compactor to port register"       {-through u_compactor/lw2_*}
+  "lw2: port register to pins"            {-through lw2_*}
+  "lw3: compactor to port register"       {-through u_compactor/lw3_*}
+  "lw3: port register to pins"            {-through lw3_*}
+  "ctl: pass controller and compactor"    {-through {u_compactor/ctl_* u_compactor/sts_*}}
+  "reset taps"                            {-through {u_lane*/rst_n u_compactor/rst_n}}
+  "scan_en"                               {-through {u_lane*/scan_en u_compactor/scan_en}}
+  "scan chains of the partitions"         {-through {u_lane*/scan_in* u_lane*/scan_out* u_compactor/scan_in* u_compactor/scan_out*}}
+  "segment input"                         {-through {seg_valid seg_data* seg_path_end seg_ready}}
+  "register port"                         {-through {reg_*}}
+}
+set flights [expr {$mode eq "shift" ? $shift_flights : $func_flights}]
+
+# Worst slack of one side at one corner, and its path in the detail report
+proc flight_slack {options delay corner detail} {
+  set selection {}
+  foreach {option pattern} $options {
+    set pins [get_pins -quiet $pattern]
+    set ports [get_ports -quiet $pattern]
+    if {[llength $pins] + [llength $ports] == 0} { error "flight pins $pattern match nothing" }
+    lappend selection $option [concat $pins $ports]
+  }
+  set ends [find_timing_paths {*}$selection -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} { return "unconstrained" }
+  set worst [lindex $ends 0]
+  with_output_to_variable text [list report_checks {*}$selection -path_delay $delay -corner $corner \
+    -format full_clock_expanded -digits 1]
+  puts $detail $text
+  return [format "%.1f" [get_property $worst slack]]
+}
+
+set detail [open $out/flights_paths_$mode.rpt w]
+set table [open $out/flights_$mode.rpt w]
+puts $table "Flights in the $mode mode"
+puts $table [format "%-40s %12s %12s" "flight" "setup SS ps" "hold FF ps"]
+set missed 0
+foreach {name options} $flights {
+  puts $detail "==== $name, setup at the slow corner"
+  set setup [flight_slack $options max slow $detail]
+  puts $detail "==== $name, hold at the fast corner"
+  set hold [flight_slack $options min fast $detail]
+  puts $table [format "%-40s %12s %12s" $name $setup $hold]
+  foreach slack [list $setup $hold] {
+    if {![string is double -strict $slack] || $slack < 0} { incr missed }
+  }
+}
+
+# Clock arrival at the registers of each level: late at the slow corner, early at the fast one
+puts $table ""
+puts $table [format "%-12s %8s %22s %22s" "registers" "count" "SS late mean (range)" "FF early mean (range)"]
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set level [expr {[regexp {^(u_lane[0-3]|u_compactor)/} $name -> instance] ? $instance : "top"}]
+  dict lappend arrivals $level [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+foreach level {top u_compactor u_lane0 u_lane1 u_lane2 u_lane3} {
+  set late [lmap pair [dict get $arrivals $level] { lindex $pair 0 }]
+  set early [lmap pair [dict get $arrivals $level] { lindex $pair 1 }]
+  set count [llength $late]
+  puts $table [format "%-12s %8d %8.1f (%5.1f-%5.1f) %8.1f (%5.1f-%5.1f)" $level $count \
+    [expr {[tcl::mathop::+ {*}$late] / $count}] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+    [expr {[tcl::mathop::+ {*}$early] / $count}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+
+# Whole design, both corners
+puts $table ""
+foreach {corner delay} {slow max fast min} {
+  set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+  puts $table [format "worst %s slack at the %s corner: %.1f ps" \
+    [expr {$delay eq "max" ? "setup" : "hold"}] $corner [get_property [lindex $ends 0] slack]]
+}
+close $detail
+puts $table "$missed flight sides missed or unconstrained"
+close $table
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $out/setup_slow_$mode.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $out/hold_fast_$mode.rpt
+
+if {$missed} { exit 1 }
