@@ -13,7 +13,14 @@ read_lef $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
 # DFFHQx4 has no scan twin, and every flop is swapped for SDFH after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG* *DC_ASAP7*}
 
-read_rtl -top $design {*}$::env(RTL_FILES)
+# Partitions that stay black boxes when no views of them exist yet
+set boxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+  foreach module $::env(BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $design {*}$boxes {*}$::env(RTL_FILES)
 
 # Register policy
 # Registers stay as written, so that sign-off's RTL check can pair them, and

@@ -60,3 +60,18 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# Simulation: $(call simulate,file list,top,log,plusargs[,defines])
+# Cells run from their kit models with the timing blocks off, so a netlist
+# simulates its function alone, in four states from an unknown start.
+SIM_THREADS ?= 4
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) \
+	$(foreach define,$(5),-D $(define)) $(4) > $(3) 2>&1
+
+# Synthesis with some modules left as black boxes: $(call synthesize_boxed,level,netlist folder,files,modules)
+define synthesize_boxed
+mkdir -p $(2)
+DESIGN=$(1) SYNTH_DIR=$(2) SDC=constraints/$(1)_func.sdc RTL_FILES="$(3)" BLACKBOXES="$(4)" MACRO_LIBS="$(MACRO_LIBS)" \
+	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	|| { tail -30 $(2)/synth.log; exit 1; }
+endef
