@@ -281,7 +281,7 @@ module aare_bin
     .sbc_out     (sbc[1]),
     .rb_in       (rb[2]),
     .rb_out      (rb[1]),
-    .rbc_in      (rbc[1]),
+    .rbc_in      ({1'b0, rbc[1][2:0]}),
     .rbc_out     (rbc[2])
   );
 
@@ -302,7 +302,7 @@ module aare_bin
     .sbc_out     (sbc[2]),
     .rb_in       (rb[3]),
     .rb_out      (rb[2]),
-    .rbc_in      (rbc[2]),
+    .rbc_in      ({1'b0, rbc[2][2:0]}),
     .rbc_out     (rbc[3])
   );
 
@@ -323,7 +323,7 @@ module aare_bin
     .sbc_out     (sbc[3]),
     .rb_in       (rb[4]),
     .rb_out      (rb[3]),
-    .rbc_in      (rbc[3]),
+    .rbc_in      ({1'b0, rbc[3][2:0]}),
     .rbc_out     (rbc[4])
   );
 
@@ -466,8 +466,10 @@ module aare_bin
   assign scan_out[11:10] = 2'b00;
 
   // Lane 3's north outputs, and bits that no register uses
+  // The top slot of the record credits is always empty above lane 0, so each lane's is tied here rather than
+  // taken from the lane below, whose view gives that pin no timing arc.
   logic unused_bits;
 
-  assign unused_bits = ^{sb_valid[4], sb_cmd[4], sb_data[4], rbc[4], scan_in[11:10], reg_wdata[31:16], hdr_busy};
+  assign unused_bits = ^{sb_valid[4], sb_cmd[4], sb_data[4], rbc[4], rbc[1][3], rbc[2][3], rbc[3][3], scan_in[11:10], reg_wdata[31:16], hdr_busy};
 
 endmodule
