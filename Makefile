@@ -108,13 +108,19 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/stamps/gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
-# CI: the lane through placement with its checks, the floorplan check, then
-# the equivalence proof of the placed netlist against the RTL
-.PHONY: ci-flow
-ci: ci-flow
-ci-flow: $(BUILD)/bin_lane/2_3_resize.odb
-	$(call layout,bin_lane,check_floorplan,$(BUILD)/bin_lane/2_3_resize.odb,$(BUILD)/bin_lane/check_floorplan)
-	$(call equivalence,bin_lane,$(BUILD)/bin_lane/2_3_resize.noscan.v,$(BUILD)/bin_lane/synth,$(BUILD)/bin_lane/equivalence)
+# CI: each partition through placement with its checks, the floorplan check,
+# the equivalence proof of the placed netlist against the RTL, and the early
+# sign-off of its constraints and taps on the placed layout
+# $(call ci_rules,level)
+define ci_rules
+.PHONY: ci-$(1)
+ci-$(1): $(BUILD)/$(1)/2_3_resize.odb
+	$$(call layout,$(1),check_floorplan,$(BUILD)/$(1)/2_3_resize.odb,$(BUILD)/$(1)/check_floorplan)
+	$$(call equivalence,$(1),$(BUILD)/$(1)/2_3_resize.noscan.v,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/equivalence)
+	signoff run signoff/$(1).toml -j $(THREADS) --early $(BUILD)/$(1)/2_3_resize.def --out $(BUILD)/signoff_early_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+ci: ci-function $(foreach level,$(LEVELS),ci-$(level)) ci-aare_bin
 
 # Floorplan check of any stage: make bin_lane-check STAGE=3_cts
 STAGE ?= 2_3_resize
@@ -132,3 +138,9 @@ FORCE:
 ifneq ($(wildcard flow/top.mk),)
 include flow/top.mk
 endif
+
+# Netlist simulations
+include tb/checks.mk
+
+# Continuous integration beyond the partitions
+include ci.mk
