@@ -1527,7 +1527,27 @@ module aare_bin_tb;
     send(make_segment(right + 6 * 256, 256 * narrow.oy + 300, right + 6 * 256 + 50, 256 * (narrow.oy + 28)));
     send(make_segment(256 * (narrow.ox - 3), 256 * (narrow.oy + 29) + 100, 256 * (narrow.ox - 2), 256 * (narrow.oy + 1)));
     send(make_segment(right + 250, 256 * (narrow.oy + 5), right + 260, 256 * (narrow.oy + 9)));
+    set_config(make_config(0, 0, 16, 16, 'h1000, 0));
     end_pass("edge, narrow window");
+
+    // Reciprocal tables
+    // dy and adx from 512 to 1023 u put every index of both tables in use once, so that each table entry
+    // sets the x of some row boundary and the y of some column edge.
+    for (int i = 0; i < 512; i++) begin
+      int x0 = 256 * ((i * 5) % 10) + (i * 91) % 256;
+      int y0 = 256 * (i % 12) + (i * 37) % 256;
+      int adx = 512 + (i * 211) % 512;
+      int x1 = (i % 2 == 1) ? x0 - adx : x0 + adx;
+      int y1 = y0 + 512 + i;
+      if (i % 3 == 0) begin
+        send(make_segment(x1, y1, x0, y0));
+      end else begin
+        send(make_segment(x0, y0, x1, y1));
+      end
+      if (i % 64 == 63) begin
+        end_pass("edge, reciprocal tables");
+      end
+    end
     finish_traffic("edge");
   endtask
 
