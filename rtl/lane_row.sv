@@ -65,7 +65,8 @@ module lane_row (
   assign last_window_col = $signed({4'b0000, width_m1});
 
   assign has_records = (col_high >= 10'sd0) && (col_low <= last_window_col);
-  assign one_col = (col_upper == col_lower) || (col_high <= 10'sd0) || (col_low >= last_window_col);
+  // In a window one column wide, a row that enters and leaves it through its side edges is one column too
+  assign one_col = (col_upper == col_lower) || (col_high <= 10'sd0) || (col_low >= last_window_col) || (width_m1 == 6'd0);
   assign beyond = col_low > last_window_col;
   assign upper_inside = (col_upper >= 10'sd0) && (col_upper <= last_window_col);
   assign lower_inside = (col_lower >= 10'sd0) && (col_lower <= last_window_col);
