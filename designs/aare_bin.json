@@ -62,7 +62,9 @@
       "+test=edge",
       "+test=full",
       "+test=reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=random +seed=67",
+      "+test=random +seed=945"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,7 +63,9 @@
       "+test=edge",
       "+test=full",
       "+test=reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=random +seed=67",
+      "+test=random +seed=945"
     ]
   },
   "spec": "doc/spec.rst",

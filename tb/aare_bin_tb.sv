@@ -703,9 +703,12 @@ module aare_bin_tb;
     end
 
     // Window in which the pass closed, for the opening of the next one
-    close_low = p.header_stalled ? open_low : cycle - 4;
-    close_high = cycle + 4;
-    open_low = close_low;
+    // A continuation keeps the configuration of the pass it continues, so a stop leaves the window alone.
+    if (!stopped) begin
+      close_low = p.header_stalled ? open_low : cycle - 4;
+      close_high = cycle + 4;
+      open_low = close_low;
+    end
   endfunction
 
   // Register effects at the edge that takes a request
