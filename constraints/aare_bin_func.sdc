@@ -5,6 +5,14 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# The scan enable is low in functional operation, as the partitions' own
+# functional constraints hold it, and the shift mode times the scan paths.
+# The layout flow alone leaves it free, so that hold repair sees the scan
+# paths too.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

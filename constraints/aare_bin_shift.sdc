@@ -21,7 +21,7 @@ set_load -pin_load 6 [all_outputs]
 # Every pin
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set timed_in [get_ports {rst_n seg_valid seg_data[*] seg_path_end hdr_ready lw*_ready reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
+set timed_in [get_ports {rst_n scan_en seg_valid seg_data[*] seg_path_end hdr_ready lw*_ready reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
 set_input_delay {*}$outside -max 2000 $timed_in
 set_input_delay {*}$outside -min 0 $timed_in
 set_output_delay {*}$outside -max 2000 [all_outputs]

@@ -20,7 +20,7 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [get_ports rbc_out*]
 set_load 3 [get_ports {hdr_valid hdr_data* lw*_valid lw*_slot* lw*_record* sts_* scan_out*}]
 
@@ -29,20 +29,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Record bus from lane 0 and its credits
-set_input_delay {*}$outside -max 768 [get_ports rb_in*]
+set_input_delay {*}$outside -max 469 [get_ports rb_in*]
 set_input_delay {*}$outside -min 20 [get_ports rb_in*]
-set_output_delay {*}$outside -max 326 [get_ports rbc_out*]
+set_output_delay {*}$outside -max 511 [get_ports rbc_out*]
 set_output_delay {*}$outside -min -40 [get_ports rbc_out*]
 
 # Headers and list-write channels to the port registers in the south channel
 set south_outputs [get_ports {hdr_valid hdr_data* lw*_valid lw*_slot* lw*_record*}]
-set_output_delay {*}$outside -max 297 $south_outputs
+set_output_delay {*}$outside -max 546 $south_outputs
 set_output_delay {*}$outside -min -40 $south_outputs
-set_input_delay {*}$outside -max 667 [get_ports {hdr_ready lw*_ready}]
+set_input_delay {*}$outside -max 335 [get_ports {hdr_ready lw*_ready}]
 set_input_delay {*}$outside -min 20 [get_ports {hdr_ready lw*_ready}]
 
-# Pass controller, reset tap and scan on the west edge
-set west_inputs [get_ports {rst_n ctl_* scan_en scan_in*}]
+# Pass controller commands on the west edge
+set_input_delay {*}$outside -max 335 [get_ports ctl_*]
+set_input_delay {*}$outside -min 20 [get_ports ctl_*]
+
+# Reset tap, scan and status on the west edge
+set west_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 667 $west_inputs
 set_input_delay {*}$outside -min 20 $west_inputs
 set_output_delay {*}$outside -max 297 [get_ports {sts_* scan_out*}]

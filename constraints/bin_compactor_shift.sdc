@@ -16,7 +16,7 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [get_ports rbc_out*]
 set_load 3 [get_ports {hdr_valid hdr_data* lw*_valid lw*_slot* lw*_record* sts_* scan_out*}]
 

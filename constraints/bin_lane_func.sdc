@@ -20,7 +20,7 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 # Lane 0 drives its status over the compactor to the pass controller.
 set_load 12 [get_ports sbc_out*]
@@ -30,27 +30,27 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Segment broadcast, in from the south and out to the north
-set_input_delay {*}$outside -max 768 [get_ports sb_in_*]
+set_input_delay {*}$outside -max 469 [get_ports sb_in_*]
 set_input_delay {*}$outside -min 20 [get_ports sb_in_*]
-set_output_delay {*}$outside -max 223 [get_ports sb_out_*]
+set_output_delay {*}$outside -max 511 [get_ports sb_out_*]
 set_output_delay {*}$outside -min -40 [get_ports sb_out_*]
 
 # Segment credits and status, in from the north and out to the south
-set_input_delay {*}$outside -max 768 [get_ports sbc_in*]
+set_input_delay {*}$outside -max 469 [get_ports sbc_in*]
 set_input_delay {*}$outside -min 20 [get_ports sbc_in*]
-set_output_delay {*}$outside -max 437 [get_ports sbc_out*]
+set_output_delay {*}$outside -max 511 [get_ports sbc_out*]
 set_output_delay {*}$outside -min -40 [get_ports sbc_out*]
 
 # Record bus, in from the north and out to the south
-set_input_delay {*}$outside -max 768 [get_ports rb_in*]
+set_input_delay {*}$outside -max 469 [get_ports rb_in*]
 set_input_delay {*}$outside -min 20 [get_ports rb_in*]
-set_output_delay {*}$outside -max 223 [get_ports rb_out*]
+set_output_delay {*}$outside -max 511 [get_ports rb_out*]
 set_output_delay {*}$outside -min -40 [get_ports rb_out*]
 
 # Record credits, in from the south and out to the north
-set_input_delay {*}$outside -max 768 [get_ports rbc_in*]
+set_input_delay {*}$outside -max 469 [get_ports rbc_in*]
 set_input_delay {*}$outside -min 20 [get_ports rbc_in*]
-set_output_delay {*}$outside -max 223 [get_ports rbc_out*]
+set_output_delay {*}$outside -max 511 [get_ports rbc_out*]
 set_output_delay {*}$outside -min -40 [get_ports rbc_out*]
 
 # Reset tap and scan on the west edge
@@ -58,9 +58,12 @@ set west_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 667 $west_inputs
 set_input_delay {*}$outside -min 20 $west_inputs
 
-# The lane index is tied off in the top and never switches, so it takes no
-# share of the cycle.
+# The lane index is tied to a constant in the top and never switches, so it
+# takes no share of the cycle. Its paths keep a bound of one cycle and no
+# hold check.
 set_input_delay {*}$outside -max 0 [get_ports lane_id*]
 set_input_delay {*}$outside -min 0 [get_ports lane_id*]
+set_max_delay 943 -ignore_clock_latency -from [get_ports lane_id*]
+set_false_path -hold -from [get_ports lane_id*]
 set_output_delay {*}$outside -max 297 [get_ports scan_out*]
 set_output_delay {*}$outside -min -40 [get_ports scan_out*]

@@ -63,13 +63,16 @@
       "+test=edge",
       "+test=full",
       "+test=reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=random +seed=67",
+      "+test=random +seed=945"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/aare_ref_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

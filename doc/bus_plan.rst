@@ -20,12 +20,12 @@ beyond the stack widens the channels between partitions up to 12 um, and any
 rest goes to the north channel. Partition corners snap to the 0.048 um pitch
 of M4 and M5, on which the partitions' pins lie.
 
-With the footprints of run ``t06`` (lane 153.216 x 67.5 um, compactor
-153.216 x 66.42 um) the stack needs 376.4 um with channels of 5 um between
+With the footprints of run ``t09`` (lane 153.216 x 68.04 um, compactor
+153.216 x 66.42 um) the stack needs 378.6 um with channels of 5 um between
 partitions, while a die 163.296 um wide must be 408.24 um high, so the
 channels between partitions open to their limit.
 
-.. list-table:: Floorplan of run ``t06``
+.. list-table:: Floorplan of run ``t09``
    :header-rows: 1
 
    * - Region
@@ -35,7 +35,7 @@ channels between partitions open to their limit.
    * - south channel
      - along the south edge
      - 163.296 x 12.000
-     - 30.4%
+     - 29.6%
    * - west channel
      - west edge, above the south channel
      - 10.032 wide
@@ -46,16 +46,16 @@ channels between partitions open to their limit.
      -
    * - channels between partitions
      - between each pair
-     - 11.964 to 11.988
+     - 11.964 to 11.976
      - no rows
    * - ``u_lane0`` to ``u_lane3``
      - stacked, lane 0 lowest
-     - 153.216 x 67.5 each
+     - 153.216 x 68.04 each
      -
    * - north channel
      - above lane 3
-     - 11.892
-     - 1.2% (ties only)
+     - 9.768
+     - 1.4% (ties and their buffers)
    * - east channel
      - east edge
      - 0.048
@@ -63,8 +63,9 @@ channels between partitions open to their limit.
 
 The outline is 163.296 x 408.24 um. Rows stand only in the south, west and
 north channels, and placement blockages cover the partitions, so the top's
-7,158 cells (1,064 um2 without taps and fill, 9.0% SLVT) stay in the
-channels. The north channel holds only the ties of lane 3's north inputs. The
+7,055 cells (1,055 um2 without taps and fill, 9.4% SLVT) stay in the
+channels. The north channel holds only the ties of lane 3's tied inputs and
+the buffers that placement hangs on their longer wires. The
 port stage of each stream sits in a region under its compactor slice, 2.5 um
 wider on each side than the stream's pins. The input queue, the pass
 controller with its broadcast register and the register block have no region
@@ -158,7 +159,7 @@ nets that join two partitions.
        partition's west edge, the long runs mostly on M7
      - none at 100 MHz
      - repair buffers in the west channel; ``scan_en`` drives a tree of
-       181 buffers in 8 levels to its 1,663 loads
+       191 buffers in 7 levels to its 1,663 loads (run ``t09``)
      - ``scan_in``, ``scan_out``, ``scan_en`` west
 
 Crossing a channel
@@ -182,37 +183,46 @@ Clock, reset and scan
 
 The clock enters at ``clk`` on the west edge near the south corner. Rows
 stand only in the channels, so the tree's trunk is a spine up the west
-channel: in run ``t06`` the root buffer stands near the pin, a second level
-at 134 um, and branches reach each partition's ``clk`` pin on its west edge
-through a leaf buffer beside it. The tree builder lines up each partition's
-latest register with the top's registers. The budgets count from mean
-arrivals, so after the tree the flow takes a partition's mean as its pin's
-arrival plus the middle of its view's clock tree paths, and adds a buffer on
-its ``clk`` pin while the partition is more than one buffer early. In run
-``t06`` the compactor got one buffer and the lanes none.
+channel: in run ``t09`` the root buffer stands near the pin, a second level
+at 101 um, a third at 98 um for lanes 0 and 1 and at 230 um for lanes 2 and
+3, and a leaf buffer in the west channel drives each partition's ``clk`` pin.
+The compactor's branch leaves the second level straight for its leaf at
+13 um. The tree builder lines up each partition's latest register with the
+top's registers, while the budgets count from mean arrivals. After the tree
+the flow therefore takes a partition's mean as its pin's arrival plus the
+middle of its view's clock tree paths, and may put one of six buffer sizes
+on its ``clk`` pin to bring that mean nearer an aim of 45 ps before the
+top's mean. In run ``t09`` every partition already lay 35 to 47 ps early by
+that estimate, and none got a buffer.
 
-.. list-table:: Mean clock arrival at the registers, flat timing of run ``t06`` (ps)
+.. list-table:: Mean clock arrival at the registers, flat timing of run ``t09`` (ps)
    :header-rows: 1
 
    * - Registers
      - Slow corner, late
      - Fast corner, early
    * - top
-     - 540.1
-     - 253.2
+     - 506.0
+     - 236.5
    * - ``u_compactor``
-     - 519.2
-     - 253.7
-   * - ``u_lane0``
-     - 516.1
-     - 251.2
-   * - ``u_lane1`` to ``u_lane3``
-     - 514.1 to 514.3
-     - 249.5 to 249.8
+     - 461.1
+     - 225.7
+   * - ``u_lane0`` to ``u_lane3``
+     - 467.3 to 474.5
+     - 225.4 to 234.9
 
-The partitions agree within 5 ps at the slow corner and 4 ps at the fast one.
-The top's own registers come 21 to 26 ps after the partitions' at the slow
-corner, which is a little more than the 20 ps that the budgets keep.
+The partitions agree within 14 ps at the slow corner and 10 ps at the fast
+one. The top's own registers come 32 to 45 ps after them at the slow corner
+and 2 to 11 ps after them at the fast one, which is more than the 20 ps of
+skew that the budgets keep. We keep it on purpose. With the partitions
+brought within 20 ps of the top (run ``t08``), the scan flights out of the
+lanes missed by 4 to 45 ps. Each of them runs from a lane 3 register through
+the lane's scan output, which carries about 117 ps of hold delay cells, and
+then 330 um down the west channel to a pin whose budget leaves 423 ps of the
+cycle inside the block. The scan inputs of the lanes, which run the same way
+upward, are the flights that the skew costs most, and both now meet (see
+Flight slacks). Every other flight from the top into a partition keeps
+199 ps or more.
 
 The reset passes the two pin registers and one tap register per partition,
 all within 7 um of the west edge, each tap placed by timing between the pin
@@ -507,102 +517,114 @@ shift mode every port has 2.0 ns, with the same hold budgets.
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
 
+With these budgets both partitions close after their ECO, extracted: the
+compactor with 38.6 ps of setup slack at SS (run ``r10``) and the lane with
+35.3 ps (run ``r09``). Every port group of either keeps at least 38 ps of
+setup slack. The tightest is the compactor's ``hdr_ready``, which runs
+through ten gates of the header queue's output logic, and the tightest
+output is its ``lw*_record`` at 50 ps.
+
+The lane index (``lane_id``) is tied to a constant in the top, so it takes
+no share of the cycle. Its paths are bounded to one cycle by a maximum delay
+and have no hold check (run ``r09``).
+
 Flight slacks
 -------------
 
 Flat timing reads both levels together: the top's routed netlist and
 parasitics, and each partition's final netlist with its own parasitics read
-into every copy (``make aare_bin-flat``). The functional mode uses the top's
-final constraints, so port budgets count from the top's own registers, with
-5% derates and 10% on the memories, whose views are typical only. Figures
-are from run ``t06``, with the partitions' views of the same time.
+into every copy (``make aare_bin-flat``). Each mode uses the top's
+constraints as the final layout writes them, so port budgets count from the
+top's own registers, with 5% derates and 10% on the memories, whose views are
+typical only. Both modes hold ``scan_en``, the functional mode at 0 like the
+partitions' own constraints and the shift mode at 1. Figures are from run
+``t09``, with the partitions' views of runs ``r07`` and ``r09``.
 
-.. list-table:: Worst slack of each flight in the functional mode, run ``t06`` (ps)
+.. list-table:: Worst slack of each flight in the functional mode, run ``t09`` (ps)
    :header-rows: 1
 
    * - Flight
      - Setup, slow corner
      - Hold, fast corner
    * - ``sb``, broadcast register to lane 0
-     - 426.2
-     - 69.5
+     - 322.3
+     - 76.7
    * - ``sb``, lane to lane
-     - 400.4
-     - 92.8
+     - 392.4
+     - 88.0
    * - ``sbc``, lane to lane
-     - 477.6
-     - 80.3
-   * - ``sbc``, lane 0 to the pass controller
-     - 457.0
-     - 71.7
-   * - ``rb``, lane to lane
-     - 366.3
-     - 101.3
-   * - ``rb``, lane 0 to the compactor
-     - 293.7
-     - 85.8
-   * - ``rbc``, compactor to lane 0
-     - 468.7
+     - 465.7
      - 88.8
+   * - ``sbc``, lane 0 to the pass controller
+     - 491.3
+     - 61.0
+   * - ``rb``, lane to lane
+     - 362.8
+     - 102.4
+   * - ``rb``, lane 0 to the compactor
+     - 270.7
+     - 91.3
+   * - ``rbc``, compactor to lane 0
+     - 454.9
+     - 82.3
    * - ``rbc``, lane to lane
-     - 404.6
-     - 106.8
+     - 400.0
+     - 98.4
    * - ``hdr``, compactor to port stage
-     - 141.7
-     - 46.0
+     - 155.9
+     - 44.5
    * - ``hdr``, port stage to pins
-     - 2.3
-     - 26.1
+     - 86.5
+     - 18.4
    * - ``lw0`` to ``lw3``, compactor to port stage
-     - 164.8
-     - 54.8
+     - 254.5
+     - 44.4
    * - ``lw0`` to ``lw3``, port stage to pins
-     - 25.3
-     - 28.1
+     - 34.5
+     - 21.5
    * - pass controller and compactor (``ctl``, ``sts``)
-     - 212.2
-     - 43.2
+     - 199.9
+     - 62.9
    * - reset taps
-     - 477.2
-     - 34.4
-   * - ``scan_en``
-     - -1597.7
-     - 112.6
-   * - scan chains of the partitions
-     - 3.0
-     - 18.5
+     - 508.3
+     - 56.9
+   * - scan inputs of the partitions
+     - 19.9
+     - 20.9
+   * - scan outputs of the partitions
+     - 2.2
+     - 52.0
    * - segment input
-     - 11.9
-     - 16.1
-   * - register port
-     - 9.2
+     - 14.3
      - 21.7
+   * - register port
+     - 10.7
+     - 11.2
 
-In the scan shift mode the chains of the partitions have 7,554 ps of setup
-slack and 14.4 ps of hold, and the top's own chains 7,734 ps and 13.4 ps.
+In the scan shift mode the scan inputs of the partitions have 7,600 ps of
+setup slack and 20.9 ps of hold, their scan outputs 7,579 ps and 52.0 ps,
+and the top's own chains 7,679 ps and 20.0 ps. The switch of ``scan_en``
+between shift and capture is timed there too, with its case analysis lifted,
+and has 6,024 ps of setup slack and 14.7 ps of hold at the shift clock.
 
-Every bus meets at its stations and layers. The one miss is ``scan_en`` in
-the functional mode. The top's functional constraints leave it free, while
-the partitions' own hold it at 0, so only flat timing sees its paths inside
-the partitions. The top delivers it to the compactor's pin 724 ps after the
-mean clock arrival, 57 ps past the compactor's input budget of 667 ps,
-because three hold buffers for the compactor's hold check on that pin sit in
-the top's part. Inside the compactor a chain of inserted buffers then takes
-about 1.4 ns to its clock gates, which no share of the top can make up.
-The tightest flights that meet are the port stage of the headers to its pins
-and the scan chain of lane 3 to ``scan_out[6]``. There the lane reaches its
-pin 229 ps after its clock and four repeaters take the next 130 ps over
-330 um, which leaves 3 ps.
+Every bus meets at its stations and layers. The tightest flights are the
+scan outputs of the lanes to the top's pins (2.2 ps, from a lane 3 register
+to ``scan_out[6]``), the register port (10.7 ps of setup and 11.2 ps of
+hold), the segment input and the scan inputs of the lanes. The first two
+depend on where the partitions' clocks stand against the top's (see Clock,
+reset and scan).
 
 Estimates and open points
 -------------------------
 
-- The drop figures rest on 40 mW per partition, an estimate.
+- The partitions' power in the drop analysis comes from their own sign-off
+  runs on the testbench's workload, and the memories' share of it rests on
+  the stated estimates per macro.
 - Flat timing includes the memories' paths inside the partitions by their
   typical-only views with a 10% derate, so slacks on those paths are
   estimates. None of the worst paths of the flights above starts or ends at
   a memory.
-- The top's registers are 21 to 26 ps later than the partitions' at the
-  slow corner, against a skew budget of 20 ps.
-- The lane height leaves no room: at 67.5 um the channels between partitions
-  and the north channel are within 0.11 um of their limit.
+- The partitions' registers stand 32 to 45 ps before the top's at the slow
+  corner, beyond the 20 ps of skew that the budgets keep.
+- A lane below 67.4 um high would push the north channel past its limit.
+  At 68.04 um it is 9.768 um wide.

@@ -11,7 +11,9 @@ Hand-off
 --------
 
 ``make handoff`` builds every view from the repository into
-``build/handoff/``.
+``build/handoff/``, with a list of their checksums (``SHA256SUMS``). The
+timing views, the written constraints and the parasitics come from the final
+layout of the top and the final views of the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -22,29 +24,40 @@ Hand-off
    * - layout
      - ``aare_bin.gds``
      - the top merged with the partitions' layouts; the SRAM macros are
-       the kit's abstract views
+       empty cells, since the kit has no layout for them
    * - abstract
      - ``aare_bin.lef``
-     - pins on the outline, M1 to M7 blocked over the block
+     - pins on the outline (signals on M4 and M5, supplies on M9); every
+       layer that the block uses, M1 to M9, is closed over it
    * - timing
      - ``aare_bin_SS.lib``, ``aare_bin_TT.lib``, ``aare_bin_FF.lib``
-     - one view per corner; figures that pass through the SRAMs rest on
-       their typical-only models and are estimates
+     - one view per corner, each written in a session of its own from the
+       functional constraints without their driving cells; ``scan_en`` is
+       held low there, so it has no arcs; figures that pass through the
+       SRAMs rest on their typical-only models and are estimates
    * - netlist
-     - ``aare_bin.v`` and each partition's netlist
-     - with scan chains
+     - ``aare_bin.v``, ``bin_lane.v``, ``bin_compactor.v``
+     - the top's routed netlist and each partition's, with scan chains
    * - parasitics
-     - ``aare_bin_<corner>.spef`` and each partition's
-     - extracted from the routed layouts
+     - ``aare_bin_<corner>.spef``, ``bin_lane_<corner>.spef``,
+       ``bin_compactor_<corner>.spef``
+     - extracted from the routed layouts; the kit has one set of
+       extraction rules, so the three corners' files hold the same values
    * - constraints
      - ``aare_bin_func.sdc``, ``aare_bin_shift.sdc``
-     - the block's port budgets by mode
-   * - partition abstracts and budgets
-     - ``bin_lane.lef``, ``bin_compactor.lef`` and their Liberty views
-     - budgets in the bus plan, Partition budgets
+     - the block's port budgets by mode, written from the final layout with
+       the register that the budgets count from named in each delay
+   * - partition abstracts
+     - ``bin_lane.lef``, ``bin_compactor.lef``, ``bin_lane_<corner>.lib``,
+       ``bin_compactor_<corner>.lib``
+     - the views that the top was built and timed with
+   * - budgets
+     - ``bus_plan.rst``
+     - the bus plan, whose section Partition budgets gives each
+       partition's port delays and loads
    * - pin file
      - ``aare_bin.pins``
-     - every port's edge and order
+     - every port's edge, layer and order
 
 Pins
 ----

@@ -26,7 +26,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer M6 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
   -output_drc $::env(STAGE_OUT).drc.rpt
 
 extract

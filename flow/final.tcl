@@ -2,6 +2,11 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 
+# The M5 strips along the macros' pin edges only steer the router.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} { odb::dbObstruction_destroy $obstruction }
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -31,6 +31,27 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Macro pin access
+# The macros' M4 pins lie 24 nm from the ends of their own M4 supply stripes,
+# so a via dropped onto a pin from M5 breaks the spacing rules there. M5 is
+# blocked over a narrow strip along each pin edge, and the router enters the
+# pins on M4 from the side.
+set pin_edge_reach [dbu 0.05]
+set pin_depth [dbu 0.024]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set west [expr {[$box xMin] - $pin_edge_reach}]
+    set east [expr {[$box xMin] + $pin_depth + $pin_edge_reach}]
+  } else {
+    set west [expr {[$box xMax] - $pin_depth - $pin_edge_reach}]
+    set east [expr {[$box xMax] + $pin_edge_reach}]
+  }
+  odb::dbObstruction_create $block $m5 $west [$box yMin] $east [$box yMax]
+}
+
 # Every supply pin on its net, and each net whole
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

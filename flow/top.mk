@@ -69,8 +69,27 @@ aare_bin-check: $(TOP_BUILD)/9_final.odb scripts/check_top_floorplan.py
 		> $(TOP_BUILD)/logs/check.log 2>&1 || { cat $(TOP_BUILD)/logs/check.log; exit 1; }
 	cat $(TOP_BUILD)/logs/check.log
 
+# Constraints of each mode as the final layout resolves their reference register, for flat timing and the hand-off
+$(TOP_BUILD)/aare_bin_%.sdc: $(TOP_BUILD)/9_final.odb flow/top/modes.tcl constraints/aare_bin_%.sdc
+	$(call layout,aare_bin,top/modes,$(TOP_BUILD)/9_final.odb,$(TOP_BUILD)/aare_bin_$*,SDC=constraints/aare_bin_$*.sdc)
+TOP_MODE_SDC := $(TOP_BUILD)/aare_bin_func.sdc $(TOP_BUILD)/aare_bin_shift.sdc
+
+# Abstract and timing views of the top, each corner in a session of its own
+TOP_VIEWS_SDC := $(TOP_BUILD)/views/aare_bin_views.sdc
+$(TOP_VIEWS_SDC): constraints/aare_bin_func.sdc
+	mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+top_view = $(call layout,aare_bin,top/views,$(TOP_BUILD)/9_final.odb,$(TOP_BUILD)/views/aare_bin_$(1),CORNER=$(1) VIEWS_SDC=$(TOP_VIEWS_SDC))
+TOP_VIEW_INPUTS := $(TOP_BUILD)/9_final.odb flow/top/views.tcl flow/top/settings.tcl $(TOP_VIEWS_SDC)
+$(TOP_BUILD)/views/aare_bin_SS.lib $(TOP_BUILD)/views/aare_bin.lef &: $(TOP_VIEW_INPUTS)
+	$(call top_view,SS)
+$(TOP_BUILD)/views/aare_bin_TT.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,TT)
+$(TOP_BUILD)/views/aare_bin_FF.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,FF)
+
 # Flat timing across both levels with extracted parasitics, every bus flight at SS and FF
-TOP_FLAT_INPUTS := $(TOP_BUILD)/9_final.odb scripts/flat_timing.tcl constraints/aare_bin_shift.sdc \
+TOP_FLAT_INPUTS := $(TOP_BUILD)/9_final.odb scripts/flat_timing.tcl $(TOP_MODE_SDC) \
 	$(LANE_VIEWS)/bin_lane.v $(LANE_VIEWS)/bin_lane_SS.spef $(LANE_VIEWS)/bin_lane_FF.spef \
 	$(COMPACTOR_VIEWS)/bin_compactor.v $(COMPACTOR_VIEWS)/bin_compactor_SS.spef $(COMPACTOR_VIEWS)/bin_compactor_FF.spef
 aare_bin-flat: $(TOP_FLAT_INPUTS)
@@ -80,3 +99,36 @@ aare_bin-flat: $(TOP_FLAT_INPUTS)
 			> $(TOP_BUILD)/flat/flat_$$mode.log 2>&1 || failed=1; \
 		cat $(TOP_BUILD)/flat/flights_$$mode.rpt || failed=1; \
 	done; exit $$failed
+
+# Hand-off to chip integration: the top's views, the partitions' abstracts and the budgets
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP := $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.lef \
+	$(foreach corner,SS TT FF,$(TOP_BUILD)/views/aare_bin_$(corner).lib $(TOP_BUILD)/aare_bin_$(corner).spef) \
+	$(TOP_BUILD)/aare_bin.v $(TOP_MODE_SDC) flow/top/aare_bin.pins
+partition_handoff = $(2)/$(1).lef $(2)/$(1).v $(foreach corner,SS TT FF,$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef)
+HANDOFF_PARTITIONS := $(call partition_handoff,bin_lane,$(LANE_VIEWS)) $(call partition_handoff,bin_compactor,$(COMPACTOR_VIEWS))
+.PHONY: handoff
+handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) doc/bus_plan.rst
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $^ $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+
+# Sign-off of every level, built from the sources, then the project's own checks. Each level's verdict
+# stands in build/signoff_LEVEL.log; the target fails unless every level says SIGNOFF PASS and every
+# check passes. The levels run one after the other, since a whole run takes most of the machine.
+SIGNOFF_LEVELS := bin_lane bin_compactor aare_bin
+# Own checks, as make targets
+SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check
+.PHONY: signoff
+signoff: $(foreach level,$(LEVELS),$(level)-views) aare_bin-views
+	failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1; \
+		tail -1 $(BUILD)/signoff_$$level.log; \
+		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check STAGE=6_final || { echo "$$check failed"; failed=1; }; \
+	done; \
+	exit $$failed

@@ -6,3 +6,18 @@ r05,bin_compactor,detailed route,-106.9,-31517.3,4.0,not read,about 1200 (stoppe
 r05,bin_compactor,final,-124.2,-27925.1,6.6,not read,2575,4253.4,22668,61.6,keep-out 3.24 um; die 153.216 x 77.76 um
 r06,bin_compactor,final,-96.1,-22986.0,7.2,0 (no line after the first routes),2684,4202.3,21472,60.6,keep-out 1.08 um; die 153.216 x 66.42 um
 r06,bin_lane,final,-20.1,-36.8,10.6,1,0,4248.3,30187,59.2,lane RTL of commit 89ee59b with later edits; die 153.216 x 69.12 um
+r07,bin_compactor,final,32.5,0.0,10.8,0,0,4172.0,21652,60.2,new port budgets and M5 blocked along the banks' pin edges (r08); extracted after the ECO
+r08,bin_compactor,detailed route (3 rounds),not read,not read,not read,0,1,4133.4,20990,59.6,probe on the global route of r07; 2847 violations with the pin-edge strips removed
+r09,bin_lane,final,40.5,0.0,10.1,0,0,4159.7,29578,59.3,lane RTL of commit 96f2c89; lane_id bounded by set_max_delay; die 153.216 x 68.04 um; 26144 placed cells
+t04,aare_bin,global route (stopped in detailed route),-3810.9,not read,-804.7,1373902,not read,not read,not read,not read,port-stage regions to the midpoints fenced the south channel; throwaway compactor abstract
+t04,aare_bin,final,-10.8,not read,11.3,not read,0,not read,not read,not read,narrow port regions and no repair between partitions; lane 69.12 um; slack of the top with the partitions by their views
+t05,aare_bin,final,9.0,not read,12.6,not read,0,not read,not read,not read,twice the width on 204 wrapping flights; no slew violation (35 before)
+t06,aare_bin,final,2.3,0.0,13.2,1 gcell edge,0,1064.4,7158,30.4 (south channel),clock balance buffer on the compactor; lane 67.5 um; flat timing meets on every bus flight and misses on scan_en
+t08,aare_bin,final,-45.1,-3539.7,11.4,not read,0,not read,not read,not read,scan_en held at 0 in the functional mode; clock aim 0 ps; flat: scan outputs -44.7 and register port -34.5
+t08,aare_bin,final,-19.3,-27.1,14.8,not read,0,not read,not read,not read,one BUFx4 on each clk pin when 40 ps early (as t06); flat: scan outputs -18.9
+t08,aare_bin,final,-9.7,-9.7,11.2,not read,0,not read,not read,not read,clock aim 12 ps; flat: scan outputs -9.3
+t08,aare_bin,final,-12.3,-12.3,11.3,not read,0,not read,not read,not read,clock aim 18 ps; flat: scan outputs -11.9
+t08,aare_bin,final,-4.6,-4.6,11.2,not read,0,not read,not read,not read,clock aim 28 ps; flat: scan outputs -4.1
+t08,aare_bin,final,12.2,0.0,7.4,1 gcell edge,0,1044.1,6882,28.5 (south channel),clock aim 45 ps (no buffer); flat timing meets on every flight
+r10,bin_compactor,sign-off,38.6,0.0,10.5,0,0,4172.0,21652,60.2,detailed routing from M2; SIGNOFF PASS (sign-off's slack +44.1 and +10.5 ps)
+r10,bin_lane,sign-off,35.3,0.0,10.2,1,0,4134.1,29375,59.6,lane RTL of commit 0a3e430; detailed routing from M2; 25812 placed cells; SIGNOFF PASS (sign-off's slack +42.7 and +9.8 ps)

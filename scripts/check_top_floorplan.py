@@ -48,7 +48,7 @@ def read_lef_sizes(paths):
 
 def read_def(path):
     text = open(path).read()
-    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "nets": []}
+    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "nets": [], "connections": {}}
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     design["units"] = float(match.group(1))
     units = design["units"]
@@ -84,9 +84,14 @@ def read_def(path):
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for entry in section.split(";\n"):
-        if "ROUTED" not in entry:
+        if not entry.strip():
             continue
         name = re.search(r"-\s+(\S+)", entry).group(1)
+        head = entry.split("+", 1)[0]
+        design["connections"][name] = [(inst.replace("\\", ""), pin)
+                                       for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        if "ROUTED" not in entry:
+            continue
         routing = entry[entry.index("ROUTED"):]
         for path in re.split(r"\bNEW\b|\bROUTED\b", routing):
             words = path.replace("(", " ( ").replace(")", " ) ").split()
@@ -214,6 +219,13 @@ def main():
             fail(f"a row at ({x:.3f}, {y:.3f}) lies outside the south, west and north channels")
             continue
         row_area[region] += length * 0.27
+    # Buffers that a tie drives hold a constant too, where the tie is far from its pin.
+    tie_held = set()
+    for connections in design["connections"].values():
+        if any(components.get(inst, ("",))[0].startswith("TIE") for inst, _ in connections):
+            tie_held.update(inst for inst, pin in connections if pin == "A"
+                            and components.get(inst, ("",))[0].startswith("BUF"))
+
     cell_area = {"south": 0.0, "west": 0.0, "north": 0.0}
     cells = slvt = 0
     for name, (master, x, y, orient) in components.items():
@@ -232,8 +244,8 @@ def main():
         if filler:
             continue
         cell_area[region] += w * h
-        if region == "north" and not master.startswith(("TIE", "TAPCELL")):
-            fail(f"cell {name} ({master}) in the north channel, which holds only ties")
+        if region == "north" and not master.startswith(("TIE", "TAPCELL")) and name not in tie_held:
+            fail(f"cell {name} ({master}) in the north channel, which holds only ties and their buffers")
         if "WELLTAP" in kind or master.startswith("TAPCELL"):
             continue
         cells += 1

@@ -26,15 +26,11 @@ foreach {corner name} {slow SS fast FF} {
   }
 }
 
-# Constraints of the top for the mode, with the tree built in both levels. In the functional mode the
-# top's final constraints are read, whose port budgets count from the mean clock arrival at the top's
-# own registers as at sign-off; read afresh here, that mean would take in every partition's register.
+# Constraints of the top for the mode as the final layout writes them, whose port budgets count from the
+# mean clock arrival at the top's own registers as at sign-off; read afresh here, that mean would take in
+# every partition's register.
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_sdc $results/aare_bin_func.sdc
-} else {
-  read_sdc constraints/aare_bin_$mode.sdc
-}
+read_sdc $results/aare_bin_$mode.sdc
 set_propagated_clock [all_clocks]
 # The memories have only a typical view, so they take 10% either way.
 set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
@@ -44,7 +40,8 @@ set_timing_derate -late 1.10 -cell_delay $memories
 
 # Flights: name, then the options that select its paths. Scan shift times only the chains.
 set shift_flights {
-  "scan chains of the partitions"         {-through {u_lane*/scan_in* u_lane*/scan_out* u_compactor/scan_in* u_compactor/scan_out*}}
+  "scan inputs of the partitions"         {-through {u_lane*/scan_in* u_compactor/scan_in*}}
+  "scan outputs of the partitions"        {-through {u_lane*/scan_out* u_compactor/scan_out*}}
   "scan chains of the top"                {-through {scan_in[10] scan_in[11] scan_out[10] scan_out[11]}}
 }
 set func_flights {
@@ -76,8 +73,8 @@ set func_flights {
   "lw3: port register to pins"            {-through lw3_*}
   "ctl: pass controller and compactor"    {-through {u_compactor/ctl_* u_compactor/sts_*}}
   "reset taps"                            {-through {u_lane*/rst_n u_compactor/rst_n}}
-  "scan_en"                               {-through {u_lane*/scan_en u_compactor/scan_en}}
-  "scan chains of the partitions"         {-through {u_lane*/scan_in* u_lane*/scan_out* u_compactor/scan_in* u_compactor/scan_out*}}
+  "scan inputs of the partitions"         {-through {u_lane*/scan_in* u_compactor/scan_in*}}
+  "scan outputs of the partitions"        {-through {u_lane*/scan_out* u_compactor/scan_out*}}
   "segment input"                         {-through {seg_valid seg_data* seg_path_end seg_ready}}
   "register port"                         {-through {reg_*}}
 }
@@ -101,38 +98,69 @@ proc flight_slack {options delay corner detail} {
   return [format "%.1f" [get_property $worst slack]]
 }
 
+# Both modes hold scan_en, but the tester switches it between shift and capture at the shift clock. Its
+# own flight is therefore timed in the shift mode with the case analysis lifted.
+set scan_enable_flights {
+  "scan_en at the shift clock"            {-from scan_en}
+}
+
+# One flight's line in the table, and the number of its sides that miss or are unconstrained
+proc time_flight {name options} {
+  global detail table
+  puts $detail "==== $name, setup at the slow corner"
+  set setup [flight_slack $options max slow $detail]
+  puts $detail "==== $name, hold at the fast corner"
+  set hold [flight_slack $options min fast $detail]
+  puts $table [format "%-40s %12s %12s" $name $setup $hold]
+  set missed 0
+  foreach slack [list $setup $hold] {
+    if {![string is double -strict $slack] || $slack < 0} { incr missed }
+  }
+  return $missed
+}
+
 set detail [open $out/flights_paths_$mode.rpt w]
 set table [open $out/flights_$mode.rpt w]
 puts $table "Flights in the $mode mode"
 puts $table [format "%-40s %12s %12s" "flight" "setup SS ps" "hold FF ps"]
 set missed 0
 foreach {name options} $flights {
-  puts $detail "==== $name, setup at the slow corner"
-  set setup [flight_slack $options max slow $detail]
-  puts $detail "==== $name, hold at the fast corner"
-  set hold [flight_slack $options min fast $detail]
-  puts $table [format "%-40s %12s %12s" $name $setup $hold]
-  foreach slack [list $setup $hold] {
-    if {![string is double -strict $slack] || $slack < 0} { incr missed }
+  incr missed [time_flight $name $options]
+}
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach {name options} $scan_enable_flights {
+    incr missed [time_flight $name $options]
   }
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Clock arrival at the registers of each level: late at the slow corner, early at the fast one
 puts $table ""
-puts $table [format "%-12s %8s %22s %22s" "registers" "count" "SS late mean (range)" "FF early mean (range)"]
+puts $table [format "%-12s %8s %22s %22s %10s" "registers" "count" "SS late mean (range)" "FF early mean (range)" "no clock"]
+# Registers behind a clock gate that tied inputs and the mode's constants hold off (lane 3's inputs from
+# the north) get no clock, and are counted apart.
 set arrivals {}
+set unclocked {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set level [expr {[regexp {^(u_lane[0-3]|u_compactor)/} $name -> instance] ? $instance : "top"}]
-  dict lappend arrivals $level [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || abs($late) > 1e9 || abs($early) > 1e9} {
+    dict incr unclocked $level
+    continue
+  }
+  dict lappend arrivals $level [list $late $early]
 }
 foreach level {top u_compactor u_lane0 u_lane1 u_lane2 u_lane3} {
   set late [lmap pair [dict get $arrivals $level] { lindex $pair 0 }]
   set early [lmap pair [dict get $arrivals $level] { lindex $pair 1 }]
   set count [llength $late]
-  puts $table [format "%-12s %8d %8.1f (%5.1f-%5.1f) %8.1f (%5.1f-%5.1f)" $level $count \
+  puts $table [format "%-12s %8d %8.1f (%5.1f-%5.1f) %8.1f (%5.1f-%5.1f) %10d" $level $count \
     [expr {[tcl::mathop::+ {*}$late] / $count}] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-    [expr {[tcl::mathop::+ {*}$early] / $count}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+    [expr {[tcl::mathop::+ {*}$early] / $count}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+    [expr {[dict exists $unclocked $level] ? [dict get $unclocked $level] : 0}]]
 }
 
 # Whole design, both corners

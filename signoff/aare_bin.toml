@@ -13,12 +13,14 @@ name = "bin_lane"
 lef = "build/bin_lane/views/bin_lane.lef"
 gds = "build/bin_lane/views/bin_lane.gds"
 lib = { slow = "build/bin_lane/views/bin_lane_SS.lib", typical = "build/bin_lane/views/bin_lane_TT.lib", fast = "build/bin_lane/views/bin_lane_FF.lib" }
+report = "build/signoff_bin_lane/report.json"
 
 [[macro]]
 name = "bin_compactor"
 lef = "build/bin_compactor/views/bin_compactor.lef"
 gds = "build/bin_compactor/views/bin_compactor.gds"
 lib = { slow = "build/bin_compactor/views/bin_compactor_SS.lib", typical = "build/bin_compactor/views/bin_compactor_TT.lib", fast = "build/bin_compactor/views/bin_compactor_FF.lib" }
+report = "build/signoff_bin_compactor/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -15,7 +15,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 
 # The tree builder lines up each partition's latest register with the top's registers, but the budgets
 # count from mean arrivals. A partition's mean is taken as its clk pin's arrival plus the middle of its
-# view's clock tree paths, derated late, and buffers on its clk pin bring that mean to the top's.
+# view's clock tree paths, derated late, and buffers on its clk pin bring that mean near its aim, a set
+# time before the top's mean.
 proc clock_tree_middle {file} {
   set text [read [set channel [open $file]]]
   close $channel
@@ -50,15 +51,36 @@ set late_derate 1.05
 foreach name [list u_compactor {*}$lane_order] {
   set level [[[$block findInst $name] getMaster] getName]
   set middle [expr {$late_derate * [clock_tree_middle [dict get $partition_views $level]/${level}_SS.lib]}]
-  for {set added 0} {$added < $clock_balance_buffers} {incr added} {
-    set pin [get_pins $name/clk]
-    set mean [expr {[pin_clock_arrival $name/clk] + $middle}]
-    if {$top_mean - $mean < $clock_balance_step} break
-    insert_buffer -buffer_cell $clock_balance_cell -load_pins [list $pin] -buffer_name clkbalance_$name -net_name clkbalance_$name
+  set gap [expr {$top_mean - [pin_clock_arrival $name/clk] - $middle}]
+  set added {}
+  while {[llength $added] < $clock_balance_buffers && $gap - $clock_balance_aim > $clock_balance_least} {
+    set buffer [insert_buffer -buffer_cell [lindex $clock_balance_cells 0] -load_pins [get_pins $name/clk] \
+      -buffer_name clkbalance_$name -net_name clkbalance_$name]
+    set buffer_name [get_full_name $buffer]
+
+    # Of the balance cells, the one that leaves the gap nearest the aim stays
+    set best {}
+    foreach cell $clock_balance_cells {
+      replace_cell $buffer_name $cell
+      estimate_parasitics -placement
+      set left [expr {$top_mean - [pin_clock_arrival $name/clk] - $middle}]
+      puts [format "%-12s %s on clk leaves %.1f ps" $name $cell $left]
+      if {![llength $best] || abs($left - $clock_balance_aim) < abs([lindex $best 1] - $clock_balance_aim)} {
+        set best [list $cell $left]
+      }
+    }
+    if {abs([lindex $best 1] - $clock_balance_aim) >= abs($gap - $clock_balance_aim)} {
+      remove_buffers [list $buffer_name]
+      estimate_parasitics -placement
+      break
+    }
+    replace_cell $buffer_name [lindex $best 0]
     estimate_parasitics -placement
+    lappend added [lindex $best 0]
+    set gap [expr {$top_mean - [pin_clock_arrival $name/clk] - $middle}]
   }
-  set mean [expr {[pin_clock_arrival $name/clk] + $middle}]
-  puts [format "%-12s mean late clock arrival %.1f ps, %d buffers added" $name $mean $added]
+  puts [format "%-12s mean late clock arrival %.1f ps, %.1f ps before the top's, buffers added: %s" $name \
+    [expr {$top_mean - $gap}] $gap [expr {[llength $added] ? [join $added] : "none"}]]
 }
 
 # Port budgets follow the built tree

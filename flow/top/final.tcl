@@ -12,7 +12,6 @@ foreach corner {SS FF TT} {
   write_spef $build/aare_bin_$corner.spef
 }
 write_verilog $build/aare_bin.v
-write_sdc $build/aare_bin_func.sdc
 
 # Timing at both corners
 foreach corner {slow fast} {
@@ -66,10 +65,18 @@ foreach inst [$block getInsts] {
 foreach {net_name volts} [list VDD $supply_volts VSS 0.0] {
   set sources $reports/sources_$net_name.txt
   set file [open $sources w]
+  # The analysis takes square sources, so each pin shape becomes a row of squares as wide as the strap.
   foreach bpin [[$block findBTerm $net_name] getBPins] {
     foreach box [$bpin getBoxes] {
-      set size [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
-      puts $file [format "%.3f, %.3f, %.3f, %.3f" [microns [$box xCenter]] [microns [$box yCenter]] [microns $size] $volts]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set size [expr {min($width, $height)}]
+      for {set step 0} {($step + 1) * $size <= max($width, $height)} {incr step} {
+        set along [expr {($step + 0.5) * $size}]
+        set x [expr {$width < $height ? [$box xCenter] : [$box xMin] + $along}]
+        set y [expr {$width < $height ? [$box yMin] + $along : [$box yCenter]}]
+        puts $file [format "%.3f, %.3f, %.3f, %.3f" [microns $x] [microns $y] [microns $size] $volts]
+      }
     }
   }
   close $file

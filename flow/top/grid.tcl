@@ -32,8 +32,8 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Supply pins stand for pads on a 50 um grid for each rail. Both rails share the rows, VSS sits half a
-# pitch east of VDD, and the pads together are centred on the die. Each pin lies on the M9 strap
-# nearest the pad's centre.
+# pitch east of VDD, and the pads together are centred on the die. A pad's pin takes in every M9 strap
+# of its rail that the pad covers.
 set m9 [[ord::get_db_tech] findLayer M9]
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
@@ -56,18 +56,21 @@ foreach {net_name shift} [list VDD 0.0 VSS $half_pitch] {
   }
   set straps [lsort -unique $straps]
   set pads 0
+  set half_width [expr {round($pad_length * $dbu / 2)}]
   for {set pad_x [expr {$first_x + $shift}]} {$pad_x < $die_width} {set pad_x [expr {$pad_x + $pad_pitch}]} {
-    set best ""
+    set covered {}
     foreach strap $straps {
-      set distance [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2.0 - $pad_x * $dbu)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$strap] }
+      set middle [expr {([lindex $strap 0] + [lindex $strap 1]) / 2.0}]
+      if {abs($middle - $pad_x * $dbu) <= $half_width} { lappend covered $strap }
     }
-    lassign $best distance x_low x_high
+    if {![llength $covered]} { error "no $net_name strap under the pad at x = $pad_x um" }
     for {set pad_y $first_y} {$pad_y < $die_height} {set pad_y [expr {$pad_y + $pad_pitch}]} {
-      set half [expr {min(round($pad_length * $dbu / 2), round($pad_y * $dbu), round(($die_height - $pad_y) * $dbu))}]
+      set half [expr {min($half_width, round($pad_y * $dbu), round(($die_height - $pad_y) * $dbu))}]
       set center [expr {round($pad_y * $dbu)}]
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $m9 $x_low [expr {$center - $half}] $x_high [expr {$center + $half}]
+      foreach strap $covered {
+        odb::dbBox_create $bpin $m9 [lindex $strap 0] [expr {$center - $half}] [lindex $strap 1] [expr {$center + $half}]
+      }
       $bpin setPlacementStatus FIRM
       incr pads
     }

@@ -129,7 +129,9 @@ proc stitch_chain {chain outward back} {
 stitch_chain 10 $south_out $south_back
 stitch_chain 11 $west_out $west_back
 
-# Buffering and legal places
+# Buffering and legal places. Every input gets a buffer of its own, which the repairs leave in place; the
+# outputs come from the port stages' registers and the partitions' buffered pins.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -8,6 +8,10 @@ set partition_views [dict create \
   bin_compactor $::env(COMPACTOR_VIEWS)]
 set_thread_count $::env(THREADS)
 
+# Constraints: the functional mode holds scan_en low, which the layout leaves
+# free so that hold repair sees the scan paths.
+set ::scan_enable_free 1
+
 # Floorplan
 set aspect_ratio 2.5
 set channel_south 12.0
@@ -32,8 +36,8 @@ set pin_group_gap 1.0
 # Power grid
 set rail_width 0.018
 set strap_m7 {width 0.544 spacing 0.448 pitch 5.184 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
-set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+set strap_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set strap_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
 set pad_pitch 50.0
 set pad_length 16.0
 
@@ -46,8 +50,11 @@ set place_density 0.45
 set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 20
-set clock_balance_cell BUFx4_ASAP7_75t_R
-set clock_balance_step 40.0
+set clock_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The partitions stay well before the top's registers, past the 20 ps of skew that the budgets keep,
+# because the scan flights out of the lanes to the top's pins need it and those into the lanes can spare it.
+set clock_balance_aim 45.0
+set clock_balance_least 10.0
 set clock_balance_buffers 4
 
 # Timing repair
@@ -60,8 +67,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set partition_blocked_layers {M1 M2 M3 M4 M5 M6}
 
-# Drop analysis: the partitions' power at the typical corner, an estimate until their own runs give it
-set partition_power_mw {bin_lane 40.0 bin_compactor 40.0}
+# Drop analysis: the partitions' power from their own sign-off runs on the testbench's workload
+set partition_power_mw {bin_lane 49.21 bin_compactor 70.7}
 set supply_volts 0.70
 
 # Fill
