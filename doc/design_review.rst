@@ -377,6 +377,48 @@ the separate latency testbench.
        lane is over the estimate because of its setup, not its walkers.
      - The trial-synthesis and throughput figures in the walker run record
        (r00).
+   * - R25
+     - One pass a path; path A's end command is consumed by lanes 0, 1
+       and 3, then lane 2 fills a store with segments still queued. A
+       continuation with no end left hangs, or bins path B with path A.
+     - serious
+     - Already handled: only a configuration clears a lane's ended flag,
+       and the controller carries a sent end into the continuation,
+       which goes straight to drain behind it (the specification, Drain
+       and Continuation).
+     - ``+test=full``, third case (stop during the drain after an end).
+   * - R26
+     - A pass cut by a full store restarts its slots at 0 and overwrites
+       the first pass's lists, and nothing at the ports marks the cut.
+     - serious
+     - Already handled: a pass-end header with the stopped bit follows
+       the last list-write beat, the continuation's headers carry the
+       continuation bit, its base follows the first pass's records, and
+       the consumer adds windings before the fill rule (R20, R22).
+     - ``+test=full`` checks the bits, bases and the sum of windings.
+   * - R27
+     - An edge from (32, 0) to (0, 32) pixels crosses the top of row 1 at
+       x = 16, exactly on the edge between columns 0 and 1. The crossing
+       rule takes the column of that point, 1, and puts the crossing in
+       tile 2, so tile (1, 1), which lies wholly inside the shape, gets a
+       zero-length record and a backdrop of 0. The mirrored edge from
+       (0, 0) to (32, 32) is right under the same rule.
+     - serious
+     - Still open. The fix is to take the column that the segment
+       occupies just below the row's top edge, which for a point on a
+       column edge and a segment moving left is one column further left.
+       It changes the specification, the lane's row arithmetic and the
+       reference model, and was not made before the partitions' sign-off.
+     - A directed case of both diagonals through tile corners in
+       ``+test=edge``, to be added with the fix.
+   * - R28
+     - The top's IR analysis might carry only the top's own cells, while
+       the partitions draw nearly all the current.
+     - serious
+     - Handled by the sign-off command, which loads each hardened block
+       with the power of its own run (lane 49 mW, compactor 71 mW); not
+       yet seen, because the top's run could not read its parasitics.
+     - The top's sign-off item ir, open in the pending list.
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16
