@@ -99,6 +99,10 @@ $(BUILD)/$(1)/views/$(1)_TT.lib: $(BUILD)/$(1)/stamps/views
 	$$(call layout,$(1),views,$(BUILD)/$(1)/$(1).odb,$(BUILD)/$(1)/views/$(1)_FF,CORNER=FF VIEWS_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc)
 	$$(call layout,$(1),views,$(BUILD)/$(1)/$(1).odb,$(BUILD)/$(1)/views/$(1)_TT,CORNER=TT VIEWS_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc)
 
+# The session of the last corner writes the other corners' views before it
+$(BUILD)/$(1)/views/$(1)_SS.lib $(BUILD)/$(1)/views/$(1)_FF.lib $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
+		$(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).spef): $(BUILD)/$(1)/views/$(1)_TT.lib ;
+
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/$(1).odb flow/merge_gds.py FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/stamps/gds

@@ -44,6 +44,8 @@ aare_bin-place: $(TOP_BUILD)/4_place.odb
 aare_bin-cts: $(TOP_BUILD)/5_cts.odb
 aare_bin-route: $(TOP_BUILD)/6_route.odb
 aare_bin-eco: $(TOP_BUILD)/8_eco.odb
+# The final stage writes the netlist and the parasitics of each corner
+$(TOP_BUILD)/aare_bin.v $(foreach corner,SS TT FF,$(TOP_BUILD)/aare_bin_$(corner).spef): $(TOP_BUILD)/9_final.odb ;
 aare_bin-final: $(TOP_BUILD)/9_final.odb
 
 # Hand-off: merged GDS and a picture for the README
