@@ -17,6 +17,8 @@ endef
 # goes on past shorts.
 export LAYOUT_SKEW_BOUND := -max_skew
 export LAYOUT_EXTRACT_PAST_FAULTS := -allow_connection_faults
+# Repairs that rebuild logic may otherwise take in a port's own buffer.
+export LAYOUT_KEEP_PORT_BUFFERS := -keep_port_buffers 1
 
 # One layout stage: $(call layout,level,script,input,output stem[,more environment])
 layout = mkdir -p $(dir $(4))logs && DESIGN=$(1) STAGE_IN=$(3) STAGE_OUT=$(4) SDC=constraints/$(1)_func.sdc $(5) \
