@@ -20,8 +20,8 @@ beyond the stack widens the channels between partitions up to 12 um, and any
 rest goes to the north channel. Partition corners snap to the 0.048 um pitch
 of M4 and M5, on which the partitions' pins lie.
 
-With the footprints of run ``t09`` (lane 153.216 x 68.04 um, compactor
-153.216 x 66.42 um) the stack needs 378.6 um with channels of 5 um between
+With the footprints of run ``t09`` (lane 153.216 x 67.5 um, compactor
+153.216 x 66.42 um) the stack needs 376.4 um with channels of 5 um between
 partitions, while a die 163.296 um wide must be 408.24 um high, so the
 channels between partitions open to their limit.
 
@@ -35,27 +35,27 @@ channels between partitions open to their limit.
    * - south channel
      - along the south edge
      - 163.296 x 12.000
-     - 29.6%
+     - 31.4%
    * - west channel
      - west edge, above the south channel
      - 10.032 wide
-     - 20.6%
+     - 21.4%
    * - ``u_compactor``
      - above the south channel
      - 153.216 x 66.42
      -
    * - channels between partitions
      - between each pair
-     - 11.964 to 11.976
+     - 11.964 to 11.988
      - no rows
    * - ``u_lane0`` to ``u_lane3``
      - stacked, lane 0 lowest
-     - 153.216 x 68.04 each
+     - 153.216 x 67.5 each
      -
    * - north channel
      - above lane 3
-     - 9.768
-     - 1.4% (ties and their buffers)
+     - 11.892
+     - 1.2% (ties and their buffers)
    * - east channel
      - east edge
      - 0.048
@@ -63,7 +63,7 @@ channels between partitions open to their limit.
 
 The outline is 163.296 x 408.24 um. Rows stand only in the south, west and
 north channels, and placement blockages cover the partitions, so the top's
-7,055 cells (1,055 um2 without taps and fill, 9.4% SLVT) stay in the
+7,609 cells (1,106 um2 without taps and fill, 10.2% SLVT) stay in the
 channels. The north channel holds only the ties of lane 3's tied inputs and
 the buffers that placement hangs on their longer wires. The
 port stage of each stream sits in a region under its compactor slice, 2.5 um
@@ -159,7 +159,7 @@ nets that join two partitions.
        partition's west edge, the long runs mostly on M7
      - none at 100 MHz
      - repair buffers in the west channel; ``scan_en`` drives a tree of
-       191 buffers in 7 levels to its 1,663 loads (run ``t09``)
+       156 buffers in 9 levels to its 1,664 loads (run ``t09``)
      - ``scan_in``, ``scan_out``, ``scan_en`` west
 
 Crossing a channel
@@ -183,17 +183,24 @@ Clock, reset and scan
 
 The clock enters at ``clk`` on the west edge near the south corner. Rows
 stand only in the channels, so the tree's trunk is a spine up the west
-channel: in run ``t09`` the root buffer stands near the pin, a second level
-at 101 um, a third at 98 um for lanes 0 and 1 and at 230 um for lanes 2 and
-3, and a leaf buffer in the west channel drives each partition's ``clk`` pin.
-The compactor's branch leaves the second level straight for its leaf at
-13 um. The tree builder lines up each partition's latest register with the
-top's registers, while the budgets count from mean arrivals. After the tree
-the flow therefore takes a partition's mean as its pin's arrival plus the
-middle of its view's clock tree paths, and may put one of six buffer sizes
-on its ``clk`` pin to bring that mean nearer an aim of 45 ps before the
-top's mean. In run ``t09`` every partition already lay 35 to 47 ps early by
-that estimate, and none got a buffer.
+channel. In run ``t09`` the root buffer stands near the pin and a second
+level at 117 um. From there one branch runs down to the compactor's leaf
+buffer at 13 um and to the head of the subtree that holds all of the top's
+own registers, and another runs up to 191 um and back to a leaf for lanes 0
+and 1 at 136 um and one for lanes 2 and 3 at 286 um.
+
+The tree builder lines up each partition's latest register with the top's
+registers, while the budgets count from mean arrivals. After the tree the
+flow therefore takes a partition's mean as its pin's arrival plus the middle
+of its view's clock tree paths, derated late, and aims every partition 60 ps
+before the top's mean by that estimate. Where even the latest partition is
+short of the aim, one buffer at the head of the top's own subtree delays all
+of the top's registers alike; where a partition is still too early, a buffer
+goes on its ``clk`` pin. Each time the flow tries six buffer sizes, and at
+the head also the tree's sizes for the cell behind the new buffer, and keeps
+what comes nearest the aim. In run ``t09`` the top's subtree got a
+BUFx6f and the compactor a BUFx12f. The estimate puts the lanes 12 to 20 ps
+earlier than flat timing finds them.
 
 .. list-table:: Mean clock arrival at the registers, flat timing of run ``t09`` (ps)
    :header-rows: 1
@@ -202,49 +209,60 @@ that estimate, and none got a buffer.
      - Slow corner, late
      - Fast corner, early
    * - top
-     - 506.0
-     - 236.5
+     - 536.3
+     - 256.4
    * - ``u_compactor``
-     - 461.1
-     - 225.7
+     - 485.3
+     - 240.9
    * - ``u_lane0`` to ``u_lane3``
-     - 467.3 to 474.5
-     - 225.4 to 234.9
+     - 481.1 to 487.7
+     - 236.2 to 241.7
 
-The partitions agree within 14 ps at the slow corner and 10 ps at the fast
-one. The top's own registers come 32 to 45 ps after them at the slow corner
-and 2 to 11 ps after them at the fast one, which is more than the 20 ps of
-skew that the budgets keep. We keep it on purpose. With the partitions
-brought within 20 ps of the top (run ``t08``), the scan flights out of the
-lanes missed by 4 to 45 ps. Each of them runs from a lane 3 register through
-the lane's scan output, which carries about 117 ps of hold delay cells, and
-then 330 um down the west channel to a pin whose budget leaves 423 ps of the
-cycle inside the block. The scan inputs of the lanes, which run the same way
-upward, are the flights that the skew costs most, and both now meet (see
-Flight slacks). Every other flight from the top into a partition keeps
-199 ps or more.
+The partitions agree within 7 ps at both corners. The top's own registers
+come 49 to 55 ps after them at the slow corner and 15 to 20 ps after them at
+the fast one, which is more than the 20 ps of skew that the budgets keep.
+We keep it on purpose. With the partitions brought within 20 ps of the top
+(run ``t08``), the scan flights out of the lanes missed by 4 to 45 ps. Each
+of them runs from a lane 3 register through the lane's scan output, which
+carries about 117 ps of hold delay cells, and then 330 um down the west
+channel to a pin whose budget leaves 423 ps of the cycle inside the block.
+The scan inputs of the lanes run the same way upward and are the flights
+that the skew costs most. Both meet by 18 ps or more (see Flight slacks),
+and both get wires of twice the width and spacing. Every other flight from
+the top into a partition keeps 175 ps or more.
 
 The reset passes the two pin registers and one tap register per partition,
 all within 7 um of the west edge, each tap placed by timing between the pin
 registers and its partition's ``rst_n`` pin. The top's own two scan chains
 (10 and 11) are stitched by location after the first placement: chain 10
 runs out along the south half of the south channel and back along its north
-half (789 flops), chain 11 the same way up and down the west channel (853
+half (790 flops), chain 11 the same way up and down the west channel (853
 flops). Both start and end on the west edge.
 
 Power grid
 ----------
 
 The top's grid is a mesh of M7, M8 and M9 straps over the whole die: M7 pairs
-of 0.544 um every 5.184 um, M8 and M9 pairs of 1.6 um every 10.8 um. M7 joins
+of 0.544 um every 5.184 um, and M8 and M9 pairs of 2.0 um (the widest that
+the kit allows) every 6.0 um. Over the partitions, where M7 carries few
+signals, a second set of M7 pairs stands midway between the mesh's. M7 joins
 each partition's M6 straps with vias on a 0.078 um cut pitch, M8 meets M9 on
 0.114 um, and M2 rails in the channels reach M7 through via stacks. Supply
-pins on M9, 16 um long, stand for pads on a 50 um grid for each rail, the
-two rails in the same rows with VSS half a pitch east of VDD. The drop
-analysis of run ``t06`` at the typical corner, with each partition drawing 40
-mW, reads 1.40% on VDD and 1.97% on VSS against the top's share of 2%. The
-partitions' power is an estimate until their own power runs give it, so these
-drops are estimates too.
+pins on M9 stand for pads of 16 um on a 50 um grid for each rail, the two
+rails in the same rows with VSS half a pitch east of VDD, and each pin takes
+in every M9 strap of its rail that the pad covers.
+
+The drop at 2% per rail is the top's share of the 3% limit. The partitions'
+power comes from their own sign-off runs on the testbench's workload (49.2 mW
+for a lane and 70.7 mW for the compactor), 269 mW with the top's own cells,
+which is about 4 W per mm2. The sign-off of run ``t09`` reads 2.92%
+(20.4 mV) on VDD and 2.77% (19.4 mV) on VSS, both worst at the middle of the
+compactor, so the top misses its share. As its current file shows, the
+sign-off feeds each partition's current into the top's grid at the middle of
+each of its M6 supply straps, while a partition draws it along the whole
+strap, so these figures are pessimistic for the partitions' part. The flow's
+own analysis, with square sources along each pin, reads 1.01% on both rails
+and is no substitute for the sign-off's figure.
 
 Partition budgets
 -----------------
@@ -538,7 +556,7 @@ constraints as the final layout writes them, so port budgets count from the
 top's own registers, with 5% derates and 10% on the memories, whose views are
 typical only. Both modes hold ``scan_en``, the functional mode at 0 like the
 partitions' own constraints and the shift mode at 1. Figures are from run
-``t09``, with the partitions' views of runs ``r07`` and ``r09``.
+``t09``, with the partitions' views of run ``r10``.
 
 .. list-table:: Worst slack of each flight in the functional mode, run ``t09`` (ps)
    :header-rows: 1
@@ -547,84 +565,88 @@ partitions' own constraints and the shift mode at 1. Figures are from run
      - Setup, slow corner
      - Hold, fast corner
    * - ``sb``, broadcast register to lane 0
-     - 322.3
-     - 76.7
+     - 337.8
+     - 79.0
    * - ``sb``, lane to lane
-     - 392.4
-     - 88.0
+     - 419.1
+     - 97.9
    * - ``sbc``, lane to lane
-     - 465.7
-     - 88.8
+     - 443.3
+     - 87.7
    * - ``sbc``, lane 0 to the pass controller
-     - 491.3
+     - 414.8
      - 61.0
    * - ``rb``, lane to lane
-     - 362.8
-     - 102.4
+     - 327.9
+     - 114.9
    * - ``rb``, lane 0 to the compactor
-     - 270.7
-     - 91.3
+     - 281.1
+     - 86.4
    * - ``rbc``, compactor to lane 0
-     - 454.9
-     - 82.3
+     - 421.9
+     - 89.0
    * - ``rbc``, lane to lane
-     - 400.0
-     - 98.4
+     - 387.4
+     - 104.0
    * - ``hdr``, compactor to port stage
-     - 155.9
-     - 44.5
+     - 130.3
+     - 29.7
    * - ``hdr``, port stage to pins
-     - 86.5
-     - 18.4
+     - 15.1
+     - 33.2
    * - ``lw0`` to ``lw3``, compactor to port stage
-     - 254.5
-     - 44.4
+     - 213.9
+     - 35.2
    * - ``lw0`` to ``lw3``, port stage to pins
-     - 34.5
-     - 21.5
+     - 36.6
+     - 36.4
    * - pass controller and compactor (``ctl``, ``sts``)
-     - 199.9
-     - 62.9
+     - 175.5
+     - 66.5
    * - reset taps
-     - 508.3
-     - 56.9
+     - 442.0
+     - 59.6
    * - scan inputs of the partitions
-     - 19.9
-     - 20.9
+     - 26.0
+     - 25.4
    * - scan outputs of the partitions
-     - 2.2
-     - 52.0
+     - 18.7
+     - 65.3
    * - segment input
-     - 14.3
-     - 21.7
+     - 27.6
+     - 17.9
    * - register port
-     - 10.7
-     - 11.2
+     - 9.7
+     - 17.0
 
-In the scan shift mode the scan inputs of the partitions have 7,600 ps of
-setup slack and 20.9 ps of hold, their scan outputs 7,579 ps and 52.0 ps,
-and the top's own chains 7,679 ps and 20.0 ps. The switch of ``scan_en``
+In the scan shift mode the scan inputs of the partitions have 7,606 ps of
+setup slack and 25.4 ps of hold, their scan outputs 7,596 ps and 65.3 ps,
+and the top's own chains 7,604 ps and 37.5 ps. The switch of ``scan_en``
 between shift and capture is timed there too, with its case analysis lifted,
-and has 6,024 ps of setup slack and 14.7 ps of hold at the shift clock.
+and has 5,955 ps of setup slack and 17.9 ps of hold at the shift clock.
 
 Every bus meets at its stations and layers. The tightest flights are the
-scan outputs of the lanes to the top's pins (2.2 ps, from a lane 3 register
-to ``scan_out[6]``), the register port (10.7 ps of setup and 11.2 ps of
-hold), the segment input and the scan inputs of the lanes. The first two
+register port (9.7 ps), the port stage of the headers to its pins
+(15.1 ps), the scan outputs of the lanes (18.7 ps, from a lane 3 register to
+``scan_out[6]``) and the scan inputs of the lanes (26.0 ps). The scan flights
 depend on where the partitions' clocks stand against the top's (see Clock,
-reset and scan).
+reset and scan). The sign-off times the port budgets from a register whose
+late arrival at SS is about 16 ps later than the one that the flow and flat
+timing count from, so it reads the inputs about that much tighter and the
+outputs looser.
 
 Estimates and open points
 -------------------------
 
 - The partitions' power in the drop analysis comes from their own sign-off
   runs on the testbench's workload, and the memories' share of it rests on
-  the stated estimates per macro.
+  the stated estimates per macro, so the drop figures are estimates.
+- The static drop misses the top's 2% share on both rails (see Power grid).
 - Flat timing includes the memories' paths inside the partitions by their
   typical-only views with a 10% derate, so slacks on those paths are
   estimates. None of the worst paths of the flights above starts or ends at
   a memory.
-- The partitions' registers stand 32 to 45 ps before the top's at the slow
+- The partitions' registers stand 49 to 55 ps before the top's at the slow
   corner, beyond the 20 ps of skew that the budgets keep.
-- A lane below 67.4 um high would push the north channel past its limit.
-  At 68.04 um it is 9.768 um wide.
+- The lane height leaves little room: at 67.5 um the north channel is
+  11.892 um wide, and a lane below 67.4 um would push it past its limit.

@@ -106,9 +106,11 @@ record reaches its list-write beat within 12 cycles of its store read.
 Power
 -----
 
-The block's grid is a mesh on M8 and M9. We assume that the application
-processor feeds it at M9 from pads on a 50 um grid for each rail, and the
-static IR analysis places its sources so. The 3% limit per rail is shared
+The block's grid is a mesh on M7, M8 and M9. We assume that the
+application processor feeds it at M9 from pads of 16 um on a 50 um grid for
+each rail, VSS half a pitch east of VDD, and the block's supply pins stand
+where those pads meet its M9 straps. The block draws about 269 mW on the
+testbench's workload. The 3% limit per rail is shared
 out, 2% to the top from the pads to the partitions' pins and 1% to each
 partition. The SRAM power figures are estimates (2.5 mW for each 128 x 64
 and 3.5 mW for each 256 x 64 macro).

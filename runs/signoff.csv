@@ -1,4 +1,20 @@
 name,figure,value
+aare_bin,bench_banks_bin_efficiency_pct,94.1
+aare_bin,bench_bin_efficiency_pct,82.5
+aare_bin,bench_cycles,10776
+aare_bin,bench_fill_scan_cycles,1038
+aare_bin,cell_area_um2,1105.66
+aare_bin,core_area_um2,66664
+aare_bin,die_area_um2,66664
+aare_bin,excepted_endpoints,0
+aare_bin,exceptions,2
+aare_bin,hold_slack_ns,0.010016
+aare_bin,period_ns,0.943
+aare_bin,power_mw,268.971
+aare_bin,setup_slack_ns,0.007864
+aare_bin,synth_cells,4728
+aare_bin,timed_endpoints,10024
+aare_bin,wire_length_um,108968
 bin_compactor,bench_banks_bin_efficiency_pct,94.1
 bin_compactor,bench_bin_efficiency_pct,82.5
 bin_compactor,bench_cycles,10776

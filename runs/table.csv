@@ -21,3 +21,9 @@ t08,aare_bin,final,-4.6,-4.6,11.2,not read,0,not read,not read,not read,clock ai
 t08,aare_bin,final,12.2,0.0,7.4,1 gcell edge,0,1044.1,6882,28.5 (south channel),clock aim 45 ps (no buffer); flat timing meets on every flight
 r10,bin_compactor,sign-off,38.6,0.0,10.5,0,0,4172.0,21652,60.2,detailed routing from M2; SIGNOFF PASS (sign-off's slack +44.1 and +10.5 ps)
 r10,bin_lane,sign-off,35.3,0.0,10.2,1,0,4134.1,29375,59.6,lane RTL of commit 0a3e430; detailed routing from M2; 25812 placed cells; SIGNOFF PASS (sign-off's slack +42.7 and +9.8 ps)
+t09,aare_bin,final,-10.2,-14.3,9.4,not read,0,not read,not read,not read,partition views of r10 (lane 67.5 um); denser M8 and M9; aim 45; flat: scan outputs -9.9 and register port -1.9
+t09,aare_bin,final,0.6,0.0,10.8,not read,0,not read,not read,not read,aim 60 with a buffer at the head of the top's own subtree; flat meets
+t09,aare_bin,final,0.3,0.0,9.3,not read,0,not read,7572,31.6 (south channel),M7 pairs over the partitions; ports keep their buffers; wide scan wires; sign-off setup -3.0 on the register port
+t09,aare_bin,final,10.2,0.0,9.9,1 gcell edge,0,1107.0,7631,31.6 (south channel),repair margin 10 ps; whole sign-off: scan_in[7] -7.1 ps and 19854 V6 spacing markers
+t09,aare_bin,final,-15.6,-165.1,10.9,not read,0,not read,not read,not read,cut pitch on the rails' via stacks; aim 54 with the head cell's size; flat: scan outputs -15.3
+t09,aare_bin,final,9.7,0.0,10.5,1 gcell edge,0,1105.7,7609,31.4 (south channel),aim 60; flat meets on every flight (register port 9.7 ps)

@@ -20,14 +20,19 @@ foreach {layer strap} [list M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
     -pitch [dict get $strap pitch] -offset [dict get $strap offset] -starts_with POWER
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-# Cut pitches keep the V6, V7 and V8 arrays to the kit's cut spacing.
+# Cut pitches keep the V6, V7 and V8 arrays to the kit's cut spacing, the stacks from the rails too.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions join the mesh from their M6 straps
+# Partitions join the mesh from their M6 straps. Over them M7 carries few signals, so a second set of
+# M7 pairs midway between the mesh's takes their current up with half the run along their straps.
 define_pdn_grid -name partitions -macro -cells {bin_lane bin_compactor} -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
+  -pitch [dict get $strap_m7 pitch] -offset [expr {[dict get $strap_m7 offset] + [dict get $strap_m7 pitch] / 2}] \
+  -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 

@@ -132,6 +132,7 @@ stitch_chain 11 $west_out $west_back
 # Buffering and legal places. Every input gets a buffer of its own, which the repairs leave in place; the
 # outputs come from the port stages' registers and the partitions' buffered pins.
 buffer_ports -inputs
+set_opt_config {*}$::env(LAYOUT_KEEP_PORT_BUFFERS)
 estimate_parasitics -placement
 repair_design
 detailed_placement

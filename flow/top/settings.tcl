@@ -53,12 +53,15 @@ set clock_max_skew 20
 set clock_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # The partitions stay well before the top's registers, past the 20 ps of skew that the budgets keep,
 # because the scan flights out of the lanes to the top's pins need it and those into the lanes can spare it.
-set clock_balance_aim 45.0
+# The aim is read at the tree stage, whose estimate puts the lanes 15 to 20 ps earlier than flat timing.
+set clock_balance_aim 60.0
 set clock_balance_least 10.0
 set clock_balance_buffers 4
 
 # Timing repair
-set setup_margin 0.0
+# Sign-off times the port budgets from another register near the mean than the flow does, a few
+# picoseconds apart, so repair keeps that much in hand.
+set setup_margin 10.0
 set hold_margin 5.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
