@@ -416,8 +416,9 @@ the separate latency testbench.
        the partitions draw nearly all the current.
      - serious
      - Handled by the sign-off command, which loads each hardened block
-       with the power of its own run (lane 49 mW, compactor 71 mW); not
-       yet seen, because the top's run could not read its parasitics.
+       with the power of its own run (lane 49 mW, compactor 71 mW). With
+       that load the top reads 2.92% on VDD and 2.77% on VSS against its
+       2% share (run t09), so the grid is still short.
      - The top's sign-off item ir, open in the pending list.
 
 Other cases were worked through and held. The credit loop of a lane-3
