@@ -82,3 +82,8 @@ load_ff = 6
 [[goal]]
 figure = "bench_bin_efficiency_pct"
 min = 75
+
+# Outline at RTL freeze: 163.296 x 408.24 um, 2.5 times as high as wide, from the partitions at 54% utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 66664

@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 153.216 x 66.42 um, from the partition utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+max = 10177
