@@ -102,8 +102,13 @@ module lane_row (
     end
   end
 
-  // Crossing at the row's top edge goes one column right of the crossing point
-  assign cross_inside = col_upper < last_window_col;
-  assign cross_col = (col_upper < 10'sd0) ? 6'd0 : col_upper[5:0] + 6'd1;
+  // Crossing at the row's top edge, one column right of the column just below that edge
+  // A row that moves left from a point exactly on a column edge lies left of that edge just below it, so its
+  // crossing goes into the point's own tile. Along such a row x only falls, so cb != ca stands for xb != xa.
+  logic on_edge;
+
+  assign on_edge = left && (point_upper[7:0] == 8'd0) && (col_lower != col_upper);
+  assign cross_inside = on_edge ? (col_upper <= last_window_col) : (col_upper < last_window_col);
+  assign cross_col = (col_upper < 10'sd0) ? 6'd0 : (on_edge ? col_upper[5:0] : col_upper[5:0] + 6'd1);
 
 endmodule
