@@ -174,7 +174,8 @@ continuation pass.
      - slot of the tile's first record
    * - 16:1
      - backdrop
-     - signed winding of the tile's top-left corner region
+     - signed winding at the tile's left edge just below the row's top
+       edge (the specification, Crossings)
    * - 0
      - 
      - 0

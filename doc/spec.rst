@@ -162,16 +162,38 @@ to the tile's count.
 Crossings
 ~~~~~~~~~
 
-If row r is crossed at its top edge (y0 <= Yt), let ``cc = ca`` (the
-column of xa = x(Yt)). Then
+If row r is crossed at its top edge (y0 <= Yt), its crossing column cc
+is the column that the segment occupies just below that edge. This is
+``cc = ca``, the column of xa = x(Yt), except for a row part that moves
+left from a point on a column edge. When sx is negative, ``xa mod 256 = 0``
+and xb differs from xa, the segment lies left of that edge just below
+Yt, so ``cc = ca - 1``. Then
 
 - cc < 0: the crossing sum of tile (r, 0) takes d
 - 0 <= cc < W - 1: the crossing sum of tile (r, cc + 1) takes d
 - cc >= W - 1: nothing happens.
 
+The records of the row are the same in either case, from ca to cb. A row
+part with xb = xa keeps ``cc = ca`` even on a column edge, because its one
+record lies in tile ca at u = 0 and already carries the winding for that
+tile.
+
+For example, the segment (512, 0) to (256, 256) u crosses the top of row 0
+at x = 512, the left edge of column 2, and moves left. Its crossing column
+is 1, so tile (0, 2) takes d, and its records are a zero-length one at
+(0, 0) in tile (0, 2) and one from (256, 0) to (0, 256) in tile (0, 1). A
+vertical segment along x = 512 has crossing column 2 and gives d to tile
+(0, 3). In a window at origin (2, 0), the same left-moving segment has
+ca = 0 and cc = -1, and tile (0, 0) takes d. The rule reads xa as the
+slope gives it, so a line that meets a tile corner only on paper keeps
+cc = ca. The segment (512, 0) to (0, 512) has x(256) = 257, because
+recip(512) = 1023, and its row-1 crossing goes to tile (1, 2).
+
 A crossing at column cc always comes with a record in tile (r, cc) when cc
-lies inside the window, so the backdrop of a row changes only at column 0
-and just to the right of a tile that holds records.
+lies inside the window. For a row part that moves left from a column edge,
+xb < xa gives cb <= ca - 1, so tile (r, cc) holds one of the row's records
+too. The backdrop of a row therefore changes only at column 0 and just to
+the right of a tile that holds records.
 
 Counts are unsigned and crossing sums are signed, both 16 bits, and wrap
 modulo 2^16. A count can't exceed 256 x ``WALKERS`` within one pass.
@@ -195,8 +217,12 @@ read-modify-write a cycle. An update reads the word, adds to it one cycle
 later and writes it in the cycle after that, so two updates that follow
 each other into one word are forwarded from the later stages. A walker
 makes at most two updates a cycle, its record's count and a crossing, and
-merges the two when they fall into one word. The lane's arbiter grants a
-walker either all its updates of a cycle or none. It serves the walker
+merges the two when they fall into one word. Both can change the same
+half of one word in one cycle. This happens when a row that enters the
+window from the left gives its crossing to tile (r, 0), and when a row
+that moves left from a column edge gives it to tile (r, ca), the tile of
+its first record. The lane's arbiter grants a walker either all its
+updates of a cycle or none. It serves the walker
 with the older segment first and stalls a walker that loses.
 
 After reset each lane writes zero into every counter word, which takes 128
