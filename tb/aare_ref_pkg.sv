@@ -206,11 +206,16 @@ package aare_ref_pkg;
       if (low < 0) low = 0;
       if (high > cfg.width - 1) high = cfg.width - 1;
 
+      // A row part that moves left from a column edge lies one column left
+      // of xa just below the row's top, and its crossing column moves with it.
       if (y0 <= top) begin
-        if (ca < 0)
+        int cross_col = ca;
+        if (sx < 0 && (xa & 255) == 0 && xb != xa)
+          cross_col = ca - 1;
+        if (cross_col < 0)
           cross_tile = row * 64;
-        else if (ca < cfg.width - 1)
-          cross_tile = row * 64 + ca + 1;
+        else if (cross_col < cfg.width - 1)
+          cross_tile = row * 64 + cross_col + 1;
       end
 
       if (low <= high) begin
