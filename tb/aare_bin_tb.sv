@@ -1506,6 +1506,216 @@ module aare_bin_tb;
       fail("edge: no hand-worked records were read");
   endtask
 
+  // Header and list-write beats at the ports during the corner passes
+  bit              corner_watch = 0;
+  longint unsigned corner_headers[$];
+  longint unsigned corner_records[$];
+
+  always @(posedge clk)
+    if (corner_watch && rst_n) begin
+      if (hdr_valid === 1'b1 && hdr_ready && hdr_data[63:62] != 2'd2)
+        corner_headers.push_back(hdr_data);
+      for (int k = 0; k < 4; k++)
+        if (lw_valid[k] === 1'b1 && lw_ready[k])
+          corner_records.push_back(lw_record[k]);
+    end
+
+  // Backdrops and counts of one pass from its tile and span headers
+  function automatic void corner_map(ref int backdrop[TILES], ref int count[TILES]);
+    for (int t = 0; t < TILES; t++) begin
+      backdrop[t] = 0;
+      count[t] = 0;
+    end
+    foreach (corner_headers[n]) begin
+      longint unsigned header = corner_headers[n];
+      int row = int'(header[60:55]);
+      int col = int'(header[54:49]);
+      int value = sign16(int'(header[16:1]));
+      if (header[63:62] == 2'd0) begin
+        count[row * 64 + col] = int'(header[42:33]);
+        for (int c = col - int'(header[48:43]); c <= col; c++)
+          if (c >= 0)
+            backdrop[row * 64 + c] = value;
+      end else if (header[63:62] == 2'd1) begin
+        for (int c = col; c < col + int'(header[48:42]) && c < 64; c++)
+          backdrop[row * 64 + c] = value;
+      end
+    end
+  endfunction
+
+  // One corner pass: hand-worked values against the model and the ports
+  function automatic void corner_compare(string label, pass_config_t cfg, pass_model model, ref int hand_backdrop[TILES],
+                                         ref int hand_count[TILES], ref int hand_bag[longint unsigned]);
+    tile_map expected = model.expected(0);
+    int seen_backdrop[TILES];
+    int seen_count[TILES];
+    int seen_bag[longint unsigned];
+    int model_differences = 0;
+    int port_differences = 0;
+
+    corner_map(seen_backdrop, seen_count);
+    foreach (corner_records[n])
+      if (seen_bag.exists(corner_records[n]))
+        seen_bag[corner_records[n]]++;
+      else
+        seen_bag[corner_records[n]] = 1;
+
+    // Tiles
+    for (int row = 0; row < cfg.height; row++)
+      for (int col = 0; col < cfg.width; col++) begin
+        int t = row * 64 + col;
+        if (expected.backdrop[t] != hand_backdrop[t] || expected.count[t] != hand_count[t]) begin
+          fail($sformatf("edge, corner pass%s: model gives tile (%0d, %0d) backdrop %0d count %0d, hand-worked %0d and %0d",
+                         label, row, col, expected.backdrop[t], expected.count[t], hand_backdrop[t], hand_count[t]));
+          model_differences++;
+        end
+        if (seen_backdrop[t] != hand_backdrop[t] || seen_count[t] != hand_count[t]) begin
+          fail($sformatf("edge, corner pass%s: headers give tile (%0d, %0d) backdrop %0d count %0d, hand-worked %0d and %0d",
+                         label, row, col, seen_backdrop[t], seen_count[t], hand_backdrop[t], hand_count[t]));
+          port_differences++;
+        end
+      end
+
+    // Records
+    foreach (hand_bag[record]) begin
+      if (!model.bag.exists(record) || model.bag[record] != hand_bag[record]) begin
+        fail($sformatf("edge, corner pass%s: model differs on the hand-worked record %s", label, record_text(record)));
+        model_differences++;
+      end
+      if (!seen_bag.exists(record) || seen_bag[record] != hand_bag[record]) begin
+        fail($sformatf("edge, corner pass%s: list-write beats differ on the hand-worked record %s", label,
+                       record_text(record)));
+        port_differences++;
+      end
+    end
+    foreach (model.bag[record])
+      if (!hand_bag.exists(record)) begin
+        fail($sformatf("edge, corner pass%s: model gives the record %s, not hand-worked", label, record_text(record)));
+        model_differences++;
+      end
+    foreach (seen_bag[record])
+      if (!hand_bag.exists(record)) begin
+        fail($sformatf("edge, corner pass%s: list-write beat with the record %s, not hand-worked", label,
+                       record_text(record)));
+        port_differences++;
+      end
+
+    if (verbose)
+      for (int row = 0; row < cfg.height; row++) begin
+        string text = "";
+        int last = -1;
+        for (int col = 0; col < cfg.width; col++)
+          if (hand_backdrop[row * 64 + col] != 0 || seen_backdrop[row * 64 + col] != 0 || hand_count[row * 64 + col] != 0)
+            last = col;
+        for (int col = 0; col <= last && last >= 0; col++)
+          text = {text, $sformatf(" %0d/%0d", seen_backdrop[row * 64 + col], hand_backdrop[row * 64 + col])};
+        if (last >= 0)
+          $display("edge, corner pass%s: row %0d backdrops seen/hand-worked from column 0:%s", label, row, text);
+      end
+    $display("edge: corner pass%s, %0d records, %0d differences from the model and %0d at the ports", label,
+             corner_records.size(), model_differences, port_differences);
+  endfunction
+
+  // Hand-worked passes of tests/cases/corner_crossings.txt
+  task automatic check_corner_passes();
+    int file = $fopen("tests/cases/corner_crossings.txt", "r");
+    string line;
+    string word;
+    string name;
+    string label = "";
+    pass_config_t cfg = make_config(0, 0, 64, 64, 'h2000, 0);
+    pass_model model = new(cfg);
+    segment_t shape_segments[$];
+    int shape_records[$];
+    int shape_backdrops[$];
+    int hand_backdrop[TILES];
+    int hand_count[TILES];
+    int hand_bag[longint unsigned];
+    int passes = 0;
+    if (file == 0) begin
+      fail("edge: tests/cases/corner_crossings.txt cannot be read");
+      return;
+    end
+    while ($fgets(line, file)) begin
+      int a, b, c, d, e, f, g;
+      if (line.len() < 2 || line.substr(0, 0) == "#")
+        continue;
+      void'($sscanf(line, "%s", word));
+      if (word == "window" && $sscanf(line, "%s %d %d %d %d", word, a, b, c, d) == 5) begin
+        cfg = make_config(a, b, c, d, 'h2000, 0);
+        model = new(cfg);
+        label = "";
+        for (int t = 0; t < TILES; t++) begin
+          hand_backdrop[t] = 0;
+          hand_count[t] = 0;
+        end
+        hand_bag.delete();
+        set_config(cfg);
+        corner_headers.delete();
+        corner_records.delete();
+        corner_watch = 1;
+      end else if (word == "shape" && $sscanf(line, "%s %s", word, name) == 2) begin
+        label = {label, " ", name};
+        shape_segments.delete();
+        shape_records.delete();
+        shape_backdrops.delete();
+      end else if (word == "segment" && $sscanf(line, "%s %d %d %d %d", word, a, b, c, d) == 5) begin
+        shape_segments.push_back(make_segment(a, b, c, d));
+      end else if (word == "record" && $sscanf(line, "%s %d %d %d %d %d %d %d", word, a, b, c, d, e, f, g) == 8) begin
+        shape_records.push_back(a);
+        shape_records.push_back(b);
+        shape_records.push_back(c);
+        shape_records.push_back(d);
+        shape_records.push_back(e);
+        shape_records.push_back(f);
+        shape_records.push_back(g);
+      end else if (word == "backdrop" && $sscanf(line, "%s %d %d %d %d", word, a, b, c, d) == 5) begin
+        shape_backdrops.push_back(a);
+        shape_backdrops.push_back(b);
+        shape_backdrops.push_back(c);
+        shape_backdrops.push_back(d);
+      end else if (word == "copy" && $sscanf(line, "%s %d %d", word, a, b) == 3) begin
+        foreach (shape_segments[n]) begin
+          segment_t s = make_segment(shape_segments[n].x0 + 256 * a, shape_segments[n].y0 + 256 * b,
+                                     shape_segments[n].x1 + 256 * a, shape_segments[n].y1 + 256 * b);
+          send(s);
+          model.add_segment(s);
+        end
+        for (int n = 0; n < shape_records.size(); n += 7) begin
+          int row = shape_records[n] + b;
+          int col = shape_records[n + 1] + a;
+          longint unsigned record = make_record(row, col, shape_records[n + 2] != 0, shape_records[n + 3],
+                                                shape_records[n + 4], shape_records[n + 5], shape_records[n + 6]);
+          if (row < 0 || row >= cfg.height || col < 0 || col >= cfg.width) begin
+            fail($sformatf("edge: hand-worked record outside the window in corner pass%s", label));
+            continue;
+          end
+          hand_count[row * 64 + col]++;
+          if (hand_bag.exists(record))
+            hand_bag[record]++;
+          else
+            hand_bag[record] = 1;
+        end
+        for (int n = 0; n < shape_backdrops.size(); n += 4) begin
+          int row = shape_backdrops[n] + b;
+          for (int col = shape_backdrops[n + 1] + a; col <= shape_backdrops[n + 2] + a && col < cfg.width; col++)
+            if (row >= 0 && row < cfg.height && col >= 0)
+              hand_backdrop[row * 64 + col] += shape_backdrops[n + 3];
+        end
+      end else if (word == "pass") begin
+        end_pass($sformatf("edge, corner pass%s", label));
+        corner_watch = 0;
+        corner_compare(label, cfg, model, hand_backdrop, hand_count, hand_bag);
+        passes++;
+      end else begin
+        fail($sformatf("edge: unreadable line in tests/cases/corner_crossings.txt: %s", line));
+      end
+    end
+    $fclose(file);
+    if (passes == 0)
+      fail("edge: no corner pass was read");
+  endtask
+
   // Edges in the last column of a full window and of a narrower one
   task automatic test_edge();
     pass_config_t narrow = make_config(2, 1, 40, 30, 'h0800, 0);
@@ -1551,6 +1761,9 @@ module aare_bin_tb;
         end_pass("edge, reciprocal tables");
       end
     end
+
+    // Crossings at tile corners and along column edges
+    check_corner_passes();
     finish_traffic("edge");
   endtask
 
