@@ -404,13 +404,27 @@ the separate latency testbench.
        zero-length record and a backdrop of 0. The mirrored edge from
        (0, 0) to (32, 32) is right under the same rule.
      - serious
-     - Still open. The fix is to take the column that the segment
-       occupies just below the row's top edge, which for a point on a
-       column edge and a segment moving left is one column further left.
-       It changes the specification, the lane's row arithmetic and the
-       reference model, and was not made before the partitions' sign-off.
-     - A directed case of both diagonals through tile corners in
-       ``+test=edge``, to be added with the fix.
+     - The crossing column is the column that the segment occupies just
+       below the row's top edge. A row part that moves left from a point
+       exactly on a column edge (xa mod 256 = 0, xb not equal to xa) takes
+       cc = ca - 1, and its crossing lands in tile (r, ca) with the row's
+       first record (the specification, Crossings and Counter banks). The
+       specification, the reference model and the lane's row arithmetic
+       carry the rule, which settles the edge whose vertex lies on the
+       corner. The single segment of the case does not reach the corner in
+       the specification's arithmetic. recip(512) = 1023 puts its vertex at
+       x(256) = 257 u, so cc stays 1 and tile (1, 1) keeps a backdrop of 0
+       beside its record from (1, 0) to (0, 0). The mirrored segment has
+       its vertex at 255 u, and its crossing stays in column 0 while its
+       record in tile (1, 0) has zero height. Both stay open until the
+       crossing column is taken from the points at which the records leave
+       the tile.
+     - ``+test=edge``, hand-worked corner passes: both diagonals split at
+       the corner, a vertex on the corner, vertical edges at x = 0 and 16
+       pixels in both directions, a steep left-moving edge on a column
+       edge and left-moving rows on the window's sides, at the origin and
+       moved so that every lane sees them. The single down-left and
+       up-right segments fail on tile (1, 1), backdrop 0 against 1 and -1.
    * - R28
      - The top's IR analysis might carry only the top's own cells, while
        the partitions draw nearly all the current.
