@@ -38,13 +38,8 @@ if {[llength $memories] == 0} { error "no memory cells found for their derate" }
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
-# Flights: name, then the options that select its paths. Scan shift times only the chains.
-set shift_flights {
-  "scan inputs of the partitions"         {-through {u_lane*/scan_in* u_compactor/scan_in*}}
-  "scan outputs of the partitions"        {-through {u_lane*/scan_out* u_compactor/scan_out*}}
-  "scan chains of the top"                {-through {scan_in[10] scan_in[11] scan_out[10] scan_out[11]}}
-}
-set func_flights {
+# Flights: name, then the options that select its paths, the same in both modes
+set flights {
   "sb: broadcast register to lane 0"      {-through u_lane0/sb_in_*}
   "sb: lane 0 to lane 1"                  {-through u_lane1/sb_in_*}
   "sb: lane 1 to lane 2"                  {-through u_lane2/sb_in_*}
@@ -77,8 +72,8 @@ set func_flights {
   "scan outputs of the partitions"        {-through {u_lane*/scan_out* u_compactor/scan_out*}}
   "segment input"                         {-through {seg_valid seg_data* seg_path_end seg_ready}}
   "register port"                         {-through {reg_*}}
+  "scan chains of the top"                {-through {scan_in[10] scan_in[11] scan_out[10] scan_out[11]}}
 }
-set flights [expr {$mode eq "shift" ? $shift_flights : $func_flights}]
 
 # Worst slack of one side at one corner, and its path in the detail report
 proc flight_slack {options delay corner detail} {
