@@ -51,3 +51,44 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
   "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
   "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register map uses bits 15:0 of reg_wdata at most; the port keeps the 32-bit width of the interface"
+
+# Faults of the project's own checks. The copy of the build holds only the built files that a check reads,
+# so make takes them as built (-o) and does not walk back through the flow that made them.
+[[fault]]
+name = "slow_broadcast_flight"
+build = "sh tests/faults/slow_broadcast_flight.sh"
+command = "make aare_bin-flat -o build/aare_bin/9_final.odb -o build/aare_bin/aare_bin_func.sdc -o build/aare_bin/aare_bin_shift.sdc -o build/bin_lane/views/bin_lane_TT.lib -o build/bin_compactor/views/bin_compactor_TT.lib"
+says = "1 flight sides missed or unconstrained"
+needs = ["build/aare_bin/aare_bin.v", "build/aare_bin/aare_bin_SS.spef", "build/aare_bin/aare_bin_FF.spef",
+  "build/bin_lane/views/bin_lane.v", "build/bin_lane/views/bin_lane_SS.spef", "build/bin_lane/views/bin_lane_FF.spef",
+  "build/bin_compactor/views/bin_compactor.v", "build/bin_compactor/views/bin_compactor_SS.spef",
+  "build/bin_compactor/views/bin_compactor_FF.spef"]
+release = true
+
+[[fault]]
+name = "top_pin_wrong_side"
+build = "sh tests/faults/top_pin_wrong_side.sh"
+command = "make aare_bin-check -o build/aare_bin/9_final.odb"
+says = "port rst_n is not on the south edge"
+needs = ["build/aare_bin/9_final.def"]
+
+[[fault]]
+name = "broken_scan_link"
+build = "python3 tests/faults/broken_scan_link.py"
+command = "make scan-sim -o build/aare_bin/aare_bin.v -o build/bin_lane/views/bin_lane.v -o build/bin_compactor/views/bin_compactor.v"
+says = "breaks after"
+needs = ["build/aare_bin/aare_bin.v", "build/bin_lane/views/bin_lane.v", "build/bin_compactor/views/bin_compactor.v"]
+
+[[fault]]
+name = "register_without_reset"
+build = "python3 tests/faults/register_without_reset.py"
+command = "make xcheck -o build/aare_bin/aare_bin.v -o build/bin_lane/views/bin_lane.v -o build/bin_compactor/views/bin_compactor.v"
+says = "reg_ack x"
+needs = ["build/aare_bin/aare_bin.v", "build/bin_lane/views/bin_lane.v", "build/bin_compactor/views/bin_compactor.v"]
+
+[[fault]]
+name = "late_store_enable"
+build = "python3 tests/faults/late_store_enable.py"
+command = "make latency-netlist -o build/aare_bin/aare_bin.v -o build/bin_lane/views/bin_lane.v -o build/bin_compactor/views/bin_compactor.v"
+says = "the bound is 13"
+needs = ["build/aare_bin/aare_bin.v", "build/bin_lane/views/bin_lane.v", "build/bin_compactor/views/bin_compactor.v"]

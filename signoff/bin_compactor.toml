@@ -85,3 +85,11 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 what = "unread_input"
 names = ["ctl_height_m1"]
 reason = "the lanes send no tiles for rows outside the window, so the scan needs only its width"
+
+# Fault of the project's floorplan check, on the placed layout at which CI runs it
+[[fault]]
+name = "compactor_pin_wrong_side"
+build = "sh tests/faults/partition_pin_wrong_side.sh bin_compactor"
+command = "make bin_compactor-check"
+says = "clk is not on the east edge"
+needs = ["build/bin_compactor/2_3_resize.odb", "build/bin_compactor/2_3_resize.def"]

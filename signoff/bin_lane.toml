@@ -101,3 +101,11 @@ reason = "a southbound bus moves slot i of the lane above into slot i + 1, so sl
 what = "constant_output"
 names = ["rbc_out[3]"]
 reason = "a northbound bus takes slot 0 and passes slot i + 1 on as slot i, so slot 3 of rbc_out leaves at 0"
+
+# Fault of the project's floorplan check, on the placed layout at which CI runs it
+[[fault]]
+name = "lane_pin_wrong_side"
+build = "sh tests/faults/partition_pin_wrong_side.sh bin_lane"
+command = "make bin_lane-check"
+says = "clk is not on the east edge"
+needs = ["build/bin_lane/2_3_resize.odb", "build/bin_lane/2_3_resize.def"]
