@@ -2,118 +2,372 @@ Aare-BIN integration notes
 ==========================
 
 Aare-BIN is delivered as one hardened block, ``aare_bin``, with its four
-lanes and its compactor already placed inside it. It sits in a column
-beside the shader array, with its south edge against the flattener and the
-list memory. These notes list what the block expects from the chip around
-it and what chip integration gets.
+binning lanes and its compactor already placed inside it. It sits in a
+column beside the shader array, with its south edge against the flattener
+and the list memory. These notes give what the block expects from the chip
+around it and what chip integration gets. ``make handoff`` writes them into
+the hand-off folder as its ``README.rst``. The figures name the run that
+made them: ``t`` runs are the top's, ``r`` runs the partitions', and the
+partitions' views of run ``r10`` are the ones that the top of run ``t09``
+was built and signed off with.
 
 Hand-off
 --------
 
 ``make handoff`` builds every view from the repository into
-``build/handoff/``, with a list of their checksums (``SHA256SUMS``). The
-timing views, the written constraints and the parasitics come from the final
-layout of the top and the final views of the partitions.
+``build/handoff/``, with a list of their checksums. Every view is written
+from the final database of its level: the top's abstract and timing views
+from its final layout, each corner in a session of its own, its netlist and
+parasitics in the session that saves that layout, and each partition's
+views from the partition's final layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - layout
-     - ``aare_bin.gds``
-     - the top merged with the partitions' layouts; the SRAM macros are
-       empty cells, since the kit has no layout for them
-   * - abstract
-     - ``aare_bin.lef``
-     - pins on the outline (signals on M4 and M5, supplies on M9); every
-       layer that the block uses, M1 to M9, is closed over it
-   * - timing
-     - ``aare_bin_SS.lib``, ``aare_bin_TT.lib``, ``aare_bin_FF.lib``
-     - one view per corner, each written in a session of its own from the
-       functional constraints without their driving cells; ``scan_en`` is
-       held low there, so it has no arcs; figures that pass through the
-       SRAMs rest on their typical-only models and are estimates
-   * - netlist
-     - ``aare_bin.v``, ``bin_lane.v``, ``bin_compactor.v``
-     - the top's routed netlist and each partition's, with scan chains
-   * - parasitics
-     - ``aare_bin_<corner>.spef``, ``bin_lane_<corner>.spef``,
-       ``bin_compactor_<corner>.spef``
-     - extracted from the routed layouts; the kit has one set of
-       extraction rules, so the three corners' files hold the same values
-   * - constraints
-     - ``aare_bin_func.sdc``, ``aare_bin_shift.sdc``
-     - the block's port budgets by mode, written from the final layout with
-       the register that the budgets count from named in each delay
-   * - partition abstracts
-     - ``bin_lane.lef``, ``bin_compactor.lef``, ``bin_lane_<corner>.lib``,
-       ``bin_compactor_<corner>.lib``
-     - the views that the top was built and timed with
-   * - budgets
-     - ``bus_plan.rst``
-     - the bus plan, whose section Partition budgets gives each
-       partition's port delays and loads
-   * - pin file
-     - ``aare_bin.pins``
-     - every port's edge, layer and order
+   * - File
+     - What it is
+   * - ``aare_bin.gds``
+     - layout of the top merged with the partitions' layouts; the SRAM
+       macros are empty cells, since the kit has no layout for them
+   * - ``aare_bin.lef``
+     - abstract: signal pins on M4 and M5 at the outline, supply pins on
+       M9, and every layer that the block uses, M1 to M9, closed over it
+   * - ``aare_bin_SS.lib``, ``aare_bin_TT.lib``, ``aare_bin_FF.lib``
+     - timing model of each corner, from the functional constraints
+       without their driving cells; ``scan_en`` is held low there, so it has
+       no arcs
+   * - ``aare_bin.v``
+     - routed netlist of the top, with the partitions as instances and the
+       scan chains in place
+   * - ``aare_bin_SS.spef``, ``aare_bin_TT.spef``, ``aare_bin_FF.spef``
+     - parasitics of the top's wires; the kit has one set of extraction
+       rules, so the three files hold the same values
+   * - ``aare_bin_func.sdc``, ``aare_bin_shift.sdc``
+     - the block's constraints of each mode, written from the final layout,
+       with the register that the port budgets count from named in each
+       delay
+   * - ``aare_bin.pins``
+     - the pin file: every port's edge, layer and order
+   * - ``aare_bin_pins.csv``
+     - the pin table: every pin shape as the final layout placed it from
+       the pin file, signal pins in the pin file's order, then the supply
+       pins
+   * - ``bin_lane.lef``, ``bin_compactor.lef``
+     - the partitions' abstracts, closed on M1 to M6
+   * - ``bin_lane_SS.lib``, ``bin_lane_TT.lib``, ``bin_lane_FF.lib``,
+       ``bin_compactor_SS.lib``, ``bin_compactor_TT.lib``,
+       ``bin_compactor_FF.lib``
+     - the partitions' timing models, which the top was built and timed
+       with
+   * - ``bin_lane.v``, ``bin_compactor.v``
+     - the partitions' routed netlists, with their scan chains
+   * - ``bin_lane_SS.spef``, ``bin_lane_TT.spef``, ``bin_lane_FF.spef``,
+       ``bin_compactor_SS.spef``, ``bin_compactor_TT.spef``,
+       ``bin_compactor_FF.spef``
+     - the partitions' parasitics, one set for each of the four lane
+       instances
+   * - ``bin_lane_func.sdc``, ``bin_lane_shift.sdc``,
+       ``bin_compactor_func.sdc``, ``bin_compactor_shift.sdc``
+     - the partitions' budgets: their constraints of each mode, written from
+       their final layouts; one lane set serves all four placements
+   * - ``bus_plan.rst``
+     - the bus plan: every bus's route, layers, stations and feedthrough
+       ports, the derivation of the partitions' budgets and the slack of
+       every flight in flat timing
+   * - ``interface.rst``
+     - the interface description: ports, registers and stream formats
+   * - ``README.rst``
+     - these notes
+   * - ``SHA256SUMS``
+     - checksums of every other file
 
-Pins
-----
+Figures that rest on the SRAMs' abstract models are estimates. The macros'
+timing views are typical only, so every delay through an SRAM in the
+Liberty files, and every slack of a path that starts or ends at one, is an
+estimate that carries a 10% derate. The macros' power is the stated
+2.5 mW for each 128 x 64 and 3.5 mW for each 256 x 64 macro, so the power
+and drop figures below are estimates too.
+
+Outline and pins
+----------------
+
+The outline is 163.296 x 408.24 um (66,664 um2), 2.5 times as high as it
+is wide (run ``t09``). The specification, section Floorplan, derives it from
+the partitions and places them.
 
 Every wide interface leaves the south edge in the list memory's order,
 west to east: the segment input, the headers, then list-write channels 0
-to 3. The register port, ``clk``, ``rst_n`` and the scan pins sit on the
-west edge near the south corner. The pin file gives the exact order and
-layer of every pin, and the chip's channel router should keep the south
-buses in that order so that none of them crosses another.
-
-Clock and reset
----------------
-
-``clk`` is the only clock, 943 ps in functional mode and 10 ns in scan
-shift. The block builds its own tree from the pin, balanced with each
-partition's own insertion delay. ``rst_n`` is synchronous and must be held
-low for at least 8 cycles. The block takes it through four registers, so
-it enters and leaves reset four edges after the pin does.
-
-Timing at the ports
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Budget outside the block
-   * - ``seg_*``
-     - 380 ps (the flattener abuts)
-   * - ``hdr_*``, ``lw*``
-     - 470 ps (the list memory sits across a channel)
-   * - ``reg_*``
-     - 520 ps
-   * - others in functional mode
-     - 520 ps
-   * - every port in scan shift
-     - 2.0 ns
-
-Budgets count from the mean arrival of the clock at the block's port
-registers. The list memory's arbiter and the pass drain count are sized on
-the two latency bounds of the specification: a segment's first record is
-written in the farthest lane within 13 cycles of its acceptance, and a
-record reaches its list-write beat within 12 cycles of its store read.
+to 3, on M5. The register port, ``clk``, ``rst_n`` and the scan pins stand
+on the west edge between 3 and 14.3 um from the south-west corner, on M4.
+The pin file is the one source of the pins' edge, layer and order, and the
+flow places the pins from it: it reads that file itself, not a copy. The
+places are worked out by the flow (each stream centred under the
+compactor's pins of the same names, two M5 tracks apart), so ``make
+handoff`` writes them as built into the pin table beside the pin file. The
+chip's channel router should keep the south buses in this order, so that
+none of them crosses another.
 
 Power
 -----
 
-The block's grid is a mesh on M7, M8 and M9. We assume that the
-application processor feeds it at M9 from pads of 16 um on a 50 um grid for
-each rail, VSS half a pitch east of VDD, and the block's supply pins stand
-where those pads meet its M9 straps. The block draws about 269 mW on the
-testbench's workload. The 3% limit per rail is shared
-out, 2% to the top from the pads to the partitions' pins and 1% to each
-partition. The SRAM power figures are estimates (2.5 mW for each 128 x 64
-and 3.5 mW for each 256 x 64 macro).
+The block's grid is a mesh on M7, M8 and M9 (the specification, Power
+grid), and its supply pins are on M9. We assume that the application
+processor feeds the block at M9 from pads of 16 um on a 50 um grid for each
+rail, VSS half a pitch east of VDD. Each supply pin stands where such a pad
+meets the block's M9 straps and takes in every strap of its rail under the
+pad, 24 pads and 64 pin shapes a rail. The pin table gives every shape.
+
+The static drop limit of 3% per rail is shared out, 2% to the top from the
+pads to the partitions' pins and 1% to each partition. The drop was
+analysed at TT and 0.70 V with each level's power on the testbench's
+workload.
+
+.. list-table:: Power and static drop by level
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - lane, each of four
+     - 49.15
+     - 1%
+     - 0.85%
+     - 0.88%
+     - sign-off, ``r10``
+   * - compactor
+     - 70.70
+     - 1%
+     - 0.99%
+     - 0.98%
+     - sign-off, ``r10``
+   * - top, pads to the partitions' pins
+     - 1.66 of its own cells
+     - 2%
+     - 2.92% (20.4 mV)
+     - 2.77% (19.4 mV)
+     - sign-off, ``t09``
+   * - block
+     - 268.97
+     - 3%
+     -
+     -
+     - sign-off, ``t09``
+
+The top misses its share on both rails, worst at the middle of the
+compactor, so the block is not signed off on the drop. The sign-off feeds
+each partition's current into the top's grid at the middle of each of its
+M6 straps, which makes that figure pessimistic for the partitions' part.
+
+Clock
+-----
+
+``clk`` is the only clock, 943 ps in the functional mode and 10 ns in scan
+shift. The block builds its own tree from the pin and brings the clock to
+each partition's ``clk`` pin (the specification, Clocking). The chip's tree
+should end at the ``clk`` pin, and the port budgets count from the mean
+arrival of the clock at the block's own port registers, 510 ps after the
+pin at SS, 367 ps at TT and 285 ps at FF (sign-off, run ``t09``), with
+10.7 ps of skew between those registers at SS.
+
+The partitions' registers are clocked before the top's own, on purpose, so
+that the scan flights out of the lanes close. Between the partitions the
+arrivals agree within 7 ps, inside the 20 ps of skew that their budgets
+keep.
+
+.. list-table:: Clock as built, flat timing of run ``t09`` (ps)
+   :header-rows: 1
+
+   * - Registers
+     - At the ``clk`` pin, SS
+     - Mean at the registers, SS late
+     - Mean at the registers, FF early
+     - Before the top, SS and FF
+   * - top (1,643 registers)
+     -
+     - 536.3
+     - 256.4
+     -
+   * - ``u_compactor``
+     - 170.3 to 198.7
+     - 485.3
+     - 240.9
+     - 51.0 and 15.5
+   * - ``u_lane0``
+     - 195.3 to 226.8
+     - 482.3
+     - 237.1
+     - 54.0 and 19.3
+   * - ``u_lane1``
+     - 194.6 to 226.0
+     - 481.1
+     - 236.2
+     - 55.2 and 20.2
+   * - ``u_lane2``
+     - 198.6 to 230.8
+     - 487.0
+     - 241.0
+     - 49.3 and 15.4
+   * - ``u_lane3``
+     - 199.2 to 231.6
+     - 487.7
+     - 241.7
+     - 48.6 and 14.7
+
+The arrival at a partition's ``clk`` pin is given early to late, and the
+means carry the 5% derate of their side.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous, and must be held low for at least
+8 cycles. The block takes it through four registers (two at the pin, a tap
+per partition, and one in each partition or in the top's own logic), so
+every level enters and leaves reset four edges after the pin does. A reset
+drops every segment, record and header in flight and returns the
+configuration registers to their reset values. In reset no port accepts a
+transfer: ``seg_ready``, ``reg_ack``, ``hdr_valid`` and every ``lwK_valid``
+are low. The register port takes requests from the fourth edge after
+``rst_n`` rises, and ``seg_ready`` rises once every lane has cleared its
+counter banks, about 140 cycles later. The specification, section Reset,
+gives the exact edges.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock
+arrival at the block's port registers, with 0 ps for hold. The written
+constraints name the register that stands for that mean. The sign-off
+picks a register whose arrival at SS is about 16 ps later than the one that
+the flow and flat timing count from, so it reads the inputs about that much
+tighter.
+
+.. list-table:: Port budgets and the slack with which they were met, flat timing of run ``t09`` (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside, functional
+     - Setup at SS
+     - Hold at FF
+   * - ``seg_valid``, ``seg_data``, ``seg_path_end``, ``seg_ready``
+     - 380 (the flattener abuts)
+     - 27.6
+     - 17.9
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
+     - 470 (the list memory sits across a channel)
+     - 15.1
+     - 33.2
+   * - ``lw0_*``
+     - 470
+     - 57.1
+     - 36.4
+   * - ``lw1_*``
+     - 470
+     - 36.6
+     - 39.4
+   * - ``lw2_*``
+     - 470
+     - 53.2
+     - 40.0
+   * - ``lw3_*``
+     - 470
+     - 67.8
+     - 37.4
+   * - ``reg_*``
+     - 520
+     - 9.7
+     - 17.0
+   * - ``scan_in`` to the partitions
+     - 520
+     - 26.0
+     - 25.4
+   * - ``scan_out`` from the partitions
+     - 520
+     - 18.7
+     - 65.3
+   * - ``scan_in`` and ``scan_out`` of the top's chains
+     - 520
+     - 26.8
+     - 37.5
+
+In the scan shift mode every port has 2,000 ps outside, and the ports keep
+at least 7,464.6 ps of setup and 17.0 ps of hold (run ``t09``). Setup was
+met at SS and hold at FF, and the sign-off checked both at SS, TT and FF
+too: its worst setup slack is +7.9 ps (``scan_in[7]`` to lane 3) and its
+worst hold slack +10.0 ps, both at the corners named (run ``t09``). The
+figures of every flight are in the bus plan, section Flight slacks.
+
+Scan
+----
+
+Every flip-flop is scanned. There are 12 chains, with ``scan_en`` high for
+shift at 10 ns. Each chain starts and ends on the west edge, and its pins
+are ``scan_in[k]`` and ``scan_out[k]`` there. The lengths below were
+counted in the final netlists and shifted through by ``make scan-sim`` on
+the netlists of runs ``t09`` and ``r10``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Runs through
+     - Flops
+     - Output
+   * - 0, 2, 4, 6
+     - lanes 0, 1, 2 and 3, first chain
+     - 2,306
+     - as shifted in
+   * - 1, 3, 5, 7
+     - lanes 0, 1, 2 and 3, second chain
+     - 2,307
+     - inverted
+   * - 8, 9
+     - the compactor
+     - 3,843 each
+     - inverted
+   * - 10
+     - the top, south channel
+     - 790
+     - as shifted in
+   * - 11
+     - the top, west channel
+     - 853
+     - inverted
+
+Latency bounds and the list memory
+----------------------------------
+
+The list memory's arbiter and the pass drain count are sized on the two
+latency bounds of the specification. A segment accepted at the south edge
+has its first record written in the farthest lane within 13 cycles, and a
+record read from a lane's store reaches its list-write beat at the south
+edge within 12 cycles. Both bounds hold on an idle binner with every ready
+input high, so a cycle in which the list memory holds ``lwK_ready`` or
+``hdr_ready`` low adds to the second for the records behind it.
+
+.. list-table:: Latency bounds, measured by the latency testbench
+   :header-rows: 1
+
+   * - Bound
+     - Limit (cycles)
+     - RTL
+     - Final netlists
+   * - first record in lane 3 after acceptance
+     - 13
+     - 12
+     - 12
+   * - record read in lane 3 to its list-write beat
+     - 12
+     - 10
+     - 10
+
+The netlist figures are from ``make latency-netlist`` on the netlists of
+runs ``t09`` and ``r10``. Inside the block the pass controller waits a
+drain count of 16 cycles before it trusts the lanes' flags, since a command
+takes 6 cycles to lane 3's queue and a flag 6 cycles back, and 4 cycles are
+kept in hand.
 
 Using the lists
 ---------------
@@ -130,11 +384,3 @@ The x positions at row boundaries come from a fixed-point slope, within
 ``adx / 697 + 1`` u of the true line, under 2 u (1/8 pixel) for lines up
 to 43 pixels wide. The flattener should split wider lines where an edge
 must be exact to that.
-
-Scan
-----
-
-There are 12 chains, ``scan_in[11:0]`` to ``scan_out[11:0]``, with
-``scan_en`` high for shift. Chains 0 to 7 run through the lanes (two each,
-lane 0 first), chains 8 and 9 through the compactor, and chains 10 and 11
-through the top's own registers.

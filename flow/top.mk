@@ -102,19 +102,44 @@ aare_bin-flat: $(TOP_FLAT_INPUTS)
 		cat $(TOP_BUILD)/flat/flights_$$mode.rpt || failed=1; \
 	done; exit $$failed
 
-# Hand-off to chip integration: the top's views, the partitions' abstracts and the budgets
+# Budgets of a partition: its constraints of each mode, written from its final layout with the register
+# that the port budgets count from. One lane set serves all four placements.
+# $(call budget_rules,level,views folder)
+define budget_rules
+$(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc: $(2)/$(1)_%.sdc: $(BUILD)/$(1)/$(1).odb $(2)/$(1)_TT.lib flow/modes.tcl \
+		constraints/$(1)_%.sdc
+	$$(call layout,$(1),modes,$(BUILD)/$(1)/$(1).odb,$(2)/$(1)_$$*,SDC=constraints/$(1)_$$*.sdc)
+endef
+$(eval $(call budget_rules,bin_lane,$(LANE_VIEWS)))
+$(eval $(call budget_rules,bin_compactor,$(COMPACTOR_VIEWS)))
+
+# The pins as the final layout placed them from the pin file
+$(TOP_BUILD)/views/aare_bin_pins.csv: $(TOP_BUILD)/9_final.odb flow/top/aare_bin.pins scripts/pin_table.py
+	mkdir -p $(dir $@)
+	python3 scripts/pin_table.py $(TOP_BUILD)/9_final.def flow/top/aare_bin.pins $@
+
+# Hand-off to chip integration: the top's views, the partitions' abstracts and budgets, the pin file with
+# the pins as placed, the bus plan and the interface description, and the integration notes as the folder's
+# README, which must name every file
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.lef \
 	$(foreach corner,SS TT FF,$(TOP_BUILD)/views/aare_bin_$(corner).lib $(TOP_BUILD)/aare_bin_$(corner).spef) \
-	$(TOP_BUILD)/aare_bin.v $(TOP_MODE_SDC) flow/top/aare_bin.pins
-partition_handoff = $(2)/$(1).lef $(2)/$(1).v $(foreach corner,SS TT FF,$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef)
+	$(TOP_BUILD)/aare_bin.v $(TOP_MODE_SDC) flow/top/aare_bin.pins $(TOP_BUILD)/views/aare_bin_pins.csv
+partition_handoff = $(2)/$(1).lef $(2)/$(1).v $(foreach corner,SS TT FF,$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
+	$(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc
 HANDOFF_PARTITIONS := $(call partition_handoff,bin_lane,$(LANE_VIEWS)) $(call partition_handoff,bin_compactor,$(COMPACTOR_VIEWS))
+HANDOFF_DOCUMENTS := doc/bus_plan.rst doc/interface.rst
 .PHONY: handoff
-handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) doc/bus_plan.rst
+handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) doc/integration.rst
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $^ $(HANDOFF)/
+	cp $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) $(HANDOFF)/
+	cp doc/integration.rst $(HANDOFF)/README.rst
+	cd $(HANDOFF) && for file in *; do \
+		grep -qF "\`\`$$file\`\`" README.rst || { echo "handoff: README.rst does not name $$file"; exit 1; }; \
+	done
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Sign-off of every level, built from the sources, then the project's own checks. Each level's verdict
 # stands in build/signoff_LEVEL.log; the target fails unless every level says SIGNOFF PASS and every
