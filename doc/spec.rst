@@ -10,8 +10,9 @@ that holds records and for every run of record-free tiles that lies inside
 a fill. The design runs on one clock (``clk``) at 1.0604 GHz in ASAP7.
 
 This specification is what the RTL, the reference model and the testbench
-are written from. The ports, registers and stream formats are in the
-interface description, and the floorplan and the long buses in the bus
+are written from, and the plan of the layout: its floorplan, clocking and
+power grid. The ports, registers and stream formats are in the interface
+description, and the long buses and the partitions' budgets in the bus
 plan.
 
 Structure
@@ -466,3 +467,308 @@ and two in the top, with ports ``scan_in[11:0]``, ``scan_out[11:0]`` and
 on ``scan_en``, so every register is clocked during shift. The chains of
 partition p (lane 0 to 3, then the compactor) are chains 2 p and 2 p + 1,
 and the top's own are chains 10 and 11.
+
+Floorplan
+---------
+
+The top is a column of five partitions in an outline 2.5 times as high as
+it is wide, since the binner sits in a column beside the shader array. The
+compactor stands just above the south channel and the four lanes above it,
+lane 0 lowest, all in orientation R0. Every wide interface leaves the south
+edge under the compactor, so the lanes' buses run down the column through
+the lanes below them. The top's own cells stand in the channels, and every
+space between two partitions or between a partition and the die edge is a
+channel of at most 12 um.
+
+Outline
+~~~~~~~
+
+The floorplan script derives the outline from the partitions' footprints.
+The widest partition and the west channel set the least width, and the
+stack of partitions and channels, with 5 um between partitions, sets the
+least height. Whichever asks for the larger die wins, and the die is a
+whole number of sites (0.054 um) wide. Height beyond the stack widens the
+channels between partitions up to 12 um, and the rest goes to the north
+channel. Partition corners snap to the 0.048 um pitch of M4 and M5, on which
+the partitions' pins lie.
+
+.. list-table:: Outline from the footprints of run ``t09`` (um)
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - lane, compactor
+     - their final layouts (run ``r10``)
+     - 153.216 x 67.5, 153.216 x 66.42
+   * - width
+     - 10.032 (west channel) + 153.216, rounded up to a whole site
+     - 163.296
+   * - height
+     - 2.5 x 163.296
+     - 408.24
+   * - stack with 5 um channels
+     - 12 + 66.42 + 4 x 67.5 + 4 x 5 + 8
+     - 376.42, which asks for a width of only 150.6
+   * - channels between partitions
+     - 5 + (408.24 - 376.42) / 4 = 12.96, held to 12 and snapped
+     - 11.964 to 11.988
+   * - north channel
+     - the rest of the height
+     - 11.892
+   * - east channel
+     - 163.296 - 10.032 - 153.216
+     - 0.048
+
+The width sets the height, so the partitions' heights only share out the
+column. With every channel between partitions at its limit, the north
+channel stays within 12 um only while 4 h >= 408.24 - 12 - 66.42 - 4 x 12 -
+12, that is for lanes at least about 67.46 um high. With the lanes of run
+``r10``, 67.5 um high, the north channel is 11.892 um, 0.108 um under its
+limit, and a lane of 67.4 um would push it past the limit (run ``t04`` saw
+this with another lane).
+
+.. list-table:: Regions of run ``t09``
+   :header-rows: 1
+
+   * - Region
+     - Place, south to north
+     - Size (um)
+     - Utilization
+   * - south channel
+     - along the south edge
+     - 163.296 x 12.000
+     - 31.4%
+   * - west channel
+     - west edge, above the south channel
+     - 10.032 wide
+     - 21.4%
+   * - ``u_compactor``
+     - above the south channel, at (10.032, 12.000)
+     - 153.216 x 66.42
+     -
+   * - channels between partitions
+     - between each pair
+     - 11.964 to 11.988 high
+     - no rows
+   * - ``u_lane0`` to ``u_lane3``
+     - stacked from (10.032, 90.384), lane 0 lowest
+     - 153.216 x 67.5 each
+     -
+   * - north channel
+     - above lane 3
+     - 11.892 high
+     - 1.2% (ties and their buffers)
+   * - east channel
+     - east edge
+     - 0.048 wide
+     - no rows
+
+Rows stand only in the south, west and north channels, and placement
+blockages cover the partitions, so the top's 7,609 cells (1,105.7 um2
+without taps and fill, 10.2% SLVT) stay in the channels (run ``t09``). The
+north channel holds only the ties of lane 3's north inputs and the buffers
+that placement hangs on their longer wires. The port stage of each output
+stream sits in a region under its compactor slice, 2.5 um wider on each side
+than the stream's pins. The input queue, the pass controller with its
+broadcast register and the register block have no region of their own. The
+placer puts them at the foot of the west channel, below 170 um (the bottom
+of lane 1), between their pins near the south-west corner and lane 0's west
+band.
+
+The partitions route on M1 to M6. The top routes on M1 to M7 and over the
+partitions only on M7, since M1 to M6 are obstructed over each partition up
+to 1 um from its edge, where its pins are reached. M8 and M9 carry power.
+The floorplan check found no top wire below M7 over any partition in run
+``t09``.
+
+Inside a lane the record stores stand at the east and west edges, with the
+counter banks beside them, and the macros' pins face inward. A band down the
+middle stays free of macros for the feedthroughs. The compactor's eight
+offset banks stand in pairs above list-write channels 0 to 3, with the header
+unit west of slice 0.
+
+Pins
+~~~~
+
+The pin file (``flow/top/aare_bin.pins``) gives every port's edge, layer
+and order, and the flow places the pins from it. The south edge carries,
+west to east, the segment input, the headers and list-write 0 to 3 on M5,
+two tracks (0.096 um) apart. Each stream is centred under the compactor's
+pins of the same names where the compactor has them, so its bits drop
+straight through the port stage. The west edge carries the clock, the reset,
+the register port and the scan pins on M4, from 3 um above the south-west
+corner and with 1 um between groups. The hand-off's pin table gives each
+pin's place as built.
+
+.. list-table:: Pin groups of run ``t09`` (um from the south-west corner)
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - From
+     - To
+   * - south
+     - ``seg_valid`` to ``seg_data[63]``
+     - 67
+     - 3.036
+     - 9.372
+   * - south
+     - ``hdr_valid`` to ``hdr_data[63]``
+     - 66
+     - 18.012
+     - 24.252
+   * - south
+     - ``lw0_valid`` to ``lw0_record[63]``
+     - 82
+     - 52.716
+     - 60.492
+   * - south
+     - ``lw1_valid`` to ``lw1_record[63]``
+     - 82
+     - 88.332
+     - 96.108
+   * - south
+     - ``lw2_valid`` to ``lw2_record[63]``
+     - 82
+     - 109.644
+     - 117.420
+   * - south
+     - ``lw3_valid`` to ``lw3_record[63]``
+     - 82
+     - 140.268
+     - 148.044
+   * - west
+     - ``clk``, ``rst_n``
+     - 2
+     - 3.036
+     - 3.132
+   * - west
+     - ``reg_req`` to ``reg_rdata[31]``
+     - 72
+     - 4.140
+     - 10.956
+   * - west
+     - ``scan_en`` to ``scan_out[11]``
+     - 25
+     - 11.964
+     - 14.268
+
+Clocking
+--------
+
+``clk`` is the one clock, 943 ps in the functional mode and 10 ns in scan
+shift. It enters on the west edge near the south corner. Rows stand only in
+the channels, so the tree's trunk is a spine up the west channel, built from
+BUFx4 to BUFx16f cells and routed on M4 to M7.
+
+Clock tree
+~~~~~~~~~~
+
+In run ``t09`` the root buffer (BUFx16f) stands near the pin and a second
+level at 117 um. From there one branch runs down to the compactor's leaf
+buffer at 13 um and to the head of the subtree that holds every one of the
+top's own registers, and another runs up to 191 um and back to a leaf for
+lanes 0 and 1 at 136 um and one for lanes 2 and 3 at 286 um. Each partition
+then has its own tree behind its ``clk`` pin.
+
+The tree builder lines up each partition's latest register with the top's
+registers, while the budgets count from mean arrivals. After the tree the
+flow therefore takes a partition's mean as its pin's arrival plus the middle
+of its view's clock tree paths, derated late, and aims every partition 60 ps
+before the top's mean by that estimate. Where even the latest partition is
+short of the aim, one buffer at the head of the top's own subtree delays all
+of the top's registers alike, and where a partition is still too early a
+buffer goes on its ``clk`` pin. The flow tries six buffer sizes each time and
+keeps the one that comes nearest the aim. In run ``t09`` the top's subtree
+got a BUFx6f and the compactor a BUFx12f. The estimate puts the lanes 12 to
+20 ps earlier than flat timing finds them.
+
+Offset of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions must agree with each other within the 20 ps of skew that
+the partition budgets keep, and as built they do within 7 ps. The top's own
+registers, however, come about 50 ps after them at SS, and we keep that on
+purpose, because the scan flights out of the lanes need it. The integration
+notes, section Clock, give the arrivals as built.
+
+A scan output flight starts at a lane 3 register, passes about 117 ps of
+hold delay cells in the lane's scan output and then 330 um of wire down the
+west channel to a ``scan_out`` pin. Its budget leaves 943 - 520 = 423 ps of
+the cycle inside the block, counted from the top's mean arrival, so every
+picosecond by which lane 3 is clocked before the top adds to its slack. With
+the partitions within 20 ps of the top (run ``t08``) these flights missed by
+4 to 45 ps. The scan inputs of the lanes run the same way upward and pay
+for the offset, and both meet (the bus plan, Flight slacks). Every other
+flight from the top into a partition keeps 175 ps or more, and both scan runs
+have wires of twice the width and spacing.
+
+Reset and scan in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset passes the two pin registers and one tap register per partition,
+all within 7 um of the west edge, each tap placed by timing between the pin
+registers and its partition's ``rst_n`` pin (run ``t09``).
+
+The top's own chains 10 and 11 are stitched by location after the first
+placement. Chain 10 runs out along the south half of the south channel and
+back along its north half (790 flops), chain 11 the same way up and down the
+west channel (853 flops). Both start and end on the west edge. ``scan_en``
+drives a tree of 156 buffers in 9 levels to its 1,664 loads (run ``t09``).
+
+Power grid
+----------
+
+The top's grid is a mesh over the whole die on M7, M8 and M9, and each
+partition's M6 straps join it from below. Inside a partition the grid runs
+on M1 and M2 rails with M5 and M6 straps, over the macros too.
+
+.. list-table:: Straps of the top's mesh
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Connects down
+   * - M9
+     - VDD and VSS pairs of 2.0 um (the kit's widest), every 6.0 um
+     - to M8, via cut pitch 0.114 um
+   * - M8
+     - the same, across
+     - to M7, cut pitch 0.078 um
+   * - M7
+     - pairs of 0.544 um every 5.184 um, and over the partitions a second
+       set midway between them
+     - to the partitions' M6 straps, and through via stacks to the M2 rails
+       of the channels, cut pitch 0.078 um
+
+Supply model
+~~~~~~~~~~~~
+
+We assume that the application processor feeds the block at M9 from pads
+of 16 um on a 50 um grid for each rail. Both rails share the rows, VSS half
+a pitch east of VDD, and the pads together are centred on the die. On the
+outline of run ``t09`` that puts VDD pads at x = 19.148, 69.148 and
+119.148 um, VSS pads at x = 44.148, 94.148 and 144.148 um, and eight rows
+from y = 29.12 to 379.12 um, 24 pads a rail. Each pad's supply pin takes in
+every M9 strap of its rail that the pad covers, 64 pin shapes a rail.
+
+The static drop limit of 3% per rail is shared out between the levels,
+because their drops add: 2% to the top, from the pads to the partitions'
+pins, and 1% to each partition. At the 0.70 V of the analysis, which runs at
+TT, that is 14.0 mV for the top and 7.0 mV for each partition. Each level's
+power comes from its own sign-off on the testbench's workload, and the
+memories' part of it rests on the stated estimates (2.5 mW for each
+128 x 64 and 3.5 mW for each 256 x 64 macro, 17 mW a lane and 20 mW for the
+compactor). The integration notes, section Power, give the power and the
+drop of each level as built.
+
+On the workload of run ``t09`` the block draws 269 mW, which is 384 mA a
+rail, 16 mA a pad and about 4.0 W per mm2 over its 0.0667 mm2. The top's
+drop is worst at the middle of the compactor in every run. The sign-off
+feeds each partition's current into the top's grid at the middle of each of
+its M6 supply straps, while a partition draws it along the whole strap, so
+its figure is pessimistic for that part. The flow's own analysis, with
+square sources along each pin, reads 1.01% on both rails and is no
+substitute for the sign-off's figure.
