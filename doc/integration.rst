@@ -304,9 +304,12 @@ Scan
 
 Every flip-flop is scanned. There are 12 chains, with ``scan_en`` high for
 shift at 10 ns. Each chain starts and ends on the west edge, and its pins
-are ``scan_in[k]`` and ``scan_out[k]`` there. The lengths below were
-counted in the final netlists and shifted through by ``make scan-sim`` on
-the netlists of runs ``t09`` and ``r10``.
+are ``scan_in[k]`` and ``scan_out[k]`` there, on M4 and 0.096 um apart:
+``scan_en`` at 11.964 um from the south-west corner, ``scan_in[0]`` to
+``scan_in[11]`` from 12.060 um and ``scan_out[0]`` to ``scan_out[11]`` from
+13.212 um (run ``t09``). The lengths below were counted in the final
+netlists and shifted through by ``make scan-sim`` on the netlists of runs
+``t09`` and ``r10``.
 
 .. list-table:: Scan chains
    :header-rows: 1

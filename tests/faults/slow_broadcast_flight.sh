@@ -6,7 +6,7 @@ cp "$sdc" "$sdc.fault"
 cat >> "$sdc.fault" <<'END'
 set fault_driver [get_pins -of_objects [get_nets -of_objects [get_pins u_lane0/sb_in_valid]] -filter "direction == output"]
 set fault_cell [get_cells -of_objects $fault_driver]
-set_assigned_delay -cell -scene slow -max -from [get_pins -of_objects $fault_cell -filter "direction == input"] \
+set_assigned_delay -cell -corner slow -max -from [get_pins -of_objects $fault_cell -filter "direction == input"] \
   -to $fault_driver 600
 END
 mv "$sdc.fault" "$sdc"
