@@ -70,6 +70,9 @@ views from the partition's final layout.
        ``bin_compactor_func.sdc``, ``bin_compactor_shift.sdc``
      - the partitions' budgets: their constraints of each mode, written from
        their final layouts; one lane set serves all four placements
+   * - ``spec.rst``
+     - the specification, with the floorplan, clocking and power grid that
+       these notes cite
    * - ``bus_plan.rst``
      - the bus plan: every bus's route, layers, stations and feedthrough
        ports, the derivation of the partitions' budgets and the slack of

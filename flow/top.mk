@@ -119,8 +119,8 @@ $(TOP_BUILD)/views/aare_bin_pins.csv: $(TOP_BUILD)/9_final.odb flow/top/aare_bin
 	python3 scripts/pin_table.py $(TOP_BUILD)/9_final.def flow/top/aare_bin.pins $@
 
 # Hand-off to chip integration: the top's views, the partitions' abstracts and budgets, the pin file with
-# the pins as placed, the bus plan and the interface description, and the integration notes as the folder's
-# README, which must name every file
+# the pins as placed, the specification, the bus plan and the interface description, and the integration
+# notes as the folder's README, which must name every file
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.lef \
 	$(foreach corner,SS TT FF,$(TOP_BUILD)/views/aare_bin_$(corner).lib $(TOP_BUILD)/aare_bin_$(corner).spef) \
@@ -128,7 +128,7 @@ HANDOFF_TOP := $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.lef \
 partition_handoff = $(2)/$(1).lef $(2)/$(1).v $(foreach corner,SS TT FF,$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
 	$(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc
 HANDOFF_PARTITIONS := $(call partition_handoff,bin_lane,$(LANE_VIEWS)) $(call partition_handoff,bin_compactor,$(COMPACTOR_VIEWS))
-HANDOFF_DOCUMENTS := doc/bus_plan.rst doc/interface.rst
+HANDOFF_DOCUMENTS := doc/spec.rst doc/bus_plan.rst doc/interface.rst
 .PHONY: handoff
 handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) doc/integration.rst
 	rm -rf $(HANDOFF)
