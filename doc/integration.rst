@@ -175,10 +175,10 @@ arrival of the clock at the block's own port registers, 510 ps after the
 pin at SS, 367 ps at TT and 285 ps at FF (sign-off, run ``t09``), with
 10.7 ps of skew between those registers at SS.
 
-The partitions' registers are clocked before the top's own, on purpose, so
-that the scan flights out of the lanes close. Between the partitions the
-arrivals agree within 7 ps, inside the 20 ps of skew that their budgets
-keep.
+The partitions' registers are clocked 49 to 55 ps before the top's own at
+SS, on purpose, so that the scan flights out of the lanes close (the
+specification, Clocking, says why). Between the partitions the arrivals
+agree within 7 ps, inside the 20 ps of skew that their budgets keep.
 
 .. list-table:: Clock as built, flat timing of run ``t09`` (ps)
    :header-rows: 1
@@ -219,8 +219,9 @@ keep.
      - 241.7
      - 48.6 and 14.7
 
-The arrival at a partition's ``clk`` pin is given early to late, and the
-means carry the 5% derate of their side.
+The arrival at a partition's ``clk`` pin is given early to late, from the
+clock report of the top's final stage. The means at the registers are flat
+timing's and carry the 5% derate of their side.
 
 Reset
 -----
