@@ -582,8 +582,9 @@ to 1 um from its edge, where its pins are reached. M8 and M9 carry power.
 The floorplan check found no top wire below M7 over any partition in run
 ``t09``.
 
-Inside a lane the record stores stand at the east and west edges, with the
-counter banks beside them, and the macros' pins face inward. A band down the
+Inside a lane the record stores stand at the east and west edges toward the
+south edge, where the records leave, with the counter banks beside them, and
+the macros' pins face inward. A band down the
 middle stays free of macros for the feedthroughs. The compactor's eight
 offset banks stand in pairs above list-write channels 0 to 3, with the header
 unit west of slice 0.
