@@ -147,19 +147,22 @@ handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) doc/integrati
 # checks run through make on a line of their own, so that make -n only prints the sign-off commands.
 SIGNOFF_LEVELS := bin_lane bin_compactor aare_bin
 # Own checks, as make targets: flat timing, the floorplan checks of every level, and the netlist
-# simulations of the scan chains, of unknown outputs after reset and of the latency bounds
-SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check scan-sim xcheck latency-netlist
+# simulations of the scan chains, of unknown outputs after reset and of the latency bounds, and the open
+# corner case of the crossing rule. The partitions' floorplan checks read the placed stage, since the
+# utilization bar is a placement figure and fill cells count as cells after routing.
+SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check scan-sim xcheck latency-netlist corner_crossing
+SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(level)-views) aare_bin-views
 	rm -f $(SIGNOFF_MISSES)
 	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1; \
+		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1; \
 		tail -1 $(BUILD)/signoff_$$level.log; \
 		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || echo "$$level" >> $(SIGNOFF_MISSES); \
 	done
 	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check STAGE=6_final || echo "$$check" >> $(SIGNOFF_MISSES); \
+		$(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_MISSES); \
 	done
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 	@echo "signed off: every level and every check passed"

@@ -1565,12 +1565,12 @@ module aare_bin_tb;
       for (int col = 0; col < cfg.width; col++) begin
         int t = row * 64 + col;
         if (expected.backdrop[t] != hand_backdrop[t] || expected.count[t] != hand_count[t]) begin
-          fail($sformatf("edge, corner pass%s: model gives tile (%0d, %0d) backdrop %0d count %0d, hand-worked %0d and %0d",
+          fail($sformatf("corner pass%s: model gives tile (%0d, %0d) backdrop %0d count %0d, hand-worked %0d and %0d",
                          label, row, col, expected.backdrop[t], expected.count[t], hand_backdrop[t], hand_count[t]));
           model_differences++;
         end
         if (seen_backdrop[t] != hand_backdrop[t] || seen_count[t] != hand_count[t]) begin
-          fail($sformatf("edge, corner pass%s: headers give tile (%0d, %0d) backdrop %0d count %0d, hand-worked %0d and %0d",
+          fail($sformatf("corner pass%s: headers give tile (%0d, %0d) backdrop %0d count %0d, hand-worked %0d and %0d",
                          label, row, col, seen_backdrop[t], seen_count[t], hand_backdrop[t], hand_count[t]));
           port_differences++;
         end
@@ -1579,23 +1579,23 @@ module aare_bin_tb;
     // Records
     foreach (hand_bag[record]) begin
       if (!model.bag.exists(record) || model.bag[record] != hand_bag[record]) begin
-        fail($sformatf("edge, corner pass%s: model differs on the hand-worked record %s", label, record_text(record)));
+        fail($sformatf("corner pass%s: model differs on the hand-worked record %s", label, record_text(record)));
         model_differences++;
       end
       if (!seen_bag.exists(record) || seen_bag[record] != hand_bag[record]) begin
-        fail($sformatf("edge, corner pass%s: list-write beats differ on the hand-worked record %s", label,
+        fail($sformatf("corner pass%s: list-write beats differ on the hand-worked record %s", label,
                        record_text(record)));
         port_differences++;
       end
     end
     foreach (model.bag[record])
       if (!hand_bag.exists(record)) begin
-        fail($sformatf("edge, corner pass%s: model gives the record %s, not hand-worked", label, record_text(record)));
+        fail($sformatf("corner pass%s: model gives the record %s, not hand-worked", label, record_text(record)));
         model_differences++;
       end
     foreach (seen_bag[record])
       if (!hand_bag.exists(record)) begin
-        fail($sformatf("edge, corner pass%s: list-write beat with the record %s, not hand-worked", label,
+        fail($sformatf("corner pass%s: list-write beat with the record %s, not hand-worked", label,
                        record_text(record)));
         port_differences++;
       end
@@ -1610,15 +1610,15 @@ module aare_bin_tb;
         for (int col = 0; col <= last && last >= 0; col++)
           text = {text, $sformatf(" %0d/%0d", seen_backdrop[row * 64 + col], hand_backdrop[row * 64 + col])};
         if (last >= 0)
-          $display("edge, corner pass%s: row %0d backdrops seen/hand-worked from column 0:%s", label, row, text);
+          $display("corner pass%s: row %0d backdrops seen/hand-worked from column 0:%s", label, row, text);
       end
-    $display("edge: corner pass%s, %0d records, %0d differences from the model and %0d at the ports", label,
+    $display("corner pass%s, %0d records, %0d differences from the model and %0d at the ports", label,
              corner_records.size(), model_differences, port_differences);
   endfunction
 
-  // Hand-worked passes of tests/cases/corner_crossings.txt
-  task automatic check_corner_passes();
-    int file = $fopen("tests/cases/corner_crossings.txt", "r");
+  // Hand-worked passes of a case file
+  task automatic check_corner_passes(string path);
+    int file = $fopen(path, "r");
     string line;
     string word;
     string name;
@@ -1633,7 +1633,7 @@ module aare_bin_tb;
     int hand_bag[longint unsigned];
     int passes = 0;
     if (file == 0) begin
-      fail("edge: tests/cases/corner_crossings.txt cannot be read");
+      fail($sformatf("%s cannot be read", path));
       return;
     end
     while ($fgets(line, file)) begin
@@ -1763,8 +1763,14 @@ module aare_bin_tb;
     end
 
     // Crossings at tile corners and along column edges
-    check_corner_passes();
+    check_corner_passes("tests/cases/corner_crossings.txt");
     finish_traffic("edge");
+  endtask
+
+  // The single diagonals of review finding R27, which stay open
+  task automatic test_corner();
+    check_corner_passes("tests/cases/corner_diagonals.txt");
+    finish_traffic("corner");
   endtask
 
   // Stores filled one walker at a time, then a lane-3 store fills mid-segment
@@ -2185,6 +2191,7 @@ module aare_bin_tb;
       "banks":    test_banks();
       "config":   test_config();
       "edge":     test_edge();
+      "corner":   test_corner();
       "full":     test_full();
       "reset":    test_reset();
       "regs":     test_regs();

@@ -30,7 +30,7 @@ python3 scripts/netlist.py cells $(1)/cells.v $(CELL_MODELS) $(NETLISTS) > $(1)/
 printf '%s\n' $(KIT_CELLS) $(1)/cells.v $(MACRO_MODELS) $(NETLISTS) $(2) > $(1)/files.f
 endef
 
-.PHONY: scan-sim xcheck latency-netlist
+.PHONY: scan-sim xcheck latency-netlist corner_crossing
 
 # Every chain counted in the netlists, then shifted from an unknown start
 scan-sim: $(NETLISTS) scripts/netlist.py tb/aare_bin_scan_tb.sv
@@ -69,3 +69,15 @@ latency-netlist: $(NETLISTS) scripts/netlist.py tb/aare_bin_latency_tb.sv tb/aar
 	grep -v -e 'warning' $(VERIF_BUILD)/latency/sim.log; \
 	$(call bench_passed,$(VERIF_BUILD)/latency/sim.log) || failed=1; \
 	if [ $$failed = 0 ]; then echo "latency-netlist PASS"; else echo "latency-netlist FAIL"; fi; exit $$failed
+
+# The single diagonals of review finding R27 on the RTL, a listed miss until the crossing rule changes
+corner_crossing: $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv tests/cases/corner_diagonals.txt
+	mkdir -p $(VERIF_BUILD)/corner
+	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv \
+		> $(VERIF_BUILD)/corner/files.f
+	@failed=0; \
+	timeout $(SIM_TIMEOUT) $(call simulate,$(VERIF_BUILD)/corner/files.f,aare_bin_tb,$(VERIF_BUILD)/corner/sim.log,+test=corner +period_ns=0.943) \
+		|| failed=1; \
+	grep -e '^ERROR' -e '^BENCH' -e 'corner pass' $(VERIF_BUILD)/corner/sim.log | head -20; \
+	$(call bench_passed,$(VERIF_BUILD)/corner/sim.log) || failed=1; \
+	if [ $$failed = 0 ]; then echo "corner_crossing PASS"; else echo "corner_crossing FAIL"; fi; exit $$failed
