@@ -1769,6 +1769,8 @@ module aare_bin_tb;
 
   // The single diagonals of review finding R27, which stay open
   task automatic test_corner();
+    set_watchdog(30000);
+    start_run();
     check_corner_passes("tests/cases/corner_diagonals.txt");
     finish_traffic("corner");
   endtask
