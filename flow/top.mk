@@ -152,12 +152,15 @@ SIGNOFF_LEVELS := bin_lane bin_compactor aare_bin
 # utilization bar is a placement figure and fill cells count as cells after routing.
 SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check scan-sim xcheck latency-netlist corner_crossing
 SIGNOFF_FLAGS ?=
+# Levels that take the release bars (make signoff RELEASE_LEVELS="bin_lane bin_compactor")
+RELEASE_LEVELS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(level)-views) aare_bin-views
 	rm -f $(SIGNOFF_MISSES)
 	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1; \
+		case " $(RELEASE_LEVELS) " in *" $$level "*) release=--release;; *) release=;; esac; \
+		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) $$release --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1; \
 		tail -1 $(BUILD)/signoff_$$level.log; \
 		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || echo "$$level" >> $(SIGNOFF_MISSES); \
 	done
