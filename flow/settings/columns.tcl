@@ -20,9 +20,9 @@ set core_margin 0.54
 # M5 and M6 straps, which the pins keep clear of
 # The top feeds each partition through its M6 straps, and a compactor strap carries up to 8.4 mA
 # into the top's M7 at the crossings. At 0.288 um the last half micron of M6 and its V6 array took
-# 8.5 mV of the top's 20.4 mV (run t10), so the straps are twice as wide.
+# 8.5 mV of the top's 20.4 mV (run t10), so the straps take the widest width of M6's width table.
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set strap_m6 {width 0.576 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m6 {width 0.544 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Compactor slice k spans the halfway points between its record column and
 # its neighbours', from the header unit to the east edge.
