@@ -224,6 +224,38 @@ module aare_bin_tb;
   int     ack_value = 0;
   int     ack_address = 0;
 
+  // Timing seen at partition ports
+  // The probes at the end of this file call these at the falling edge with
+  // the port values of the cycle, so cycle is the edge that began it. They
+  // measure timing only, and the ports exist alike in RTL and netlists.
+  longint scan_command_edge = -1;
+  longint scan_first_step = -1;
+  longint scan_last_step = -1;
+  longint last_header_edge = -1;
+  int     scan_steps = 0;
+  bit     scan_running = 0;
+
+  // Every scan step pops the four input queues, and the credits come back
+  // on rbc_out in the next cycle. The pop of the four end items comes with
+  // sts_scan_done.
+  function automatic void compactor_ports(logic command, logic [1:0] command_code, logic [3:0] credits,
+                                          logic scan_done);
+    if (command === 1'b1 && command_code === 2'd1) begin
+      scan_running = 1;
+      scan_command_edge = cycle;
+      scan_first_step = -1;
+      scan_last_step = -1;
+      scan_steps = 0;
+    end else if (scan_running && scan_done === 1'b1) begin
+      scan_running = 0;
+    end else if (scan_running && credits === 4'hf) begin
+      if (scan_first_step < 0)
+        scan_first_step = cycle;
+      scan_last_step = cycle;
+      scan_steps++;
+    end
+  endfunction
+
   // Scoreboard
   class observed_pass;
     longint unsigned headers[$];
@@ -855,6 +887,7 @@ module aare_bin_tb;
           current_pass = new();
         end else begin
           current_pass.headers.push_back(hdr_data);
+          last_header_edge = cycle;
         end
       end
     end
@@ -1336,6 +1369,7 @@ module aare_bin_tb;
   // A background fill larger than the window, then a 48 x 48 fill, then both
   task automatic test_fill();
     int value;
+    int issue_span;
     int steps = 1024;
     set_watchdog(20000);
     start_run();
@@ -1347,14 +1381,26 @@ module aare_bin_tb;
         send_rectangle(8 * 256 + 128, 8 * 256 + 128, 56 * 256 + 128, 56 * 256 + 128);
       end_pass("fill");
       reg_read(SCAN_CYCLES, value);
+      issue_span = int'(scan_last_step - scan_first_step + 1);
       $display("fill: pass %0d, %0d headers, SCAN_CYCLES %0d", p, last_headers_field, value);
+      $display("fill: pass %0d, %0d scan steps issued over %0d cycles, the first %0d cycles after the compactor took the scan command",
+               p, scan_steps, issue_span, scan_first_step - scan_command_edge);
       if (value < steps || value > steps + SCAN_FILL_MAX)
         fail($sformatf("fill: SCAN_CYCLES %0d, expected %0d plus at most %0d of pipeline fill", value, steps,
                        SCAN_FILL_MAX));
+      if (scan_steps != steps)
+        fail($sformatf("fill: %0d scan steps seen at the compactor's ports, expected %0d", scan_steps, steps));
+      else if (issue_span > steps)
+        fail($sformatf("fill: the scan issued its %0d steps over %0d cycles, above the %0d cycles of a full pass",
+                       steps, issue_span, steps));
       if (p == 0 && last_headers_field != 64)
         fail($sformatf("fill: background gave %0d headers, expected 64 span headers", last_headers_field));
-      if (p == 0)
+      if (p == 0) begin
+        $display("fill: the span headers of the last step left %0d cycles after it", last_header_edge - scan_last_step);
         $display("FIGURE fill_scan_cycles %0d", value);
+        $display("FIGURE fill_scan_issue_cycles %0d", issue_span);
+        $display("FIGURE fill_scan_fill_cycles %0d", value - issue_span);
+      end
     end
     finish_traffic("fill");
   endtask
@@ -1983,3 +2029,18 @@ module aare_bin_tb;
   end
 
 endmodule
+
+// Scan command, credits and scan done at the compactor's ports
+module aare_bin_compactor_probe (
+  input logic       clk,
+  input logic       ctl_valid,
+  input logic [1:0] ctl_cmd,
+  input logic [3:0] rbc_out,
+  input logic       sts_scan_done
+);
+  always @(negedge clk)
+    aare_bin_tb.compactor_ports(ctl_valid, ctl_cmd, rbc_out, sts_scan_done);
+endmodule
+
+bind bin_compactor aare_bin_compactor_probe u_timing_probe (.clk(clk), .ctl_valid(ctl_valid), .ctl_cmd(ctl_cmd),
+                                                            .rbc_out(rbc_out), .sts_scan_done(sts_scan_done));
