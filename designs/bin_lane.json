@@ -65,7 +65,8 @@
       "+test=reset",
       "+test=regs",
       "+test=random +seed=67",
-      "+test=random +seed=945"
+      "+test=random +seed=945",
+      "+test=latency"
     ]
   },
   "spec": "doc/spec.rst",

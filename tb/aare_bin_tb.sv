@@ -228,12 +228,20 @@ module aare_bin_tb;
   // The probes at the end of this file call these at the falling edge with
   // the port values of the cycle, so cycle is the edge that began it. They
   // measure timing only, and the ports exist alike in RTL and netlists.
+  longint lane3_write_edge = -1;
   longint scan_command_edge = -1;
   longint scan_first_step = -1;
   longint scan_last_step = -1;
   longint last_header_edge = -1;
   int     scan_steps = 0;
   bit     scan_running = 0;
+
+  // A store write enable at the pins in the cycle before this one shows in
+  // the status slot that lane 3 sends south in this cycle.
+  function automatic void lane3_status(logic [7:0] status);
+    if (lane3_write_edge < 0 && (status[6] === 1'b1 || status[5] === 1'b1))
+      lane3_write_edge = cycle;
+  endfunction
 
   // Every scan step pops the four input queues, and the credits come back
   // on rbc_out in the next cycle. The pop of the four end items comes with
@@ -1997,6 +2005,122 @@ module aare_bin_tb;
     finish_traffic("regs");
   endtask
 
+  // First store write in lane 3, in cycles after the edge that accepted the
+  // segment, on an idle binner with every ready high
+  task automatic first_record(segment_t s, output int latency);
+    int earlier = accepted.size();
+    int waited = 0;
+    lane3_write_edge = -1;
+    present_now(s);
+    while (accepted.size() == earlier && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (lane3_write_edge < 0 && waited < 60) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (accepted.size() == earlier || lane3_write_edge < 0)
+      latency = -1;
+    else
+      latency = int'(lane3_write_edge - accepted_cycle[earlier] - 1);
+    cycles(40);
+  endtask
+
+  // Depth of a segment's entry below the bottom edge of the lane-3 row above
+  // it, from y at the window's left edge as the specification's slopes give
+  // it, and the depth within which the walker may start one row early
+  function automatic void entry_depth(segment_t s, pass_config_t cfg, output int below_edge, output int margin);
+    int adx = s.x1 - s.x0;
+    int dy = s.y1 - s.y0;
+    longint slope_y = longint'(dy) * longint'(recip(adx));
+    int y_entry = y_at(256 * cfg.ox, s.x0, s.y0, dy, slope_y, 25 - leading_zeros(adx));
+    int from_top = y_entry - 256 * cfg.oy;
+    below_edge = (from_top < 1024) ? 1024 : from_top % 1024;
+    margin = 6 + (y_entry - s.y0) / 128 + dy / 2048;
+  endfunction
+
+  // The first record of a segment whose first tile lies in lane 3, or that
+  // enters the window from its left, is written in cycle 12 of the latency
+  // table and never after the bound of 13 (the specification, Latency). The
+  // first row is an estimate that may start one row early where the entry
+  // lies just below a lane-3 row, which costs that row's cycle. We allow it
+  // within 6 u plus 1/128 of the entry's depth below the segment's start and
+  // 1/2048 of its height, about twice the rounding that the estimate needs.
+  task automatic test_latency();
+    localparam int TABLE_CYCLE = 12;
+    localparam int BOUND = 13;
+    pass_config_t cfg = make_config(0, 0, 64, 64, 0, 0);
+    int depths [10] = '{-200, 2, 6, 10, 12, 14, 16, 20, 60, 500};
+    int shapes [3][2] = '{'{80, 300}, '{300, 300}, '{700, 200}};
+    int rows [4] = '{1, 4, 8, 13};
+    int latency;
+    int below_edge;
+    int margin;
+    int worst = 0;
+    int held_to_table = 0;
+    int near_edge = 0;
+    int early = 0;
+    segment_t s;
+    set_watchdog(40000);
+    start_run();
+    cycles(20);
+
+    // Cases of the latency testbench
+    first_record(make_segment(100, 3 * 256 + 10, 200, 3 * 256 + 200), latency);
+    worst = latency;
+    if (latency != TABLE_CYCLE)
+      fail($sformatf("latency: first segment of a pass, first tile in lane 3: first store write in cycle %0d, expected %0d",
+                     latency, TABLE_CYCLE));
+    first_record(make_segment(100, 7 * 256 + 10, 200, 7 * 256 + 200), latency);
+    if (latency > worst)
+      worst = latency;
+    if (latency != TABLE_CYCLE)
+      fail($sformatf("latency: segment into an open pass, first tile in lane 3: first store write in cycle %0d, expected %0d",
+                     latency, TABLE_CYCLE));
+
+    // Segments that enter from the left at depths around four lane-3 row edges
+    s = make_segment(-3720, 0, 280, 16383);
+    for (int n = 0; n <= 120; n++) begin
+      if (n > 0) begin
+        int row = rows[((n - 1) / 10) % 4];
+        int a = shapes[(n - 1) / 40][0];
+        int h = shapes[(n - 1) / 40][1];
+        int y_entry = 1024 * (row + 1) + depths[(n - 1) % 10];
+        s = make_segment(-a, y_entry - h, 4 * a, y_entry + 4 * h);
+      end
+      entry_depth(s, cfg, below_edge, margin);
+      first_record(s, latency);
+      if (verbose)
+        $display("latency: %s enters %0d u below a lane-3 row edge, margin %0d u, first store write in cycle %0d",
+                 segment_text(s), below_edge, margin, latency);
+      if (latency > worst)
+        worst = latency;
+      if (latency > TABLE_CYCLE)
+        early++;
+      if (latency < 0) begin
+        fail($sformatf("latency: %s wrote no record in lane 3", segment_text(s)));
+      end else if (below_edge >= margin) begin
+        held_to_table++;
+        if (latency != TABLE_CYCLE)
+          fail($sformatf("latency: %s enters the window %0d u below a lane-3 row edge, first store write in cycle %0d, expected %0d",
+                         segment_text(s), below_edge, latency, TABLE_CYCLE));
+      end else begin
+        near_edge++;
+        if (latency > BOUND)
+          fail($sformatf("latency: %s enters the window %0d u below a lane-3 row edge, first store write in cycle %0d, bound %0d",
+                         segment_text(s), below_edge, latency, BOUND));
+      end
+      if (n % 40 == 0)
+        end_pass("latency");
+    end
+    $display("latency: %0d entering segments held to cycle %0d, %0d near a row edge held to the bound, %0d started a row early",
+             held_to_table, TABLE_CYCLE, near_edge, early);
+    $display("FIGURE latency_sweep_first_record_cycles %0d", worst);
+    finish_traffic("latency");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -2021,6 +2145,7 @@ module aare_bin_tb;
       "full":     test_full();
       "reset":    test_reset();
       "regs":     test_regs();
+      "latency":  test_latency();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d passes, %0d segments, %0d list-write beats, %0d cycles", test_name, pass_end_events,
@@ -2028,6 +2153,17 @@ module aare_bin_tb;
     conclude();
   end
 
+endmodule
+
+// Status slot of lane 3 at its own south port
+module aare_bin_lane_probe (
+  input logic        clk,
+  input logic [1:0]  lane_id,
+  input logic [31:0] sbc_out
+);
+  always @(negedge clk)
+    if (lane_id === 2'd3)
+      aare_bin_tb.lane3_status(sbc_out[7:0]);
 endmodule
 
 // Scan command, credits and scan done at the compactor's ports
@@ -2042,5 +2178,6 @@ module aare_bin_compactor_probe (
     aare_bin_tb.compactor_ports(ctl_valid, ctl_cmd, rbc_out, sts_scan_done);
 endmodule
 
+bind bin_lane aare_bin_lane_probe u_timing_probe (.clk(clk), .lane_id(lane_id), .sbc_out(sbc_out));
 bind bin_compactor aare_bin_compactor_probe u_timing_probe (.clk(clk), .ctl_valid(ctl_valid), .ctl_cmd(ctl_cmd),
                                                             .rbc_out(rbc_out), .sts_scan_done(sts_scan_done));
