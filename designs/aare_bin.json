@@ -65,7 +65,8 @@
       "+test=regs",
       "+test=random +seed=67",
       "+test=random +seed=945",
-      "+test=latency"
+      "+test=latency",
+      "+test=handshake +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

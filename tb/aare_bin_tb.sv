@@ -201,6 +201,7 @@ module aare_bin_tb;
   int  hdr_ready_percent = 100;
   int  lw_ready_percent = 100;
   int  stall_percent = 0;
+  bit  ready_waits = 0;
   int  hdr_stall_left = 0;
   int  lw_stall_left [4] = '{0, 0, 0, 0};
   bit  prev_hdr_valid = 0;
@@ -913,13 +914,13 @@ module aare_bin_tb;
       hdr_stall_left--;
     else if (stall_percent > 0 && random_range(0, 999) < stall_percent)
       hdr_stall_left = random_range(5, 40);
-    hdr_ready <= hdr_stall_left == 0 && chance(hdr_ready_percent);
+    hdr_ready <= hdr_stall_left == 0 && chance(hdr_ready_percent) && (!ready_waits || hdr_valid === 1'b1);
     for (int k = 0; k < 4; k++) begin
       if (lw_stall_left[k] > 0)
         lw_stall_left[k]--;
       else if (stall_percent > 0 && random_range(0, 999) < stall_percent)
         lw_stall_left[k] = random_range(5, 40);
-      lw_ready[k] <= lw_stall_left[k] == 0 && chance(lw_ready_percent);
+      lw_ready[k] <= lw_stall_left[k] == 0 && chance(lw_ready_percent) && (!ready_waits || lw_valid[k] === 1'b1);
     end
 
     // Watchdog and early stop
@@ -1372,6 +1373,59 @@ module aare_bin_tb;
         wait_sent();
     end
     finish_traffic("random");
+  endtask
+
+  // Headers held at the port until the scan stops on a full header queue,
+  // then one header a cycle once hdr_ready is high again (the specification,
+  // Headers). The records sit in every fourth column, so the headers come
+  // one at a time and the port's stages fill before the next one arrives.
+  task automatic header_drain();
+    pass_config_t cfg = make_config(0, 0, 64, 64, 'h0100, 0);
+    int earlier_headers;
+    int waited = 0;
+    int wanted = 12;
+    longint beat_edges[$];
+    set_config(cfg);
+    for (int row = 0; row < 12; row += 4)
+      for (int col = 1; col < 64; col += 4)
+        send(make_segment(256 * col + 50, 256 * row + 50, 256 * col + 150, 256 * row + 150));
+    wait_sent();
+    hdr_ready_percent = 0;
+    cycles(2);
+    earlier_headers = current_pass.headers.size();
+    reg_write(PASS_END, 1);
+    cycles(600);
+    if (current_pass.headers.size() != earlier_headers)
+      fail("handshake: a header moved while hdr_ready was low");
+    hdr_ready_percent = 100;
+    while (beat_edges.size() < wanted && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      if (current_pass.headers.size() > earlier_headers + beat_edges.size())
+        beat_edges.push_back(last_header_edge);
+    end
+    if (beat_edges.size() < wanted)
+      fail($sformatf("handshake: %0d of %0d waiting headers left within %0d cycles of the release", beat_edges.size(),
+                     wanted, waited));
+    foreach (beat_edges[n])
+      if (beat_edges[n] != beat_edges[0] + n) begin
+        fail($sformatf("handshake: of %0d headers waiting at the port, header %0d left %0d cycles after the first, not one a cycle",
+                       wanted, n + 1, beat_edges[n] - beat_edges[0]));
+        break;
+      end
+    wait_chain(4000, "handshake, header drain");
+  endtask
+
+  // Headers drained after a stall, then receivers that raise ready only
+  // while valid is high, as the interface allows, so that a sender that
+  // waits for ready before valid never sends
+  task automatic test_handshake(int seed);
+    set_watchdog(90000);
+    start_run();
+    header_drain();
+    ready_waits = 1;
+    $display("handshake: every ready waits for its valid");
+    test_random(seed);
   endtask
 
   // A background fill larger than the window, then a 48 x 48 fill, then both
@@ -2146,6 +2200,7 @@ module aare_bin_tb;
       "reset":    test_reset();
       "regs":     test_regs();
       "latency":  test_latency();
+      "handshake": test_handshake(seed);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d passes, %0d segments, %0d list-write beats, %0d cycles", test_name, pass_end_events,
