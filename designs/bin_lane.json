@@ -65,7 +65,9 @@
       "+test=reset",
       "+test=regs",
       "+test=random +seed=67",
-      "+test=random +seed=945"
+      "+test=random +seed=945",
+      "+test=latency",
+      "+test=handshake +seed=4"
     ]
   },
   "spec": "doc/spec.rst",
