@@ -84,6 +84,6 @@ The full-window scan
 
 ``+test=fill`` now times the scan at the compactor's ports: the 1,024
 steps of a full window issue in 1,024 cycles (``fill_scan_issue_cycles``),
-and the pipeline fill adds 14 (``fill_scan_fill_cycles``), 13 before the
-first step and the rest behind the last one, which with the span gives the
-1,038 cycles reported before. A span above 1,024 cycles fails the run.
+and the pipeline fill adds 14 (``fill_scan_fill_cycles``), which with the
+span gives the 1,038 cycles reported before. A span above 1,024 cycles
+fails the run.
