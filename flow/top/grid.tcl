@@ -31,6 +31,15 @@ define_pdn_grid -name partitions -macro -cells {bin_lane bin_compactor} -voltage
 add_pdn_stripe -grid partitions -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
   -pitch [dict get $strap_m7 pitch] -offset [expr {[dict get $strap_m7 offset] + [dict get $strap_m7 pitch] / 2}] \
   -starts_with POWER
+
+# One more strap stands in the middle of each gap between those pairs, VDD and VSS in turn, since the
+# V6 arrays and the M6 runs to the nearest M7 strap still took a fifth of the top's drop (run t11).
+set pair_width [expr {2 * [dict get $strap_m7 width] + [dict get $strap_m7 spacing]}]
+set gap_middle [expr {($pair_width + [dict get $strap_m7 pitch] / 2) / 2}]
+set gap_offset [expr {[dict get $strap_m7 offset] + $gap_middle - [dict get $strap_m7 width] / 2}]
+add_pdn_stripe -grid partitions -layer M7 -width [dict get $strap_m7 width] \
+  -spacing [expr {[dict get $strap_m7 pitch] / 2 - [dict get $strap_m7 width]}] \
+  -pitch [dict get $strap_m7 pitch] -offset $gap_offset -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
