@@ -143,9 +143,11 @@ handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) doc/integrati
 
 # Sign-off of every level, built from the sources, then the project's own checks. Each level's verdict
 # stands in build/signoff_LEVEL.log; the target fails unless every level says SIGNOFF PASS and every
-# check passes. The levels run one after the other, since a whole run takes most of the machine. The
-# checks run through make on a line of their own, so that make -n only prints the sign-off commands.
-SIGNOFF_LEVELS := bin_lane bin_compactor aare_bin
+# check passes. The two partitions' runs go side by side on half the cores each, since each takes about
+# 12 GB, and the top's run follows, as it reads their reports. The checks run through make on a line of
+# their own, so that make -n only prints the sign-off commands.
+SIGNOFF_PARTITIONS := bin_lane bin_compactor
+PARTITION_SIGNOFF_THREADS ?= 7
 # Own checks, as make targets: flat timing, the floorplan checks of every level, and the netlist
 # simulations of the scan chains, of unknown outputs after reset and of the latency bounds, and the open
 # corner case of the crossing rule. The partitions' floorplan checks read the placed stage, since the
@@ -155,15 +157,19 @@ SIGNOFF_FLAGS ?=
 # Levels that take the release bars (make signoff RELEASE_LEVELS="bin_lane bin_compactor")
 RELEASE_LEVELS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+
+# $(call signoff_level,level,threads): one level's run, its verdict printed and a miss noted
+signoff_level = case " $(RELEASE_LEVELS) " in *" $(1) "*) release=--release;; *) release=;; esac; \
+	signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) $$release --out $(BUILD)/signoff_$(1) \
+		> $(BUILD)/signoff_$(1).log 2>&1; \
+	echo "$(1): $$(tail -1 $(BUILD)/signoff_$(1).log)"; \
+	tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS' || echo "$(1)" >> $(SIGNOFF_MISSES)
+
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(level)-views) aare_bin-views
 	rm -f $(SIGNOFF_MISSES)
-	for level in $(SIGNOFF_LEVELS); do \
-		case " $(RELEASE_LEVELS) " in *" $$level "*) release=--release;; *) release=;; esac; \
-		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) $$release --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1; \
-		tail -1 $(BUILD)/signoff_$$level.log; \
-		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || echo "$$level" >> $(SIGNOFF_MISSES); \
-	done
+	$(foreach level,$(SIGNOFF_PARTITIONS),( $(call signoff_level,$(level),$(PARTITION_SIGNOFF_THREADS)) ) & ) wait
+	$(call signoff_level,aare_bin,$(THREADS))
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_MISSES); \
 	done
