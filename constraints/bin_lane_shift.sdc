@@ -31,3 +31,7 @@ set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min -40 [all_outputs]
+
+# The lane index is tied to a constant in the top and never switches, so as in the functional mode its
+# paths have no hold check.
+set_false_path -hold -from [get_ports lane_id*]
