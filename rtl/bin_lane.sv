@@ -275,7 +275,8 @@ module bin_lane #(
   logic [5:0]         seg_last_col;
   logic               seg_one_col;
   logic               seg_has_records;
-  logic               seg_cross_inside;
+  logic               seg_cross_left;
+  logic               seg_cross_room;
   logic [5:0]         seg_cross_col;
   logic               seg_beyond;
   logic               seg_next_valid;
@@ -335,7 +336,8 @@ module bin_lane #(
     .row_last_col       (seg_last_col),
     .row_one_col        (seg_one_col),
     .row_has_records    (seg_has_records),
-    .row_cross_inside   (seg_cross_inside),
+    .row_cross_left     (seg_cross_left),
+    .row_cross_room     (seg_cross_room),
     .row_cross_col      (seg_cross_col),
     .row_beyond         (seg_beyond),
     .next_valid         (seg_next_valid),
@@ -430,7 +432,8 @@ module bin_lane #(
       .seg_last_col      (seg_last_col),
       .seg_one_col       (seg_one_col),
       .seg_has_records   (seg_has_records),
-      .seg_cross_inside  (seg_cross_inside),
+      .seg_cross_left    (seg_cross_left),
+      .seg_cross_room    (seg_cross_room),
       .seg_cross_col     (seg_cross_col),
       .seg_beyond        (seg_beyond),
       .seg_next_valid    (seg_next_valid),

@@ -19,7 +19,8 @@ module lane_row (
   output logic [5:0]         last_col,
   output logic               one_col,
   output logic               has_records,
-  output logic               cross_inside,
+  output logic               cross_left,
+  output logic               cross_room,
   output logic [5:0]         cross_col,
   output logic               beyond
 );
@@ -83,12 +84,15 @@ module lane_row (
     if (col_upper < 10'sd0) begin
       first_col = 6'd0;
       first_edge = left ? {1'b0, width_m1} + 7'd1 : 7'd1;
+      cross_col = 6'd1;
     end else if (col_upper > last_window_col) begin
       first_col = width_m1;
       first_edge = left ? 7'd1 : {1'b0, width_m1} + 7'd1;
+      cross_col = width_m1 + 6'd1;
     end else begin
       first_col = col_upper[5:0];
       first_edge = left ? edge_left : edge_right;
+      cross_col = edge_right[5:0];
     end
   end
 
@@ -102,13 +106,9 @@ module lane_row (
     end
   end
 
-  // Crossing at the row's top edge, one column right of the column just below that edge
-  // A row that moves left from a point exactly on a column edge lies left of that edge just below it, so its
-  // crossing goes into the point's own tile. Along such a row x only falls, so cb != ca stands for xb != xa.
-  logic on_edge;
-
-  assign on_edge = left && (point_upper[7:0] == 8'd0) && (col_lower != col_upper);
-  assign cross_inside = on_edge ? (col_upper <= last_window_col) : (col_upper < last_window_col);
-  assign cross_col = (col_upper < 10'sd0) ? 6'd0 : (on_edge ? col_upper[5:0] : col_upper[5:0] + 6'd1);
+  // Crossing at the row's top edge
+  // A window one column wide takes a crossing only from a row part that leaves it to the left.
+  assign cross_left = col_upper < 10'sd0;
+  assign cross_room = (width_m1 == 6'd0) ? (left && (col_lower < 10'sd0)) : (col_upper < last_window_col);
 
 endmodule

@@ -66,7 +66,8 @@ module lane_setup (
   output logic [5:0]         row_last_col,
   output logic               row_one_col,
   output logic               row_has_records,
-  output logic               row_cross_inside,
+  output logic               row_cross_left,
+  output logic               row_cross_room,
   output logic [5:0]         row_cross_col,
   output logic               row_beyond,
 
@@ -624,7 +625,8 @@ module lane_setup (
     .last_col      (row_last_col),
     .one_col       (row_one_col),
     .has_records   (row_has_records),
-    .cross_inside  (row_cross_inside),
+    .cross_left    (row_cross_left),
+    .cross_room    (row_cross_room),
     .cross_col     (row_cross_col),
     .beyond        (row_beyond)
   );

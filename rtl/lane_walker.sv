@@ -5,7 +5,9 @@
 // boundary products are kept ahead in a register, so a row change costs no
 // cycle, and the next segment is taken in the cycle of the last update.
 // Where a tile ends on a column edge, y comes from that edge's product, one
-// small multiply a cycle, and the next tile starts from the same point.
+// small multiply a cycle, and the next tile starts from the same point. A
+// row's crossing goes out with its first record that has height, into the
+// tile right of that record.
 module lane_walker (
   input  logic               clk,
   input  logic               rst_n,
@@ -51,7 +53,8 @@ module lane_walker (
   input  logic [5:0]         seg_last_col,
   input  logic               seg_one_col,
   input  logic               seg_has_records,
-  input  logic               seg_cross_inside,
+  input  logic               seg_cross_left,
+  input  logic               seg_cross_room,
   input  logic [5:0]         seg_cross_col,
   input  logic               seg_beyond,
   input  logic               seg_next_valid,
@@ -153,7 +156,8 @@ module lane_walker (
   logic [5:0]         next_last_col;
   logic               next_one_col;
   logic               next_has_records;
-  logic               next_cross_inside;
+  logic               next_cross_left;
+  logic               next_cross_room;
   logic [5:0]         next_cross_col;
   logic               next_beyond;
 
@@ -177,7 +181,8 @@ module lane_walker (
     .last_col      (next_last_col),
     .one_col       (next_one_col),
     .has_records   (next_has_records),
-    .cross_inside  (next_cross_inside),
+    .cross_left    (next_cross_left),
+    .cross_room    (next_cross_room),
     .cross_col     (next_cross_col),
     .beyond        (next_beyond)
   );
@@ -201,7 +206,9 @@ module lane_walker (
   logic               row_down;
   logic               row_has_records;
   logic               row_cross;
+  logic               cross_wait;
   logic [5:0]         row_cross_col;
+  logic               record_flat;
   logic [8:0]         row_ya;
   logic [8:0]         row_yb;
   logic               row_last;
@@ -248,7 +255,8 @@ module lane_walker (
   logic [5:0]         load_last_col;
   logic               load_one_col;
   logic               load_has_records;
-  logic               load_cross_inside;
+  logic               load_cross_left;
+  logic               load_cross_room;
   logic [5:0]         load_cross_col;
   logic               load_beyond;
   logic               load_top_is_start;
@@ -270,7 +278,8 @@ module lane_walker (
   assign load_last_col = take ? seg_last_col : next_last_col;
   assign load_one_col = take ? seg_one_col : next_one_col;
   assign load_has_records = take ? seg_has_records : next_has_records;
-  assign load_cross_inside = take ? seg_cross_inside : next_cross_inside;
+  assign load_cross_left = take ? seg_cross_left : next_cross_left;
+  assign load_cross_room = take ? seg_cross_room : next_cross_room;
   assign load_cross_col = take ? seg_cross_col : next_cross_col;
   assign load_beyond = take ? seg_beyond : next_beyond;
   assign load_top_is_start = take ? seg_top_is_start : next_top_is_start;
@@ -315,6 +324,19 @@ module lane_walker (
   assign load_low = take ? seg_low : next_low;
   assign load_high = take ? seg_high : next_high;
 
+  // Crossing of the row
+  // A row part that enters the window from a side has had height outside it unless y at the window edge is
+  // still ya. Then it crosses into tile 0 from the left or not at all from the right, else its records decide.
+  logic [16:0] load_edge_offset;
+  logic        load_edge_flat;
+  logic        load_settled;
+  logic        load_wait;
+
+  assign load_edge_offset = take ? seg_edge_base[33:17] : edge_base[33:17];
+  assign load_edge_flat = load_edge_offset <= {1'b0, load_low};
+  assign load_settled = load_cross_left && !(load_has_records && load_edge_flat);
+  assign load_wait = load_has_records && (load_upper_inside || load_edge_flat);
+
   logic row_clk;
 
   clock_gate u_row_gate (.clk(clk), .en(row_load), .test_en(scan_en), .gclk(row_clk));
@@ -330,7 +352,6 @@ module lane_walker (
     row_end_col <= load_last_col;
     row_down <= load_left;
     row_has_records <= load_has_records;
-    row_cross_col <= load_cross_col;
     row_ya <= load_ya;
     row_yb <= load_yb;
     row_last <= load_terminal ? !(!load_up && load_skipped) : !load_next_exists;
@@ -342,6 +363,7 @@ module lane_walker (
       busy <= 1'b0;
       row_valid <= 1'b0;
       row_cross <= 1'b0;
+      cross_wait <= 1'b0;
     end else begin
       if (take) begin
         busy <= 1'b1;
@@ -353,10 +375,13 @@ module lane_walker (
       end else if (segment_done || jump) begin
         row_valid <= 1'b0;
       end
+      // The first record with height settles the crossing
       if (row_load) begin
-        row_cross <= load_crossed && load_cross_inside;
+        row_cross <= load_crossed && (load_settled || (load_wait && load_cross_room));
+        cross_wait <= load_crossed && load_wait;
       end else if (grant) begin
-        row_cross <= 1'b0;
+        row_cross <= cross_wait && record_flat && !row_final && (step_col != width_m1);
+        cross_wait <= cross_wait && record_flat && !row_final;
       end
     end
   end
@@ -371,11 +396,13 @@ module lane_walker (
       row_edge <= load_first_edge;
       row_at_end <= load_one_col;
       row_first <= 1'b1;
+      row_cross_col <= load_settled ? 6'd0 : load_cross_col;
     end else if (grant && row_has_records && !row_done) begin
       row_col <= step_col;
       row_edge <= row_edge + 7'd1;
       row_at_end <= (step_col == row_end_col);
       row_first <= 1'b0;
+      row_cross_col <= step_col + 6'd1;
     end
   end
 
@@ -439,11 +466,22 @@ module lane_walker (
 
   logic       record_on;
   logic       cross_on;
+  logic       cross_exit;
+  logic       cross_count;
+  logic       cross_high;
   logic [1:0] record_bank;
   logic [1:0] cross_bank;
 
   assign record_on = row_valid && row_has_records;
   assign cross_on = row_valid && row_cross;
+
+  // While the crossing waits, the bank of tile c + 1 is asked for with each record, and the record's late
+  // height flag only sets the increment, so it stays off the request. The last record of a row has height
+  // unless the row leaves the window, and one that leaves to the left crosses into tile 0 when it has none.
+  assign cross_exit = cross_wait && row_at_end && row_down && !row_lower_inside;
+  assign cross_count = !cross_wait || (row_at_end && row_lower_inside)
+                    || (cross_exit ? (record_flat || (width_m1 != 6'd0)) : !record_flat);
+  assign cross_high = row_cross_col[0] && !(cross_exit && record_flat);
   assign record_bank = row_col[2:1] + row_j[1:0];
   assign cross_bank = row_cross_col[2:1] + row_j[1:0];
 
@@ -456,11 +494,11 @@ module lane_walker (
       banks[b] = record_here || cross_here;
       bank_addr[b] = record_here ? {row_j, row_col[5:3]} : {row_j, row_cross_col[5:3]};
       bank_inc[b][0] = record_here && !row_col[0];
-      bank_inc[b][1] = cross_here && !row_cross_col[0];
-      bank_inc[b][2] = cross_here && !row_cross_col[0] && up;
+      bank_inc[b][1] = cross_here && !cross_high && cross_count;
+      bank_inc[b][2] = cross_here && !cross_high && cross_count && up;
       bank_inc[b][3] = record_here && row_col[0];
-      bank_inc[b][4] = cross_here && row_cross_col[0];
-      bank_inc[b][5] = cross_here && row_cross_col[0] && up;
+      bank_inc[b][4] = cross_here && cross_high && cross_count;
+      bank_inc[b][5] = cross_here && cross_high && cross_count && up;
     end
   end
 
@@ -496,6 +534,9 @@ module lane_walker (
   assign band_base = 9'(-row_zero);
   assign exit_y = band_y(17'(exit_product >> 17), row_low, row_high, row_ya, row_yb, band_base);
   assign edge_y = band_y(17'(edge_base >> 17), row_low, row_high, row_ya, row_yb, band_base);
+
+  // While the row's crossing waits, the record enters at ya, so it has no height when it leaves at ya too
+  assign record_flat = 17'(exit_product >> 17) <= {1'b0, row_low};
 
   always_comb begin
     if (row_first && row_upper_inside) begin
