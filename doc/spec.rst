@@ -124,7 +124,7 @@ The y slope is ``N = dy * recip(adx)`` with ``nx`` the leading-zero count
 of adx and ``shx = 25 - nx``, for adx of 1 or more. The y position at a
 column boundary X is
 
-    y(X) = y0 + min((|X - x0| * N) >> shx, dy)
+    y(X) = y0 + min((\|X - x0\| * N) >> shx, dy)
 
 Within a row it is cut to the row's part, [ya, yb] below. A segment with
 adx = 0 never needs it, since it lies in one column.
@@ -164,37 +164,79 @@ Crossings
 ~~~~~~~~~
 
 If row r is crossed at its top edge (y0 <= Yt), its crossing column cc
-is the column that the segment occupies just below that edge. This is
-``cc = ca``, the column of xa = x(Yt), except for a row part that moves
-left from a point on a column edge. When sx is negative, ``xa mod 256 = 0``
-and xb differs from xa, the segment lies left of that edge just below
-Yt, so ``cc = ca - 1``. Then
+is the column in which the segment first goes down into the row, as its
+records draw it. We take the row's records in the order of travel, from
+ca to cb, and count the tiles outside the window too. Their records are
+worked out in the same way but never emitted. cc is the column of the
+first of these records whose height is not zero, that is whose y_out
+differs from its own y_in (the first record's y_in is ya). Such a record
+always exists, because the row's last record ends at yb, which is greater
+than ya. Then
 
 - cc < 0: the crossing sum of tile (r, 0) takes d
 - 0 <= cc < W - 1: the crossing sum of tile (r, cc + 1) takes d
 - cc >= W - 1: nothing happens.
 
-The records of the row are the same in either case, from ca to cb. A row
-part with xb = xa keeps ``cc = ca`` even on a column edge, because its one
-record lies in tile ca at u = 0 and already carries the winding for that
-tile.
+The rule follows from the backdrop, which is the winding at a tile's left
+edge just below the row's top edge (see the interface description,
+Headers). A record of zero height lies on the row's top edge, so it
+separates none of the points just below that edge, and the winding
+changes only right of the first record that goes down into the row. The
+records of the row are the same whatever cc is.
+
+In most rows the first record already goes down, and cc = ca. A row part
+that does not move in x has a single record and cc = ca, even on a column
+edge. Zero-height records come first in three cases:
+
+- A row part that leaves a point on a column edge moving left begins with
+  a zero-length record at u = 0 of column ca, so cc is usually ca - 1.
+- y(X) is cut to [ya, yb], so a row whose vertex xa = x(Yt) lies within
+  a few u of a column edge can reach that edge still at y = ya.
+- A segment flatter than 1 in 256 can stay at ya for several columns,
+  because y(X) grows by less than 1 u from one column edge to the next.
 
 For example, the segment (512, 0) to (256, 256) u crosses the top of row 0
-at x = 512, the left edge of column 2, and moves left. Its crossing column
-is 1, so tile (0, 2) takes d, and its records are a zero-length one at
-(0, 0) in tile (0, 2) and one from (256, 0) to (0, 256) in tile (0, 1). A
-vertical segment along x = 512 has crossing column 2 and gives d to tile
-(0, 3). In a window at origin (2, 0), the same left-moving segment has
-ca = 0 and cc = -1, and tile (0, 0) takes d. The rule reads xa as the
-slope gives it, so a line that meets a tile corner only on paper keeps
-cc = ca. The segment (512, 0) to (0, 512) has x(256) = 257, because
-recip(512) = 1023, and its row-1 crossing goes to tile (1, 2).
+at x = 512, the left edge of column 2, and moves left. Its records are a
+zero-length one at (0, 0) in tile (0, 2) and one from (256, 0) to
+(0, 256) in tile (0, 1), so cc = 1 and tile (0, 2) takes d. A vertical
+segment along x = 512 has one record, in column 2, and gives d to tile
+(0, 3).
+
+The single diagonals through the corner (256, 256) show the second case.
+The segment (512, 0) to (0, 512) has dy = adx = 512 and recip(512) = 1023,
+so M = N = 523776 and sh = shx = 19. Its vertex on the top of row 1 is
+x(256) = 512 - ((256 * 523776) >> 19) = 512 - 255 = 257, 1 u right of the
+corner, in column 1. At the column edge X = 256, y(X) = (256 * 523776)
+>> 19 = 255, which is cut to ya = 256. The row's first record therefore
+runs from (1, 0) to (0, 0) in tile (1, 1) and has zero height, and the
+second runs from (256, 0) to (0, 256) in tile (1, 0). So cc = 0 and tile
+(1, 1) takes d. With the triangle's right side along x = 512, which gives
+-d to tile (1, 3), tiles (1, 1) and (1, 2) get backdrop d. Tile (1, 1)
+lies wholly inside the triangle, which needs exactly that.
+
+The mirrored segment (0, 0) to (512, 512) has x(256) = 255, 1 u left of
+the corner. Row 1 runs from column 0 to column 2, and its first record,
+from (255, 0) to (256, 0) in tile (1, 0), has zero height, because y(256)
+= 255 is cut to 256. The record in tile (1, 1) runs from (0, 0) to
+(256, 255), so cc = 1 and tile (1, 2) takes d. Tile (1, 1) keeps the
+backdrop that the shape's other edges give it, and its own record splits
+it along the diagonal.
+
+At the window's sides the rule reads the records outside the window. A
+row part that enters the window from the left (ca < 0) has cc < 0 unless
+every record left of the window has zero height. Then the first record in
+the window starts on the window's left edge at y_in = ya, and cc follows
+the records in the window. A row part that enters from the right behaves
+in the same way, mirrored. A row part that leaves the window with only
+zero-height records inside has cc < 0 when it moves left, so tile (r, 0)
+takes d, and cc >= W - 1 when it moves right, so nothing happens. In a
+window at origin (2, 0), the segment (512, 0) to (256, 256) above has
+ca = 0 and cc = -1, and tile (0, 0) takes d.
 
 A crossing at column cc always comes with a record in tile (r, cc) when cc
-lies inside the window. For a row part that moves left from a column edge,
-xb < xa gives cb <= ca - 1, so tile (r, cc) holds one of the row's records
-too. The backdrop of a row therefore changes only at column 0 and just to
-the right of a tile that holds records.
+lies inside the window, the record that decides cc. The backdrop of a row
+therefore changes only at column 0 and just to the right of a tile that
+holds records.
 
 Counts are unsigned and crossing sums are signed, both 16 bits, and wrap
 modulo 2^16. A count can't exceed 256 x ``WALKERS`` within one pass.
@@ -218,13 +260,12 @@ read-modify-write a cycle. An update reads the word, adds to it one cycle
 later and writes it in the cycle after that, so two updates that follow
 each other into one word are forwarded from the later stages. A walker
 makes at most two updates a cycle, its record's count and a crossing, and
-merges the two when they fall into one word. Both can change the same
-half of one word in one cycle. This happens when a row that enters the
-window from the left gives its crossing to tile (r, 0), and when a row
-that moves left from a column edge gives it to tile (r, ca), the tile of
-its first record. The lane's arbiter grants a walker either all its
-updates of a cycle or none. It serves the walker
-with the older segment first and stalls a walker that loses.
+merges the two when they fall into one word. Both change the same half of
+one word in one cycle only when a row's crossing goes to tile (r, 0)
+together with a record of that tile, at the window's left side. The
+lane's arbiter grants a walker either all its updates of a cycle or none.
+It serves the walker with the older segment first and stalls a walker
+that loses.
 
 After reset each lane writes zero into every counter word, which takes 128
 cycles. The segment input is not ready until every lane has done so.
@@ -235,9 +276,10 @@ Walkers
 A lane has ``WALKERS`` walkers, each with its own record store of 256
 records (fakeram_256x64). A segment that the lane keeps goes to the next
 free walker, lowest index first. A walker visits each lane row of the
-segment once and emits one record a cycle, clipped to one tile, with the
-row's crossing made in the cycle of the row's first record (or in a cycle
-of its own for a row with no record).
+segment once and emits one record a cycle, clipped to one tile. A row's
+crossing is made in the cycle of the record that decides cc, or with
+another of the row's records when that one lies outside the window, or
+in a cycle of its own for a row with no record in the window.
 
 The setup stage picks the walker's first row so that the first record
 comes out early: an estimate of the first lane row in which the segment
