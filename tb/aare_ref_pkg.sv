@@ -147,9 +147,32 @@ package aare_ref_pkg;
     return (value < low) ? low : (value > high) ? high : value;
   endfunction
 
+  // Entry and exit points of the record of column col in one row part, in
+  // absolute u. Columns outside the window use the same arithmetic.
+  function automatic void record_ends(int col, int ox, int ca, int cb, int xa, int ya, int xb, int yb, int x0,
+                                      int y0, int dy, int sx, longint slope_y, int shx, output int x_in,
+                                      output int y_in, output int x_out, output int y_out);
+    int left = 256 * (ox + col);
+    if (col == ca) begin
+      x_in = xa;
+      y_in = ya;
+    end else begin
+      x_in = (sx > 0) ? left : left + 256;
+      y_in = clamp(y_at(x_in, x0, y0, dy, slope_y, shx), ya, yb);
+    end
+    if (col == cb) begin
+      x_out = xb;
+      y_out = yb;
+    end else begin
+      x_out = (sx > 0) ? left + 256 : left;
+      y_out = clamp(y_at(x_out, x0, y0, dy, slope_y, shx), ya, yb);
+    end
+  endfunction
+
   // Walker steps of one segment, row by row from the top. A row is walked
   // from its entry column towards its exit column, and the row's crossing
-  // goes with the row's first record.
+  // goes with the record that decides its column, or with the row's first
+  // record when that one lies outside the window.
   function automatic void bin_segment(segment_t s, pass_config_t cfg, ref update_t updates[$]);
     int x0 = s.x0;
     int y0 = s.y0;
@@ -200,18 +223,28 @@ package aare_ref_pkg;
       int xb = x_at(yb, x0, y0, x1, y1, sx, adx, slope, sh);
       int ca = floor_tile(xa) - cfg.ox;
       int cb = floor_tile(xb) - cfg.ox;
+      int step = (cb >= ca) ? 1 : -1;
       int low = (ca < cb) ? ca : cb;
       int high = (ca < cb) ? cb : ca;
+      int cross_col = cb;
       int cross_tile = -1;
       if (low < 0) low = 0;
       if (high > cfg.width - 1) high = cfg.width - 1;
 
-      // A row part that moves left from a column edge lies one column left
-      // of xa just below the row's top, and its crossing column moves with it.
+      // Crossing column: the first record of nonzero height in the order of
+      // travel, tiles outside the window included
       if (y0 <= top) begin
-        int cross_col = ca;
-        if (sx < 0 && (xa & 255) == 0 && xb != xa)
-          cross_col = ca - 1;
+        for (int col = ca; col != cb + step; col += step) begin
+          int x_in;
+          int y_in;
+          int x_out;
+          int y_out;
+          record_ends(col, cfg.ox, ca, cb, xa, ya, xb, yb, x0, y0, dy, sx, slope_y, shx, x_in, y_in, x_out, y_out);
+          if (y_out != y_in) begin
+            cross_col = col;
+            break;
+          end
+        end
         if (cross_col < 0)
           cross_tile = row * 64;
         else if (cross_col < cfg.width - 1)
@@ -219,8 +252,8 @@ package aare_ref_pkg;
       end
 
       if (low <= high) begin
-        int step = (cb >= ca) ? 1 : -1;
         int col = (step > 0) ? low : high;
+        bit decided_in_window = cross_col >= low && cross_col <= high;
         for (int n = 0; n <= high - low; n++) begin
           update_t u;
           int left = 256 * (cfg.ox + col);
@@ -228,23 +261,10 @@ package aare_ref_pkg;
           int y_in;
           int x_out;
           int y_out;
-          if (col == ca) begin
-            x_in = xa;
-            y_in = ya;
-          end else begin
-            x_in = (sx > 0) ? left : left + 256;
-            y_in = clamp(y_at(x_in, x0, y0, dy, slope_y, shx), ya, yb);
-          end
-          if (col == cb) begin
-            x_out = xb;
-            y_out = yb;
-          end else begin
-            x_out = (sx > 0) ? left + 256 : left;
-            y_out = clamp(y_at(x_out, x0, y0, dy, slope_y, shx), ya, yb);
-          end
+          record_ends(col, cfg.ox, ca, cb, xa, ya, xb, yb, x0, y0, dy, sx, slope_y, shx, x_in, y_in, x_out, y_out);
           u.tile = row * 64 + col;
           u.record = make_record(row, col, direction < 0, x_in - left, y_in - top, x_out - left, y_out - top);
-          u.cross_tile = (n == 0) ? cross_tile : -1;
+          u.cross_tile = ((decided_in_window && col == cross_col) || (!decided_in_window && n == 0)) ? cross_tile : -1;
           u.direction = direction;
           updates.push_back(u);
           col += step;
