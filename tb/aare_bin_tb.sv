@@ -1708,7 +1708,7 @@ module aare_bin_tb;
         corner_compare(label, cfg, model, hand_backdrop, hand_count, hand_bag);
         passes++;
       end else begin
-        fail($sformatf("edge: unreadable line in tests/cases/corner_crossings.txt: %s", line));
+        fail($sformatf("unreadable line in %s: %s", path, line));
       end
     end
     $fclose(file);
@@ -1767,7 +1767,7 @@ module aare_bin_tb;
     finish_traffic("edge");
   endtask
 
-  // The single diagonals of review finding R27, which stay open
+  // The single diagonals of review finding R27
   task automatic test_corner();
     set_watchdog(30000);
     start_run();

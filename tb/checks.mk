@@ -70,7 +70,7 @@ latency-netlist: $(NETLISTS) scripts/netlist.py tb/aare_bin_latency_tb.sv tb/aar
 	$(call bench_passed,$(VERIF_BUILD)/latency/sim.log) || failed=1; \
 	if [ $$failed = 0 ]; then echo "latency-netlist PASS"; else echo "latency-netlist FAIL"; fi; exit $$failed
 
-# The single diagonals of review finding R27 on the RTL, a listed miss until the crossing rule changes
+# The single diagonals of review finding R27 on the RTL
 corner_crossing: $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv tests/cases/corner_diagonals.txt
 	mkdir -p $(VERIF_BUILD)/corner
 	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv \
