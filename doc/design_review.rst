@@ -404,27 +404,31 @@ the separate latency testbench.
        zero-length record and a backdrop of 0. The mirrored edge from
        (0, 0) to (32, 32) is right under the same rule.
      - serious
-     - The crossing column is the column that the segment occupies just
-       below the row's top edge. A row part that moves left from a point
-       exactly on a column edge (xa mod 256 = 0, xb not equal to xa) takes
-       cc = ca - 1, and its crossing lands in tile (r, ca) with the row's
-       first record (the specification, Crossings and Counter banks). The
+     - The crossing column cc of a row crossed at its top edge is the
+       column of the row's first record of nonzero height, in the order of
+       travel and counting the tiles outside the window (the specification,
+       Crossings). A record of zero height lies on the row's top edge and
+       separates none of the points just below it. In the specification's
+       arithmetic (recip(512) = 1023) the case's vertex lies at x = 257 u,
+       so row 1 begins with the record from (1, 0) to (0, 0) in tile
+       (1, 1), cc = 0 and tile (1, 1) takes d. The mirrored edge begins
+       row 1 with a zero-height record in tile (1, 0), so cc = 1 and its
+       crossing goes to tile (1, 2). The same rule covers a row part that
+       leaves a column edge moving left and a row part flatter than 1 in
+       256 that runs along the row's top for several columns. The
        specification, the reference model and the lane's row arithmetic
-       carry the rule, which settles the edge whose vertex lies on the
-       corner. The single segment of the case does not reach the corner in
-       the specification's arithmetic. recip(512) = 1023 puts its vertex at
-       x(256) = 257 u, so cc stays 1 and tile (1, 1) keeps a backdrop of 0
-       beside its record from (1, 0) to (0, 0). The mirrored segment has
-       its vertex at 255 u, and its crossing stays in column 0 while its
-       record in tile (1, 0) has zero height. Both stay open until the
-       crossing column is taken from the points at which the records leave
-       the tile.
-     - ``+test=edge``, hand-worked corner passes: both diagonals split at
-       the corner, a vertex on the corner, vertical edges at x = 0 and 16
-       pixels in both directions, a steep left-moving edge on a column
-       edge and left-moving rows on the window's sides, at the origin and
-       moved so that every lane sees them. The single down-left and
-       up-right segments fail on tile (1, 1), backdrop 0 against 1 and -1.
+       carry it, and the lane sends the crossing with the record that
+       decides cc.
+     - ``+test=edge``, hand-worked passes whose fill is checked tile by
+       tile in the case file: both diagonals split at the corner, a vertex
+       on the corner, the four single diagonals through the corner,
+       vertical edges at x = 0 and 16 pixels in both directions, a steep
+       left-moving edge on a column edge, left-moving rows on the window's
+       sides, flat top edges that cross a row's top in both directions,
+       and the same edges entering and leaving the window on each side
+       with zero-height records outside it. Each is sent at the origin and
+       moved so that every lane sees it. ``+test=corner`` (make
+       corner_crossing) runs the case's two diagonals alone.
    * - R28
      - The top's IR analysis might carry only the top's own cells, while
        the partitions draw nearly all the current.
