@@ -206,13 +206,14 @@ The single diagonals through the corner (256, 256) show the second case.
 The segment (512, 0) to (0, 512) has dy = adx = 512 and recip(512) = 1023,
 so M = N = 523776 and sh = shx = 19. Its vertex on the top of row 1 is
 x(256) = 512 - ((256 * 523776) >> 19) = 512 - 255 = 257, 1 u right of the
-corner, in column 1. At the column edge X = 256, y(X) = (256 * 523776)
->> 19 = 255, which is cut to ya = 256. The row's first record therefore
-runs from (1, 0) to (0, 0) in tile (1, 1) and has zero height, and the
-second runs from (256, 0) to (0, 256) in tile (1, 0). So cc = 0 and tile
-(1, 1) takes d. With the triangle's right side along x = 512, which gives
--d to tile (1, 3), tiles (1, 1) and (1, 2) get backdrop d. Tile (1, 1)
-lies wholly inside the triangle, which needs exactly that.
+corner, in column 1. At the column edge X = 256, y(X) is
+(256 * 523776) >> 19 = 255, which is cut to ya = 256. The row's first
+record therefore runs from (1, 0) to (0, 0) in tile (1, 1) and has zero
+height, and the second runs from (256, 0) to (0, 256) in tile (1, 0). So
+cc = 0 and tile (1, 1) takes d. With the triangle's right side along
+x = 512, which gives -d to tile (1, 3), tiles (1, 1) and (1, 2) get
+backdrop d. Tile (1, 1) lies wholly inside the triangle, which needs
+exactly that.
 
 The mirrored segment (0, 0) to (512, 512) has x(256) = 255, 1 u left of
 the corner. Row 1 runs from column 0 to column 2, and its first record,
