@@ -28,8 +28,7 @@ set_load 12 [get_ports sbc_out*]
 # Port budgets count from the mean clock arrival at the lane's registers.
 # As built, the top clocks its own registers about 50 ps after the partitions at SS and 15 to 20 ps
 # after them at FF, beyond the 20 ps of skew kept here. The top's side of each flight to or from its
-# own registers carries that offset, and flat timing holds every side of every flight to these
-# budgets at both corners.
+# own registers carries that offset, and flat timing checks every such flight with it at both corners.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
