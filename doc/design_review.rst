@@ -416,9 +416,13 @@ the separate latency testbench.
        crossing goes to tile (1, 2). The same rule covers a row part that
        leaves a column edge moving left and a row part flatter than 1 in
        256 that runs along the row's top for several columns. The
-       specification, the reference model and the lane's row arithmetic
-       carry it, and the lane sends the crossing with the record that
-       decides cc.
+       specification and the reference model carry the rule. In the lane a
+       walker holds a row's crossing until the first record with height
+       and sends it with that record, into the tile to its right. A row
+       part that enters from a side is settled when the row is loaded,
+       from y at the window's edge against ya, and one that leaves to the
+       left with no height inside sends its crossing to tile (r, 0) with
+       its last record.
      - ``+test=edge``, hand-worked passes whose fill is checked tile by
        tile in the case file: both diagonals split at the corner, a vertex
        on the corner, the four single diagonals through the corner,
