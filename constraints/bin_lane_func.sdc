@@ -69,4 +69,6 @@ set_input_delay {*}$outside -min 0 [get_ports lane_id*]
 set_max_delay 943 -ignore_clock_latency -from [get_ports lane_id*]
 set_false_path -hold -from [get_ports lane_id*]
 set_output_delay {*}$outside -max 297 [get_ports scan_out*]
-set_output_delay {*}$outside -min -40 [get_ports scan_out*]
+# The scan outputs run 300 um and more through the top's repeaters to its pins, which hold them longer
+# than any other flight, so the lane keeps them only until its mean clock arrival.
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -34,6 +34,8 @@ set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min -40 [all_outputs]
+# The scan outputs run 300 um and more through the top's repeaters, as in the functional mode.
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The lane index is tied to a constant in the top and never switches, so as in the functional mode its
 # paths have no hold check.

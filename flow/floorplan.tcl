@@ -24,8 +24,13 @@ set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {($macro_area + $cell_area / $utilization) / $core_width}]
 set die_height [expr {max($core_height + 2 * $core_margin, $least_die_height)}]
 set die_height [expr {ceil($die_height / 0.54 - 1e-6) * 0.54}]
-puts [format "cells %.1f um2, macros with keep-out %.1f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+# Since the RTL freeze the outline stands as frozen, and the utilization that it gives is reported.
+if {[info exists frozen_die_height]} {
+  set die_height $frozen_die_height
+}
+set free_area [expr {$core_width * ($die_height - 2 * $core_margin) - $macro_area}]
+puts [format "cells %.1f um2, macros with keep-out %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height [expr {100.0 * $cell_area / $free_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -49,6 +49,23 @@ output_ns = [-0.040, 0.511]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
+# Scan outputs, whose long run through the top's repeaters holds them (bus plan, Partition budgets)
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.020, 0.667]
+output_ns = [0.0, 0.297]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.020, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
 # Clock, reset tap and scan on the west edge
 [[timing.port]]
 name = "*"

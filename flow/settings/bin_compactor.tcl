@@ -2,6 +2,8 @@
 
 # Floorplan
 set utilization 0.54
+# Outline at the RTL freeze
+set frozen_die_height 66.42
 set macro_halo 1.08
 set least_die_height 40.0
 # The header unit lies west of slice 0.

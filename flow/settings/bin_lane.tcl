@@ -2,6 +2,8 @@
 
 # Floorplan
 set utilization 0.54
+# Outline at the RTL freeze
+set frozen_die_height 67.5
 set macro_halo 1.08
 # The record store and the room under it set the least height.
 set least_die_height 48.6
