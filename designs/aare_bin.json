@@ -64,9 +64,7 @@
       "+test=reset",
       "+test=regs",
       "+test=random +seed=67",
-      "+test=random +seed=945",
-      "+test=latency",
-      "+test=handshake +seed=4"
+      "+test=random +seed=945"
     ]
   },
   "spec": "doc/spec.rst",

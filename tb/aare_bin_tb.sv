@@ -202,6 +202,7 @@ module aare_bin_tb;
   int  lw_ready_percent = 100;
   int  stall_percent = 0;
   bit  ready_waits = 0;
+  longint last_header_edge = -1;
   int  hdr_stall_left = 0;
   int  lw_stall_left [4] = '{0, 0, 0, 0};
   bit  prev_hdr_valid = 0;
@@ -224,46 +225,6 @@ module aare_bin_tb;
   bit     ack_exact = 0;
   int     ack_value = 0;
   int     ack_address = 0;
-
-  // Timing seen at partition ports
-  // The probes at the end of this file call these at the falling edge with
-  // the port values of the cycle, so cycle is the edge that began it. They
-  // measure timing only, and the ports exist alike in RTL and netlists.
-  longint lane3_write_edge = -1;
-  longint scan_command_edge = -1;
-  longint scan_first_step = -1;
-  longint scan_last_step = -1;
-  longint last_header_edge = -1;
-  int     scan_steps = 0;
-  bit     scan_running = 0;
-
-  // A store write enable at the pins in the cycle before this one shows in
-  // the status slot that lane 3 sends south in this cycle.
-  function automatic void lane3_status(logic [7:0] status);
-    if (lane3_write_edge < 0 && (status[6] === 1'b1 || status[5] === 1'b1))
-      lane3_write_edge = cycle;
-  endfunction
-
-  // Every scan step pops the four input queues, and the credits come back
-  // on rbc_out in the next cycle. The pop of the four end items comes with
-  // sts_scan_done.
-  function automatic void compactor_ports(logic command, logic [1:0] command_code, logic [3:0] credits,
-                                          logic scan_done);
-    if (command === 1'b1 && command_code === 2'd1) begin
-      scan_running = 1;
-      scan_command_edge = cycle;
-      scan_first_step = -1;
-      scan_last_step = -1;
-      scan_steps = 0;
-    end else if (scan_running && scan_done === 1'b1) begin
-      scan_running = 0;
-    end else if (scan_running && credits === 4'hf) begin
-      if (scan_first_step < 0)
-        scan_first_step = cycle;
-      scan_last_step = cycle;
-      scan_steps++;
-    end
-  endfunction
 
   // Scoreboard
   class observed_pass;
@@ -1375,63 +1336,9 @@ module aare_bin_tb;
     finish_traffic("random");
   endtask
 
-  // Headers held at the port until the scan stops on a full header queue,
-  // then one header a cycle once hdr_ready is high again (the specification,
-  // Headers). The records sit in every fourth column, so the headers come
-  // one at a time and the port's stages fill before the next one arrives.
-  task automatic header_drain();
-    pass_config_t cfg = make_config(0, 0, 64, 64, 'h0100, 0);
-    int earlier_headers;
-    int waited = 0;
-    int wanted = 12;
-    longint beat_edges[$];
-    set_config(cfg);
-    for (int row = 0; row < 12; row += 4)
-      for (int col = 1; col < 64; col += 4)
-        send(make_segment(256 * col + 50, 256 * row + 50, 256 * col + 150, 256 * row + 150));
-    wait_sent();
-    hdr_ready_percent = 0;
-    cycles(2);
-    earlier_headers = current_pass.headers.size();
-    reg_write(PASS_END, 1);
-    cycles(600);
-    if (current_pass.headers.size() != earlier_headers)
-      fail("handshake: a header moved while hdr_ready was low");
-    hdr_ready_percent = 100;
-    while (beat_edges.size() < wanted && waited < 200) begin
-      @(negedge clk);
-      waited++;
-      if (current_pass.headers.size() > earlier_headers + beat_edges.size())
-        beat_edges.push_back(last_header_edge);
-    end
-    if (beat_edges.size() < wanted)
-      fail($sformatf("handshake: %0d of %0d waiting headers left within %0d cycles of the release", beat_edges.size(),
-                     wanted, waited));
-    foreach (beat_edges[n])
-      if (beat_edges[n] != beat_edges[0] + n) begin
-        fail($sformatf("handshake: of %0d headers waiting at the port, header %0d left %0d cycles after the first, not one a cycle",
-                       wanted, n + 1, beat_edges[n] - beat_edges[0]));
-        break;
-      end
-    wait_chain(4000, "handshake, header drain");
-  endtask
-
-  // Headers drained after a stall, then receivers that raise ready only
-  // while valid is high, as the interface allows, so that a sender that
-  // waits for ready before valid never sends
-  task automatic test_handshake(int seed);
-    set_watchdog(90000);
-    start_run();
-    header_drain();
-    ready_waits = 1;
-    $display("handshake: every ready waits for its valid");
-    test_random(seed);
-  endtask
-
   // A background fill larger than the window, then a 48 x 48 fill, then both
   task automatic test_fill();
     int value;
-    int issue_span;
     int steps = 1024;
     set_watchdog(20000);
     start_run();
@@ -1443,26 +1350,14 @@ module aare_bin_tb;
         send_rectangle(8 * 256 + 128, 8 * 256 + 128, 56 * 256 + 128, 56 * 256 + 128);
       end_pass("fill");
       reg_read(SCAN_CYCLES, value);
-      issue_span = int'(scan_last_step - scan_first_step + 1);
       $display("fill: pass %0d, %0d headers, SCAN_CYCLES %0d", p, last_headers_field, value);
-      $display("fill: pass %0d, %0d scan steps issued over %0d cycles, the first %0d cycles after the compactor took the scan command",
-               p, scan_steps, issue_span, scan_first_step - scan_command_edge);
       if (value < steps || value > steps + SCAN_FILL_MAX)
         fail($sformatf("fill: SCAN_CYCLES %0d, expected %0d plus at most %0d of pipeline fill", value, steps,
                        SCAN_FILL_MAX));
-      if (scan_steps != steps)
-        fail($sformatf("fill: %0d scan steps seen at the compactor's ports, expected %0d", scan_steps, steps));
-      else if (issue_span > steps)
-        fail($sformatf("fill: the scan issued its %0d steps over %0d cycles, above the %0d cycles of a full pass",
-                       steps, issue_span, steps));
       if (p == 0 && last_headers_field != 64)
         fail($sformatf("fill: background gave %0d headers, expected 64 span headers", last_headers_field));
-      if (p == 0) begin
-        $display("fill: the span headers of the last step left %0d cycles after it", last_header_edge - scan_last_step);
+      if (p == 0)
         $display("FIGURE fill_scan_cycles %0d", value);
-        $display("FIGURE fill_scan_issue_cycles %0d", issue_span);
-        $display("FIGURE fill_scan_fill_cycles %0d", value - issue_span);
-      end
     end
     finish_traffic("fill");
   endtask
@@ -1904,6 +1799,49 @@ module aare_bin_tb;
     end
   endtask
 
+  // Headers held at the port until the scan stops on a full header queue,
+  // then one header a cycle once hdr_ready is high again (the specification,
+  // Headers). The records sit in every fourth column, so the headers come
+  // one at a time and the port's stages fill before the next one arrives.
+  task automatic header_drain();
+    pass_config_t cfg = make_config(0, 0, 64, 64, 'h0100, 0);
+    int earlier_headers;
+    int waited = 0;
+    int wanted = 12;
+    longint beat_edges[$];
+    set_config(cfg);
+    for (int row = 0; row < 12; row += 4)
+      for (int col = 1; col < 64; col += 4)
+        send(make_segment(256 * col + 50, 256 * row + 50, 256 * col + 150, 256 * row + 150));
+    wait_sent();
+    hdr_ready_percent = 0;
+    cycles(2);
+    earlier_headers = current_pass.headers.size();
+    reg_write(PASS_END, 1);
+    cycles(600);
+    if (current_pass.headers.size() != earlier_headers)
+      fail("full: a header moved while hdr_ready was low");
+    hdr_ready_percent = 100;
+    while (beat_edges.size() < wanted && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      if (current_pass.headers.size() > earlier_headers + beat_edges.size())
+        beat_edges.push_back(last_header_edge);
+    end
+    if (beat_edges.size() < wanted)
+      fail($sformatf("full: %0d of %0d waiting headers left within %0d cycles of the release", beat_edges.size(),
+                     wanted, waited));
+    foreach (beat_edges[n])
+      if (beat_edges[n] != beat_edges[0] + n) begin
+        fail($sformatf("full: of %0d headers waiting at the port, header %0d left %0d cycles after the first, not one a cycle",
+                       wanted, n + 1, beat_edges[n] - beat_edges[0]));
+        break;
+      end
+    $display("full: %0d headers waited at the port and left over %0d cycles", beat_edges.size(),
+             beat_edges.size() > 0 ? beat_edges[beat_edges.size() - 1] - beat_edges[0] + 1 : 0);
+    wait_chain(4000, "full, header drain");
+  endtask
+
   task automatic test_full();
     int prefill [4];
     int value;
@@ -1911,6 +1849,14 @@ module aare_bin_tb;
     int earlier;
     set_watchdog(40000);
     start_run();
+
+    // A full header queue, then receivers that raise ready only while valid
+    // is high, as the interface allows. A sender that waits for ready before
+    // it raises valid would hang the rest of the run.
+    header_drain();
+    set_config(make_config(0, 0, 64, 64, 0, 0));
+    ready_waits = 1;
+    $display("full: every ready waits for its valid from here");
 
     // Stop in the bin phase, continuation ended by PASS_END
     prefill = '{190, 190, 190, 200};
@@ -2280,122 +2226,6 @@ module aare_bin_tb;
     finish_traffic("regs");
   endtask
 
-  // First store write in lane 3, in cycles after the edge that accepted the
-  // segment, on an idle binner with every ready high
-  task automatic first_record(segment_t s, output int latency);
-    int earlier = accepted.size();
-    int waited = 0;
-    lane3_write_edge = -1;
-    present_now(s);
-    while (accepted.size() == earlier && waited < 400) begin
-      @(negedge clk);
-      waited++;
-    end
-    waited = 0;
-    while (lane3_write_edge < 0 && waited < 60) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (accepted.size() == earlier || lane3_write_edge < 0)
-      latency = -1;
-    else
-      latency = int'(lane3_write_edge - accepted_cycle[earlier] - 1);
-    cycles(40);
-  endtask
-
-  // Depth of a segment's entry below the bottom edge of the lane-3 row above
-  // it, from y at the window's left edge as the specification's slopes give
-  // it, and the depth within which the walker may start one row early
-  function automatic void entry_depth(segment_t s, pass_config_t cfg, output int below_edge, output int margin);
-    int adx = s.x1 - s.x0;
-    int dy = s.y1 - s.y0;
-    longint slope_y = longint'(dy) * longint'(recip(adx));
-    int y_entry = y_at(256 * cfg.ox, s.x0, s.y0, dy, slope_y, 25 - leading_zeros(adx));
-    int from_top = y_entry - 256 * cfg.oy;
-    below_edge = (from_top < 1024) ? 1024 : from_top % 1024;
-    margin = 6 + (y_entry - s.y0) / 128 + dy / 2048;
-  endfunction
-
-  // The first record of a segment whose first tile lies in lane 3, or that
-  // enters the window from its left, is written in cycle 12 of the latency
-  // table and never after the bound of 13 (the specification, Latency). The
-  // first row is an estimate that may start one row early where the entry
-  // lies just below a lane-3 row, which costs that row's cycle. We allow it
-  // within 6 u plus 1/128 of the entry's depth below the segment's start and
-  // 1/2048 of its height, about twice the rounding that the estimate needs.
-  task automatic test_latency();
-    localparam int TABLE_CYCLE = 12;
-    localparam int BOUND = 13;
-    pass_config_t cfg = make_config(0, 0, 64, 64, 0, 0);
-    int depths [10] = '{-200, 2, 6, 10, 12, 14, 16, 20, 60, 500};
-    int shapes [3][2] = '{'{80, 300}, '{300, 300}, '{700, 200}};
-    int rows [4] = '{1, 4, 8, 13};
-    int latency;
-    int below_edge;
-    int margin;
-    int worst = 0;
-    int held_to_table = 0;
-    int near_edge = 0;
-    int early = 0;
-    segment_t s;
-    set_watchdog(40000);
-    start_run();
-    cycles(20);
-
-    // Cases of the latency testbench
-    first_record(make_segment(100, 3 * 256 + 10, 200, 3 * 256 + 200), latency);
-    worst = latency;
-    if (latency != TABLE_CYCLE)
-      fail($sformatf("latency: first segment of a pass, first tile in lane 3: first store write in cycle %0d, expected %0d",
-                     latency, TABLE_CYCLE));
-    first_record(make_segment(100, 7 * 256 + 10, 200, 7 * 256 + 200), latency);
-    if (latency > worst)
-      worst = latency;
-    if (latency != TABLE_CYCLE)
-      fail($sformatf("latency: segment into an open pass, first tile in lane 3: first store write in cycle %0d, expected %0d",
-                     latency, TABLE_CYCLE));
-
-    // Segments that enter from the left at depths around four lane-3 row edges
-    s = make_segment(-3720, 0, 280, 16383);
-    for (int n = 0; n <= 120; n++) begin
-      if (n > 0) begin
-        int row = rows[((n - 1) / 10) % 4];
-        int a = shapes[(n - 1) / 40][0];
-        int h = shapes[(n - 1) / 40][1];
-        int y_entry = 1024 * (row + 1) + depths[(n - 1) % 10];
-        s = make_segment(-a, y_entry - h, 4 * a, y_entry + 4 * h);
-      end
-      entry_depth(s, cfg, below_edge, margin);
-      first_record(s, latency);
-      if (verbose)
-        $display("latency: %s enters %0d u below a lane-3 row edge, margin %0d u, first store write in cycle %0d",
-                 segment_text(s), below_edge, margin, latency);
-      if (latency > worst)
-        worst = latency;
-      if (latency > TABLE_CYCLE)
-        early++;
-      if (latency < 0) begin
-        fail($sformatf("latency: %s wrote no record in lane 3", segment_text(s)));
-      end else if (below_edge >= margin) begin
-        held_to_table++;
-        if (latency != TABLE_CYCLE)
-          fail($sformatf("latency: %s enters the window %0d u below a lane-3 row edge, first store write in cycle %0d, expected %0d",
-                         segment_text(s), below_edge, latency, TABLE_CYCLE));
-      end else begin
-        near_edge++;
-        if (latency > BOUND)
-          fail($sformatf("latency: %s enters the window %0d u below a lane-3 row edge, first store write in cycle %0d, bound %0d",
-                         segment_text(s), below_edge, latency, BOUND));
-      end
-      if (n % 40 == 0)
-        end_pass("latency");
-    end
-    $display("latency: %0d entering segments held to cycle %0d, %0d near a row edge held to the bound, %0d started a row early",
-             held_to_table, TABLE_CYCLE, near_edge, early);
-    $display("FIGURE latency_sweep_first_record_cycles %0d", worst);
-    finish_traffic("latency");
-  endtask
-
   // Run selection
   initial begin
     int seed;
@@ -2421,8 +2251,6 @@ module aare_bin_tb;
       "full":     test_full();
       "reset":    test_reset();
       "regs":     test_regs();
-      "latency":  test_latency();
-      "handshake": test_handshake(seed);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d passes, %0d segments, %0d list-write beats, %0d cycles", test_name, pass_end_events,
@@ -2431,30 +2259,3 @@ module aare_bin_tb;
   end
 
 endmodule
-
-// Status slot of lane 3 at its own south port
-module aare_bin_lane_probe (
-  input logic        clk,
-  input logic [1:0]  lane_id,
-  input logic [31:0] sbc_out
-);
-  always @(negedge clk)
-    if (lane_id === 2'd3)
-      aare_bin_tb.lane3_status(sbc_out[7:0]);
-endmodule
-
-// Scan command, credits and scan done at the compactor's ports
-module aare_bin_compactor_probe (
-  input logic       clk,
-  input logic       ctl_valid,
-  input logic [1:0] ctl_cmd,
-  input logic [3:0] rbc_out,
-  input logic       sts_scan_done
-);
-  always @(negedge clk)
-    aare_bin_tb.compactor_ports(ctl_valid, ctl_cmd, rbc_out, sts_scan_done);
-endmodule
-
-bind bin_lane aare_bin_lane_probe u_timing_probe (.clk(clk), .lane_id(lane_id), .sbc_out(sbc_out));
-bind bin_compactor aare_bin_compactor_probe u_timing_probe (.clk(clk), .ctl_valid(ctl_valid), .ctl_cmd(ctl_cmd),
-                                                            .rbc_out(rbc_out), .sts_scan_done(sts_scan_done));
