@@ -309,7 +309,7 @@ module aare_bin_latency_tb;
     int sweep_worst = 0;
     int held_to_table = 0;
     int near_edge = 0;
-    int early = 0;
+    int late = 0;
     int depths [10] = '{-200, 2, 6, 10, 12, 14, 16, 20, 60, 500};
     int shapes [3][2] = '{'{80, 300}, '{300, 300}, '{700, 200}};
     int edge_rows [4] = '{1, 4, 8, 13};
@@ -392,7 +392,7 @@ module aare_bin_latency_tb;
       if (latency > sweep_worst)
         sweep_worst = latency;
       if (latency > FIRST_RECORD_TABLE && latency != 999)
-        early++;
+        late++;
       if (latency != 999 && below_edge >= margin) begin
         held_to_table++;
         if (latency != FIRST_RECORD_TABLE) begin
@@ -413,8 +413,8 @@ module aare_bin_latency_tb;
       if (n % 40 == 0)
         end_pass(issue_span);
     end
-    $display("entering segments: %0d held to cycle %0d, %0d inside the margin held to the bound, %0d started a row early",
-             held_to_table, FIRST_RECORD_TABLE, near_edge, early);
+    $display("entering segments: %0d held to cycle %0d, %0d inside the margin held to the bound, %0d written after cycle %0d",
+             held_to_table, FIRST_RECORD_TABLE, near_edge, late, FIRST_RECORD_TABLE);
 
     // Full-window fill: a background larger than the window, clockwise
     send(make_segment(-600, -600, 16984, -600));
