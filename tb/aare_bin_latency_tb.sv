@@ -374,9 +374,13 @@ module aare_bin_latency_tb;
     // lane-3 row. We allow that within 6 u plus 1/128 of the entry's depth
     // below the segment's start and 1/2048 of its height, about twice the
     // rounding that the estimate needs. Every other one is held to cycle 12.
-    for (int n = 0; n <= 120; n++) begin
+    for (int n = 0; n <= 122; n++) begin
       if (n == 0) begin
         s = from_left;
+      end else if (n == 121) begin
+        s = make_segment(-2000, 117, 101, 16131);
+      end else if (n == 122) begin
+        s = make_segment(-1000, 0, 54, 16131);
       end else begin
         width = shapes[(n - 1) / 40][0];
         height = shapes[(n - 1) / 40][1];
@@ -410,7 +414,7 @@ module aare_bin_latency_tb;
           errors++;
         end
       end
-      if (n % 40 == 0)
+      if (n % 40 == 0 || n == 122)
         end_pass(issue_span);
     end
     $display("entering segments: %0d held to cycle %0d, %0d inside the margin held to the bound, %0d written after cycle %0d",

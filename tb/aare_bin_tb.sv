@@ -1732,6 +1732,11 @@ module aare_bin_tb;
     send(make_segment(62 * 256 + 100, 40 * 256 + 10, 62 * 256 + 90, 60 * 256 + 10));
     send(make_segment(-300, 12 * 256 + 5, 64 * 256 + 300, 13 * 256 + 250));
     send(make_segment(100, 0, 63 * 256 + 255, 16383));
+
+    // Entering from the left with a record above lane 3's first-row
+    // estimate, and with the estimate a row above the first record
+    send(make_segment(-2000, 117, 101, 16131));
+    send(make_segment(-1000, 0, 54, 16131));
     check_hand_cases();
     set_config(narrow);
     end_pass("edge, full window");
