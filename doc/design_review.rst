@@ -200,10 +200,11 @@ the separate latency testbench.
        latency (the specification, Walkers). The lane's estimate errs
        early: 21 of 1,200 sampled entering segments started one row early
        (first store write in cycle 13), none late.
-     - The latency testbench with both segments, ``+test=edge``
-       checking their records, and ``+test=latency``, where 12 of 121
-       entering segments start one row early, each within 6 u plus 1/128
-       of its depth and 1/2048 of its height below a lane-3 row.
+     - ``+test=edge`` checking the records of both segments, and the
+       latency testbench with both and 121 more entering segments. Both
+       write in cycle 12. Of the 123, 12 start one row early, each within
+       6 u plus 1/128 of its depth and 1/2048 of its height below a lane-3
+       row.
    * - R14
      - The scan clears a counter word once both its halves are read. With
        an odd W, the last column W - 1 is even, and its partner column W is

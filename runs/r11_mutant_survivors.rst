@@ -5,7 +5,8 @@ The sign-off runs of ``r10`` and ``t09`` left ten mutants alive: five in the
 lane (2, 17, 30, 93, 105), four in the compactor (21, 90, 102, 107) and one
 in the top's run (92, in the compactor's pass controller). Each got a test,
 or an argument from the RTL that no test at the ports can tell it apart.
-Every kill below was seen on a copy of the RTL with the mutation made by
+Lane 17 and lane 30 stay survivors of the sign-off's mutant run. Every
+kill below was seen on a copy of the RTL with the mutation made by
 hand, and each new run passes on the design.
 
 .. list-table::
@@ -16,12 +17,13 @@ hand, and each new run passes on the design.
      - Outcome
    * - lane 17
      - constant 1021 read as 1005 in the first-row estimate of setup
-     - killed by ``+test=latency``: a segment entering from the left has
-       its first store write in cycle 13 where the latency table gives 12
+     - survives in the sign-off; caught by the latency bench only, where
+       60 entering segments have their first store write in cycle 13
+       where the latency table gives 12
    * - compactor 102
      - the header queue's head is free whenever ``hdr_ready`` is high
-     - killed by ``+test=handshake``: after a stall, twelve waiting
-       headers no longer leave one a cycle
+     - killed by ``+test=full``: after a stall, the third of twelve
+       waiting headers leaves a cycle late
    * - lane 30
      - bit 3 of the first-row estimate inverted
      - survives (see below)
@@ -29,13 +31,28 @@ hand, and each new run passes on the design.
      - see below
      - equivalent at the ports
 
-``+test=latency`` checks every segment that enters the window from the
-left against the cycle of the latency table, with a margin of 6 u plus
+Lane mutant 17 is caught only by timing at the record store pins, which
+the sign-off's testbench may not reach, since it sees the design at its
+ports alone. The check first stood in that testbench as a run of its own
+with a probe bound into the lane, which the sign-off's design check
+refused. It now stands in the latency bench, which the sign-off's mutant
+run does not use, so in the sign-off lane 17 is a survivor again. The
+latency bench checks every segment that enters the window from the left
+against the cycle of the latency table, with a margin of 6 u plus
 depth / 128 plus height / 2048 below a lane-3 row edge, where only the
 bound of 13 cycles applies. The specification gives the estimate's
 purpose but not its allowed error, so that margin is the bench's own
-choice, about twice the estimate's rounding; on the RTL 12 of 121 such
-segments start a row early, all inside it.
+choice, about twice the estimate's rounding. On the RTL 12 of 123 such
+segments start a row early, all inside it. With lane 17 made by hand in
+a copy of the RTL, 60 of them write in cycle 13 outside the margin and
+the latency bench fails, while all 12 runs of the sign-off's testbench
+pass.
+
+The header drain stalls ``hdr_ready`` until the scan stops on a full
+header queue, then checks that the waiting headers leave one a cycle. It
+opens ``+test=full``, whose remaining traffic runs with receivers that
+raise ready only while valid is high. With compactor 102 made by hand, ``+test=full``
+fails and the other 11 runs pass.
 
 Survivor
 --------
@@ -82,8 +99,18 @@ Equivalent mutants
 The full-window scan
 --------------------
 
-``+test=fill`` now times the scan at the compactor's ports: the 1,024
-steps of a full window issue in 1,024 cycles (``fill_scan_issue_cycles``),
+The latency bench times the scan of a full-window fill at the compactor's
+ports: the 1,024 steps issue in 1,024 cycles (``fill_scan_issue_cycles``),
 and the pipeline fill adds 14 (``fill_scan_fill_cycles``), which with the
-span gives the 1,038 cycles reported before. A span above 1,024 cycles
-fails the run.
+span gives the 1,038 cycles of ``SCAN_CYCLES`` in ``+test=fill``. A span
+above 1,024 cycles fails the latency bench. The figures are the same on
+the RTL and on the netlists that the build then held, simulated with
+``NETLIST`` defined as ``make latency-netlist`` does.
+
+Only the fill is held to that span. In the latency bench's pass of 40 wide
+entering segments, 188 headers, the scan issued its 1,024 steps over
+1,068 cycles. Up to four headers enter the header queue in a step and one
+leaves a cycle, so the scan waits for room during bursts. The
+specification's sentence on the scan time names only a pass with more
+than 1,024 headers, and it stays open whether it should also allow for
+such bursts.
