@@ -60,6 +60,9 @@ set_output_delay {*}$outside -min -40 [get_ports rbc_out*]
 set west_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 667 $west_inputs
 set_input_delay {*}$outside -min 20 $west_inputs
+# The scan inputs come up the top's west channel through 300 um of repeaters, which reach the lane's pins
+# about 70 ps after its mean clock arrival at FF, so the lane takes them as changing 40 ps after it.
+set_input_delay {*}$outside -min 40 [get_ports scan_in*]
 
 # The lane index is tied to a constant in the top and never switches, so it
 # takes no share of the cycle. Its paths keep a bound of one cycle and no

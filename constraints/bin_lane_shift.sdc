@@ -32,6 +32,8 @@ set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n lane_id* scan_in* sb_in_* sbc_in* rb_in* rbc_in*}]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 20 $inputs
+# The scan inputs come up the top's west channel through 300 um of repeaters, as in the functional mode.
+set_input_delay {*}$outside -min 40 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min -40 [all_outputs]
 # The scan outputs run 300 um and more through the top's repeaters, as in the functional mode.

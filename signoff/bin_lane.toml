@@ -49,7 +49,23 @@ output_ns = [-0.040, 0.511]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
-# Scan outputs, whose long run through the top's repeaters holds them (bus plan, Partition budgets)
+# Scan inputs and outputs, whose long runs through the top's repeaters hold them (bus plan, Partition budgets)
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.040, 0.667]
+output_ns = [-0.040, 0.297]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.040, 2.0]
+output_ns = [-0.040, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]

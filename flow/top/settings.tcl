@@ -59,9 +59,10 @@ set clock_balance_least 10.0
 set clock_balance_buffers 4
 
 # Timing repair
-# Sign-off times the port budgets from another register near the mean than the flow does, a few
-# picoseconds apart, so repair keeps that much in hand.
-set setup_margin 10.0
+# Sign-off times the port budgets from another register near the mean than the flow does, up to 16 ps
+# apart, so repair keeps that much in hand. At 10 ps the segment input and the register port missed by 6
+# and 7.5 ps in flat timing of the clean build.
+set setup_margin 18.0
 set hold_margin 5.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
