@@ -47,3 +47,78 @@ either side, VDD and VSS in turn. Each rail then has three M7 straps every
 A what-if that split the partitions' M6 pin shapes into 2.6 um pieces, to
 spread the load along each strap, read 0.27% and 0.47% because the solver
 then tied the load to one piece alone, so it says nothing and is not used.
+
+Sign-off of the clean build
+---------------------------
+
+The top of the clean build (lane RTL with the first step of the R27 rule,
+partition M6 straps 0.544 um, the third M7 strap) went through the whole
+sign-off once before the last changes. Its drop passed, and so did DRC on
+the new straps:
+
+.. code-block:: text
+
+   PASS  ir           drop/VDD 1.79 %, drop/VSS 1.52 % (at most 2)
+   PASS  drc          3 of 3 items passed, 1423 s
+   fail setup/func/SS: -0.049226 ns (at least 0), scan_in[7] to u_lane3/scan_in[1]; 14 of 4575 endpoints miss
+   error run: with no mutant on, run test=fill of aare_bin_tb does not pass on the RTL as Yosys reads it
+
+The mutant run's error came from the bench's probes bound into the
+partitions, which the sign-off forbids (``bench/inside``) and which were
+then moved into the latency bench. The partitions' runs of the same build
+also failed the bench's count of runs (14, at most 12), and the lane's a
+hold check in the shift mode from its tied index (13.4 ps at SS), which
+now has the functional mode's exception.
+
+Scan flights
+------------
+
+The new lane came out with a clock tree about 23 ps longer and slower scan
+ports (the SS view's ``scan_out[0]`` from the clock 439 ps against 415 ps in
+run ``r10``), and flat timing missed both scan flights, so no clock aim
+could serve both. Their hold margins showed where the time went: the lane
+held its scan outputs with about 117 ps of delay cells for a hold budget of
+-40 ps, while the top's 300 um of repeaters left 92.9 ps of hold at FF on
+top of that. The lane's scan outputs now keep a hold budget of 0 ps and its
+scan inputs 40 ps, both in both modes, because the top's runs deliver them
+about 70 ps after the lane's mean clock at FF.
+
+.. list-table:: Flat timing of the clean builds at SS, setup (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Scan inputs
+     - Scan outputs
+     - Segment input
+     - Register port
+   * - run ``t09``
+     - 15.1
+     - 13.3
+     - 14.4
+     - 10.1
+   * - first clean build (R27 first step)
+     - -27.8
+     - -17.5
+     - 22.6
+     - -0.8
+   * - R27 rule of the first record of nonzero height
+     - -26.4
+     - -5.5
+     - 17.0
+     - -0.3
+   * - scan outputs' hold budget 0 ps, lane outline frozen at 67.5 um
+     - -30.6
+     - 21.4
+     - -6.1
+     - -7.5
+   * - scan inputs' hold budget 40 ps, top repair margin 18 ps
+     - -12.5
+     - 2.0
+     - -1.9
+     - -19.2
+
+The register port's worst path runs from ``reg_addr[1]`` through six gates
+of the read multiplexer into ``u_registers.reg_rdata[14]``, whose clock
+arrives 29 ps before the top's mean at SS, late, and the flow's own ECO
+stage ends with the same -19.1 ps, with a repair taken back because it cost
+hold (RSZ-9930). It is open.
