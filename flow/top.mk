@@ -153,14 +153,12 @@ PARTITION_SIGNOFF_THREADS ?= 7
 # corner case of the crossing rule. The partitions' floorplan checks read the placed stage, since the
 # utilization bar is a placement figure and fill cells count as cells after routing.
 SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check scan-sim xcheck latency-netlist corner_crossing
+# make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Levels that take the release bars (make signoff RELEASE_LEVELS="bin_lane bin_compactor")
-RELEASE_LEVELS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 
 # $(call signoff_level,level,threads): one level's run, its verdict printed and a miss noted
-signoff_level = case " $(RELEASE_LEVELS) " in *" $(1) "*) release=--release;; *) release=;; esac; \
-	signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) $$release --out $(BUILD)/signoff_$(1) \
+signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_$(1) \
 		> $(BUILD)/signoff_$(1).log 2>&1; \
 	echo "$(1): $$(tail -1 $(BUILD)/signoff_$(1).log)"; \
 	tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS' || echo "$(1)" >> $(SIGNOFF_MISSES)
@@ -175,3 +173,17 @@ signoff: $(foreach level,$(LEVELS),$(level)-views) aare_bin-views
 	done
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 	@echo "signed off: every level and every check passed"
+
+# Release bars, after a recorded run, at the levels that have nothing open (make signoff-release
+# RELEASE_LEVELS="bin_lane bin_compactor"); the release compares each level's figures with the record.
+RELEASE_LEVELS ?= $(SIGNOFF_LEVELS_ALL)
+SIGNOFF_LEVELS_ALL := $(SIGNOFF_PARTITIONS) aare_bin
+.PHONY: signoff-release
+signoff-release:
+	rm -f $(BUILD)/signoff_release_misses.txt
+	$(foreach level,$(RELEASE_LEVELS),( signoff run signoff/$(level).toml -j $(PARTITION_SIGNOFF_THREADS) --release \
+		--out $(BUILD)/signoff_release_$(level) > $(BUILD)/signoff_release_$(level).log 2>&1; \
+		echo "$(level): $$(tail -1 $(BUILD)/signoff_release_$(level).log)"; \
+		tail -1 $(BUILD)/signoff_release_$(level).log | grep -q '^SIGNOFF PASS' \
+		|| echo $(level) >> $(BUILD)/signoff_release_misses.txt ) & ) wait
+	@if [ -s $(BUILD)/signoff_release_misses.txt ]; then echo "release bars missed:" $$(cat $(BUILD)/signoff_release_misses.txt); exit 1; fi
