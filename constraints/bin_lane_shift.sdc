@@ -40,5 +40,6 @@ set_output_delay {*}$outside -min -40 [all_outputs]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The lane index is tied to a constant in the top and never switches, so as in the functional mode its
-# paths have no hold check.
+# paths keep a bound of one cycle and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports lane_id*]
 set_false_path -hold -from [get_ports lane_id*]
