@@ -793,7 +793,10 @@ Power grid
 
 The top's grid is a mesh over the whole die on M7, M8 and M9, and each
 partition's M6 straps join it from below. Inside a partition the grid runs
-on M1 and M2 rails with M5 and M6 straps, over the macros too.
+on M1 and M2 rails with M5 and M6 straps, over the macros too. The M6
+straps are VDD and VSS pairs of 0.544 um every 5.4 um, the widest width in
+M6's width table, because they carry each partition's current into the
+top's M7.
 
 .. list-table:: Straps of the top's mesh
    :header-rows: 1
@@ -808,10 +811,19 @@ on M1 and M2 rails with M5 and M6 straps, over the macros too.
      - the same, across
      - to M7, cut pitch 0.078 um
    * - M7
-     - pairs of 0.544 um every 5.184 um, and over the partitions a second
-       set midway between them
-     - to the partitions' M6 straps, and through via stacks to the M2 rails
-       of the channels, cut pitch 0.078 um
+     - pairs of 0.544 um (the widest in M7's width table) every 5.184 um
+     - through via stacks to the M2 rails of the channels, cut pitch
+       0.078 um
+   * - M7 over the partitions
+     - a second set of pairs midway between the mesh's, and one more strap
+       in the middle of each gap between pairs, VDD and VSS in turn
+     - to the partitions' M6 straps, cut pitch 0.078 um
+
+Over a partition each rail therefore has three M7 straps every 5.184 um.
+The gap between two pairs is 2.592 - 1.536 = 1.056 um, so the extra strap
+of 0.544 um leaves 0.256 um on either side. M7 carries few of the top's
+signals over the partitions, and M7, M8 and M9 are already at their widest,
+so more straps were the only way left to lower the top's drop.
 
 Supply model
 ~~~~~~~~~~~~
@@ -819,26 +831,32 @@ Supply model
 We assume that the application processor feeds the block at M9 from pads
 of 16 um on a 50 um grid for each rail. Both rails share the rows, VSS half
 a pitch east of VDD, and the pads together are centred on the die. On the
-outline of run ``t09`` that puts VDD pads at x = 19.148, 69.148 and
-119.148 um, VSS pads at x = 44.148, 94.148 and 144.148 um, and eight rows
-from y = 29.12 to 379.12 um, 24 pads a rail. Each pad's supply pin takes in
-every M9 strap of its rail that the pad covers, 64 pin shapes a rail.
+outline that puts VDD pads at x = 19.148, 69.148 and 119.148 um, VSS pads
+at x = 44.148, 94.148 and 144.148 um, and eight rows from y = 29.12 to
+379.12 um, 24 pads a rail. Each pad's supply pin takes in every M9 strap
+of its rail that the pad covers, 64 pin shapes a rail.
 
-The static drop limit of 3% per rail is shared out between the levels,
-because their drops add: 2% to the top, from the pads to the partitions'
-pins, and 1% to each partition. At the 0.70 V of the analysis, which runs at
-TT, that is 14.0 mV for the top and 7.0 mV for each partition. Each level's
-power comes from its own sign-off on the testbench's workload, and the
-memories' part of it rests on the stated estimates (2.5 mW for each
-128 x 64 and 3.5 mW for each 256 x 64 macro, 17 mW a lane and 20 mW for the
-compactor). The integration notes, section Power, give the power and the
-drop of each level as built.
+Drop budget
+~~~~~~~~~~~
 
+The static drop limit is 3% per rail. The drops of the levels add, because
+a partition's own grid hangs from the top's at its M6 straps, so the limit
+is shared out between them: 2% to the top, from the pads to the
+partitions' pins, and 1% to each partition, from its pins to its cells. At
+the 0.70 V of the analysis, which runs at TT, that is 14.0 mV for the top
+and 7.0 mV for each partition. Each level's power comes from its own
+sign-off on the testbench's workload, and the memories' part of it rests
+on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
+256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
+notes, section Power, give the power and the drop of each level as built.
 On the workload of run ``t09`` the block draws 269 mW, which is 384 mA a
-rail, 16 mA a pad and about 4.0 W per mm2 over its 0.0667 mm2. The top's
-drop is worst at the middle of the compactor in every run. The sign-off
-feeds each partition's current into the top's grid at the middle of each of
-its M6 supply straps, while a partition draws it along the whole strap, so
-its figure is pessimistic for that part. The flow's own analysis, with
-square sources along each pin, reads 1.01% on both rails and is no
-substitute for the sign-off's figure.
+rail, 16 mA a pad and about 4.0 W per mm2 over its 0.0667 mm2.
+
+In the top's analysis the sign-off draws each partition's current at the
+partition's centre from every one of its M6 straps, and feeds each supply
+pin shape at a single point. A partition draws its current along the whole
+strap, so the figure is pessimistic for the last stretch of M6 and its V6
+array, which took 8.5 mV of the top's 20.4 mV on VDD before the straps were
+widened (run records "t10: the top's static drop, part by part" and "t11:
+the top's grid after the breakdown"). The top's drop is worst at the middle
+of the compactor.
