@@ -549,6 +549,43 @@ the lanes below them. The top's own cells stand in the channels, and every
 space between two partitions or between a partition and the die edge is a
 channel of at most 12 um.
 
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Both partitions are 153.216 um wide, a whole multiple of the top's grid of
+0.576 um. Until the RTL freeze the floorplan script made each partition just
+high enough, in whole pairs of rows, for its cells at the partition
+utilization of 54%. The cells are counted from the synthesized netlist with
+every flip-flop at the size of its scan flip-flop, over the core less the
+macros and their keep-outs. Since the freeze the outlines stand as frozen,
+the lane at 153.216 x 67.5 um and the compactor at 153.216 x 66.42 um, and
+the script reports the utilization that the frozen outline gives the
+current netlist.
+
+.. list-table:: Utilization of the frozen outlines, run ``t12``
+   :header-rows: 1
+
+   * - Partition
+     - Outline (um)
+     - Cells (um2)
+     - Macros with keep-out (um2)
+     - Utilization
+   * - lane
+     - 153.216 x 67.5
+     - 3,758.4
+     - 3,172.3
+     - 54.2%
+   * - compactor
+     - 153.216 x 66.42
+     - 3,706.5
+     - 3,009.6
+     - 53.5%
+
+The lane's cells grew after the freeze with the crossing rule of review
+finding R27. At 54% they would need a lane 68.04 um high, so the frozen
+outline holds them at 54.2%, 0.2 points above the partition utilization of
+the targets. The compactor's outline gives 53.5%.
+
 Outline
 ~~~~~~~
 
@@ -568,7 +605,7 @@ the partitions' pins lie.
      - Derivation
      - Value
    * - lane, compactor
-     - their final layouts (run ``r10``)
+     - their frozen outlines
      - 153.216 x 67.5, 153.216 x 66.42
    * - width
      - 10.032 (west channel) + 153.216, rounded up to a whole site
@@ -592,10 +629,9 @@ the partitions' pins lie.
 The width sets the height, so the partitions' heights only share out the
 column. With every channel between partitions at its limit, the north
 channel stays within 12 um only while 4 h >= 408.24 - 12 - 66.42 - 4 x 12 -
-12, that is for lanes at least about 67.46 um high. With the lanes of run
-``r10``, 67.5 um high, the north channel is 11.892 um, 0.108 um under its
-limit, and a lane of 67.4 um would push it past the limit (run ``t04`` saw
-this with another lane).
+12, that is for lanes at least about 67.46 um high. The frozen lane, 67.5 um
+high, leaves the north channel at 11.892 um, 0.108 um under its limit (run
+``t04`` saw a lower lane push it past).
 
 .. list-table:: Regions of run ``t09``
    :header-rows: 1
