@@ -794,22 +794,30 @@ got a BUFx6f and the compactor a BUFx12f. The estimate puts the lanes 12 to
 Offset of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions must agree with each other within the 20 ps of skew that
-the partition budgets keep, and as built they do within 7 ps. The top's own
-registers, however, come about 50 ps after them at SS, and we keep that on
-purpose, because the scan flights out of the lanes need it. The integration
-notes, section Clock, give the arrivals as built.
+The partitions' budgets keep 20 ps of skew between the partitions' mean
+clock arrivals, and as built the partitions agree within 16.4 ps (run
+``t12``). The top's own registers are clocked later than the partitions, by
+about 50 to 65 ps at SS and about 20 ps at FF, and we keep that offset on
+purpose because the scan flights out of the lanes need it. The budgets
+stand as the bus plan derives them, and the offset is carried by the top's
+side of every flight to or from the top's own registers. A flight from a partition into a top register
+gains the offset in setup and loses it in hold, and a flight from a top
+register into a partition does the opposite. Flat timing checks every
+flight with the clock as built, setup at SS and hold at FF, in both modes.
+The bus plan, section Flight slacks, gives the arrivals and the slacks.
 
-A scan output flight starts at a lane 3 register, passes about 117 ps of
-hold delay cells in the lane's scan output and then 330 um of wire down the
-west channel to a ``scan_out`` pin. Its budget leaves 943 - 520 = 423 ps of
-the cycle inside the block, counted from the top's mean arrival, so every
-picosecond by which lane 3 is clocked before the top adds to its slack. With
-the partitions within 20 ps of the top (run ``t08``) these flights missed by
-4 to 45 ps. The scan inputs of the lanes run the same way upward and pay
-for the offset, and both meet (the bus plan, Flight slacks). Every other
-flight from the top into a partition keeps 175 ps or more, and both scan runs
-have wires of twice the width and spacing.
+A scan output flight starts at a lane 3 register and runs about 330 um
+down the west channel, through the top's repeaters, to a ``scan_out`` pin.
+Its budget leaves 943 - 520 = 423 ps of the cycle inside the block, counted
+from the top's mean arrival, so every picosecond by which lane 3 is clocked
+before the top adds to its slack. With the partitions within 20 ps of the
+top (run ``t08``) these flights missed by 4 to 45 ps. The scan inputs of the
+lanes run the same way upward and pay for the offset, and in run ``t12``
+they miss setup at SS by 12.5 ps (the bus plan, Flight slacks). Both scan
+runs have wires of twice the width and spacing. The long runs also delay
+every change well past the lane's clock, so the lane's scan ports have
+their own hold budgets and its scan outputs need no hold cells (the bus
+plan, Partition budgets).
 
 Reset and scan in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -885,7 +893,7 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t09`` the block draws 269 mW, which is 384 mA a
+On the workload of run ``t12`` the block draws 268.9 mW, which is 384 mA a
 rail, 16 mA a pad and about 4.0 W per mm2 over its 0.0667 mm2.
 
 In the top's analysis the sign-off draws each partition's current at the
