@@ -380,6 +380,25 @@ put the larger part on the sender, because hold cells that a receiver would
 need right behind its pins eat into its setup share (run ``r03``). In the
 shift mode every port has 2.0 ns, with the same hold budgets.
 
+The lane's scan ports are the exception, in both modes. Each of them runs
+300 um or more through the top's repeaters in the west channel, which
+delays its changes well past the lane's clock, so the lane's scan outputs
+have a hold budget of 0 ps (output delay -min 0) and its scan inputs one of
+40 ps (input delay -min 40). With the budget of -40 ps the lane's hold
+repair put two hold buffers on each scan output (about 117 ps in run
+``t09``). In the clean build that the run record "t11: the top's grid after
+the breakdown" describes, flat timing still found 92.9 ps of hold slack on
+those flights at FF, while the same buffers left them 5.5 ps short of setup
+at SS. With 0 ps each scan output leaves the lane through its output buffer
+alone (run ``t12``). The scan inputs reach the lane's pins about 70 ps after
+its mean clock arrival at FF (the same record).
+
+These budgets keep 20 ps of skew between the partitions. The top clocks its
+own registers about 50 to 65 ps after the partitions at SS and about 20 ps
+after them at FF (the specification, Clocking), so the top's side of every
+flight to or from one of its own registers carries that offset as well.
+Flat timing checks every flight with it (Flight slacks below).
+
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
 
@@ -405,64 +424,121 @@ top's own registers, with 5% derates and 10% on the memories, whose views are
 typical only. Both modes time every flight, setup at SS and hold at FF. The
 functional mode holds ``scan_en`` at 0 like the partitions' own constraints,
 and the shift mode holds it at 1 and runs the clock at 10 ns. The figures are
-from the layout of run ``t09`` with the partitions' views of run ``r10``.
+from the clean run, run ``t12``, whose top was built on the partitions' views
+of the same run.
 
-.. csv-table:: Worst slack of each flight, run ``t09`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t12`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
-   "``sb``, broadcast register to lane 0", 337.8, 79.0, 9394.8, 79.0
-   "``sb``, lane 0 to lane 1", 419.2, 108.0, 9476.2, 108.0
-   "``sb``, lane 1 to lane 2", 419.1, 97.9, 9476.1, 97.9
-   "``sb``, lane 2 to lane 3", 421.0, 106.0, 9478.0, 106.0
-   "``sbc``, lane 3 to lane 2", 453.8, 88.8, 9510.8, 88.8
-   "``sbc``, lane 2 to lane 1", 443.3, 90.1, 9500.3, 90.1
-   "``sbc``, lane 1 to lane 0", 456.0, 87.7, 9513.0, 87.7
-   "``sbc``, lane 0 to the pass controller", 414.8, 61.0, 9471.8, 61.0
-   "``rb``, lane 3 to lane 2", 342.3, 124.3, 9390.2, 117.0
-   "``rb``, lane 2 to lane 1", 327.9, 117.4, 9384.9, 117.4
-   "``rb``, lane 1 to lane 0", 337.8, 114.9, 9394.8, 114.9
-   "``rb``, lane 0 to the compactor", 281.1, 86.4, 9338.1, 86.4
-   "``rbc``, compactor to lane 0", 421.9, 89.0, 9478.9, 89.0
-   "``rbc``, lane 0 to lane 1", 387.4, 116.4, 9444.4, 116.4
-   "``rbc``, lane 1 to lane 2", 389.4, 104.0, 9446.4, 104.0
-   "``rbc``, lane 2 to lane 3", 394.2, 112.4, 9451.2, 112.4
-   "``hdr``, compactor to port stage", 130.3, 29.7, 9187.3, 29.7
-   "``hdr``, port stage to pins", 15.1, 33.2, 7542.2, 33.2
-   "``lw0``, compactor to port stage", 252.7, 39.0, 9309.7, 39.0
-   "``lw0``, port stage to pins", 57.1, 36.4, 7584.1, 31.1
-   "``lw1``, compactor to port stage", 213.9, 35.2, 9270.9, 35.2
-   "``lw1``, port stage to pins", 36.6, 39.4, 7563.6, 32.1
-   "``lw2``, compactor to port stage", 302.6, 46.1, 9359.6, 46.1
-   "``lw2``, port stage to pins", 53.2, 40.0, 7580.2, 32.7
-   "``lw3``, compactor to port stage", 241.9, 48.1, 9298.9, 48.1
-   "``lw3``, port stage to pins", 67.8, 37.4, 7594.8, 30.0
-   "pass controller and compactor (``ctl``, ``sts``)", 175.5, 66.5, 9232.5, 66.5
-   "reset taps", 442.0, 59.6, 9499.0, 59.6
-   "scan inputs of the partitions", 26.0, 25.4, 7606.0, 25.4
-   "scan outputs of the partitions", 18.7, 65.3, 7595.7, 65.3
-   "scan chains of the top", 26.8, 37.5, 7603.8, 37.5
-   "segment input", 27.6, 17.9, 7464.6, 17.9
-   "register port", 9.7, 17.0, 7586.7, 17.0
+   "``sb``, broadcast register to lane 0", 266.7, 95.5, 9323.7, 95.5
+   "``sb``, lane 0 to lane 1", 355.9, 111.4, 9412.9, 111.4
+   "``sb``, lane 1 to lane 2", 340.1, 103.5, 9397.1, 103.5
+   "``sb``, lane 2 to lane 3", 358.6, 108.7, 9415.6, 108.7
+   "``sbc``, lane 3 to lane 2", 472.2, 83.6, 9529.2, 83.6
+   "``sbc``, lane 2 to lane 1", 465.3, 74.0, 9522.3, 74.0
+   "``sbc``, lane 1 to lane 0", 474.9, 81.7, 9531.9, 81.7
+   "``sbc``, lane 0 to the pass controller", 463.6, 59.5, 9520.6, 59.5
+   "``rb``, lane 3 to lane 2", 339.4, 121.6, 9376.1, 114.0
+   "``rb``, lane 2 to lane 1", 309.5, 106.3, 9366.5, 106.3
+   "``rb``, lane 1 to lane 0", 318.6, 113.1, 9375.6, 113.1
+   "``rb``, lane 0 to the compactor", 277.9, 78.3, 9334.9, 78.3
+   "``rbc``, compactor to lane 0", 431.1, 89.1, 9488.1, 89.1
+   "``rbc``, lane 0 to lane 1", 422.3, 115.8, 9479.3, 115.8
+   "``rbc``, lane 1 to lane 2", 402.9, 106.5, 9459.9, 106.5
+   "``rbc``, lane 2 to lane 3", 420.0, 111.3, 9477.0, 111.3
+   "``hdr``, compactor to port stage", 89.6, 30.1, 9146.6, 30.1
+   "``hdr``, port stage to pins", 16.9, 25.1, 7543.9, 25.1
+   "``lw0``, compactor to port stage", 172.3, 33.1, 9229.3, 33.1
+   "``lw0``, port stage to pins", 80.2, 25.7, 7607.5, 25.8
+   "``lw1``, compactor to port stage", 162.6, 38.9, 9219.6, 38.9
+   "``lw1``, port stage to pins", 31.4, 22.1, 7558.7, 22.3
+   "``lw2``, compactor to port stage", 240.5, 36.0, 9297.5, 36.0
+   "``lw2``, port stage to pins", 1.5, 28.1, 7528.8, 25.1
+   "``lw3``, compactor to port stage", 187.2, 41.4, 9244.2, 41.4
+   "``lw3``, port stage to pins", 10.1, 27.0, 7537.4, 27.1
+   "pass controller and compactor (``ctl``, ``sts``)", 104.6, 63.6, 9161.6, 63.6
+   "reset taps", 409.0, 60.3, 9466.0, 60.3
+   "scan inputs of the partitions", -12.5, 23.5, 7564.5, 23.5
+   "scan outputs of the partitions", 2.0, 68.2, 7579.0, 68.2
+   "segment input", -1.9, 31.9, 7435.1, 31.9
+   "register port", -19.2, 19.6, 7557.8, 19.6
+   "scan chains of the top", 91.8, 29.3, 7668.8, 29.3
+   "``scan_en`` at the shift clock", , , 5928.7, 8.4
 
-The switch of ``scan_en`` between shift and capture is timed in the shift
-mode too, with its case analysis lifted, and has 5,955.1 ps of setup slack
-and 17.9 ps of hold at the shift clock. The shift mode's figures were read on
-the layout of run ``t09`` once the flat timing covered every flight in both
-modes. Its hold slacks equal the functional ones but on the list-write pins,
-which the shift constraints load with 6 fF where the functional ones take
-10 fF, and on the record bus from lane 3 to lane 2 (117.0 ps against
-124.3 ps).
+Every bus between the partitions and every flight into the top's port
+stages meets in both modes, with at least 89.6 ps of setup and 30.1 ps of
+hold (both on ``hdr`` into its port stage). Three flights miss setup at SS
+in the functional mode, all of them from the block's input pins:
 
-Every bus meets at its stations and layers in both modes. The tightest
-flights are the register port (9.7 ps), the port stage of the headers to its
-pins (15.1 ps), the scan outputs of the lanes (18.7 ps, from a lane 3 register
-to ``scan_out[6]``) and the scan inputs of the lanes (26.0 ps). The scan
-flights depend on where the partitions' clocks stand against the top's (the
-specification, Clocking). The sign-off times the port budgets from a register
-whose late arrival at SS is about 16 ps later than the one that the flow and
-flat timing count from, so it reads the inputs about that much tighter and the
-outputs looser: its worst setup slack is +7.9 ps, from ``scan_in[7]`` to
-``u_lane3/scan_in[1]`` (run ``t09``).
+- the register port by 19.2 ps, from ``reg_addr[1]`` through the read
+  multiplexer into ``u_registers.reg_rdata[14]``
+- the scan inputs of the partitions by 12.5 ps, from ``scan_in[7]`` up the
+  west channel into lane 3
+- the segment input by 1.9 ps, from ``seg_valid`` into
+  ``u_registers.segments[8]``.
+
+The sign-off's setup miss on the scan inputs and the register port stands
+open in the pending list, and the run record "t11: the top's grid after the
+breakdown" gives the cause and the attempts made on it. The port stage of
+list-write channel 2 keeps only 1.5 ps to its pins. Every hold side of the
+functional mode meets, the least by 19.6 ps on the register port.
+
+The shift mode meets every flight. Its hold slacks equal the functional
+ones but on the list-write pins, which the shift constraints load with 6 fF
+where the functional ones take 10 fF, and on the record bus from lane 3 to
+lane 2 (114.0 ps against 121.6 ps). The switch of ``scan_en`` between shift
+and capture, the table's last row, is timed in the shift mode alone, with
+its case analysis lifted, and keeps the least hold of the mode (8.4 ps).
+
+Flat timing also gives the clock arrival at the registers of each level,
+late at SS and early at FF, each with the 5% derate of its side. The top's
+own registers are the ones that the port budgets count from.
+
+.. list-table:: Clock arrival at the registers, run ``t12`` (ps after the ``clk`` pin)
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Mean at SS (range)
+     - Mean at FF (range)
+     - Before the top, SS and FF
+   * - top's own
+     - 1,642
+     - 548.4 (535.4 to 559.5)
+     - 264.7 (257.5 to 272.6)
+     -
+   * - ``u_compactor``
+     - 7,694
+     - 500.5 (490.3 to 554.7)
+     - 246.0 (240.8 to 267.8)
+     - 47.9 and 18.7
+   * - ``u_lane0``
+     - 4,621
+     - 489.5 (475.9 to 534.0)
+     - 243.0 (235.5 to 263.2)
+     - 58.9 and 21.7
+   * - ``u_lane1``
+     - 4,621
+     - 488.5 (475.0 to 533.0)
+     - 242.3 (234.7 to 262.4)
+     - 59.9 and 22.4
+   * - ``u_lane2``
+     - 4,621
+     - 484.1 (470.6 to 528.6)
+     - 242.2 (234.7 to 262.4)
+     - 64.3 and 22.5
+   * - ``u_lane3``
+     - 4,423 (198 without a clock)
+     - 485.9 (472.6 to 530.6)
+     - 243.7 (236.3 to 264.0)
+     - 62.5 and 21.0
+
+In the functional mode 198 registers of lane 3 get no clock, because the
+tied inputs from the north hold their clock gate off. The shift mode clocks
+all 4,621, at a mean of 486.1 ps at SS. The partitions' means agree within
+16.4 ps at SS and 3.8 ps at FF, inside the 20 ps that the budgets keep,
+and the top's registers stand 47.9 to 64.3 ps after them at SS and 18.7 to
+22.5 ps after them at FF.
 
 Estimates and open points
 -------------------------
@@ -471,8 +547,8 @@ Estimates and open points
   typical-only views with a 10% derate, so slacks on those paths are
   estimates. None of the worst paths of the flights above starts or ends at
   a memory.
-- The partitions' registers stand 49 to 55 ps before the top's at SS, beyond
-  the 20 ps of skew that the budgets keep (the specification, Clocking).
-- The lane height leaves little room: at 67.5 um the north channel is
-  11.892 um wide, and a lane below about 67.46 um would push it past its
-  limit (the specification, Floorplan).
+- The top's registers stand 47.9 to 64.3 ps after the partitions' at SS,
+  beyond the 20 ps of skew that the budgets keep (the specification,
+  Clocking, run ``t12``).
+- The register port, the scan inputs of the partitions and the segment
+  input miss setup at SS in the functional mode (Flight slacks above).
