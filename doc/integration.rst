@@ -9,7 +9,8 @@ around it and what chip integration gets. ``make handoff`` writes them into
 the hand-off folder as its ``README.rst``. The figures name the run that
 made them: ``t`` runs are the top's, ``r`` runs the partitions', and the
 partitions' views of run ``r10`` are the ones that the top of run ``t09``
-was built and signed off with.
+was built with. Run ``t12`` rebuilt every level from a clean checkout and
+ran the whole sign-off on it.
 
 Hand-off
 --------
@@ -123,9 +124,13 @@ pad, 24 pads and 64 pin shapes a rail. The pin table gives every shape.
 The static drop limit of 3% per rail is shared out, 2% to the top from the
 pads to the partitions' pins and 1% to each partition. The drop was
 analysed at TT and 0.70 V with each level's power on the testbench's
-workload.
+workload. In the top's analysis each partition draws its current at its
+centre from every one of its M6 straps and each pad is fed at points, which
+makes the top's figure pessimistic at the partitions (run records "t10: the
+top's static drop, part by part" and "t11: the top's grid after the
+breakdown").
 
-.. list-table:: Power and static drop by level
+.. list-table:: Power and static drop by level, sign-off
    :header-rows: 1
 
    * - Level
@@ -135,34 +140,33 @@ workload.
      - VSS
      - Run
    * - lane, each of four
-     - 49.15
+     - 49.14
      - 1%
-     - 0.85%
-     - 0.88%
-     - sign-off, ``r10``
+     - 0.76%
+     - 0.79%
+     - ``t12``
    * - compactor
-     - 70.70
+     - 70.71
      - 1%
+     - 0.94%
      - 0.99%
-     - 0.98%
-     - sign-off, ``r10``
+     - ``t12``
    * - top, pads to the partitions' pins
      - 1.66 of its own cells
      - 2%
-     - 2.92% (20.4 mV)
-     - 2.77% (19.4 mV)
-     - sign-off, ``t09``
-   * - block
-     - 268.97
+     - 1.79% (12.5 mV)
+     - 1.52% (10.6 mV)
+     - ``t12``
+   * - block, the top and the worst partition
+     - 268.9
      - 3%
-     -
-     -
-     - sign-off, ``t09``
+     - 2.73%
+     - 2.51%
+     - ``t12``
 
-The top misses its share on both rails, worst at the middle of the
-compactor, so the block is not signed off on the drop. The sign-off feeds
-each partition's current into the top's grid at the middle of each of its
-M6 straps, which makes that figure pessimistic for the partitions' part.
+Every level keeps its share on both rails. The block's row adds the top's
+worst drop to the worst partition's, as the shares do. The top's worst
+point lies at the middle of the compactor on both rails.
 
 Clock
 -----
@@ -170,58 +174,19 @@ Clock
 ``clk`` is the only clock, 943 ps in the functional mode and 10 ns in scan
 shift. The block builds its own tree from the pin and brings the clock to
 each partition's ``clk`` pin (the specification, Clocking). The chip's tree
-should end at the ``clk`` pin, and the port budgets count from the mean
-arrival of the clock at the block's own port registers, 510 ps after the
-pin at SS, 367 ps at TT and 285 ps at FF (sign-off, run ``t09``), with
-10.7 ps of skew between those registers at SS.
+should end at the ``clk`` pin. The port budgets count from the mean arrival
+of the clock at the block's own port registers, which flat timing puts
+548.4 ps after the pin at SS (late, derated) and 264.7 ps after it at FF
+(early), with the top's registers between 535.4 and 559.5 ps at SS (run
+``t12``).
 
-The partitions' registers are clocked 49 to 55 ps before the top's own at
-SS, on purpose, so that the scan flights out of the lanes close (the
-specification, Clocking, says why). Between the partitions the arrivals
-agree within 7 ps, inside the 20 ps of skew that their budgets keep.
-
-.. list-table:: Clock as built, flat timing of run ``t09`` (ps)
-   :header-rows: 1
-
-   * - Registers
-     - At the ``clk`` pin, SS
-     - Mean at the registers, SS late
-     - Mean at the registers, FF early
-     - Before the top, SS and FF
-   * - top (1,643 registers)
-     -
-     - 536.3
-     - 256.4
-     -
-   * - ``u_compactor``
-     - 170.3 to 198.7
-     - 485.3
-     - 240.9
-     - 51.0 and 15.5
-   * - ``u_lane0``
-     - 195.3 to 226.8
-     - 482.3
-     - 237.1
-     - 54.0 and 19.3
-   * - ``u_lane1``
-     - 194.6 to 226.0
-     - 481.1
-     - 236.2
-     - 55.2 and 20.2
-   * - ``u_lane2``
-     - 198.6 to 230.8
-     - 487.0
-     - 241.0
-     - 49.3 and 15.4
-   * - ``u_lane3``
-     - 199.2 to 231.6
-     - 487.7
-     - 241.7
-     - 48.6 and 14.7
-
-The arrival at a partition's ``clk`` pin is given early to late, from the
-clock report of the top's final stage. The means at the registers are flat
-timing's and carry the 5% derate of their side.
+The partitions' registers are clocked before the top's own, on purpose, so
+that the scan flights out of the lanes close (the specification, Clocking,
+says why). In flat timing of run ``t12`` the partitions' means agree within
+16.4 ps at SS, inside the 20 ps of skew that their budgets keep, and the
+top's registers stand 47.9 to 64.3 ps after them at SS and 18.7 to 22.5 ps
+after them at FF. The bus plan, section Flight slacks, gives the arrivals
+of every level.
 
 Reset
 -----
@@ -238,17 +203,17 @@ are low. The register port takes requests from the fourth edge after
 counter banks, about 140 cycles later. The specification, section Reset,
 gives the exact edges.
 
-Port budgets
-------------
+Timing at the ports
+-------------------
 
 Each budget is the time outside the block, counted from the mean clock
 arrival at the block's port registers, with 0 ps for hold. The written
 constraints name the register that stands for that mean. The sign-off
 picks a register whose arrival at SS is about 16 ps later than the one that
 the flow and flat timing count from, so it reads the inputs about that much
-tighter.
+tighter (run ``t09``).
 
-.. list-table:: Port budgets and the slack with which they were met, flat timing of run ``t09`` (ps)
+.. list-table:: Port budgets and their slack in flat timing, run ``t12`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -257,51 +222,56 @@ tighter.
      - Hold at FF
    * - ``seg_valid``, ``seg_data``, ``seg_path_end``, ``seg_ready``
      - 380 (the flattener abuts)
-     - 27.6
-     - 17.9
+     - -1.9
+     - 31.9
    * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 470 (the list memory sits across a channel)
-     - 15.1
-     - 33.2
+     - 16.9
+     - 25.1
    * - ``lw0_*``
      - 470
-     - 57.1
-     - 36.4
+     - 80.2
+     - 25.7
    * - ``lw1_*``
      - 470
-     - 36.6
-     - 39.4
+     - 31.4
+     - 22.1
    * - ``lw2_*``
      - 470
-     - 53.2
-     - 40.0
+     - 1.5
+     - 28.1
    * - ``lw3_*``
      - 470
-     - 67.8
-     - 37.4
+     - 10.1
+     - 27.0
    * - ``reg_*``
      - 520
-     - 9.7
-     - 17.0
+     - -19.2
+     - 19.6
    * - ``scan_in`` to the partitions
      - 520
-     - 26.0
-     - 25.4
+     - -12.5
+     - 23.5
    * - ``scan_out`` from the partitions
      - 520
-     - 18.7
-     - 65.3
+     - 2.0
+     - 68.2
    * - ``scan_in`` and ``scan_out`` of the top's chains
      - 520
-     - 26.8
-     - 37.5
+     - 91.8
+     - 29.3
 
-In the scan shift mode every port has 2,000 ps outside, and the ports keep
-at least 7,464.6 ps of setup and 17.0 ps of hold (run ``t09``). Setup was
-met at SS and hold at FF, and the sign-off checked both at SS, TT and FF
-too: its worst setup slack is +7.9 ps (``scan_in[7]`` to lane 3) and its
-worst hold slack +10.0 ps, both at the corners named (run ``t09``). The
-figures of every flight are in the bus plan, section Flight slacks.
+Three port groups miss setup at SS in the functional mode: the register
+port by 19.2 ps, the scan inputs of the partitions by 12.5 ps and the
+segment input by 1.9 ps. Hold is met at every port. In the scan shift mode
+every port has 2,000 ps outside, and the ports keep at least 7,435.1 ps of
+setup and 19.6 ps of hold (run ``t12``). The sign-off, which times the
+partitions by their timing views at SS, TT and FF, finds the same kind of
+miss at SS, -37.3 ps from ``scan_in[7]`` to ``u_lane3/scan_in[1]`` with 51
+of 4,575 endpoints short, meets setup at TT and FF, and meets hold
+everywhere with at least +11.1 ps (run ``t12``). The block is therefore not
+signed off on setup. The figures of every flight are in the bus plan,
+section Flight slacks.
 
 Scan
 ----
