@@ -442,9 +442,11 @@ the separate latency testbench.
      - serious
      - Handled by the sign-off command, which loads each hardened block
        with the power of its own run (lane 49 mW, compactor 71 mW). With
-       that load the top reads 2.92% on VDD and 2.77% on VSS against its
-       2% share (run t09), so the grid is still short.
-     - The top's sign-off item ir, open in the pending list.
+       that load the top read 2.92% on VDD and 2.77% on VSS against its
+       2% share (run t09). With the partitions' M6 straps at 0.544 um and
+       a third M7 strap a rail over the partitions it reads 1.79% and
+       1.52% (run t12).
+     - The top's sign-off item ir, which passes in run t12.
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16
