@@ -477,9 +477,10 @@ in the functional mode, all of them from the block's input pins:
 - the segment input by 1.9 ps, from ``seg_valid`` into
   ``u_registers.segments[8]``.
 
-The sign-off's setup miss on the scan inputs and the register port stands
-open in the pending list, and the run record "t11: the top's grid after the
-breakdown" gives the cause and the attempts made on it. The port stage of
+All three stand open in the pending list, beside the sign-off's setup miss
+on the scan inputs and the register port, and the run record "t11: the
+top's grid after the breakdown" gives their cause and the attempts made on
+them. The port stage of
 list-write channel 2 keeps only 1.5 ps to its pins. Every hold side of the
 functional mode meets, the least by 19.6 ps on the register port.
 
