@@ -27,3 +27,10 @@ t09,aare_bin,final,0.3,0.0,9.3,not read,0,not read,7572,31.6 (south channel),M7 
 t09,aare_bin,final,10.2,0.0,9.9,1 gcell edge,0,1107.0,7631,31.6 (south channel),repair margin 10 ps; whole sign-off: scan_in[7] -7.1 ps and 19854 V6 spacing markers
 t09,aare_bin,final,-15.6,-165.1,10.9,not read,0,not read,not read,not read,cut pitch on the rails' via stacks; aim 54 with the head cell's size; flat: scan outputs -15.3
 t09,aare_bin,final,9.7,0.0,10.5,1 gcell edge,0,1105.7,7609,31.4 (south channel),aim 60; flat meets on every flight (register port 9.7 ps)
+t11,aare_bin,sign-off (clean build),-49.2,not read,not read,not read,0,not read,not read,not read,partition M6 0.544 um and a third M7 strap; drop 1.79% and 1.52%; scan inputs miss
+t11,aare_bin,final,-26.4,not read,10.6,not read,0,not read,not read,not read,flat timing; lane RTL with the R27 rule of the first record of nonzero height; scan outputs -5.5
+t11,aare_bin,final,-30.6,not read,10.6,not read,0,not read,not read,not read,flat timing; lane scan outputs' hold budget 0 ps; outline frozen at 67.5 um; register port -7.5
+t11,aare_bin,final,-19.2,not read,10.2,not read,0,not read,not read,not read,flat timing; lane scan inputs' hold budget 40 ps; repair margin 18 ps; scan inputs -12.5
+r12,bin_lane,sign-off,40.4,0.0,9.9,not read,0,4182.8,29596,60.3,release run; SIGNOFF PASS on the second run of the shift constraints
+r12,bin_compactor,sign-off,43.2,0.0,10.6,not read,0,4171.7,21647,60.2,release run; SIGNOFF PASS
+t12,aare_bin,sign-off,-37.3,not read,11.1,not read,0,1124.4,7839,not read,release run; SIGNOFF OPEN on setup (scan inputs, register port); drop 1.79% and 1.52%
