@@ -447,6 +447,18 @@ the separate latency testbench.
        a third M7 strap a rail over the partitions it reads 1.79% and
        1.52% (run t12).
      - The top's sign-off item ir, which passes in run t12.
+   * - R29
+     - A pass of the latency bench with 188 headers issued its 1,024 scan
+       steps over 1,068 cycles: a step can put up to four headers into the
+       header queue, which sends one a cycle, so a burst of headers stalls
+       the scan although the pass has far fewer than 1,024 headers.
+     - minor
+     - Still open. The specification bounds the scan only for passes of
+       more than about 1,000 headers; it should state the bound for bursts
+       of headers within a row, or the header queue be deepened. Not
+       changed at this freeze.
+     - The latency bench prints the issue span of its passes; only the
+       full-window fill is held to 1,024 cycles.
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16
