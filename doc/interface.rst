@@ -230,12 +230,18 @@ Register port
 A request starts when ``reg_req`` is high at a clock edge at which the
 design is out of reset (see the specification, Reset). ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` are held with it until ``reg_ack`` is seen
-high. ``reg_ack`` is high for exactly one cycle, in the cycle after the
-request is taken, and carries ``reg_rdata`` for a read (0 for a write).
-A request that is still high in the acknowledge cycle is the same request,
-so the next one may start in the cycle after ``reg_ack``. The port takes
-no request in reset, and answers from the first cycle after every level
-has left reset.
+high. The port registers the request pins at that edge and takes the
+request at the next one, so that no pin drives the read multiplexer.
+``reg_ack`` is high for exactly one cycle, in the cycle after the request
+is taken (the second cycle after it starts), and carries ``reg_rdata`` for
+a read (0 for a write). A request that is still high in the acknowledge
+cycle is the same request, so the next one may start in the cycle after
+``reg_ack``. The port takes no request in reset, and answers from the
+first cycle after every level has left reset.
+
+For example, a read whose ``reg_req`` is first high at edge 10 is taken
+at edge 11, ``reg_ack`` is high from edge 11 to edge 12, and the host
+may present the next request from edge 13 on.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +335,10 @@ Where requests meet
   one pass.
 - A path-end segment ends the pass after it when ``pass_per_path`` was
   set at the start of the pass, whatever the host writes meanwhile.
-- Counters read the value before the cycle of the read.
+- Counters read the value they held in the cycle that ends at the edge
+  at which the request is taken. ``SEGMENTS`` counts a segment one cycle
+  after the edge at which it is accepted, so a segment accepted at the
+  take edge or at the edge before it is not yet counted.
 - Two records of one tile take two different slots of the tile's range;
   which takes which is free.
 

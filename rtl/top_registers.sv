@@ -1,9 +1,10 @@
 // Register port, shadow configuration and counters
 //
-// A request is taken at a clock edge where reg_req is high and no acknowledge is pending, and reg_ack
-// follows in the next cycle with the read data. Writes land in the shadow copies at once, and the pass
-// controller moves them into its active configuration when a pass starts. Counters read the value they
-// held in the cycle in which the request was taken.
+// The request pins are registered first, so that the read multiplexer starts from flops rather than from
+// the pins. A registered request is taken when no acknowledge is pending, and reg_ack follows in the next
+// cycle with the read data. Writes land in the shadow copies at once, and the pass controller moves them
+// into its active configuration when a pass starts. Counters read the value they held in the cycle in
+// which the request was taken, and the segment counter counts each segment one cycle after it is accepted.
 module top_registers (
   input  logic        clk,
   input  logic        rst_n,
@@ -53,6 +54,13 @@ module top_registers (
   localparam logic [4:0] ADDR_SCAN_CYCLES = 5'd10;
   localparam logic [4:0] ADDR_HEADERS = 5'd11;
 
+  logic        request;
+  logic        request_we;
+  logic [4:0]  request_addr;
+  logic [15:0] request_wdata;
+  logic        ack_last;
+  logic        segment_counted;
+
   logic        take;
   logic        write;
   logic        read;
@@ -67,14 +75,33 @@ module top_registers (
   logic [31:0] scan_count;
   logic [31:0] header_count;
 
-  assign take = reg_req & !reg_ack;
-  assign write = take & reg_we;
-  assign read = take & !reg_we;
-  assign pass_end_write = write & (reg_addr == ADDR_PASS_END);
+  // Request stage
+  // A request is held through its acknowledge cycle and is still registered in the cycle after it, so
+  // both of those cycles are closed to a new take.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      ack_last <= 1'b0;
+    end else begin
+      request <= reg_req;
+      ack_last <= reg_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_we <= reg_we;
+    request_addr <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
+
+  assign take = request & !reg_ack & !ack_last;
+  assign write = take & request_we;
+  assign read = take & !request_we;
+  assign pass_end_write = write & (request_addr == ADDR_PASS_END);
 
   // Read data
   always_comb begin
-    case (reg_addr)
+    case (request_addr)
       ADDR_CTRL: read_value = {31'd0, pass_per_path};
       ADDR_ORIGIN: read_value = {16'd0, origin_y, origin_x};
       ADDR_SIZE: read_value = {18'd0, height_m1, 2'b00, width_m1};
@@ -111,19 +138,19 @@ module top_registers (
       height_m1 <= 6'd63;
       list_base <= 16'd0;
     end else if (write) begin
-      if (reg_addr == ADDR_CTRL) begin
-        pass_per_path <= reg_wdata[0];
+      if (request_addr == ADDR_CTRL) begin
+        pass_per_path <= request_wdata[0];
       end
-      if (reg_addr == ADDR_ORIGIN) begin
-        origin_x <= reg_wdata[7:0];
-        origin_y <= reg_wdata[15:8];
+      if (request_addr == ADDR_ORIGIN) begin
+        origin_x <= request_wdata[7:0];
+        origin_y <= request_wdata[15:8];
       end
-      if (reg_addr == ADDR_SIZE) begin
-        width_m1 <= reg_wdata[5:0];
-        height_m1 <= reg_wdata[13:8];
+      if (request_addr == ADDR_SIZE) begin
+        width_m1 <= request_wdata[5:0];
+        height_m1 <= request_wdata[13:8];
       end
-      if (reg_addr == ADDR_LIST_BASE) begin
-        list_base <= reg_wdata[15:0];
+      if (request_addr == ADDR_LIST_BASE) begin
+        list_base <= request_wdata[15:0];
       end
     end
   end
@@ -139,8 +166,10 @@ module top_registers (
       headers <= 32'd0;
       scan_count <= 32'd0;
       header_count <= 32'd0;
+      segment_counted <= 1'b0;
     end else begin
-      if (segment_accepted) begin
+      segment_counted <= segment_accepted;
+      if (segment_counted) begin
         segments <= segments + 32'd1;
       end
       records <= records + {28'd0, records_added};
