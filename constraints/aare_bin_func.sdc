@@ -64,3 +64,10 @@ set_input_delay {*}$outside -max 520 $side_in
 set_input_delay {*}$outside -min 0 $side_in
 set_output_delay {*}$outside -max 520 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan-only flights in the functional mode. With scan_en held low no scan flop takes its SI input, so a
+# scan input reaches no functional register and a scan output carries no function, here or in a
+# partition. Their setup check goes in this mode alone, and hold stays. The proof is the scan proof
+# (make scan-proof), which shows each level's final netlist equal to its RTL with scan_en at 0.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

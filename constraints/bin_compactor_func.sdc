@@ -54,3 +54,13 @@ set_input_delay {*}$outside -max 667 $west_inputs
 set_input_delay {*}$outside -min 20 $west_inputs
 set_output_delay {*}$outside -max 297 [get_ports {sts_* scan_out*}]
 set_output_delay {*}$outside -min -40 [get_ports {sts_* scan_out*}]
+
+# Scan-only flights in the functional mode. With scan_en held low no scan flop takes its SI input, so a
+# scan input reaches no functional register and a scan output carries no function. Their setup check
+# goes in this mode alone, and hold stays. The proof is the scan proof (make scan-proof), which shows the
+# final netlist equal to the RTL with scan_en at 0. The timing views are written without it, so that the
+# top keeps these arcs for its shift mode.
+if {![info exists ::timing_views]} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

@@ -75,3 +75,13 @@ set_output_delay {*}$outside -max 297 [get_ports scan_out*]
 # The scan outputs run 300 um and more through the top's repeaters to its pins, which hold them longer
 # than any other flight, so the lane keeps them only until its mean clock arrival.
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan-only flights in the functional mode. With scan_en held low no scan flop takes its SI input, so a
+# scan input reaches no functional register and a scan output carries no function. Their setup check
+# goes in this mode alone, and hold stays. The proof is the scan proof (make scan-proof), which shows the
+# final netlist equal to the RTL with scan_en at 0. The timing views are written without it, so that the
+# top keeps these arcs for its shift mode.
+if {![info exists ::timing_views]} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

@@ -99,16 +99,25 @@ set scan_enable_flights {
   "scan_en at the shift clock"            {-from scan_en}
 }
 
+# The functional mode cuts setup on the scan-only flights (its scan exception, whose proof is the scan
+# proof). There, and only there, their setup side stands as cut rather than unconstrained. Their hold side
+# and both sides in the shift mode are timed as every other flight's.
+set scan_exception_flights {"scan inputs of the partitions" "scan outputs of the partitions" "scan chains of the top"}
+
 # One flight's line in the table, and the number of its sides that miss or are unconstrained
 proc time_flight {name options} {
-  global detail table
+  global detail table mode scan_exception_flights
   puts $detail "==== $name, setup at the slow corner"
   set setup [flight_slack $options max slow $detail]
+  if {$mode eq "func" && $name in $scan_exception_flights && $setup eq "unconstrained"} {
+    set setup "scan exception"
+  }
   puts $detail "==== $name, hold at the fast corner"
   set hold [flight_slack $options min fast $detail]
   puts $table [format "%-40s %12s %12s" $name $setup $hold]
   set missed 0
   foreach slack [list $setup $hold] {
+    if {$slack eq "scan exception"} continue
     if {![string is double -strict $slack] || $slack < 0} { incr missed }
   }
   return $missed
