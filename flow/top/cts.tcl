@@ -6,17 +6,99 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The tree is priced on M5, where its trunk runs up the west channel.
+# The tree is priced on M5, where the spine runs up the west channel.
 set_wire_rc -clock -layer M5
 
-# Rows lie only in the channels, so the tree's trunk is a spine up the west channel with a branch to each
-# partition's clk pin.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# Partitions and the west channel
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partitions $inst }
+}
+set channel_east [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]]
+set spine_x [expr {[microns $channel_east] / 2.0}]
 
-# The tree builder lines up each partition's latest register with the top's registers, but the budgets
-# count from mean arrivals. A partition's mean is taken as its clk pin's arrival plus the middle of its
-# view's clock tree paths, derated late, and buffers on its clk pin bring that mean near its aim, a set
-# time before the top's mean.
+# The top's own registers get their tree first, with the partitions off the clock net. The tree builder
+# balances the register block, input queue, port stages and pass controller among themselves, gated
+# branches too, and its depth is close to a partition's own tree, so the top's tree and the partitions'
+# clk pins hang on the spine at one depth.
+foreach inst $partitions { [$inst findITerm clk] disconnect }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set top_tree_inputs [$clock_net getITerms]
+puts "top tree: [llength $top_tree_inputs] input pins on the clock net"
+
+# Taps: each partition's clk pin and the top tree's root, from south to north
+set taps {}
+foreach inst $partitions {
+  set pin [$inst findITerm clk]
+  lappend taps [list [$inst getName] [microns [lindex [$pin getAvgXY] 2]] [list $pin]]
+}
+lappend taps [list top [microns [lindex [[lindex $top_tree_inputs 0] getAvgXY] 2]] $top_tree_inputs]
+foreach iterm $top_tree_inputs { $iterm disconnect }
+set taps [lsort -real -index 1 $taps]
+
+proc spine_buffer {name cell x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Partition taps within one span share a branch buffer at their middle. The top's tree has a branch of
+# its own, so that each partition's branch can be sized against it.
+set branches {}
+set group {}
+foreach tap $taps {
+  if {[lindex $tap 0] eq "top"} {
+    lappend branches [list $tap]
+    continue
+  }
+  if {[llength $group] && [lindex $tap 1] - [lindex $group 0 1] > $spine_branch_span} {
+    lappend branches $group
+    set group {}
+  }
+  lappend group $tap
+}
+lappend branches $group
+set branches [lsort -real -index {0 1} $branches]
+
+# Spine: a root at the clock pin, repeaters up the channel to a center buffer, and a branch buffer for
+# each group of taps, all in the middle of the west channel
+set heights [lmap group $branches {expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0}}]
+set center_y [expr {([lindex $heights 0] + [lindex $heights end]) / 2.0}]
+set port_y [microns [[$clock_port getBBox] yCenter]]
+set root_net [spine_buffer clkspine_root $spine_cell $spine_x $port_y $clock_net]
+set net $root_net
+set repeaters [expr {max(0, int(ceil(($center_y - $port_y) / $spine_repeater_span)) - 1)}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set y [expr {$port_y + $index * ($center_y - $port_y) / ($repeaters + 1)}]
+  set net [spine_buffer clkspine_repeater$index $spine_cell $spine_x $y $net]
+}
+set center_net [spine_buffer clkspine_center $spine_cell $spine_x $center_y $net]
+
+set branch_names {}
+foreach group $branches y $heights {
+  set name clkspine_branch[llength $branch_names]
+  set net [spine_buffer $name $spine_cell $spine_x $y $center_net]
+  foreach tap $group {
+    foreach iterm [lindex $tap 2] { $iterm connect $net }
+  }
+  lappend branch_names $name
+  puts [format "%s at %.1f um: %s" $name $y [join [lmap tap $group {lindex $tap 0}]]]
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance: a partition's mean arrival is its clk pin's late arrival plus the middle of its view's clock
+# tree paths, derated late. Each branch buffer takes the size that brings its partitions' means nearest
+# the aim, a set time from the top registers' mean.
 proc clock_tree_middle {file} {
   set text [read [set channel [open $file]]]
   close $channel
@@ -30,15 +112,6 @@ proc clock_tree_middle {file} {
   return $middle
 }
 
-# Late arrival of the clock's rising edge at a partition's clk pin, at the slow corner
-proc pin_clock_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -scene slow $pin_name]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at $pin_name"
-  }
-  return $late
-}
-
 proc top_mean_arrival {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
@@ -48,146 +121,84 @@ proc top_mean_arrival {} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# Clock tree registers and partitions below a net, through the tree's buffers and gates
-proc tree_cone {net} {
-  set registers 0
-  set partitions 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      incr partitions
-      continue
-    }
-    set output ""
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
-    }
-    if {$output ne "" && [regexp {^(BUF|ICG)} [$master getName]]} {
-      lassign [tree_cone $output] below_registers below_partitions
-      incr registers $below_registers
-      incr partitions $below_partitions
-    } else {
-      incr registers
-    }
-  }
-  list $registers $partitions
-}
-
-# The input pin of the highest tree buffer that drives every register of the top and no partition
-proc top_tree_input {} {
-  set net [[[ord::get_db_block] findBTerm clk] getNet]
-  set all [lindex [tree_cone $net] 0]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      set output ""
-      foreach other [$inst getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
-      }
-      if {$output eq ""} continue
-      lassign [tree_cone $output] registers partitions
-      if {$registers == $all} { set next [list $iterm $output $partitions] }
-    }
-    if {$next eq ""} { return "" }
-    lassign $next iterm net partitions
-    if {!$partitions} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  }
-}
-
-estimate_parasitics -placement
-set top_mean [top_mean_arrival]
-puts [format "top registers: mean late clock arrival %.1f ps" $top_mean]
-set late_derate 1.05
 set middles {}
-set gaps {}
-foreach name [list u_compactor {*}$lane_order] {
-  set level [[[$block findInst $name] getMaster] getName]
-  dict set middles $name [expr {$late_derate * [clock_tree_middle [dict get $partition_views $level]/${level}_SS.lib]}]
-  dict set gaps $name [expr {$top_mean - [pin_clock_arrival $name/clk] - [dict get $middles $name]}]
+foreach inst $partitions {
+  set level [[$inst getMaster] getName]
+  dict set middles [$inst getName] [expr {1.05 * [clock_tree_middle [dict get $partition_views $level]/${level}_SS.lib]}]
 }
-
-# Where even the latest partition is short of the aim, a buffer at the head of the top's own registers'
-# subtree delays them all alike. Of the balance cells, the one that brings that partition nearest the
-# aim stays.
-set latest [tcl::mathfunc::min {*}[dict values $gaps]]
-set head [top_tree_input]
-if {$clock_balance_aim - $latest > $clock_balance_least && $head ne ""} {
-  set buffer_name [get_full_name [insert_buffer -buffer_cell [lindex $clock_balance_cells 0] -load_pins [get_pins $head] \
-    -buffer_name clkbalance_top -net_name clkbalance_top]]
-  set best {}
-  foreach cell $clock_balance_cells {
-    replace_cell $buffer_name $cell
-    estimate_parasitics -placement
-    set left [expr {$latest + [top_mean_arrival] - $top_mean}]
-    puts [format "top registers: %s at %s leaves the latest partition %.1f ps early" $cell $head $left]
-    if {![llength $best] || abs($left - $clock_balance_aim) < abs([lindex $best 1] - $clock_balance_aim)} {
-      set best [list $cell $left]
-    }
-  }
-  if {abs([lindex $best 1] - $clock_balance_aim) >= abs($latest - $clock_balance_aim)} {
-    remove_buffers [list $buffer_name]
-  } else {
-    replace_cell $buffer_name [lindex $best 0]
-
-    # The tree's own cell behind it takes the size that brings the latest partition nearer still
-    set head_cell [lindex [split $head /] 0]
-    set sizes [list [get_property [get_cells $head_cell] ref_name]]
-    foreach cell $clock_buffers {
-      replace_cell $head_cell $cell
-      estimate_parasitics -placement
-      set left [expr {$latest + [top_mean_arrival] - $top_mean}]
-      puts [format "top registers: %s as %s leaves the latest partition %.1f ps early" $head_cell $cell $left]
-      if {abs($left - $clock_balance_aim) < abs([lindex $best 1] - $clock_balance_aim)} {
-        set best [list [lindex $best 0] $left]
-        set sizes [list $cell]
-      }
-    }
-    replace_cell $head_cell [lindex $sizes 0]
-  }
-  estimate_parasitics -placement
+proc partition_gaps {names} {
   set top_mean [top_mean_arrival]
-  puts [format "top registers: mean late clock arrival %.1f ps" $top_mean]
-} elseif {$head eq ""} {
-  puts "top registers: no tree buffer drives them all apart from the partitions"
+  lmap name $names {
+    expr {[get_property [get_pins $name/clk] arrival_max_rise] + [dict get $::middles $name] - $top_mean}
+  }
 }
 
-foreach name [list u_compactor {*}$lane_order] {
-  set middle [dict get $middles $name]
-  set gap [expr {$top_mean - [pin_clock_arrival $name/clk] - $middle}]
-  set added {}
-  while {[llength $added] < $clock_balance_buffers && $gap - $clock_balance_aim > $clock_balance_least} {
-    set buffer [insert_buffer -buffer_cell [lindex $clock_balance_cells 0] -load_pins [get_pins $name/clk] \
-      -buffer_name clkbalance_$name -net_name clkbalance_$name]
-    set buffer_name [get_full_name $buffer]
-
-    # Of the balance cells, the one that leaves the gap nearest the aim stays
-    set best {}
-    foreach cell $clock_balance_cells {
-      replace_cell $buffer_name $cell
+# Each partition's branch takes its input from the root's net or the center's, and the size that brings
+# its partitions' means nearest the aim without passing it, since balance buffers below can only delay. The compactor's own tree is about 50 ps deeper than a
+# lane's, so it is the one that can want an earlier input.
+foreach name $branch_names group $branches {
+  set members [lmap tap $group {lindex $tap 0}]
+  if {"top" in $members} continue
+  set branch [$block findInst $name]
+  set branch_net [$block findNet $name]
+  set best {}
+  foreach source [list $root_net $center_net] {
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $source
+    foreach cell $spine_branch_cells {
+      replace_cell $name $cell
       estimate_parasitics -placement
-      set left [expr {$top_mean - [pin_clock_arrival $name/clk] - $middle}]
-      puts [format "%-12s %s on clk leaves %.1f ps" $name $cell $left]
-      if {![llength $best] || abs($left - $clock_balance_aim) < abs([lindex $best 1] - $clock_balance_aim)} {
-        set best [list $cell $left]
-      }
+      set gaps [partition_gaps $members]
+      set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {$gap - $spine_aim > $spine_balance_least ? 1000 + $gap : abs($gap - $spine_aim)}}]]
+      puts [format "  %s from %s as %s: %s ps from the top's mean" $name [$source getName] $cell \
+        [join [lmap gap $gaps {format %.1f $gap}]]]
+      if {![llength $best] || $worst < [lindex $best 2]} { set best [list $source $cell $worst] }
     }
-    if {abs([lindex $best 1] - $clock_balance_aim) >= abs($gap - $clock_balance_aim)} {
-      remove_buffers [list $buffer_name]
+  }
+  lassign $best source cell worst
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect $source
+  replace_cell $name $cell
+  puts [format "%s from %s as %s: within %.1f ps of the aim" $name [$source getName] $cell $worst]
+}
+estimate_parasitics -placement
+
+# A partition still early by more than the least step gets balance buffers on its clk pin, each of the
+# size that leaves its mean nearest the aim.
+foreach inst $partitions {
+  set name [$inst getName]
+  set added {}
+  while {[llength $added] < $spine_balance_buffers} {
+    set gap [lindex [partition_gaps [list $name]] 0]
+    if {$spine_aim - $gap <= $spine_balance_least} break
+    set buffer [get_full_name [insert_buffer -buffer_cell [lindex $spine_balance_cells 0] -load_pins [get_pins $name/clk] \
+      -buffer_name clkbalance_$name -net_name clkbalance_$name]]
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    [$block findInst $buffer] setLocation [expr {$pin_x - round($spine_balance_offset * [$block getDefUnits])}] $pin_y
+    set best {}
+    foreach cell $spine_balance_cells {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set left [expr {abs([lindex [partition_gaps [list $name]] 0] - $spine_aim)}]
+      if {![llength $best] || $left < [lindex $best 1]} { set best [list $cell $left] }
+    }
+    if {[lindex $best 1] >= abs($gap - $spine_aim)} {
+      remove_buffers [list $buffer]
       estimate_parasitics -placement
       break
     }
-    replace_cell $buffer_name [lindex $best 0]
+    replace_cell $buffer [lindex $best 0]
     estimate_parasitics -placement
     lappend added [lindex $best 0]
-    set gap [expr {$top_mean - [pin_clock_arrival $name/clk] - $middle}]
   }
-  puts [format "%-12s mean late clock arrival %.1f ps, %.1f ps before the top's, buffers added: %s" $name \
-    [expr {$top_mean - $gap}] $gap [expr {[llength $added] ? [join $added] : "none"}]]
+  if {[llength $added]} { puts "$name: balance buffers [join $added]" }
+}
+estimate_parasitics -placement
+puts [format "top registers: mean late clock arrival %.1f ps" [top_mean_arrival]]
+foreach inst $partitions {
+  set name [$inst getName]
+  puts [format "%-12s clk pin %.1f ps, mean %.1f ps from the top's" $name \
+    [get_property [get_pins $name/clk] arrival_max_rise] [lindex [partition_gaps [list $name]] 0]]
 }
 
 # Port budgets follow the built tree

@@ -50,13 +50,20 @@ set place_density 0.45
 set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 20
-set clock_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-# The partitions stay well before the top's registers, past the 20 ps of skew that the budgets keep,
-# because the scan flights out of the lanes to the top's pins need it and those into the lanes can spare it.
-# The aim is read at the tree stage, whose estimate puts the lanes 15 to 20 ps earlier than flat timing.
-set clock_balance_aim 60.0
-set clock_balance_least 10.0
-set clock_balance_buffers 4
+# The spine's buffers drive 80 to 160 um of M5 each. A repeater every 200 um leaves none below the center,
+# which saves a stage (about 40 ps at SS) against the wire's 30 ps. Partition taps within 80 um share a
+# branch, which pairs the lanes and leaves the compactor, whose own tree is about 50 ps deeper, alone.
+set spine_cell BUFx16f_ASAP7_75t_R
+set spine_branch_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set spine_branch_span 60.0
+set spine_repeater_span 200.0
+# This stage's estimate puts the top's registers about 15 ps later against the partitions than extracted
+# flat timing does (run t13a), so the branches aim each partition's mean that much before the top's.
+set spine_aim -15.0
+set spine_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set spine_balance_least 8.0
+set spine_balance_buffers 3
+set spine_balance_offset 2.0
 
 # Timing repair
 # Sign-off times the port budgets from another register near the mean than the flow does, up to 16 ps
