@@ -31,33 +31,70 @@ define layout_log_check
 ! grep -E '$(LAYOUT_UNMATCHED)' $(1) || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
-# Equivalence of a placed netlist with the RTL: $(call equivalence,level,netlist,synthesis folder,work folder)
+# Equivalence of a netlist with the RTL in the functional mode: scan_en is held
+# at 0 and the scan outputs are off both sides, the reference's by the
+# reference writer and the netlist's by whoever puts it in place as in/net.v.
+# $(call equivalence_job,level,work folder,RTL files,libraries[,hints folder][,black boxes])
 # The prover refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
-define equivalence
-rm -rf $(4) && mkdir -p $(4)/in
-$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
-	--remove-port scan_out -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(RTL_$(1)) \
-	> $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
-cp $(2) $(4)/in/net.v
-cp -r $(3)/stages $(4)/in/stages
+EQUIV_BUDGET_S ?= 1800
+define equivalence_job
+rm -rf $(2) && mkdir -p $(2)/in
+$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+	--remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) \
+	> $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+$(if $(5),cp -r $(5) $(2)/in/stages)
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
   echo "verilog_design1_top: '$(1)'"; \
   echo "verilog_design2_top: '$(1)'"; \
-  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)'))]"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk']"; \
   echo "constants: {scan_en: 0}"; \
-  echo "hints: ['in/stages']"; \
+  $(if $(5),echo "hints: ['in/stages']";) \
   echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: 1800"; \
-  echo "report_json: 'report.json'"; } > $(4)/job.yaml
-cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
-	|| { tail -30 equivalence.log; exit 1; }
+  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+  echo "report_json: 'report.json'"; } > $(2)/job.yaml
+endef
+
+# The prover's run: its exit code goes to the work folder's file status and
+# its wall time in seconds to the file seconds. Exit 0 is a proof, 1 a
+# difference, 2 no answer within the budget and 3 to 5 a refused input or a
+# tool that could not run; a hang past the budget is stopped from outside.
+define equivalence_run
+cd $$(realpath $(1)) && rm -f status seconds && start=$$(date +%s) \
+	&& { timeout $$(($(EQUIV_BUDGET_S) + 300)) $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1; echo $$? > status; } \
+	&& echo $$(($$(date +%s) - start)) > seconds
+endef
+equivalence_verdict = sed -n 's/.*\] \(Found difference for .*\|Verdict: .*\)/\1/p' $(1)/equivalence.log
+
+# A proof that passes on exit 0 alone: $(call equivalence_proved,work folder)
+define equivalence_proved
+$(call equivalence_run,$(1))
+@$(call equivalence_verdict,$(1)); echo "$(1): exit $$(cat $(1)/status) after $$(cat $(1)/seconds) s"
+@[ "$$(cat $(1)/status)" = 0 ] || { tail -30 $(1)/equivalence.log; exit 1; }
+endef
+
+# A proof on a netlist with a planted fault, which passes only when the prover
+# finds a difference, not when it crashes, refuses or runs out of time:
+# $(call equivalence_refuted,work folder)
+define equivalence_refuted
+$(call equivalence_run,$(1))
+@$(call equivalence_verdict,$(1)); echo "$(1): exit $$(cat $(1)/status) after $$(cat $(1)/seconds) s"
+@[ "$$(cat $(1)/status)" = 1 ] && grep -q '\] Verdict: NOT-EQUIVALENT' $(1)/equivalence.log \
+	|| { tail -30 $(1)/equivalence.log; echo "$(1): the planted difference was not found"; exit 1; }
+endef
+
+# Equivalence of a placed netlist without its scan outputs with the RTL:
+# $(call equivalence,level,netlist,synthesis folder,work folder)
+define equivalence
+$(call equivalence_job,$(1),$(4),$(RTL_$(1)),$(LIBS_SS) $(MACRO_LIBS),$(3)/stages)
+cp $(2) $(4)/in/net.v
+$(call equivalence_proved,$(4))
 endef
 
 space := $(subst ,, )
