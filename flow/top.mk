@@ -102,6 +102,53 @@ aare_bin-flat: $(TOP_FLAT_INPUTS)
 		cat $(TOP_BUILD)/flat/flights_$$mode.rpt || failed=1; \
 	done; exit $$failed
 
+# Scan proof: every level's final netlist equals its RTL with scan_en held at 0 and the scan outputs off
+# both sides, so no scan input reaches a functional register or port in the functional mode. The
+# functional constraints cut setup on the scan-only flights on the strength of it. At the top the
+# partitions are black boxes, compared at their pins, and the synthesis stages give no hints, since
+# they instantiate the partitions without defining them.
+SCAN_PROOF_LEVELS := bin_lane bin_compactor aare_bin
+SCAN_PROOF_NETLIST_bin_lane := $(LANE_VIEWS)/bin_lane.v
+SCAN_PROOF_NETLIST_bin_compactor := $(COMPACTOR_VIEWS)/bin_compactor.v
+SCAN_PROOF_NETLIST_aare_bin := $(TOP_BUILD)/aare_bin.v
+SCAN_PROOF_RTL_bin_lane := $(RTL_bin_lane)
+SCAN_PROOF_RTL_bin_compactor := $(RTL_bin_compactor)
+SCAN_PROOF_RTL_aare_bin := $(RTL_aare_bin) $(filter-out $(RTL_aare_bin) $(RTL_bin_lane),$(RTL_bin_compactor)) \
+	$(filter-out $(RTL_aare_bin),$(RTL_bin_lane))
+SCAN_PROOF_LIBS_bin_lane := $(LIBS_SS) $(MACRO_LIBS)
+SCAN_PROOF_LIBS_bin_compactor := $(LIBS_SS) $(MACRO_LIBS)
+SCAN_PROOF_LIBS_aare_bin := $(LIBS_SS)
+SCAN_PROOF_HINTS_bin_lane := $(BUILD)/bin_lane/synth/stages
+SCAN_PROOF_HINTS_bin_compactor := $(BUILD)/bin_compactor/synth/stages
+SCAN_PROOF_BOXES_aare_bin := bin_lane bin_compactor
+
+# $(call scan_proof_rules,level)
+define scan_proof_rules
+.PHONY: $(1)-scan-proof
+$(1)-scan-proof: $(SCAN_PROOF_NETLIST_$(1)) $(SCAN_PROOF_RTL_$(1)) $(if $(SCAN_PROOF_HINTS_$(1)),$(BUILD)/$(1)/synth/$(1).v) \
+		scripts/remove_port.py
+	$$(call equivalence_job,$(1),$(BUILD)/$(1)/scan_proof,$(SCAN_PROOF_RTL_$(1)),$(SCAN_PROOF_LIBS_$(1)),$(SCAN_PROOF_HINTS_$(1)),$(SCAN_PROOF_BOXES_$(1)))
+	python3 scripts/remove_port.py scan_out $(SCAN_PROOF_NETLIST_$(1)) $(BUILD)/$(1)/scan_proof/in/net.v
+	$$(call equivalence_proved,$(BUILD)/$(1)/scan_proof)
+endef
+$(foreach level,$(SCAN_PROOF_LEVELS),$(eval $(call scan_proof_rules,$(level))))
+
+.PHONY: scan-proof scan-proof-negative
+.NOTPARALLEL: scan-proof
+scan-proof: $(foreach level,$(SCAN_PROOF_LEVELS),$(level)-scan-proof)
+	@echo "scan-proof PASS"
+
+# The same proof on a copy of the lane's final netlist in which a scan input feeds a functional
+# register; it passes only when the proof finds the difference.
+SCAN_FAULT := $(BUILD)/bin_lane/scan_proof_negative
+scan-proof-negative: $(SCAN_PROOF_NETLIST_bin_lane) $(RTL_bin_lane) $(BUILD)/bin_lane/synth/bin_lane.v \
+		scripts/remove_port.py tests/faults/scan_input_to_function.py
+	$(call equivalence_job,bin_lane,$(SCAN_FAULT),$(RTL_bin_lane),$(SCAN_PROOF_LIBS_bin_lane),$(SCAN_PROOF_HINTS_bin_lane))
+	python3 tests/faults/scan_input_to_function.py $(SCAN_PROOF_NETLIST_bin_lane) $(SCAN_FAULT)/fault.v
+	python3 scripts/remove_port.py scan_out $(SCAN_FAULT)/fault.v $(SCAN_FAULT)/in/net.v
+	$(call equivalence_refuted,$(SCAN_FAULT))
+	@echo "scan-proof-negative PASS"
+
 # Budgets of a partition: its constraints of each mode, written from its final layout with the register
 # that the port budgets count from. One lane set serves all four placements.
 # $(call budget_rules,level,views folder)
@@ -148,11 +195,13 @@ handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) doc/integrati
 # their own, so that make -n only prints the sign-off commands.
 SIGNOFF_PARTITIONS := bin_lane bin_compactor
 PARTITION_SIGNOFF_THREADS ?= 7
-# Own checks, as make targets: flat timing, the floorplan checks of every level, and the netlist
-# simulations of the scan chains, of unknown outputs after reset and of the latency bounds, and the open
-# corner case of the crossing rule. The partitions' floorplan checks read the placed stage, since the
-# utilization bar is a placement figure and fill cells count as cells after routing.
-SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check scan-sim xcheck latency-netlist corner_crossing
+# Own checks, as make targets: flat timing, the floorplan checks of every level, the scan proof behind
+# the functional mode's scan exceptions, and the netlist simulations of the scan chains, of unknown
+# outputs after reset and of the latency bounds, and the open corner case of the crossing rule. The
+# partitions' floorplan checks read the placed stage, since the utilization bar is a placement figure
+# and fill cells count as cells after routing.
+SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check scan-proof scan-sim xcheck \
+	latency-netlist corner_crossing
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
