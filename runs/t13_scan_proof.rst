@@ -2,12 +2,12 @@ t13: the scan proof of the functional mode
 ==========================================
 
 The functional mode holds ``scan_en`` at 0, yet the SDFH cells' Liberty
-times setup and hold from SI with no condition on SE. Every scan-only
-flight is therefore timed as if it carried data: a ``scan_in`` pin to the
-first flop of its chain, the last flop of a chain to its ``scan_out`` pin,
-and the partitions' scan ports across the top. The functional constraints
-cut setup (hold stays) on these flights, and ``make scan-proof`` is the
-proof behind that exception.
+has, beside the SI arcs conditioned on SE, one setup and one hold arc on SI
+with no condition. Every scan-only flight is therefore timed as if it
+carried data: a ``scan_in`` pin to the first flop of its chain, the last
+flop of a chain to its ``scan_out`` pin, and the partitions' scan ports
+across the top. The functional constraints cut setup (hold stays) on these
+flights, and ``make scan-proof`` is the proof behind that exception.
 
 For each level the proof shows the final netlist equal to the RTL with
 ``scan_en`` held at 0 and ``scan_out`` taken off both sides. The RTL reads
@@ -17,18 +17,20 @@ at a level means that no scan input reaches a functional register, macro
 pin or port of that level while ``scan_en`` is 0. At the top the partitions
 are black boxes compared at their pins, so the top's proof also shows that
 nothing in the top's function reads a partition's ``scan_out``, and that
-every partition's ``scan_in`` pin carries just the top's ``scan_in`` port,
-through buffers alone. Those pins can be compared as they are: all 1,827
-input pins of the five boxes were compared, the scan inputs among them.
+every partition's ``scan_in`` pin carries just the top's ``scan_in`` port.
+Those pins can be compared as they are: all 1,827 input pins of the five
+boxes were compared, the scan inputs among them, and in the netlist each
+partition's ``scan_in`` pin is reached from its port through one to six
+buffers.
 
 The netlists proved
 -------------------
 
 The proof read the build of commit 29d0957, whose stamps all match the
-sources of that commit. The partitions' netlists
-under ``views/`` are byte for byte the ``6_final.v`` that the final stage
-writes from the routed database after the ECO and the fill. The top's is
-``aare_bin.v`` from its final stage.
+sources of that commit. The partitions' netlists under ``views/`` are byte
+for byte the ``6_final.v`` that the final stage writes from the routed
+database after the ECO and the fill. The top's is ``aare_bin.v`` from its
+final stage.
 
 .. list-table:: Netlists and the proof at each level
    :header-rows: 1
@@ -65,6 +67,10 @@ writes from the routed database after the ECO and the fill. The top's is
      - 2,298
      - 7 s
      - equal
+
+``make scan-proof`` was also run in an empty build folder at 6 threads.
+It rebuilt every level from the RTL, wrote the same three netlists byte for
+byte and proved them equal in 14, 9 and 6 s, in 6 min 51 s in all.
 
 The dropped cells are exactly the netlists' tap, filler and decap cells.
 The points compared are the outputs and the macro or partition pins, and
@@ -128,8 +134,7 @@ What the proof does not cover
   every level.
 - The negative test plants one fault at one level (the lane). The
   compactor and the top were not given a planted fault.
-- The targets ran on the existing build. ``make scan-proof`` from an empty
-  build folder, and a whole ``make signoff`` with it, were not run here.
+- A whole ``make signoff`` with the proof among its checks was not run.
   CI's proof of the placed lane netlist, which now uses the same job
   writer, was run once by hand (equal, 21 s), but ``make ci`` as a whole
-  was not.
+  was not, and neither was the compactor's placed proof.
