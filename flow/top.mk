@@ -48,7 +48,7 @@ aare_bin-eco: $(TOP_BUILD)/8_eco.odb
 $(TOP_BUILD)/aare_bin.v $(foreach corner,SS TT FF,$(TOP_BUILD)/aare_bin_$(corner).spef): $(TOP_BUILD)/9_final.odb ;
 aare_bin-final: $(TOP_BUILD)/9_final.odb
 
-# Hand-off: merged GDS and a picture for the README
+# Hand-off: merged GDS
 TOP_CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(TOP_BUILD)/views/aare_bin.gds: $(TOP_BUILD)/9_final.odb flow/top/merge_gds.py \
 		$(LANE_VIEWS)/bin_lane.gds $(COMPACTOR_VIEWS)/bin_compactor.gds
@@ -58,11 +58,24 @@ $(TOP_BUILD)/views/aare_bin.gds: $(TOP_BUILD)/9_final.odb flow/top/merge_gds.py 
 		-rd gds="$(TOP_CELL_GDS) $(LANE_VIEWS)/bin_lane.gds $(COMPACTOR_VIEWS)/bin_compactor.gds" \
 		-rd layer_map=$(KIT)/KLayout/asap7.lyt -r flow/top/merge_gds.py \
 		> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
-$(TOP_BUILD)/views/aare_bin.png: $(TOP_BUILD)/9_final.odb flow/top/picture.tcl
-	mkdir -p $(TOP_BUILD)/views
-	PICTURE_DEF=$(TOP_BUILD)/9_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -exit flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+
+# Floorplan pictures of every level for the README, drawn from its GDS at about twice the width that the
+# README shows. make pictures copies them to doc/images.
+# $(call picture_rule,level,width in pixels)
+define picture_rule
+$(BUILD)/$(1)/views/$(1).png: $(BUILD)/$(1)/views/$(1).gds scripts/layout_picture.py
+	klayout -zz -rd gds=$$< -rd png=$$@ -rd width=$(2) -r scripts/layout_picture.py > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+endef
+$(eval $(call picture_rule,bin_lane,440))
+$(eval $(call picture_rule,bin_compactor,440))
+$(eval $(call picture_rule,aare_bin,360))
+PICTURE_LEVELS := $(LEVELS) aare_bin
+
+.PHONY: pictures
+pictures: $(foreach level,$(PICTURE_LEVELS),$(BUILD)/$(level)/views/$(level).png)
+	$(foreach level,$(PICTURE_LEVELS),cp $(BUILD)/$(level)/views/$(level).png doc/images/$(level)_layout.png;)
+
 aare_bin-views: $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.png
 
 # Floorplan targets of the top, on the routed database
