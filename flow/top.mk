@@ -78,6 +78,15 @@ pictures: $(foreach level,$(PICTURE_LEVELS),$(BUILD)/$(level)/views/$(level).png
 
 aare_bin-views: $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.png
 
+# Cells of every level from synthesis to the final layout, by cause, as tables for the README
+$(BUILD)/cell_counts.rst: scripts/cell_counts.py $(foreach level,$(LEVELS) aare_bin,$(BUILD)/$(level)/synth/$(level).v) \
+		$(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).odb) $(TOP_BUILD)/9_final.odb
+	python3 scripts/cell_counts.py $(BUILD) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_VIEW_LEFS) > $@.new
+	mv $@.new $@
+.PHONY: cell-counts
+cell-counts: $(BUILD)/cell_counts.rst
+	cat $<
+
 # Floorplan targets of the top, on the routed database
 aare_bin-check: $(TOP_BUILD)/9_final.odb scripts/check_top_floorplan.py
 	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/9_final.def flow/top/aare_bin.pins $(CELL_LEFS) $(TOP_VIEW_LEFS) \
