@@ -58,7 +58,7 @@ set spine_branch_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R B
 set spine_branch_span 60.0
 set spine_repeater_span 200.0
 # This stage's estimate puts the top's registers about 15 ps later against the partitions than extracted
-# flat timing does (run t13a), so the branches aim each partition's mean that much before the top's.
+# flat timing does (run t14a), so the branches aim each partition's mean that much before the top's.
 set spine_aim -15.0
 set spine_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set spine_balance_least 8.0
