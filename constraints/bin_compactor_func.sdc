@@ -25,9 +25,8 @@ set_load 2 [get_ports rbc_out*]
 set_load 3 [get_ports {hdr_valid hdr_data* lw*_valid lw*_slot* lw*_record* sts_* scan_out*}]
 
 # Port budgets count from the mean clock arrival at the compactor's registers.
-# As built, the top clocks its own registers about 50 ps after the partitions at SS and 15 to 20 ps
-# after them at FF, beyond the 20 ps of skew kept here. The top's side of each flight to or from its
-# own registers carries that offset, and flat timing checks every such flight with it at both corners.
+# The top's clock spine keeps each partition within 20 ps of the top's own registers at SS and FF, the
+# skew that these budgets leave between the two sides of a flight.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

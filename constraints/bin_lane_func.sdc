@@ -26,9 +26,8 @@ set_load 2 [all_outputs]
 set_load 12 [get_ports sbc_out*]
 
 # Port budgets count from the mean clock arrival at the lane's registers.
-# As built, the top clocks its own registers about 50 ps after the partitions at SS and 15 to 20 ps
-# after them at FF, beyond the 20 ps of skew kept here. The top's side of each flight to or from its
-# own registers carries that offset, and flat timing checks every such flight with it at both corners.
+# The top's clock spine keeps each partition within 20 ps of the top's own registers at SS and FF, the
+# skew that these budgets leave between the two sides of a flight.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -61,7 +60,7 @@ set west_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 667 $west_inputs
 set_input_delay {*}$outside -min 20 $west_inputs
 # The scan inputs come up the top's west channel through 300 um of repeaters, which reach the lane's pins
-# about 70 ps after its mean clock arrival at FF, so the lane takes them as changing 40 ps after it.
+# well after its mean clock arrival at FF, so the lane takes them as changing 40 ps after it.
 set_input_delay {*}$outside -min 40 [get_ports scan_in*]
 
 # The lane index is tied to a constant in the top and never switches, so it

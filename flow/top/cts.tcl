@@ -44,7 +44,8 @@ proc spine_buffer {name cell x y input} {
   $inst setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  # A net named as an instance reads as that instance's pin in a SPEF, so the nets take a suffix.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -140,7 +141,6 @@ foreach name $branch_names group $branches {
   set members [lmap tap $group {lindex $tap 0}]
   if {"top" in $members} continue
   set branch [$block findInst $name]
-  set branch_net [$block findNet $name]
   set best {}
   foreach source [list $root_net $center_net] {
     [$branch findITerm A] disconnect
@@ -172,7 +172,7 @@ foreach inst $partitions {
     set gap [lindex [partition_gaps [list $name]] 0]
     if {$spine_aim - $gap <= $spine_balance_least} break
     set buffer [get_full_name [insert_buffer -buffer_cell [lindex $spine_balance_cells 0] -load_pins [get_pins $name/clk] \
-      -buffer_name clkbalance_$name -net_name clkbalance_$name]]
+      -buffer_name clkbalance_$name -net_name clkbalance_${name}_net]]
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     [$block findInst $buffer] setLocation [expr {$pin_x - round($spine_balance_offset * [$block getDefUnits])}] $pin_y
     set best {}

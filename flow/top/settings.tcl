@@ -70,7 +70,9 @@ set spine_balance_offset 2.0
 # apart, so repair keeps that much in hand. At 10 ps the segment input and the register port missed by 6
 # and 7.5 ps in flat timing of the clean build.
 set setup_margin 18.0
-set hold_margin 5.0
+# Hold at the port inputs counts from that reference too: at 5 ps, hdr_ready missed by 0.4 ps at FF in
+# sign-off after the clock spine (run t14g).
+set hold_margin 15.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Routing
