@@ -220,11 +220,30 @@ module aare_bin_tb;
   longint first_ack_edge = -1;
 
   // Register port monitor
-  bit     port_open = 0;
-  bit     ack_due = 0;
+  // A request starts at one edge, is taken at the next and has reg_ack in the cycle after that, so the
+  // monitor moves through stages 1 (take edge next) and 2 (acknowledge edge next) and back to 0.
+  bit     design_acts = 0;
+  bit     reset_pending = 0;
+  int     port_stage = 0;
+  bit     request_we = 0;
+  int     request_address = 0;
+  int     request_data = 0;
   bit     ack_exact = 0;
   int     ack_value = 0;
   int     ack_address = 0;
+  longint last_ack_edge = -10;
+
+  // Register port coverage
+  int     requests_started = 0;
+  int     requests_read = 0;
+  int     requests_held = 0;
+  int     requests_dropped = 0;
+  int     requests_overlapped = 0;
+  int     requests_at_once = 0;
+  int     requests_after_reset = 0;
+  int     requests_cut = 0;
+  int     requests_answered_in_reset = 0;
+  int     segments_reads [3] = '{0, 0, 0};
 
   // Scoreboard
   class observed_pass;
@@ -297,8 +316,7 @@ module aare_bin_tb;
     history_cycle.delete();
     history_config.delete();
     note_shadow();
-    ack_due = 0;
-    port_open = 0;
+    port_stage = 0;
   endfunction
 
   // The list-write beats of a pass are, on each channel, the oldest ones
@@ -509,7 +527,7 @@ module aare_bin_tb;
 
   // Segments after which a pass can end: a path-end segment under
   // pass_per_path, and for each PASS_END write the last segment accepted
-  // before its request edge or at it. A write whose segment lies in the
+  // before its take edge or at it. A write whose segment lies in the
   // pass ends it there at the latest.
   function automatic void possible_ends(pass_config_t cfg, int start, int available, ref int ends[$]);
     int last = available - 1;
@@ -713,36 +731,53 @@ module aare_bin_tb;
     end
   endfunction
 
-  // Register effects at the edge that takes a request
+  // SEGMENTS at a take edge: a segment is counted one cycle after the edge that accepts it, so the read
+  // sees those accepted two or more edges before the take edge.
+  function automatic int segments_counted(longint take_edge);
+    int count = accepted_cycle.size();
+    while (count > 0 && accepted_cycle[count - 1] > take_edge - 2)
+      count--;
+    return count;
+  endfunction
+
+  // Register effects at the edge that takes a request, with the pins registered at its start
   function automatic void take_request(longint edge_cycle);
     if (verbose)
-      $display("cycle %0d: request %s address %0d data 0x%08h", edge_cycle, reg_we ? "write" : "read", reg_addr,
-               reg_wdata);
-    ack_address = int'(reg_addr);
+      $display("cycle %0d: request %s address %0d data 0x%08h", edge_cycle, request_we ? "write" : "read",
+               request_address, request_data);
+    ack_address = request_address;
     ack_exact = 1;
     ack_value = 0;
-    if (reg_we) begin
-      case (int'(reg_addr))
-        CTRL:      shadow_ctrl = reg_wdata & 'h1;
-        ORIGIN:    shadow_origin = reg_wdata & 'hffff;
-        SIZE:      shadow_size = reg_wdata & 'h3f3f;
-        LIST_BASE: shadow_base = reg_wdata & 'hffff;
+    if (request_we) begin
+      case (request_address)
+        CTRL:      shadow_ctrl = request_data & 'h1;
+        ORIGIN:    shadow_origin = request_data & 'hffff;
+        SIZE:      shadow_size = request_data & 'h3f3f;
+        LIST_BASE: shadow_base = request_data & 'hffff;
         PASS_END:  pass_end_writes.push_back(edge_cycle);
         default:   ;
       endcase
-      if (reg_addr <= LIST_BASE)
+      if (request_address <= LIST_BASE)
         note_shadow();
     end else begin
-      case (int'(reg_addr))
+      case (request_address)
         CTRL:      ack_value = shadow_ctrl;
         ORIGIN:    ack_value = shadow_origin;
         SIZE:      ack_value = shadow_size;
         LIST_BASE: ack_value = shadow_base;
         PASS_END:  ack_value = 0;
-        SEGMENTS:  ack_value = accepted.size();
+        SEGMENTS:  ack_value = segments_counted(edge_cycle);
         STATUS, PASSES, RECORDS, BIN_CYCLES, SCAN_CYCLES, HEADERS: ack_exact = 0;
         default:   ack_value = 0;
       endcase
+    end
+
+    // Coverage of SEGMENTS reads against the last acceptance
+    if (!request_we && request_address == SEGMENTS) begin
+      if (driver_enable && seg_valid && seg_ready === 1'b1)
+        segments_reads[0]++;
+      else if (accepted_cycle.size() > 0 && accepted_cycle[accepted_cycle.size() - 1] >= edge_cycle - 2)
+        segments_reads[edge_cycle - accepted_cycle[accepted_cycle.size() - 1]]++;
     end
   endfunction
 
@@ -751,11 +786,12 @@ module aare_bin_tb;
     cycle++;
 
     // Reset
+    // The scoreboard is cleared at the edge at which the reset acts, because the design goes on until then.
     if (!rst_n) begin
       if (!in_reset) begin
         in_reset = 1;
         reset_fall_edge = cycle;
-        scoreboard_reset();
+        reset_pending = 1;
       end
     end else if (in_reset) begin
       in_reset = 0;
@@ -781,27 +817,71 @@ module aare_bin_tb;
         fail($sformatf("seg_ready rose %0d cycles after reset, before the counter banks can be cleared",
                        cycle - reset_rise_edge));
     end
-    if (!in_reset && cycle >= reset_rise_edge + RESET_DEPTH)
-      port_open = 1;
+    design_acts = in_reset ? cycle < reset_fall_edge + RESET_DEPTH : cycle >= reset_rise_edge + RESET_DEPTH;
 
     // Register port
-    if (!in_reset) begin
-      if (ack_due) begin
-        ack_due = 0;
-        if (reg_ack !== 1'b1)
-          fail($sformatf("no acknowledge in the cycle after the request to address %0d was taken", ack_address));
-        else if (ack_exact && reg_rdata !== 32'(ack_value))
-          fail($sformatf("address %0d read 0x%08h, expected 0x%08h", ack_address, reg_rdata, ack_value));
-      end else if (reg_ack === 1'b1) begin
-        fail("acknowledge without a request taken in the cycle before");
-      end else if (reg_ack !== 1'b0) begin
-        fail("reg_ack unknown");
-      end else if (port_open && reg_req) begin
-        ack_due = 1;
-        take_request(cycle);
-      end
-      if (reg_ack === 1'b1 && first_ack_edge < 0)
+    if (!in_reset || reset_pending) begin
+      case (port_stage)
+        1: begin
+          port_stage = 2;
+          if (reg_ack === 1'b1)
+            fail($sformatf("acknowledge at the edge that takes the request to address %0d, a cycle early",
+                           request_address));
+          else if (reg_ack !== 1'b0)
+            fail("reg_ack unknown");
+          if (!design_acts) begin
+            port_stage = 0;
+            requests_cut++;
+          end else begin
+            if (reg_req !== 1'b1 || reg_we !== request_we || int'(reg_addr) != request_address
+                || (request_we && int'(reg_wdata) != request_data))
+              fail($sformatf("the bench dropped or changed the request to address %0d before its acknowledge",
+                             request_address));
+            take_request(cycle);
+          end
+        end
+        2: begin
+          port_stage = 0;
+          last_ack_edge = cycle;
+          if (reg_ack !== 1'b1)
+            fail($sformatf("no acknowledge in the cycle after the request to address %0d was taken", ack_address));
+          else if (ack_exact && reg_rdata !== 32'(ack_value))
+            fail($sformatf("address %0d read 0x%08h, expected 0x%08h", ack_address, reg_rdata, ack_value));
+          if (in_reset)
+            requests_answered_in_reset++;
+          if (reg_req !== 1'b1)
+            requests_dropped++;
+          else if (reg_we === request_we && int'(reg_addr) == request_address)
+            requests_held++;
+          else
+            requests_overlapped++;
+        end
+        default: begin
+          if (reg_ack === 1'b1)
+            fail("acknowledge without a request taken at the edge before");
+          else if (reg_ack !== 1'b0)
+            fail("reg_ack unknown");
+          else if (design_acts && reg_req === 1'b1) begin
+            port_stage = 1;
+            request_we = reg_we;
+            request_address = int'(reg_addr);
+            request_data = int'(reg_wdata);
+            requests_started++;
+            if (!reg_we)
+              requests_read++;
+            if (cycle == last_ack_edge + 1)
+              requests_at_once++;
+            if (!in_reset && cycle == reset_rise_edge + RESET_DEPTH)
+              requests_after_reset++;
+          end
+        end
+      endcase
+      if (!in_reset && reg_ack === 1'b1 && first_ack_edge < 0)
         first_ack_edge = cycle;
+    end
+    if (reset_pending && cycle >= reset_fall_edge + RESET_DEPTH) begin
+      reset_pending = 0;
+      scoreboard_reset();
     end
 
     // Segment input
@@ -947,7 +1027,11 @@ module aare_bin_tb;
 
   // Stimulus runs on the falling edge, so it never races the design's
   // registers. A request is held through its acknowledge cycle and dropped
-  // after it unless the next one follows at once.
+  // after it unless the next one follows at once. With drop_at_ack it is
+  // dropped as soon as reg_ack is seen, so that a request that follows at
+  // once puts its pins up in the acknowledge cycle of the one before.
+  bit drop_at_ack = 0;
+
   task automatic reg_access(bit write, int address, int data, output int read_data, input int limit = 4);
     int waited = 0;
     reg_req <= 1'b1;
@@ -961,7 +1045,8 @@ module aare_bin_tb;
     read_data = int'(reg_rdata);
     if (reg_ack !== 1'b1)
       fail($sformatf("no acknowledge for address %0d within %0d cycles", address, limit));
-    @(negedge clk);
+    if (!drop_at_ack)
+      @(negedge clk);
     reg_req <= 1'b0;
     reg_we <= 1'b0;
   endtask
@@ -1292,6 +1377,7 @@ module aare_bin_tb;
     for (int b = 0; b < batches; b++) begin
       int count = random_range(1, heavy ? 40 : 24);
       int action = random_range(0, 99);
+      drop_at_ack = b % 2 == 1;
 
       // New window now and then, mostly small to keep scans short
       if (b == 0 || chance(35)) begin
@@ -1333,6 +1419,7 @@ module aare_bin_tb;
       if (chance(20))
         wait_sent();
     end
+    drop_at_ack = 0;
     finish_traffic("random");
   endtask
 
@@ -1922,6 +2009,37 @@ module aare_bin_tb;
     finish_traffic("full");
   endtask
 
+  // A write that starts the given number of edges after rst_n is first low,
+  // in a reset of the minimum length. The reset acts at edge 4, the take
+  // edge of the write of start 3, so that one is lost and the host gives it up.
+  task automatic reset_under_request(int start);
+    int waited = 0;
+    int value;
+    driver_enable = 0;
+    presenting = 0;
+    send_queue.delete();
+    send_gap.delete();
+    seg_valid <= 1'b0;
+    rst_n <= 1'b0;
+    cycles(start);
+    reg_req <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= 5'(ORIGIN);
+    reg_wdata <= 'h0404 + start;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 4);
+    reg_req <= 1'b0;
+    reg_we <= 1'b0;
+    cycles(8 - start - waited);
+    rst_n <= 1'b1;
+
+    // The write is gone with the reset, and the read starts at the first edge out of it
+    cycles(RESET_DEPTH);
+    reg_read(ORIGIN, value);
+  endtask
+
   // Resets at the minimum length, alone and in mid-traffic
   task automatic test_reset();
     pass_config_t shifted = make_config(1, 2, 64, 64, 0, 0);
@@ -1947,6 +2065,9 @@ module aare_bin_tb;
       @(negedge clk);
       reg_req <= 1'b0;
       $display("reset: first acknowledge %0d cycles after reset", first_ack_edge - reset_rise_edge);
+      if (first_ack_edge != reset_rise_edge + RESET_DEPTH + 2)
+        fail($sformatf("reset: a write held through reset was acknowledged at edge %0d after rst_n rose, expected %0d",
+                       first_ack_edge - reset_rise_edge, RESET_DEPTH + 2));
     end
     reg_read(ORIGIN, value);
     reg_read(SIZE, value);
@@ -1959,6 +2080,15 @@ module aare_bin_tb;
     if (chain_config_log.size() >= 1 && !same_config(chain_config_log[chain_config_log.size() - 1], shifted))
       fail("reset: the second pass did not take the write made as reset ended");
     check_quiet_registers("reset");
+
+    // Requests as a reset arrives
+    for (int start = 0; start < 4; start++)
+      reset_under_request(start);
+    if (requests_answered_in_reset != 3 || requests_cut != 1)
+      fail($sformatf("reset: %0d writes answered and %0d lost as the reset arrived, expected 3 and 1",
+                     requests_answered_in_reset, requests_cut));
+    driver_enable = 1;
+    wait_seg_ready("reset, requests in flight");
 
     // Mid-traffic in the bin phase, then a read in the first cycle after
     for (int n = 0; n < 30; n++)
@@ -1979,6 +2109,9 @@ module aare_bin_tb;
         fail($sformatf("reset: SIZE read in the first cycle after reset gave 0x%08h", reg_rdata));
       @(negedge clk);
       reg_req <= 1'b0;
+      if (first_ack_edge != reset_rise_edge + RESET_DEPTH + 2)
+        fail($sformatf("reset: a read held through reset was acknowledged at edge %0d after rst_n rose, expected %0d",
+                       first_ack_edge - reset_rise_edge, RESET_DEPTH + 2));
     end
     for (int address = 0; address < 12; address++)
       if (address != PASS_END) begin
@@ -2081,6 +2214,19 @@ module aare_bin_tb;
     reg_read(ORIGIN, value);
     reg_write(LIST_BASE, 'h1234);
     reg_read(LIST_BASE, value);
+
+    // Requests dropped as reg_ack is seen, the next one up in the acknowledge cycle or in the cycle after it
+    drop_at_ack = 1;
+    reg_write(LIST_BASE, 'h4321);
+    reg_read(LIST_BASE, value);
+    reg_write(ORIGIN, 'h0505);
+    cycles(1);
+    reg_read(ORIGIN, value);
+    reg_read(CTRL, value);
+    drop_at_ack = 0;
+    if (requests_held == 0 || requests_dropped == 0 || requests_overlapped == 0 || requests_at_once == 0)
+      fail($sformatf("regs: requests held %0d, dropped %0d and overlapped %0d at their acknowledge, %0d at once",
+                     requests_held, requests_dropped, requests_overlapped, requests_at_once));
     set_config(compact);
 
     // PASS_END with no segment since reset does nothing
@@ -2119,10 +2265,24 @@ module aare_bin_tb;
     reg_write(PASS_END, 1);
     cycles(5);
 
-    // SEGMENTS read in the cycle of an acceptance
-    present_now(make_segment(100, 100, 900, 700));
-    reg_read(SEGMENTS, value);
-    reg_read(SEGMENTS, value);
+    // SEGMENTS read with a segment accepted at the take edge, one edge before it and two before it
+    for (int lag = 0; lag < 3; lag++) begin
+      cycles(4);
+      fork
+        begin
+          cycles(1);
+          present_now(make_segment(100 + 40 * lag, 100, 900, 700));
+        end
+        begin
+          cycles(lag);
+          reg_read(SEGMENTS, value);
+        end
+      join
+      reg_read(SEGMENTS, value);
+    end
+    if (segments_reads[0] == 0 || segments_reads[1] == 0 || segments_reads[2] == 0)
+      fail($sformatf("regs: SEGMENTS reads with an acceptance at the take edge %0d, one before %0d, two before %0d",
+                     segments_reads[0], segments_reads[1], segments_reads[2]));
     expect_no_pass_end(400, "regs, PASS_END after a pass had ended");
 
     // PASS_END in the scan ends the next pass after the segment queued behind it
@@ -2187,14 +2347,22 @@ module aare_bin_tb;
     expect_no_pass_end(400, "regs, after two PASS_END writes around a segment");
     end_pass("regs, pass after two PASS_END writes");
 
-    // PASS_END around a path-end segment under pass_per_path ends its pass once
+    // PASS_END around a path-end segment under pass_per_path ends its pass once. The write is taken from
+    // the edge that accepts the segment to four edges after it.
     reg_write(CTRL, 1);
     for (int offset = 0; offset < 5; offset++) begin
       int waited = 0;
       cycles(3);
-      present_now(make_segment(300 + 50 * offset, 100, 1000, 1500, 1));
-      cycles(offset);
-      reg_write(PASS_END, 1);
+      fork
+        begin
+          cycles(1);
+          present_now(make_segment(300 + 50 * offset, 100, 1000, 1500, 1));
+        end
+        begin
+          cycles(offset);
+          reg_write(PASS_END, 1);
+        end
+      join
       while ((pending_segments() > 0 || chain.size() > 0) && waited < 4000) begin
         @(negedge clk);
         waited++;
@@ -2260,6 +2428,12 @@ module aare_bin_tb;
     endcase
     $display("%s: %0d passes, %0d segments, %0d list-write beats, %0d cycles", test_name, pass_end_events,
              segments_accepted_total, lw_beats, cycle);
+    $display("%s: register port, %0d requests (%0d reads), at reg_ack %0d held, %0d dropped, %0d with the next pins up",
+             test_name, requests_started, requests_read, requests_held, requests_dropped, requests_overlapped);
+    $display("%s: register port, %0d next at once, %0d at the first edge after reset, %0d answered and %0d lost as a reset arrived",
+             test_name, requests_at_once, requests_after_reset, requests_answered_in_reset, requests_cut);
+    $display("%s: SEGMENTS read with a segment accepted at the take edge %0d, one edge before %0d, two before %0d times",
+             test_name, segments_reads[0], segments_reads[1], segments_reads[2]);
     conclude();
   end
 

@@ -180,7 +180,7 @@ module aare_bin_xcheck_tb;
     @(negedge clk);
     rst_n <= 1'b1;
 
-    // A register access in the first cycle that takes one
+    // Register requests from the first edge at which one can start
     wait (edge_count == RESET_RISE_EDGE + RESET_DEPTH - 1);
     @(negedge clk);
     reg_access(1'b0, 5, 0);
