@@ -236,8 +236,10 @@ request at the next one, so that no pin drives the read multiplexer.
 is taken (the second cycle after it starts), and carries ``reg_rdata`` for
 a read (0 for a write). A request that is still high in the acknowledge
 cycle is the same request, so the next one may start in the cycle after
-``reg_ack``. The port takes no request in reset, and answers from the
-first cycle after every level has left reset.
+``reg_ack``. The port takes no request in reset. A request can start at
+the first edge at which every level is out of reset (the specification,
+Reset), and one whose take edge is the edge at which a reset acts is
+lost, with no ``reg_ack``.
 
 For example, a read whose ``reg_req`` is first high at edge 10 is taken
 at edge 11, ``reg_ack`` is high from edge 11 to edge 12, and the host
@@ -328,7 +330,8 @@ Where requests meet
   taken at an earlier edge belongs to the pass, and one taken at that edge
   or later to the next pass.
 - A write to ``PASS_END`` ends the pass after the last segment accepted
-  before its acknowledge, in whatever phase it comes and across stops and
+  before its take edge (whether a segment accepted at the take edge
+  itself belongs to the pass is free), in whatever phase it comes and across stops and
   continuations. It does nothing if no segment was accepted since the
   last pass ended, or if that segment already ended a pass by its
   path-end flag. Two writes with no segment accepted between them end

@@ -516,13 +516,13 @@ logic takes it through the same four registers, so every level enters and
 leaves reset on the same edge. If ``rst_n`` is first low at clock edge n,
 the reset acts at edge n + 4, and the ports show their reset values from
 then on. If it is first high again at edge m, edge m + 4 is the first at
-which the design acts, for example at which a register request is taken,
-so the ports keep their reset values until then. ``rst_n`` must be held
-low for at least 8 cycles.
+which the design acts, for example at which a register request can start
+(it is taken at edge m + 5), so the ports keep their reset values until
+then. ``rst_n`` must be held low for at least 8 cycles.
 
 In reset no port accepts a transfer: ``seg_ready``, ``reg_ack``,
-``hdr_valid`` and every ``lwK_valid`` are low. The register port takes
-requests from edge m + 4 on. ``seg_ready``
+``hdr_valid`` and every ``lwK_valid`` are low. A register request can
+start from edge m + 4 on. ``seg_ready``
 rises once every lane has cleared its counter banks (about 140 cycles).
 A reset in mid-traffic drops every segment, record and header in flight.
 The configuration registers return to their reset values.
