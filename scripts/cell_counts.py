@@ -27,7 +27,7 @@ HEADINGS = ["lane", "compactor", "top", "chip, four lanes"]
 # Names that the repair commands give, and those that flow/cts.tcl and flow/top/cts.tcl give their clock buffers
 NAMED_CAUSES = [
     (r"hold\d+", "hold buffers"),
-    (r"clkbuf_.*|.*_clkbuf|gate_clkbuf_\d+|clkbalance_.*", "clock tree buffers"),
+    (r"clkbuf_.*|.*_clkbuf|gate_clkbuf_\d+|clkbalance_.*|clkspine_.*", "clock tree buffers"),
     (r"remap\d+", "timing repair, rebuilt logic added"),
     (r"(rebuffer|load_slew)\d+", "timing repair buffers"),
     (r"(input|output)\d+", "port buffers"),
