@@ -390,14 +390,16 @@ repair put two hold buffers on each scan output (about 117 ps in run
 the breakdown" describes, flat timing still found 92.9 ps of hold slack on
 those flights at FF, while the same buffers left them 5.5 ps short of setup
 at SS. With 0 ps each scan output leaves the lane through its output buffer
-alone (run ``t12``). The scan inputs reach the lane's pins about 70 ps after
-its mean clock arrival at FF (the same record).
+alone (run ``t12``). The scan inputs reach the lane's pins well after its
+mean clock arrival at FF. In the functional mode the scan ports keep only
+these hold budgets, because that mode cuts setup on the scan-only flights
+(the specification, Clocking).
 
-These budgets keep 20 ps of skew between the partitions. The top clocks its
-own registers about 50 to 65 ps after the partitions at SS and about 20 ps
-after them at FF (the specification, Clocking), so the top's side of every
-flight to or from one of its own registers carries that offset as well.
-Flat timing checks every flight with it (Flight slacks below).
+These budgets keep 20 ps of skew between the two ends of a flight. The
+top's clock spine puts every partition within 20 ps of the top's own
+registers at SS and at FF (the specification, Clocking), so the budgets
+hold on the top's side of every flight as well. Flat timing checks every
+flight with the clock as built (Flight slacks below).
 
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.

@@ -81,7 +81,9 @@ Every port is timed on the rising edge of ``clk``.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 12, 12
-     - scan chains
+     - scan chains; in the functional mode ``scan_in`` is ignored and
+       ``scan_out`` shows the last flop of its chain, which has no
+       functional meaning
 
 Streams
 -------

@@ -535,7 +535,10 @@ and two in the top, with ports ``scan_in[11:0]``, ``scan_out[11:0]`` and
 ``scan_en``. Scan shift runs at 10 ns. Clock gates have their test enable
 on ``scan_en``, so every register is clocked during shift. The chains of
 partition p (lane 0 to 3, then the compactor) are chains 2 p and 2 p + 1,
-and the top's own are chains 10 and 11.
+and the top's own are chains 10 and 11. While ``scan_en`` is low no
+register takes its scan input, so ``scan_in`` may change at any time and
+``scan_out`` carries nothing that the functional mode uses (see Clocking,
+Scan in the functional mode).
 
 Floorplan
 ---------
@@ -766,58 +769,80 @@ Clocking
 
 ``clk`` is the one clock, 943 ps in the functional mode and 10 ns in scan
 shift. It enters on the west edge near the south corner. Rows stand only in
-the channels, so the tree's trunk is a spine up the west channel, built from
-BUFx4 to BUFx16f cells and routed on M4 to M7.
+the channels, so the clock runs as a spine up the west channel, with a
+branch to each partition's ``clk`` pin and one to the top's own tree.
 
 Clock tree
 ~~~~~~~~~~
 
-In run ``t09`` the root buffer (BUFx16f) stands near the pin and a second
-level at 117 um. From there one branch runs down to the compactor's leaf
-buffer at 13 um and to the head of the subtree that holds every one of the
-top's own registers, and another runs up to 191 um and back to a leaf for
-lanes 0 and 1 at 136 um and one for lanes 2 and 3 at 286 um. Each partition
-then has its own tree behind its ``clk`` pin.
+The tree builder first builds the tree of the top's own registers alone
+(register block, input queue, port stages and pass controller, 16 clock
+gates among them), balanced among themselves within 25 ps at SS. Its depth
+is close to a partition's own tree behind its ``clk`` pin, so the top's tree
+and the partitions' pins hang on the spine at about the same depth.
 
-The tree builder lines up each partition's latest register with the top's
-registers, while the budgets count from mean arrivals. After the tree the
-flow therefore takes a partition's mean as its pin's arrival plus the middle
-of its view's clock tree paths, derated late, and aims every partition 60 ps
-before the top's mean by that estimate. Where even the latest partition is
-short of the aim, one buffer at the head of the top's own subtree delays all
-of the top's registers alike, and where a partition is still too early a
-buffer goes on its ``clk`` pin. The flow tries six buffer sizes each time and
-keeps the one that comes nearest the aim. In run ``t09`` the top's subtree
-got a BUFx6f and the compactor a BUFx12f. The estimate puts the lanes 12 to
-20 ps earlier than flat timing finds them.
+The spine is built by query from the partitions' ``clk`` pins and the top
+tree's root. A root buffer (BUFx16f) stands at the pin, and its net runs up
+the middle of the west channel to a center buffer (BUFx16f) halfway between
+the lowest and the highest tap, at 165 um. Every tap has a branch buffer at
+its own height: one for the top's tree near the pin and one for each
+partition. A lane's branch takes the center's net. The compactor's own tree
+is about 50 ps deeper than a lane's, so its branch takes the root's net and
+balance buffers beside its pin bring it back to the others. In run ``t14g``
+the branches are BUFx4 to BUFx16f, the compactor has three balance buffers
+and lane 1, which stands next to the center, one.
 
-Offset of the partitions
-~~~~~~~~~~~~~~~~~~~~~~~~
+Balance
+~~~~~~~
 
-The partitions' budgets keep 20 ps of skew between the partitions' mean
-clock arrivals, and as built the partitions agree within 16.4 ps (run
-``t12``). The top's own registers are clocked later than the partitions, by
-about 50 to 65 ps at SS and about 20 ps at FF, and we keep that offset on
-purpose because the scan flights out of the lanes need it. The budgets
-stand as the bus plan derives them, and the offset is carried by the top's
-side of every flight to or from the top's own registers. A flight from a partition into a top register
-gains the offset in setup and loses it in hold, and a flight from a top
-register into a partition does the opposite. Flat timing checks every
-flight with the clock as built, setup at SS and hold at FF, in both modes.
-The bus plan, section Flight slacks, gives the arrivals and the slacks.
+The port budgets keep 20 ps of skew between the two ends of a flight, so
+every partition's mean clock arrival must lie within 20 ps of the top's
+registers' mean, at SS and at FF. After the spine the flow takes a
+partition's mean as its pin's arrival plus the middle of its view's clock
+tree paths, derated late, and gives each branch the input net and the size
+that bring that mean nearest the aim, then adds balance buffers while a
+partition is still early. Nothing delays the top's own registers. The
+clock tree stage's estimate puts the top about 15 ps later against the
+partitions than flat timing does, so the aim is 15 ps before the top's
+mean.
 
-A scan output flight starts at a lane 3 register and runs about 330 um
-down the west channel, through the top's repeaters, to a ``scan_out`` pin.
-Its budget leaves 943 - 520 = 423 ps of the cycle inside the block, counted
-from the top's mean arrival, so every picosecond by which lane 3 is clocked
-before the top adds to its slack. With the partitions within 20 ps of the
-top (run ``t08``) these flights missed by 4 to 45 ps. The scan inputs of the
-lanes run the same way upward and pay for the offset, and in run ``t12``
-they miss setup at SS by 12.5 ps (the bus plan, Flight slacks). Both scan
-runs have wires of twice the width and spacing. The long runs also delay
-every change well past the lane's clock, so the lane's scan ports have
-their own hold budgets and its scan outputs need no hold cells (the bus
-plan, Partition budgets).
+.. list-table:: Mean clock arrival at the registers, flat timing, run ``t14g`` (ps after the ``clk`` pin)
+   :header-rows: 1
+
+   * - Registers
+     - SS, late
+     - FF, early
+   * - top
+     - 483.9
+     - 245.3
+   * - compactor
+     - 491.5
+     - 233.0
+   * - lanes 0 to 3
+     - 467.2 to 480.7
+     - 232.2 to 244.4
+
+Every port flight pays the derate on the whole insertion delay, because an
+input or output delay counts from a reference register and gets no
+reconvergence credit. The spine took the top's mean from 548.4 ps to
+483.9 ps at SS, which is worth about 6 ps on each port flight besides the
+skew it removed (the run record "t14: the top's clock and its port inputs,
+closed at the cause").
+
+Scan in the functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_en`` held at 0 no scan flop takes its SI input, yet the kit's
+scan flops keep an SI setup arc with no condition. The functional mode
+therefore cuts setup, and only setup, on the scan-only flights: a
+``scan_in`` pin to the first flop of its chain and the last flop to its
+``scan_out`` pin, at every level. Hold stays in both modes and the shift mode
+times these flights in full. The scan proof (``make scan-proof``) shows
+each level's final netlist equal to its RTL with ``scan_en`` at 0, which is
+what makes the cut safe, and it fails on a netlist in which a scan input
+reaches a functional register. The long scan runs delay every change well
+past the lane's clock, so the lane's scan ports keep their own hold budgets
+(the bus plan, Partition budgets).
 
 Reset and scan in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
