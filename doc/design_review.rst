@@ -459,6 +459,23 @@ the separate latency testbench.
        changed at this freeze.
      - The latency bench prints the issue span of its passes; only the
        full-window fill is held to 1,024 cycles.
+   * - R30
+     - A read request whose ``reg_addr`` changes at the end of the register
+       port's 520 ps budget reaches ``u_registers.reg_rdata`` through the
+       address decode and the read multiplexer, seven gates and about
+       285 ps at SS, and misses setup by 19.2 ps in flat timing (run
+       ``t12``). ``seg_valid`` reached the segment counter's enable and
+       missed by 1.9 ps.
+     - major
+     - The port registers its request pins at the edge where a request
+       starts and takes it at the next, so ``reg_ack`` comes in the second
+       cycle after the start (the interface specification, Register
+       port). ``SEGMENTS`` counts a segment one cycle after its
+       acceptance, and a read of it still gives the segments accepted two
+       or more edges before its take edge.
+     - ``+test=regs`` and ``+test=reset`` check the take and acknowledge
+       edges, held and back-to-back requests, ``SEGMENTS`` around the take
+       edge and requests across a reset; flat timing of run ``t14g``
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16
