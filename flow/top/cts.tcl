@@ -51,8 +51,8 @@ proc spine_buffer {name cell x y input} {
   return $net
 }
 
-# Partition taps within one span share a branch buffer at their middle. The top's tree has a branch of
-# its own, so that each partition's branch can be sized against it.
+# Partition taps within one span would share a branch buffer at their middle. The top's tree has a branch
+# of its own, so that each partition's branch can be sized against it.
 set branches {}
 set group {}
 foreach tap $taps {
@@ -135,8 +135,8 @@ proc partition_gaps {names} {
 }
 
 # Each partition's branch takes its input from the root's net or the center's, and the size that brings
-# its partitions' means nearest the aim without passing it, since balance buffers below can only delay. The compactor's own tree is about 50 ps deeper than a
-# lane's, so it is the one that can want an earlier input.
+# its partitions' means nearest the aim without passing it, since balance buffers below can only delay.
+# The compactor's own tree is about 50 ps deeper than a lane's, so it is the one that can want the root.
 foreach name $branch_names group $branches {
   set members [lmap tap $group {lindex $tap 0}]
   if {"top" in $members} continue
@@ -163,8 +163,8 @@ foreach name $branch_names group $branches {
 }
 estimate_parasitics -placement
 
-# A partition still early by more than the least step gets balance buffers on its clk pin, each of the
-# size that leaves its mean nearest the aim.
+# A partition still early by more than the least step gets balance buffers beside its clk pin, each of
+# the size that leaves its mean nearest the aim.
 foreach inst $partitions {
   set name [$inst getName]
   set added {}

@@ -50,9 +50,9 @@ set place_density 0.45
 set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 20
-# The spine's buffers drive 80 to 160 um of M5 each. A repeater every 200 um leaves none below the center,
-# which saves a stage (about 40 ps at SS) against the wire's 30 ps. Partition taps within 80 um share a
-# branch, which pairs the lanes and leaves the compactor, whose own tree is about 50 ps deeper, alone.
+# The spine's buffers drive up to 165 um of M5 each. A repeater every 200 um leaves none below the
+# center, which saves a stage (about 40 ps at SS) against the wire's 30 ps. The partitions' clk pins
+# stand 78 um and more apart, so at a span of 60 um each partition has a branch of its own (run t14c).
 set spine_cell BUFx16f_ASAP7_75t_R
 set spine_branch_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set spine_branch_span 60.0
@@ -71,7 +71,7 @@ set spine_balance_offset 2.0
 # and 7.5 ps in flat timing of the clean build.
 set setup_margin 18.0
 # Hold at the port inputs counts from that reference too: at 5 ps, hdr_ready missed by 0.4 ps at FF in
-# sign-off after the clock spine (run t14g).
+# the sign-off of run t14g.
 set hold_margin 15.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
