@@ -424,124 +424,113 @@ into every copy (``make aare_bin-flat``). Each mode uses the top's
 constraints as the final layout writes them, so port budgets count from the
 top's own registers, with 5% derates and 10% on the memories, whose views are
 typical only. Both modes time every flight, setup at SS and hold at FF. The
-functional mode holds ``scan_en`` at 0 like the partitions' own constraints,
-and the shift mode holds it at 1 and runs the clock at 10 ns. The figures are
-from the clean run, run ``t12``, whose top was built on the partitions' views
-of the same run.
+functional mode holds ``scan_en`` at 0 like the partitions' own constraints
+and cuts setup on the scan-only flights ("cut" below), and the shift mode
+holds ``scan_en`` at 1 and runs the clock at 10 ns. The figures are from the
+release run ``t15``, whose top was built on the partitions' views of the
+same run. Its layouts are equal to those of run ``t14g``.
 
-.. csv-table:: Worst slack of each flight, run ``t12`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t15`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
-   "``sb``, broadcast register to lane 0", 266.7, 95.5, 9323.7, 95.5
-   "``sb``, lane 0 to lane 1", 355.9, 111.4, 9412.9, 111.4
-   "``sb``, lane 1 to lane 2", 340.1, 103.5, 9397.1, 103.5
-   "``sb``, lane 2 to lane 3", 358.6, 108.7, 9415.6, 108.7
-   "``sbc``, lane 3 to lane 2", 472.2, 83.6, 9529.2, 83.6
-   "``sbc``, lane 2 to lane 1", 465.3, 74.0, 9522.3, 74.0
-   "``sbc``, lane 1 to lane 0", 474.9, 81.7, 9531.9, 81.7
-   "``sbc``, lane 0 to the pass controller", 463.6, 59.5, 9520.6, 59.5
-   "``rb``, lane 3 to lane 2", 339.4, 121.6, 9376.1, 114.0
-   "``rb``, lane 2 to lane 1", 309.5, 106.3, 9366.5, 106.3
-   "``rb``, lane 1 to lane 0", 318.6, 113.1, 9375.6, 113.1
-   "``rb``, lane 0 to the compactor", 277.9, 78.3, 9334.9, 78.3
-   "``rbc``, compactor to lane 0", 431.1, 89.1, 9488.1, 89.1
-   "``rbc``, lane 0 to lane 1", 422.3, 115.8, 9479.3, 115.8
-   "``rbc``, lane 1 to lane 2", 402.9, 106.5, 9459.9, 106.5
-   "``rbc``, lane 2 to lane 3", 420.0, 111.3, 9477.0, 111.3
-   "``hdr``, compactor to port stage", 89.6, 30.1, 9146.6, 30.1
-   "``hdr``, port stage to pins", 16.9, 25.1, 7543.9, 25.1
-   "``lw0``, compactor to port stage", 172.3, 33.1, 9229.3, 33.1
-   "``lw0``, port stage to pins", 80.2, 25.7, 7607.5, 25.8
-   "``lw1``, compactor to port stage", 162.6, 38.9, 9219.6, 38.9
-   "``lw1``, port stage to pins", 31.4, 22.1, 7558.7, 22.3
-   "``lw2``, compactor to port stage", 240.5, 36.0, 9297.5, 36.0
-   "``lw2``, port stage to pins", 1.5, 28.1, 7528.8, 25.1
-   "``lw3``, compactor to port stage", 187.2, 41.4, 9244.2, 41.4
-   "``lw3``, port stage to pins", 10.1, 27.0, 7537.4, 27.1
-   "pass controller and compactor (``ctl``, ``sts``)", 104.6, 63.6, 9161.6, 63.6
-   "reset taps", 409.0, 60.3, 9466.0, 60.3
-   "scan inputs of the partitions", -12.5, 23.5, 7564.5, 23.5
-   "scan outputs of the partitions", 2.0, 68.2, 7579.0, 68.2
-   "segment input", -1.9, 31.9, 7435.1, 31.9
-   "register port", -19.2, 19.6, 7557.8, 19.6
-   "scan chains of the top", 91.8, 29.3, 7668.8, 29.3
-   "``scan_en`` at the shift clock", , , 5928.7, 8.4
+   "``sb``, broadcast register to lane 0", 396.0, 72.5, 9453.0, 72.5
+   "``sb``, lane 0 to lane 1", 396.2, 104.8, 9453.2, 104.8
+   "``sb``, lane 1 to lane 2", 399.7, 84.0, 9456.7, 84.0
+   "``sb``, lane 2 to lane 3", 400.3, 90.2, 9457.3, 90.2
+   "``sbc``, lane 3 to lane 2", 472.6, 78.2, 9529.6, 78.2
+   "``sbc``, lane 2 to lane 1", 472.4, 84.7, 9529.4, 84.7
+   "``sbc``, lane 1 to lane 0", 476.2, 64.1, 9533.2, 64.1
+   "``sbc``, lane 0 to the pass controller", 386.3, 59.6, 9443.3, 59.6
+   "``rb``, lane 3 to lane 2", 327.8, 116.5, 9384.8, 107.2
+   "``rb``, lane 2 to lane 1", 333.4, 114.5, 9390.4, 114.5
+   "``rb``, lane 1 to lane 0", 330.3, 94.8, 9387.3, 94.8
+   "``rb``, lane 0 to the compactor", 290.7, 99.1, 9347.7, 99.1
+   "``rbc``, compactor to lane 0", 407.4, 73.8, 9464.4, 73.8
+   "``rbc``, lane 0 to lane 1", 372.8, 120.4, 9429.8, 120.4
+   "``rbc``, lane 1 to lane 2", 378.6, 96.7, 9435.6, 96.7
+   "``rbc``, lane 2 to lane 3", 375.2, 105.4, 9432.2, 105.4
+   "``hdr``, compactor to port stage", 159.8, 34.4, 9216.8, 34.4
+   "``hdr``, port stage to pins", 77.7, 19.0, 7604.7, 19.0
+   "``lw0``, compactor to port stage", 263.5, 36.6, 9320.5, 36.6
+   "``lw0``, port stage to pins", 69.4, 25.5, 7596.4, 18.0
+   "``lw1``, compactor to port stage", 313.2, 48.1, 9370.2, 48.1
+   "``lw1``, port stage to pins", 71.7, 25.8, 7598.7, 18.2
+   "``lw2``, compactor to port stage", 256.3, 54.2, 9313.3, 54.2
+   "``lw2``, port stage to pins", 85.6, 28.4, 7612.6, 22.3
+   "``lw3``, compactor to port stage", 229.2, 56.6, 9286.2, 56.6
+   "``lw3``, port stage to pins", 86.8, 26.1, 7613.8, 20.7
+   "pass controller and compactor (``ctl``, ``sts``)", 231.8, 42.5, 9288.8, 42.5
+   "reset taps", 220.4, 43.1, 9277.4, 43.1
+   "scan inputs of the partitions", cut, 23.0, 7428.1, 23.0
+   "scan outputs of the partitions", cut, 65.5, 7431.2, 65.5
+   "segment input", 30.8, 20.6, 7467.8, 20.6
+   "register port", 102.8, 20.6, 7679.8, 20.6
+   "scan chains of the top", cut, 25.0, 7708.6, 25.0
+   "``scan_en`` at the shift clock", , , 6161.1, 18.0
 
-Every bus between the partitions and every flight into the top's port
-stages meets in both modes, with at least 89.6 ps of setup and 30.1 ps of
-hold (both on ``hdr`` into its port stage). Three flights miss setup at SS
-in the functional mode, all of them from the block's input pins:
-
-- the register port by 19.2 ps, from ``reg_addr[1]`` through the read
-  multiplexer into ``u_registers.reg_rdata[14]``
-- the scan inputs of the partitions by 12.5 ps, from ``scan_in[7]`` up the
-  west channel into lane 3
-- the segment input by 1.9 ps, from ``seg_valid`` into
-  ``u_registers.segments[8]``.
-
-All three stand open in the pending list, beside the sign-off's setup miss
-on the scan inputs and the register port, and the run record "t11: the
-top's grid after the breakdown" gives their cause and the attempts made on
-them. The port stage of
-list-write channel 2 keeps only 1.5 ps to its pins. Every hold side of the
-functional mode meets, the least by 19.6 ps on the register port.
-
-The shift mode meets every flight. Its hold slacks equal the functional
-ones but on the list-write pins, which the shift constraints load with 6 fF
-where the functional ones take 10 fF, and on the record bus from lane 3 to
-lane 2 (114.0 ps against 121.6 ps). The switch of ``scan_en`` between shift
-and capture, the table's last row, is timed in the shift mode alone, with
-its case analysis lifted, and keeps the least hold of the mode (8.4 ps).
+Every flight meets in both modes. The buses between the partitions keep at
+least 290.7 ps of setup (``rb`` into the compactor) and 59.6 ps of hold. The
+least setup of the functional mode is the segment input's 30.8 ps, into the
+input queue, and the register port keeps 102.8 ps since its request pins are
+registered ahead of the read multiplexer (the review table, R30). The port
+stages keep 69.4 ps or more to their pins, where list-write channels 2 and 3
+had 1.5 ps and 10.1 ps in run ``t12``. Every hold side meets, the least by
+19.0 ps on ``hdr`` to its pins. The shift mode's hold slacks equal the
+functional ones but on the list-write pins, which the shift constraints load
+with 6 fF where the functional ones take 10 fF, and on the record bus from
+lane 3 to lane 2. The switch of ``scan_en`` between shift and capture, the
+table's last row, is timed in the shift mode alone, with its case analysis
+lifted.
 
 Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t12`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t15`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
      - Count
      - Mean at SS (range)
      - Mean at FF (range)
-     - Before the top, SS and FF
+     - From the top's mean, SS and FF
    * - top's own
-     - 1,642
-     - 548.4 (535.4 to 559.5)
-     - 264.7 (257.5 to 272.6)
+     - 1,667
+     - 483.9 (468.8 to 493.5)
+     - 245.3 (235.7 to 255.0)
      -
    * - ``u_compactor``
      - 7,694
-     - 500.5 (490.3 to 554.7)
-     - 246.0 (240.8 to 267.8)
-     - 47.9 and 18.7
+     - 491.5 (480.1 to 532.5)
+     - 233.0 (226.6 to 251.6)
+     - +7.6 and -12.3
    * - ``u_lane0``
      - 4,621
-     - 489.5 (475.9 to 534.0)
-     - 243.0 (235.5 to 263.2)
-     - 58.9 and 21.7
+     - 480.7 (471.0 to 518.2)
+     - 244.4 (238.4 to 262.8)
+     - -3.2 and -0.9
    * - ``u_lane1``
      - 4,621
-     - 488.5 (475.0 to 533.0)
-     - 242.3 (234.7 to 262.4)
-     - 59.9 and 22.4
+     - 474.3 (464.6 to 511.8)
+     - 232.2 (226.1 to 250.5)
+     - -9.6 and -13.1
    * - ``u_lane2``
      - 4,621
-     - 484.1 (470.6 to 528.6)
-     - 242.2 (234.7 to 262.4)
-     - 64.3 and 22.5
+     - 470.5 (460.9 to 508.0)
+     - 239.5 (233.5 to 257.9)
+     - -13.4 and -5.8
    * - ``u_lane3``
      - 4,423 (198 without a clock)
-     - 485.9 (472.6 to 530.6)
-     - 243.7 (236.3 to 264.0)
-     - 62.5 and 21.0
+     - 467.2 (457.5 to 504.7)
+     - 240.5 (234.5 to 258.9)
+     - -16.7 and -4.8
 
 In the functional mode 198 registers of lane 3 get no clock, because the
 tied inputs from the north hold their clock gate off. The shift mode clocks
-all 4,621, at a mean of 486.1 ps at SS. The partitions' means agree within
-16.4 ps at SS and 3.8 ps at FF, inside the 20 ps that the budgets keep,
-and the top's registers stand 47.9 to 64.3 ps after them at SS and 18.7 to
-22.5 ps after them at FF.
+all 4,621. Every partition stands within 16.7 ps of the top's registers at
+SS and 13.1 ps at FF, inside the 20 ps that the budgets keep (the
+specification, Clocking). In run ``t12`` the top's registers stood 47.9 to
+64.3 ps after the partitions at SS.
 
 Estimates and open points
 -------------------------
@@ -550,8 +539,7 @@ Estimates and open points
   typical-only views with a 10% derate, so slacks on those paths are
   estimates. None of the worst paths of the flights above starts or ends at
   a memory.
-- The top's registers stand 47.9 to 64.3 ps after the partitions' at SS,
-  beyond the 20 ps of skew that the budgets keep (the specification,
-  Clocking, run ``t12``).
-- The register port, the scan inputs of the partitions and the segment
-  input miss setup at SS in the functional mode (Flight slacks above).
+- Setup on the scan-only flights is cut in the functional mode. The scan
+  proof shows that no scan input reaches a functional register there, but
+  it is a proof of logic: that a late edge on SI cannot disturb the capture
+  of D is taken from the scan flop's Liberty, not proved.
