@@ -8,9 +8,9 @@ and the list memory. These notes give what the block expects from the chip
 around it and what chip integration gets. ``make handoff`` writes them into
 the hand-off folder as its ``README.rst``. The figures name the run that
 made them: ``t`` runs are the top's, ``r`` runs the partitions', and the
-partitions' views of run ``r10`` are the ones that the top of run ``t09``
-was built with. Run ``t12`` rebuilt every level from a clean checkout and
-ran the whole sign-off on it.
+partitions' views of run ``r15`` are the ones that the top of run ``t15``
+was built with. Run ``t15`` (``r15`` for the partitions) rebuilt every
+level from a clean checkout and ran the whole sign-off on it.
 
 Hand-off
 --------
@@ -172,21 +172,19 @@ Clock
 -----
 
 ``clk`` is the only clock, 943 ps in the functional mode and 10 ns in scan
-shift. The block builds its own tree from the pin and brings the clock to
-each partition's ``clk`` pin (the specification, Clocking). The chip's tree
+shift. The block builds its own tree from the pin: a spine up the west
+channel with a branch to each partition's ``clk`` pin and one to the tree
+of the top's own registers (the specification, Clocking). The chip's tree
 should end at the ``clk`` pin. The port budgets count from the mean arrival
 of the clock at the block's own port registers, which flat timing puts
-548.4 ps after the pin at SS (late, derated) and 264.7 ps after it at FF
-(early), with the top's registers between 535.4 and 559.5 ps at SS (run
-``t12``).
+483.9 ps after the pin at SS (late, derated) and 245.3 ps after it at FF
+(early), with the top's registers between 468.8 and 493.5 ps at SS (run
+``t15``).
 
-The partitions' registers are clocked before the top's own, on purpose, so
-that the scan flights out of the lanes close (the specification, Clocking,
-says why). In flat timing of run ``t12`` the partitions' means agree within
-16.4 ps at SS, inside the 20 ps of skew that their budgets keep, and the
-top's registers stand 47.9 to 64.3 ps after them at SS and 18.7 to 22.5 ps
-after them at FF. The bus plan, section Flight slacks, gives the arrivals
-of every level.
+Every partition's mean arrival lies within 16.7 ps of the top's registers
+at SS and within 13.1 ps at FF, inside the 20 ps of skew that the budgets
+keep. The bus plan, section Flight slacks, gives the arrivals of every
+level.
 
 Reset
 -----
@@ -198,8 +196,8 @@ every level enters and leaves reset four edges after the pin does. A reset
 drops every segment, record and header in flight and returns the
 configuration registers to their reset values. In reset no port accepts a
 transfer: ``seg_ready``, ``reg_ack``, ``hdr_valid`` and every ``lwK_valid``
-are low. The register port takes requests from the fourth edge after
-``rst_n`` rises, and ``seg_ready`` rises once every lane has cleared its
+are low. A register request can start at the fourth edge after ``rst_n``
+rises and is taken at the fifth, and ``seg_ready`` rises once every lane has cleared its
 counter banks, about 140 cycles later. The specification, section Reset,
 gives the exact edges.
 
@@ -213,7 +211,7 @@ picks a register whose arrival at SS is about 16 ps later than the one that
 the flow and flat timing count from, so it reads the inputs about that much
 tighter (run ``t09``).
 
-.. list-table:: Port budgets and their slack in flat timing, run ``t12`` (ps)
+.. list-table:: Port budgets and their slack in flat timing, run ``t15`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -222,56 +220,57 @@ tighter (run ``t09``).
      - Hold at FF
    * - ``seg_valid``, ``seg_data``, ``seg_path_end``, ``seg_ready``
      - 380 (the flattener abuts)
-     - -1.9
-     - 31.9
+     - 30.8
+     - 20.6
    * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 470 (the list memory sits across a channel)
-     - 16.9
-     - 25.1
+     - 77.7
+     - 19.0
    * - ``lw0_*``
      - 470
-     - 80.2
-     - 25.7
+     - 69.4
+     - 25.5
    * - ``lw1_*``
      - 470
-     - 31.4
-     - 22.1
+     - 71.7
+     - 25.8
    * - ``lw2_*``
      - 470
-     - 1.5
-     - 28.1
+     - 85.6
+     - 28.4
    * - ``lw3_*``
      - 470
-     - 10.1
-     - 27.0
+     - 86.8
+     - 26.1
    * - ``reg_*``
      - 520
-     - -19.2
-     - 19.6
+     - 102.8
+     - 20.6
    * - ``scan_in`` to the partitions
      - 520
-     - -12.5
-     - 23.5
+     - cut
+     - 23.0
    * - ``scan_out`` from the partitions
      - 520
-     - 2.0
-     - 68.2
+     - cut
+     - 65.5
    * - ``scan_in`` and ``scan_out`` of the top's chains
      - 520
-     - 91.8
-     - 29.3
+     - cut
+     - 25.0
 
-Three port groups miss setup at SS in the functional mode: the register
-port by 19.2 ps, the scan inputs of the partitions by 12.5 ps and the
-segment input by 1.9 ps. Hold is met at every port. In the scan shift mode
-every port has 2,000 ps outside, and the ports keep at least 7,435.1 ps of
-setup and 19.6 ps of hold (run ``t12``). The sign-off, which times the
-partitions by their timing views at SS, TT and FF, finds the same kind of
-miss at SS, -37.3 ps from ``scan_in[7]`` to ``u_lane3/scan_in[1]`` with 51
-of 4,575 endpoints short, meets setup at TT and FF, and meets hold
-everywhere with at least +11.1 ps (run ``t12``). The block is therefore not
-signed off on setup. The figures of every flight are in the bus plan,
-section Flight slacks.
+The register port registers its request pins before it decodes them, so
+``reg_ack`` comes in the second cycle after a request starts (the interface
+specification, Register port). In the functional mode ``scan_in`` is
+ignored and ``scan_out`` has no functional meaning, so that mode times the
+scan ports for hold alone ("cut"). The scan proof (``make scan-proof``)
+shows that no scan input reaches a functional register while ``scan_en``
+is low. In the scan shift mode every port has 2,000 ps outside, and the
+ports keep at least 7,428.1 ps of setup and 18.0 ps of hold (run ``t15``).
+The sign-off, which times the partitions by their timing views at SS, TT
+and FF, meets setup and hold at every corner in both modes (the sign-off
+excerpts give its figures). The figures of every flight are in the bus
+plan, section Flight slacks.
 
 Scan
 ----
