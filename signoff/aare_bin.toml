@@ -44,6 +44,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# The functional mode cuts setup on the scan inputs, which makes them asynchronous there
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_compactor.scan_in", "u_lane*.scan_in"]
+reason = "the partitions' scan chain inputs: while scan_en is low no register takes them, as the scan proof shows on the final netlists, so the functional mode times them for hold alone; the shift mode times them as synchronous inputs"
+
 # The register port is 32 bits wide, and no register holds a bit above 15
 [[allow]]
 what = "unread_input"
