@@ -427,10 +427,10 @@ typical only. Both modes time every flight, setup at SS and hold at FF. The
 functional mode holds ``scan_en`` at 0 like the partitions' own constraints
 and cuts setup on the scan-only flights ("cut" below), and the shift mode
 holds ``scan_en`` at 1 and runs the clock at 10 ns. The figures are from the
-release run ``t15``, whose top was built on the partitions' views of the
+release run ``t16``, whose top was built on the partitions' views of the
 same run. Its layouts are equal to those of run ``t14g``.
 
-.. csv-table:: Worst slack of each flight, run ``t15`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t16`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
    "``sb``, broadcast register to lane 0", 396.0, 72.5, 9453.0, 72.5
@@ -486,7 +486,7 @@ Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t15`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t16`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers

@@ -8,8 +8,8 @@ and the list memory. These notes give what the block expects from the chip
 around it and what chip integration gets. ``make handoff`` writes them into
 the hand-off folder as its ``README.rst``. The figures name the run that
 made them: ``t`` runs are the top's, ``r`` runs the partitions', and the
-partitions' views of run ``r15`` are the ones that the top of run ``t15``
-was built with. Run ``t15`` (``r15`` for the partitions) rebuilt every
+partitions' views of run ``r16`` are the ones that the top of run ``t16``
+was built with. Run ``t16`` (``r16`` for the partitions) rebuilt every
 level from a clean checkout and ran the whole sign-off on it.
 
 Hand-off
@@ -140,29 +140,29 @@ breakdown").
      - VSS
      - Run
    * - lane, each of four
-     - 49.14
+     - 49.16
      - 1%
      - 0.76%
      - 0.79%
-     - ``t12``
+     - ``r16``
    * - compactor
-     - 70.71
+     - 70.88
      - 1%
      - 0.94%
      - 0.99%
-     - ``t12``
+     - ``r16``
    * - top, pads to the partitions' pins
-     - 1.66 of its own cells
+     - 1.65 of its own cells
      - 2%
      - 1.79% (12.5 mV)
      - 1.52% (10.6 mV)
-     - ``t12``
+     - ``t16``
    * - block, the top and the worst partition
-     - 268.9
+     - 269.2
      - 3%
      - 2.73%
      - 2.51%
-     - ``t12``
+     - ``t16``
 
 Every level keeps its share on both rails. The block's row adds the top's
 worst drop to the worst partition's, as the shares do. The top's worst
@@ -179,7 +179,7 @@ should end at the ``clk`` pin. The port budgets count from the mean arrival
 of the clock at the block's own port registers, which flat timing puts
 483.9 ps after the pin at SS (late, derated) and 245.3 ps after it at FF
 (early), with the top's registers between 468.8 and 493.5 ps at SS (run
-``t15``).
+``t16``).
 
 Every partition's mean arrival lies within 16.7 ps of the top's registers
 at SS and within 13.1 ps at FF, inside the 20 ps of skew that the budgets
@@ -211,7 +211,7 @@ picks a register whose arrival at SS is about 16 ps later than the one that
 the flow and flat timing count from, so it reads the inputs about that much
 tighter (run ``t09``).
 
-.. list-table:: Port budgets and their slack in flat timing, run ``t15`` (ps)
+.. list-table:: Port budgets and their slack in flat timing, run ``t16`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -266,7 +266,7 @@ ignored and ``scan_out`` has no functional meaning, so that mode times the
 scan ports for hold alone ("cut"). The scan proof (``make scan-proof``)
 shows that no scan input reaches a functional register while ``scan_en``
 is low. In the scan shift mode every port has 2,000 ps outside, and the
-ports keep at least 7,428.1 ps of setup and 18.0 ps of hold (run ``t15``).
+ports keep at least 7,428.1 ps of setup and 18.0 ps of hold (run ``t16``).
 The sign-off, which times the partitions by their timing views at SS, TT
 and FF, meets setup and hold at every corner in both modes (the sign-off
 excerpts give its figures). The figures of every flight are in the bus
@@ -282,7 +282,7 @@ are ``scan_in[k]`` and ``scan_out[k]`` there, on M4 and 0.096 um apart:
 ``scan_in[11]`` from 12.060 um and ``scan_out[0]`` to ``scan_out[11]`` from
 13.212 um (run ``t09``). The lengths below were counted in the final
 netlists and shifted through by ``make scan-sim`` on the netlists of runs
-``t09`` and ``r10``.
+``t16`` and ``r16``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -293,23 +293,23 @@ netlists and shifted through by ``make scan-sim`` on the netlists of runs
      - Output
    * - 0, 2, 4, 6
      - lanes 0, 1, 2 and 3, first chain
-     - 2,306
-     - as shifted in
-   * - 1, 3, 5, 7
-     - lanes 0, 1, 2 and 3, second chain
      - 2,307
      - inverted
+   * - 1, 3, 5, 7
+     - lanes 0, 1, 2 and 3, second chain
+     - 2,308
+     - as shifted in
    * - 8, 9
      - the compactor
      - 3,843 each
      - inverted
    * - 10
      - the top, south channel
-     - 790
+     - 792
      - as shifted in
    * - 11
      - the top, west channel
-     - 853
+     - 875
      - inverted
 
 Latency bounds and the list memory
@@ -340,7 +340,7 @@ input high, so a cycle in which the list memory holds ``lwK_ready`` or
      - 10
 
 The netlist figures are from ``make latency-netlist`` on the netlists of
-runs ``t09`` and ``r10``. Inside the block the pass controller waits a
+runs ``t16`` and ``r16``. Inside the block the pass controller waits a
 drain count of 16 cycles before it trusts the lanes' flags, since a command
 takes 6 cycles to lane 3's queue and a flag 6 cycles back, and 4 cycles are
 kept in hand.

@@ -853,9 +853,10 @@ registers and its partition's ``rst_n`` pin (run ``t09``).
 
 The top's own chains 10 and 11 are stitched by location after the first
 placement. Chain 10 runs out along the south half of the south channel and
-back along its north half (790 flops), chain 11 the same way up and down the
-west channel (853 flops). Both start and end on the west edge. ``scan_en``
-drives a tree of 156 buffers in 9 levels to its 1,664 loads (run ``t09``).
+back along its north half (792 flops), chain 11 the same way up and down the
+west channel (875 flops), in run ``t16``. Both start and end on the west
+edge. ``scan_en`` drives a buffer tree of its own (156 buffers in 9 levels
+in run ``t09``).
 
 Power grid
 ----------
@@ -918,7 +919,7 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t12`` the block draws 268.9 mW, which is 384 mA a
+On the workload of run ``t16`` the block draws 269.2 mW, which is 385 mA a
 rail, 16 mA a pad and about 4.0 W per mm2 over its 0.0667 mm2.
 
 In the top's analysis the sign-off draws each partition's current at the
