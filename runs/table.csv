@@ -34,3 +34,12 @@ t11,aare_bin,final,-19.2,not read,10.2,not read,0,not read,not read,not read,fla
 r12,bin_lane,sign-off,40.4,0.0,9.9,not read,0,4182.8,29596,60.3,release run; SIGNOFF PASS on the second run of the shift constraints
 r12,bin_compactor,sign-off,43.2,0.0,10.6,not read,0,4171.7,21647,60.2,release run; SIGNOFF PASS
 t12,aare_bin,sign-off,-37.3,not read,11.1,not read,0,1124.4,7839,not read,release run; SIGNOFF OPEN on setup (scan inputs, register port); drop 1.79% and 1.52%
+t14a,aare_bin,final,23.2,not read,8.4,not read,not read,not read,not read,not read,flat timing; scan exception and registered register port; clock spine with the top's tree and the compactor on one branch; compactor +37.6 ps from the top's mean
+t14b,aare_bin,final,23.2,not read,8.4,not read,not read,not read,not read,not read,flat timing; the top's tree on its own branch; aim -15 ps; compactor +45.4 ps
+t14c,aare_bin,final,23.2,not read,8.4,not read,not read,not read,not read,not read,flat timing; a branch for each partition; lane 1 -34.9 ps
+t14d,aare_bin,final,23.2,not read,8.1,not read,not read,not read,not read,not read,flat timing; branches from the root's or the center's net; balance buffers; compactor +32.3 ps
+t14e,aare_bin,final,23.2,not read,7.1,not read,not read,not read,not read,not read,flat timing; balance buffers beside the pin; partitions -14.8 to +10.4 ps; sign-off hold -53.5 ps (spine nets without parasitics)
+t14g,aare_bin,final,23.2,not read,8.4,not read,not read,not read,not read,not read,flat timing; spine nets renamed; hold margin 15 ps; sign-off of slack +39.6 ps and +5.9 ps
+t15,aare_bin,sign-off,39.6,0.0,5.9,not read,0,not read,7645,not read,first release attempt; SIGNOFF FAIL on crossings only (the scan inputs unlisted in the configuration)
+r15,bin_lane,sign-off,39.5,0.0,8.1,not read,0,4180.2,29786,not read,first release attempt; SIGNOFF PASS
+r15,bin_compactor,sign-off,32.8,0.0,10.9,not read,0,4275.5,22603,not read,first release attempt; SIGNOFF PASS
