@@ -43,3 +43,6 @@ t14g,aare_bin,final,23.2,not read,8.4,not read,not read,not read,not read,not re
 t15,aare_bin,sign-off,39.6,0.0,5.9,not read,0,not read,7645,not read,first release attempt; SIGNOFF FAIL on crossings only (the scan inputs unlisted in the configuration)
 r15,bin_lane,sign-off,39.5,0.0,8.1,not read,0,4180.2,29786,not read,first release attempt; SIGNOFF PASS
 r15,bin_compactor,sign-off,32.8,0.0,10.9,not read,0,4275.5,22603,not read,first release attempt; SIGNOFF PASS
+r16,bin_lane,sign-off,39.5,0.0,8.1,not read,0,4180.2,29786,not read,release run 1.1; SIGNOFF PASS
+r16,bin_compactor,sign-off,32.8,0.0,10.9,not read,0,4275.5,22603,not read,release run 1.1; SIGNOFF PASS
+t16,aare_bin,sign-off,39.6,0.0,5.9,not read,0,not read,7645,not read,release run 1.1; SIGNOFF PASS; flat timing meets every flight; drop 1.79% and 1.52%
