@@ -63,7 +63,16 @@ The release bars then ran at all three levels on the recorded figures
 on the same build folder after the commit that adds the record, which
 changes none of the sign-off's inputs.
 
-RELEASE
+.. code-block:: text
+
+   bin_compactor: SIGNOFF PASS bin_compactor: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   bin_lane: SIGNOFF PASS bin_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   aare_bin: SIGNOFF PASS aare_bin: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Each release run compared its figures with the record and passed
+(``record``: 19, 18 and 18 items at the lane, the compactor and the top).
+``make handoff`` then wrote its 38 files and their checksums from the same
+build. Release 1.1 is tagged ``v1.1``.
 
 .. list-table:: Release 1.0 against release 1.1
    :header-rows: 1
