@@ -1806,6 +1806,85 @@ module aare_bin_tb;
       fail("edge: no corner pass was read");
   endtask
 
+  // Records of one segment per window row, from the model
+  function automatic void row_counts(segment_t s, pass_config_t cfg, ref int counts[64]);
+    update_t updates[$];
+    for (int row = 0; row < 64; row++)
+      counts[row] = 0;
+    bin_segment(s, cfg, updates);
+    foreach (updates[n])
+      if (updates[n].tile >= 0)
+        counts[updates[n].tile / 64]++;
+  endfunction
+
+  // One segment into an idle binner, and the records that RECORDS has counted at the take edge that
+  // lies the given number of edges after the one that accepts the segment
+  task automatic records_after(segment_t s, int lag, output int added);
+    int earlier;
+    int later;
+    reg_read(RECORDS, earlier);
+    cycles(2);
+    fork
+      begin
+        cycles(1);
+        present_now(s);
+      end
+      begin
+        cycles(lag);
+        reg_read(RECORDS, later);
+      end
+    join
+    added = later - earlier;
+    cycles(40);
+  endtask
+
+  // A segment that enters the window from the left 12 to 16 u below a lane-3 row must have its records
+  // written in the same cycles as a twin that enters 100 u below it, because the first latency table
+  // holds both to cycle 12. Every entry lies outside the latency bench's margin for the first-row
+  // estimate (6 u, 1/128 of the entry's depth below the start and 1/2048 of the height, 10 u here).
+  // Lane 3 writes the segment's last record, so a lane-3 walker that starts a row early shows as all
+  // eight records counted one edge later than the twin's.
+  task automatic entry_timing();
+    pass_config_t cfg = make_config(0, 0, 64, 64, 'h3000, 0);
+    int depths [3] = '{12, 14, 16};
+    int twin_counts [64];
+    int counts [64];
+    segment_t twin;
+    int total;
+    int lag = -1;
+    int added;
+    set_config(cfg);
+    twin = make_segment(-40, 624 + 100, 180, 2824 + 100);
+    row_counts(twin, cfg, twin_counts);
+    total = 0;
+    foreach (twin_counts[row])
+      total += twin_counts[row];
+    for (int trial = 12; trial < 40 && lag < 0; trial++) begin
+      records_after(twin, trial, added);
+      if (added == total)
+        lag = trial;
+    end
+    if (lag < 0) begin
+      fail($sformatf("edge: RECORDS never counted the %0d records of %s", total, segment_text(twin)));
+      return;
+    end
+    foreach (depths[n]) begin
+      segment_t s = make_segment(-40, 624 + depths[n], 180, 2824 + depths[n]);
+      int early;
+      row_counts(s, cfg, counts);
+      if (counts != twin_counts)
+        fail($sformatf("edge: %s and its twin have records in different rows", segment_text(s)));
+      records_after(s, lag - 1, early);
+      records_after(s, lag, added);
+      if (early == total || added != total)
+        fail($sformatf("edge: %s enters %0d u below a lane-3 row, RECORDS counts %0d and %0d of its %0d records %0d and %0d edges after it is accepted, but all of its twin's after %0d",
+                       segment_text(s), depths[n], early, added, total, lag - 1, lag, lag));
+    end
+    $display("edge: RECORDS counts the %0d records of each entering segment and of its twin %0d edges after it is accepted",
+             total, lag);
+    end_pass("edge, entry timing");
+  endtask
+
   // Edges in the last column of a full window and of a narrower one
   task automatic test_edge();
     pass_config_t narrow = make_config(2, 1, 40, 30, 'h0800, 0);
@@ -1856,6 +1935,19 @@ module aare_bin_tb;
         end_pass("edge, reciprocal tables");
       end
     end
+
+    // Walks that leave the window's right edge going down while rows above the start are still to
+    // visit, in every lane, each segment on an idle lane's first walker. The rows left of the window
+    // give tile (r, 0) their crossings.
+    set_config(make_config(0, 0, 8, 64, 'h0c00, 0));
+    send(make_segment(-2000, 0, 4000, 6000), 100);
+    send(make_segment(-2100, 1100, 3900, 7400), 100);
+
+    // A lane-0 row crossed at its top whose first three records have no height, so that its crossing
+    // goes to column 4, three columns short of the window's last one
+    send(make_segment(10, 1024, 910, 1025), 100);
+    end_pass("edge, right side walks");
+    entry_timing();
 
     // Crossings at tile corners and along column edges
     check_corner_passes("tests/cases/corner_crossings.txt");
