@@ -119,6 +119,8 @@ against 409). Its worst path still ends at an offset bank.
 Not run here: ``make ci`` ran separately through ``.ci/run`` on a clean
 clone of commit 2eb2d36, which lacks only the top's crossing entry and some
 documents against 9861035, with an empty ``HOME`` and 6 threads, and passed
-(``ci: 1 passed, 0 failed``). It has not been run on 9861035 itself. The mutant
+(``ci: 1 passed, 0 failed``), and again on commit 07c678c, which holds the
+sign-off inputs of 9861035 with the bench cases of the run record "r16:
+the survivors of the release run's mutant checks", with the same result. The mutant
 survivors were worked on afterwards (run record "r16: mutant survivors"),
 and the sign-off's mutant check has not been run on those tests.
