@@ -15,7 +15,10 @@ NETLISTS = $(TOP_NETLIST) $(LANE_NETLIST) $(COMPACTOR_NETLIST)
 CELL_MODELS := $(KIT)/verilog/stdcell
 KIT_CELLS = $(filter-out %/dff.v,$(sort $(wildcard $(CELL_MODELS)/*.v)))
 MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
-DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/aare_bin.json"))["files"]))')
+# The design and bench files, which an ECO's checks take from its patched copy
+DESIGN_JSON ?= designs/aare_bin.json
+TB_DIR ?= tb
+DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XCHECK_RTL ?= $(DESIGN_RTL)
 SIM_TIMEOUT ?= 1800
 
@@ -33,8 +36,8 @@ endef
 .PHONY: scan-sim xcheck latency-netlist corner_crossing
 
 # Every chain counted in the netlists, then shifted from an unknown start
-scan-sim: $(NETLISTS) scripts/netlist.py tb/aare_bin_scan_tb.sv
-	$(call netlist_files,$(VERIF_BUILD)/scan,tb/aare_bin_scan_tb.sv)
+scan-sim: $(NETLISTS) scripts/netlist.py $(TB_DIR)/aare_bin_scan_tb.sv
+	$(call netlist_files,$(VERIF_BUILD)/scan,$(TB_DIR)/aare_bin_scan_tb.sv)
 	@failed=0; \
 	python3 scripts/netlist.py chains aare_bin $(VERIF_BUILD)/scan/chains.args $(NETLISTS) \
 		> $(VERIF_BUILD)/scan/chains.log 2>&1 || failed=1; \
@@ -46,10 +49,10 @@ scan-sim: $(NETLISTS) scripts/netlist.py tb/aare_bin_scan_tb.sv
 	if [ $$failed = 0 ]; then echo "scan-sim PASS"; else echo "scan-sim FAIL"; fi; exit $$failed
 
 # Control outputs after the minimum reset, on the RTL and on the final netlists
-xcheck: $(XCHECK_RTL) $(NETLISTS) scripts/netlist.py tb/aare_bin_xcheck_tb.sv tb/aare_ref_pkg.sv
-	$(call netlist_files,$(VERIF_BUILD)/xcheck_netlist,tb/aare_ref_pkg.sv tb/aare_bin_xcheck_tb.sv)
+xcheck: $(XCHECK_RTL) $(NETLISTS) scripts/netlist.py $(TB_DIR)/aare_bin_xcheck_tb.sv $(TB_DIR)/aare_ref_pkg.sv
+	$(call netlist_files,$(VERIF_BUILD)/xcheck_netlist,$(TB_DIR)/aare_ref_pkg.sv $(TB_DIR)/aare_bin_xcheck_tb.sv)
 	mkdir -p $(VERIF_BUILD)/xcheck_rtl
-	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(XCHECK_RTL) tb/aare_ref_pkg.sv tb/aare_bin_xcheck_tb.sv \
+	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(XCHECK_RTL) $(TB_DIR)/aare_ref_pkg.sv $(TB_DIR)/aare_bin_xcheck_tb.sv \
 		> $(VERIF_BUILD)/xcheck_rtl/files.f
 	@failed=0; \
 	for level in rtl netlist; do \
@@ -61,8 +64,8 @@ xcheck: $(XCHECK_RTL) $(NETLISTS) scripts/netlist.py tb/aare_bin_xcheck_tb.sv tb
 	if [ $$failed = 0 ]; then echo "xcheck PASS"; else echo "xcheck FAIL"; fi; exit $$failed
 
 # Both latency bounds, measured at the record store macros of the lane netlist
-latency-netlist: $(NETLISTS) scripts/netlist.py tb/aare_bin_latency_tb.sv tb/aare_ref_pkg.sv
-	$(call netlist_files,$(VERIF_BUILD)/latency,tb/aare_ref_pkg.sv tb/aare_bin_latency_tb.sv)
+latency-netlist: $(NETLISTS) scripts/netlist.py $(TB_DIR)/aare_bin_latency_tb.sv $(TB_DIR)/aare_ref_pkg.sv
+	$(call netlist_files,$(VERIF_BUILD)/latency,$(TB_DIR)/aare_ref_pkg.sv $(TB_DIR)/aare_bin_latency_tb.sv)
 	@failed=0; \
 	timeout $(SIM_TIMEOUT) $(call simulate,$(VERIF_BUILD)/latency/files.f,aare_bin_latency_tb,$(VERIF_BUILD)/latency/sim.log,+period_ns=0.943,NETLIST) \
 		|| failed=1; \
@@ -71,9 +74,9 @@ latency-netlist: $(NETLISTS) scripts/netlist.py tb/aare_bin_latency_tb.sv tb/aar
 	if [ $$failed = 0 ]; then echo "latency-netlist PASS"; else echo "latency-netlist FAIL"; fi; exit $$failed
 
 # The single diagonals of review finding R27 on the RTL
-corner_crossing: $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv tests/cases/corner_diagonals.txt
+corner_crossing: $(DESIGN_RTL) $(TB_DIR)/aare_ref_pkg.sv $(TB_DIR)/aare_bin_tb.sv tests/cases/corner_diagonals.txt
 	mkdir -p $(VERIF_BUILD)/corner
-	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv \
+	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) $(TB_DIR)/aare_ref_pkg.sv $(TB_DIR)/aare_bin_tb.sv \
 		> $(VERIF_BUILD)/corner/files.f
 	@failed=0; \
 	timeout $(SIM_TIMEOUT) $(call simulate,$(VERIF_BUILD)/corner/files.f,aare_bin_tb,$(VERIF_BUILD)/corner/sim.log,+test=corner +period_ns=0.943) \

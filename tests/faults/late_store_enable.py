@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-path = "build/bin_lane/views/bin_lane.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/bin_lane/views/bin_lane.v"
 text = open(path).read()
 module = re.search(r"^module bin_lane\b.*?^endmodule", text, re.M | re.S)
 if not module:

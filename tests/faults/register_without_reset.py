@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-path = "build/aare_bin/aare_bin.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/aare_bin/aare_bin.v"
 text = open(path).read()
 cell = re.search(r"^ SDFH\S+ \\u_registers\.reg_ack\S* +\((.*?)\);$", text, re.M | re.S)
 if not cell:
