@@ -126,6 +126,13 @@ module aare_bin_latency_tb;
   longint scan_last_step = -1;
   int     scan_steps = 0;
 
+  // Header load of each pass, printed beside the model's
+  pass_model       load_model = new(config_from_registers(0, 0, 'h3f3f, 0));
+  longint          load_step_edge[$];
+  longint          load_header_edge[$];
+  longint unsigned load_headers[$];
+  int              load_passes = 0;
+
   assign store_write = (`LANE3_STORE0_CE & `LANE3_STORE0_WE) | (`LANE3_STORE1_CE & `LANE3_STORE1_WE);
   assign store_read = (`LANE3_STORE0_CE & !`LANE3_STORE0_WE) | (`LANE3_STORE1_CE & !`LANE3_STORE1_WE);
 
@@ -142,6 +149,10 @@ module aare_bin_latency_tb;
       read_edge = cycle;
     if (lw_valid[3] === 1'b1 && beat_edge < 0 && read_edge >= 0)
       beat_edge = cycle;
+    if (hdr_valid === 1'b1 && hdr_data[63:62] != 2'd2) begin
+      load_headers.push_back(hdr_data);
+      load_header_edge.push_back(cycle);
+    end
     if (hdr_valid === 1'b1 && hdr_data[63:62] == 2'd2) begin
       pass_ends++;
       if (hdr_data[60]) begin
@@ -158,6 +169,7 @@ module aare_bin_latency_tb;
       scan_first_step = -1;
       scan_last_step = -1;
       scan_steps = 0;
+      load_step_edge.delete();
     end else if (scan_running && `COMPACTOR.sts_scan_done === 1'b1) begin
       scan_running = 0;
     end else if (scan_running && `COMPACTOR.rbc_out === 4'hf) begin
@@ -165,6 +177,7 @@ module aare_bin_latency_tb;
         scan_first_step = cycle;
       scan_last_step = cycle;
       scan_steps++;
+      load_step_edge.push_back(cycle);
     end
 
     if (cycle > 30000) begin
@@ -218,6 +231,7 @@ module aare_bin_latency_tb;
   task automatic send(segment_t s);
     int earlier = accepted;
     int waited = 0;
+    load_model.add_segment(s);
     seg_valid <= 1'b1;
     seg_data <= segment_bits(s);
     seg_path_end <= s.path_end;
@@ -255,6 +269,18 @@ module aare_bin_latency_tb;
     cycles(idle);
   endtask
 
+  // Scan of the pass that just ended, beside the model's
+  function automatic void print_scan_load();
+    tile_map map = load_model.expected(0);
+    load_passes++;
+    $display("scan of pass %0d, model: %s", load_passes, scan_load_text(map.step_headers));
+    $display("scan of pass %0d: %s", load_passes,
+             measured_scan_text(map.step_headers, load_step_edge, load_header_edge, load_headers, 64));
+    load_model.clear();
+    load_headers.delete();
+    load_header_edge.delete();
+  endfunction
+
   // PASS_END, then the pass-end header. Every pass here has the full
   // window, so its scan takes 1,024 steps.
   task automatic end_pass(output int issue_span);
@@ -266,6 +292,7 @@ module aare_bin_latency_tb;
       waited++;
     end
     issue_span = int'(scan_last_step - scan_first_step + 1);
+    print_scan_load();
     if (pass_ends == earlier) begin
       $display("ERROR: the pass did not end");
       errors++;

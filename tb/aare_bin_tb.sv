@@ -248,6 +248,8 @@ module aare_bin_tb;
   // Scoreboard
   class observed_pass;
     longint unsigned headers[$];
+    longint          header_edge[$];
+    longint          step_edge[$];
     longint unsigned pass_end;
     longint unsigned records[$];
     int              channel[$];
@@ -268,6 +270,15 @@ module aare_bin_tb;
   endclass
 
   observed_pass    current_pass = new();
+
+  // Scan steps of each pass, seen at the compactor's ports in runs with SCAN_PROBES
+  class scan_steps;
+    longint edges[$];
+  endclass
+
+  scan_steps       scans[$];
+  scan_steps       scan_now;
+  bit              scan_running = 0;
   observed_pass    chain[$];
   longint unsigned lw_pending_record [4][$];
   int              lw_pending_slot [4][$];
@@ -294,6 +305,8 @@ module aare_bin_tb;
   function automatic void scoreboard_reset();
     current_pass = new();
     chain.delete();
+    scans.delete();
+    scan_running = 0;
     for (int k = 0; k < 4; k++) begin
       lw_pending_record[k].delete();
       lw_pending_slot[k].delete();
@@ -568,6 +581,18 @@ module aare_bin_tb;
         ends.push_back(found[n]);
   endfunction
 
+  // Scan figures of a pass: the header load of the model, and in runs with SCAN_PROBES the steps and
+  // header beats measured beside the model's steps for the design's queue
+  function automatic void report_scan(int number, observed_pass p, tile_map map, pass_config_t cfg, string source);
+    $display("scan of pass %0d, %0d x %0d tiles, %s: %s", number, cfg.width, cfg.height, source,
+             scan_load_text(map.step_headers));
+    if (p.step_edge.size() == 0)
+      $display("scan of pass %0d: steps not measured, since the compactor is probed only with SCAN_PROBES", number);
+    else
+      $display("scan of pass %0d: %s", number,
+               measured_scan_text(map.step_headers, p.step_edge, p.header_edge, p.headers, cfg.width));
+  endfunction
+
   // A chain of passes ended without a stop: find the segments it binned
   function automatic void match_chain();
     int bag[longint unsigned];
@@ -679,6 +704,12 @@ module aare_bin_tb;
       chain_length_log.push_back(matched_length);
       last_config = matched;
       last_config_known = 1;
+      if (chain.size() == 1) begin
+        pass_model model = new(matched);
+        for (int n = best_start; n < best_start + matched_length; n++)
+          model.add_segment(accepted[n]);
+        report_scan(pass_end_events, chain[0], model.expected(0), matched, "model");
+      end
 
       // Headers of split passes against their own counts and backdrops
       if (chain.size() > 1)
@@ -697,6 +728,10 @@ module aare_bin_tb;
                 break;
               end
         end
+      if (chain.size() > 1)
+        foreach (chain[p])
+          report_scan(pass_end_events - chain.size() + 1 + p, chain[p], chain[p].map, matched,
+                      "its own counts and backdrops");
     end
     chain_passes_log.push_back(chain.size());
   endfunction
@@ -705,6 +740,8 @@ module aare_bin_tb;
     bit stopped = p.pass_end[60];
     if (verbose)
       $display("cycle %0d: %s", cycle, header_text(p.pass_end));
+    if (scans.size() > 0)
+      p.step_edge = scans.pop_front().edges;
     take_records(p);
     check_pass(p);
     chain.push_back(p);
@@ -781,9 +818,27 @@ module aare_bin_tb;
     end
   endfunction
 
+  // Scan steps as the latency bench sees them: a step pops the four input queues, whose credits show on
+  // rbc_out at the next edge, and the end items pop with sts_scan_done. Netlist runs and the sign-off's
+  // leave the probe out and see the design at its ports alone.
+  function automatic void probe_scan();
+`ifdef SCAN_PROBES
+    if (dut.u_compactor.ctl_valid === 1'b1 && dut.u_compactor.ctl_cmd === 2'd1) begin
+      scan_now = new();
+      scans.push_back(scan_now);
+      scan_running = 1;
+    end else if (scan_running && dut.u_compactor.sts_scan_done === 1'b1) begin
+      scan_running = 0;
+    end else if (scan_running && dut.u_compactor.rbc_out === 4'hf) begin
+      scan_now.edges.push_back(cycle);
+    end
+`endif
+  endfunction
+
   // Monitor and drivers
   always @(posedge clk) begin
     cycle++;
+    probe_scan();
 
     // Reset
     // The scoreboard is cleared at the edge at which the reset acts, because the design goes on until then.
@@ -937,6 +992,7 @@ module aare_bin_tb;
           current_pass = new();
         end else begin
           current_pass.headers.push_back(hdr_data);
+          current_pass.header_edge.push_back(cycle);
           last_header_edge = cycle;
         end
       end

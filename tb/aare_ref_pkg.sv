@@ -5,6 +5,10 @@ package aare_ref_pkg;
   localparam int STORE_DEPTH = 256;
   localparam int TILES       = 4096;
 
+  // Header queue of the compactor and the rule of its scan
+  localparam int HEADER_QUEUE = 16;
+  localparam int SCAN_HEADROOM = 4;
+
   typedef struct {
     int ox;
     int oy;
@@ -338,6 +342,7 @@ package aare_ref_pkg;
     int backdrop[TILES];
     int slot[TILES];
     longint unsigned headers[$];
+    int step_headers[$];
 
     function new();
       clear();
@@ -350,6 +355,7 @@ package aare_ref_pkg;
         slot[t] = -1;
       end
       headers.delete();
+      step_headers.delete();
     endfunction
 
     // Tile and span headers in scan order
@@ -357,12 +363,14 @@ package aare_ref_pkg;
       int offset = 0;
       int run_start[64];
       headers.delete();
+      step_headers.delete();
       for (int t = 0; t < TILES; t++)
         slot[t] = -1;
       for (int r = 0; r < 64; r++)
         run_start[r] = 0;
       for (int j = 0; j < (cfg.height + 3) / 4; j++) begin
         for (int col = 0; col < cfg.width; col++) begin
+          int earlier = headers.size();
           for (int lane = 0; lane < 4; lane++) begin
             int row = 4 * j + lane;
             int tile = row * 64 + col;
@@ -380,6 +388,7 @@ package aare_ref_pkg;
               headers.push_back(span_header(cont, row, run_start[row], cfg.width - run_start[row], value));
             end
           end
+          step_headers.push_back(headers.size() - earlier);
         end
       end
     endfunction
@@ -447,5 +456,126 @@ package aare_ref_pkg;
       return map;
     endfunction
   endclass
+
+  // Scan load
+
+  // Queue depths of the header backlog study
+  localparam int STUDY_DEPTHS [5] = '{16, 24, 32, 48, 64};
+
+  typedef struct {
+    int steps;
+    int headers;
+    int peak;
+    int peak_step;
+    int stalls;
+  } scan_load_t;
+
+  // Scan of one pass, one step a cycle from its first step on, under the
+  // scan's rule for a header queue of the given depth (0 for no bound). The
+  // backlog after a step is the occupancy of the queue in the next cycle
+  // plus the step's own headers, which are still in the second stage. Its
+  // peak is taken over the steps that another step follows, because only
+  // those can hold one up: a pass scans without a stall exactly when the
+  // peak is at most depth - SCAN_HEADROOM. step_cycle gets each step's cycle.
+  function automatic scan_load_t scan_load(ref int step_headers[$], input int depth, ref int step_cycle[$]);
+    scan_load_t load;
+    int occupancy = 0;
+    int staged = 0;
+    int cycle = 0;
+    int s = 0;
+    load.steps = step_headers.size();
+    load.headers = 0;
+    load.peak = 0;
+    load.peak_step = 0;
+    load.stalls = 0;
+    step_cycle.delete();
+    while (s < load.steps) begin
+      bit take = depth <= 0 || occupancy + staged <= depth - SCAN_HEADROOM;
+      int entering = staged;
+      occupancy = occupancy + entering - ((occupancy > 0) ? 1 : 0);
+      if (take) begin
+        staged = step_headers[s];
+        load.headers += staged;
+        step_cycle.push_back(cycle);
+        if (s < load.steps - 1 && occupancy + staged > load.peak) begin
+          load.peak = occupancy + staged;
+          load.peak_step = s;
+        end
+        s++;
+      end else begin
+        staged = 0;
+        load.stalls++;
+      end
+      cycle++;
+    end
+    return load;
+  endfunction
+
+  function automatic string scan_load_text(ref int step_headers[$]);
+    int step_cycle[$];
+    scan_load_t free = scan_load(step_headers, 0, step_cycle);
+    string stalls = "";
+    string depths = "";
+    foreach (STUDY_DEPTHS[n]) begin
+      scan_load_t load = scan_load(step_headers, STUDY_DEPTHS[n], step_cycle);
+      stalls = {stalls, (n > 0) ? "/" : "", $sformatf("%0d", load.stalls)};
+      depths = {depths, (n > 0) ? "/" : "", $sformatf("%0d", STUDY_DEPTHS[n])};
+    end
+    return $sformatf("%0d steps, %0d headers, backlog peak %0d at step %0d, stall cycles %s for depths %s",
+                     free.steps, free.headers, free.peak, free.peak_step, stalls, depths);
+  endfunction
+
+  // Scan step of a tile or span header. A span header leaves with the row's
+  // last column.
+  function automatic int header_step(longint unsigned header, int width);
+    int row = int'((header >> 55) & 'h3f);
+    int col = int'((header >> 49) & 'h3f);
+    return width * (row / 4) + ((header >> 62 == 1) ? width - 1 : col);
+  endfunction
+
+  // Backlog after each scan step as a testbench measures it: the headers of
+  // the steps up to it, from the fields of the headers seen at the port, less
+  // the headers that left the port up to SENT_LAG edges after the edge at
+  // which the compactor's credits show the step. A header that the queue
+  // sends in a cycle leaves the port two edges later, and the credits of a
+  // step show one edge after it, so this is the backlog of scan_load.
+  localparam int SENT_LAG = 1;
+
+  function automatic void measured_backlog(ref longint step_edge[$], ref longint header_edge[$],
+                                           ref longint unsigned headers[$], input int width, output int peak,
+                                           output int peak_step);
+    int issued = 0;
+    int sent = 0;
+    peak = 0;
+    peak_step = 0;
+    for (int s = 0; s < step_edge.size() - 1; s++) begin
+      while (issued < headers.size() && header_step(headers[issued], width) <= s)
+        issued++;
+      while (sent < header_edge.size() && header_edge[sent] <= step_edge[s] + SENT_LAG)
+        sent++;
+      if (issued - sent > peak) begin
+        peak = issued - sent;
+        peak_step = s;
+      end
+    end
+  endfunction
+
+  // Measured scan of a pass beside the model's for the design's queue
+  function automatic string measured_scan_text(ref int step_headers[$], ref longint step_edge[$],
+                                               ref longint header_edge[$], ref longint unsigned headers[$],
+                                               input int width);
+    int step_cycle[$];
+    scan_load_t load = scan_load(step_headers, HEADER_QUEUE, step_cycle);
+    int peak;
+    int peak_step;
+    if (step_edge.size() == 0)
+      return "no scan steps seen";
+    measured_backlog(step_edge, header_edge, headers, width, peak, peak_step);
+    return $sformatf({"measured %0d steps over %0d cycles, %0d headers, backlog peak %0d at step %0d; ",
+                      "model with a queue of %0d: %0d steps over %0d cycles, backlog peak %0d at step %0d"},
+                     step_edge.size(), step_edge[step_edge.size() - 1] - step_edge[0] + 1, headers.size(), peak,
+                     peak_step, HEADER_QUEUE, load.steps, step_cycle[step_cycle.size() - 1] + 1, load.peak,
+                     load.peak_step);
+  endfunction
 
 endpackage
