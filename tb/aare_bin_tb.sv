@@ -2018,6 +2018,65 @@ module aare_bin_tb;
     finish_traffic("corner");
   endtask
 
+  // Header load cases: each pass against the figures that its file states, then binned and checked like any
+  // other pass
+  task automatic play_header_case(string path);
+    int file = $fopen(path, "r");
+    string line;
+    string word;
+    string name;
+    pass_config_t cfg = make_config(0, 0, 64, 64, 0, 0);
+    pass_model model = new(cfg);
+    int passes = 0;
+    if (file == 0) begin
+      fail($sformatf("headers: %s cannot be read", path));
+      return;
+    end
+    while ($fgets(line, file)) begin
+      int a, b, c, d, e;
+      if (line.len() < 2 || line.substr(0, 0) == "#")
+        continue;
+      void'($sscanf(line, "%s", word));
+      if (word == "window" && $sscanf(line, "%s %d %d %d %d", word, a, b, c, d) == 5) begin
+        cfg = make_config(a, b, c, d, 'h0100 * (passes + 1), 0);
+        model = new(cfg);
+        set_config(cfg);
+      end else if (word == "segment" && $sscanf(line, "%s %d %d %d %d", word, a, b, c, d) == 5) begin
+        segment_t s = make_segment(a, b, c, d);
+        send(s);
+        model.add_segment(s);
+      end else if (word == "pass" && $sscanf(line, "%s %s headers %d peak %d step %d", word, name, a, b, e) == 5) begin
+        tile_map map = model.expected(0);
+        int step_cycle[$];
+        scan_load_t load = scan_load(map.step_headers, 0, step_cycle);
+        if (load.headers != a || load.peak != b || load.peak_step != e)
+          fail($sformatf("headers: %s pass %s states %0d headers and a backlog peak of %0d at step %0d, the model gives %0d, %0d and %0d",
+                         path, name, a, b, e, load.headers, load.peak, load.peak_step));
+        end_pass($sformatf("headers, %s", name));
+        passes++;
+        model = new(cfg);
+      end else begin
+        fail($sformatf("headers: unreadable line in %s: %s", path, line));
+      end
+    end
+    $fclose(file);
+    $display("headers: %0d passes of %s", passes, path);
+    if (passes == 0)
+      fail($sformatf("headers: no pass in %s", path));
+  endtask
+
+  task automatic test_headers();
+    string folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    set_watchdog(120000);
+    start_run();
+    play_header_case({folder, "/header_r29.txt"});
+    play_header_case({folder, "/header_shapes.txt"});
+    play_header_case({folder, "/header_glyphs.txt"});
+    play_header_case({folder, "/header_bound.txt"});
+    finish_traffic("headers");
+  endtask
+
   // Stores filled one walker at a time, then a lane-3 store fills mid-segment
   task automatic prefill_stores(int lane_fill [4]);
     int left [4];
@@ -2572,6 +2631,7 @@ module aare_bin_tb;
       "full":     test_full();
       "reset":    test_reset();
       "regs":     test_regs();
+      "headers":  test_headers();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d passes, %0d segments, %0d list-write beats, %0d cycles", test_name, pass_end_events,

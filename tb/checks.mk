@@ -30,7 +30,7 @@ python3 scripts/netlist.py cells $(1)/cells.v $(CELL_MODELS) $(NETLISTS) > $(1)/
 printf '%s\n' $(KIT_CELLS) $(1)/cells.v $(MACRO_MODELS) $(NETLISTS) $(2) > $(1)/files.f
 endef
 
-.PHONY: scan-sim xcheck latency-netlist corner_crossing
+.PHONY: scan-sim xcheck latency-netlist corner_crossing header-cases header-backlog
 
 # Every chain counted in the netlists, then shifted from an unknown start
 scan-sim: $(NETLISTS) scripts/netlist.py tb/aare_bin_scan_tb.sv
@@ -81,3 +81,39 @@ corner_crossing: $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv tests/cases/
 	grep -e '^ERROR' -e '^BENCH' -e 'corner pass' $(VERIF_BUILD)/corner/sim.log | head -20; \
 	$(call bench_passed,$(VERIF_BUILD)/corner/sim.log) || failed=1; \
 	if [ $$failed = 0 ]; then echo "corner_crossing PASS"; else echo "corner_crossing FAIL"; fi; exit $$failed
+
+# Header load cases, written by the reference model for the depth of its header queue or for DEPTH
+HEADER_CASES := $(addprefix tests/cases/header_,r29.txt shapes.txt glyphs.txt bound.txt)
+header-cases: tb/aare_ref_pkg.sv tb/aare_header_cases.sv
+	mkdir -p $(VERIF_BUILD)/header_cases
+	printf '%s\n' tb/aare_ref_pkg.sv tb/aare_header_cases.sv > $(VERIF_BUILD)/header_cases/files.f
+	@failed=0; \
+	$(call simulate,$(VERIF_BUILD)/header_cases/files.f,aare_header_cases,$(VERIF_BUILD)/header_cases/sim.log,+cases=tests/cases $(if $(DEPTH),+depth=$(DEPTH))) \
+		|| failed=1; \
+	grep -v -e 'warning' $(VERIF_BUILD)/header_cases/sim.log; \
+	grep -q '^header cases written' $(VERIF_BUILD)/header_cases/sim.log || failed=1; \
+	if [ $$failed = 0 ]; then echo "header-cases PASS"; else echo "header-cases FAIL"; fi; exit $$failed
+
+# Scan load of the workload, edge and header load passes and of the latency bench on the RTL, with the
+# top-level bench probing the compactor's ports for the scan steps
+HEADER_RUNS := workload edge headers
+header-backlog: $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv tb/aare_bin_latency_tb.sv $(HEADER_CASES)
+	mkdir -p $(VERIF_BUILD)/backlog
+	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv \
+		> $(VERIF_BUILD)/backlog/files.f
+	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_latency_tb.sv \
+		> $(VERIF_BUILD)/backlog/latency_files.f
+	@failed=0; \
+	for run in $(HEADER_RUNS); do \
+		log=$(VERIF_BUILD)/backlog/$$run.log; \
+		timeout $(SIM_TIMEOUT) $(call simulate,$(VERIF_BUILD)/backlog/files.f,aare_bin_tb,$$log,+test=$$run +period_ns=0.943,SCAN_PROBES) \
+			|| failed=1; \
+		echo "$$run:"; grep -e '^scan of' -e '^headers:' -e '^ERROR' -e '^BENCH' $$log; \
+		$(call bench_passed,$$log) || failed=1; \
+	done; \
+	log=$(VERIF_BUILD)/backlog/latency.log; \
+	timeout $(SIM_TIMEOUT) $(call simulate,$(VERIF_BUILD)/backlog/latency_files.f,aare_bin_latency_tb,$$log,+period_ns=0.943) \
+		|| failed=1; \
+	echo "latency:"; grep -e '^scan of' -e '^ERROR' -e '^BENCH' $$log; \
+	$(call bench_passed,$$log) || failed=1; \
+	if [ $$failed = 0 ]; then echo "header-backlog PASS"; else echo "header-backlog FAIL"; fi; exit $$failed
