@@ -117,6 +117,9 @@ module aare_bin_tb;
     return random_range(0, 99) < percent;
   endfunction
 
+  // Folder of the case files, or +cases
+  string cases_folder = "tests/cases";
+
   // Verdict
   string test_name = "workload";
   bit    verbose = 0;
@@ -258,12 +261,14 @@ module aare_bin_tb;
     longint          first_cycle;
     longint          end_cycle;
     bit              header_stalled;
+    bit              ready_low;
     tile_map         map;
 
     function new();
       map = new();
       first_cycle = -1;
       header_stalled = 0;
+      ready_low = 0;
       for (int lane = 0; lane < 4; lane++)
         lane_records[lane] = 0;
     endfunction
@@ -279,6 +284,13 @@ module aare_bin_tb;
   scan_steps       scans[$];
   scan_steps       scan_now;
   bit              scan_running = 0;
+
+  // Passes held to the scan's rule, and the SCAN_CYCLES that the rule gives for the last pass (-1 where
+  // hdr_ready fell in it)
+  int              rule_passes = 0;
+  int              rule_free_passes = 0;
+  int              scan_cycles_expected = -1;
+
   observed_pass    chain[$];
   longint unsigned lw_pending_record [4][$];
   int              lw_pending_slot [4][$];
@@ -307,6 +319,7 @@ module aare_bin_tb;
     chain.delete();
     scans.delete();
     scan_running = 0;
+    scan_cycles_expected = -1;
     for (int k = 0; k < 4; k++) begin
       lw_pending_record[k].delete();
       lw_pending_slot[k].delete();
@@ -591,6 +604,54 @@ module aare_bin_tb;
     else
       $display("scan of pass %0d: %s", number,
                measured_scan_text(map.step_headers, p.step_edge, p.header_edge, p.headers, cfg.width));
+    check_scan_rule(number, p, map);
+  endfunction
+
+  // A pass with hdr_ready high from the end of the pass before to its own end against the scan's rule for
+  // the model's queue. Each header must leave the port in the cycle that the rule gives, counted from the
+  // pass's first header, and SCAN_CYCLES must give the steps, the rule's stall cycles and the fill. In runs
+  // with SCAN_PROBES each step must also come in the cycle that the rule gives.
+  function automatic void check_scan_rule(int number, observed_pass p, tile_map map);
+    int step_cycle[$];
+    int send_cycle[$];
+    scan_load_t load;
+    scan_cycles_expected = -1;
+    if (p.ready_low)
+      return;
+    load = scan_load(map.step_headers, HEADER_QUEUE, step_cycle);
+    header_send_cycles(map.step_headers, step_cycle, send_cycle);
+    scan_cycles_expected = load.steps + load.stalls + SCAN_FILL;
+    rule_passes++;
+    if (load.stalls == 0)
+      rule_free_passes++;
+
+    // Header beats
+    if (p.header_edge.size() != send_cycle.size())
+      fail($sformatf("scan of pass %0d: %0d headers at the port, the model gives %0d", number, p.header_edge.size(),
+                     send_cycle.size()));
+    else
+      foreach (send_cycle[n])
+        if (p.header_edge[n] - p.header_edge[0] != send_cycle[n] - send_cycle[0]) begin
+          fail($sformatf({"scan of pass %0d: header %0d (%s) left the port %0d cycles after the first header, ",
+                          "the scan's rule for a queue of %0d gives %0d (%0d stall cycles in the pass)"}, number, n,
+                         header_text(p.headers[n]), p.header_edge[n] - p.header_edge[0], HEADER_QUEUE,
+                         send_cycle[n] - send_cycle[0], load.stalls));
+          break;
+        end
+
+    // Steps
+    if (p.step_edge.size() > 0) begin
+      if (p.step_edge.size() != load.steps)
+        fail($sformatf("scan of pass %0d: %0d scan steps seen, the window has %0d", number, p.step_edge.size(),
+                       load.steps));
+      else
+        foreach (step_cycle[s])
+          if (p.step_edge[s] - p.step_edge[0] != step_cycle[s]) begin
+            fail($sformatf("scan of pass %0d: step %0d came %0d cycles after the first, the scan's rule for a queue of %0d gives %0d",
+                           number, s, p.step_edge[s] - p.step_edge[0], HEADER_QUEUE, step_cycle[s]));
+            break;
+          end
+    end
   endfunction
 
   // A chain of passes ended without a stop: find the segments it binned
@@ -984,6 +1045,8 @@ module aare_bin_tb;
         end
       if (hdr_valid === 1'b1 && !hdr_ready)
         current_pass.header_stalled = 1;
+      if (hdr_ready !== 1'b1)
+        current_pass.ready_low = 1;
       if (hdr_valid === 1'b1 && hdr_ready) begin
         if (hdr_data[63:62] == 2'd2) begin
           current_pass.pass_end = hdr_data;
@@ -1210,6 +1273,9 @@ module aare_bin_tb;
     reg_read(SCAN_CYCLES, value);
     if (passes_seen == 0 && value != 0)
       fail($sformatf("%s: SCAN_CYCLES reads %0d before any scan", what, value));
+    if (passes_seen > 0 && scan_cycles_expected >= 0 && value != scan_cycles_expected)
+      fail($sformatf("%s: SCAN_CYCLES reads %0d, the scan's rule for a queue of %0d gives %0d", what, value,
+                     HEADER_QUEUE, scan_cycles_expected));
     if (passes_seen > 0 && last_config_known) begin
       int steps = last_config.width * ((last_config.height + 3) / 4);
       if (value < steps || (hdr_ready_percent == 100 && stall_percent == 0
@@ -1220,6 +1286,14 @@ module aare_bin_tb;
     reg_read(STATUS, value);
     if (value != (32'h1 | (expect_cont << 4)))
       fail($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h", what, value, 32'h1 | (expect_cont << 4)));
+  endtask
+
+  // SCAN_CYCLES of the last pass against the scan's rule, where hdr_ready stayed high
+  task automatic check_scan_cycles(string what, output int value);
+    reg_read(SCAN_CYCLES, value);
+    if (scan_cycles_expected >= 0 && value != scan_cycles_expected)
+      fail($sformatf("%s: SCAN_CYCLES reads %0d, the scan's rule for a queue of %0d gives %0d", what, value,
+                     HEADER_QUEUE, scan_cycles_expected));
   endtask
 
   // Drains all traffic, checks that every accepted segment was binned
@@ -1391,8 +1465,14 @@ module aare_bin_tb;
 
     first_cycle = cycle;
     wait_sent();
-    while (chains_done < chains_at_start + passes && cycle < first_cycle + 40000)
+    while (chains_done < chains_at_start + passes && cycle < first_cycle + 40000) begin
+      int done = chains_done;
       @(negedge clk);
+      if (chains_done != done) begin
+        int value;
+        check_scan_cycles($sformatf("workload, pass %0d", chains_done - chains_at_start), value);
+      end
+    end
     if (chains_done < chains_at_start + passes)
       fail($sformatf("workload: %0d of %0d passes ended", chains_done - chains_at_start, passes));
     $display("workload: %0d segments (%0d of rectangles, %0d steep edges, %0d random), %0d records, %.1f records a segment",
@@ -1588,9 +1668,10 @@ module aare_bin_tb;
     finish_traffic("config");
   endtask
 
-  // Hand-worked records of tests/cases/diagonal_records.txt against the model
+  // Hand-worked records of diagonal_records.txt against the model
   task automatic check_hand_cases();
-    int file = $fopen("tests/cases/diagonal_records.txt", "r");
+    string path = {cases_folder, "/diagonal_records.txt"};
+    int file = $fopen(path, "r");
     string line;
     string word;
     pass_config_t cfg = make_config(0, 0, 64, 64, 0, 0);
@@ -1599,7 +1680,7 @@ module aare_bin_tb;
     int cross_index = 0;
     int checked = 0;
     if (file == 0) begin
-      fail("edge: tests/cases/diagonal_records.txt cannot be read");
+      fail($sformatf("edge: %s cannot be read", path));
       return;
     end
     while ($fgets(line, file)) begin
@@ -1643,7 +1724,7 @@ module aare_bin_tb;
         cross_index++;
         checked++;
       end else begin
-        fail($sformatf("edge: unreadable line in tests/cases/diagonal_records.txt: %s", line));
+        fail($sformatf("edge: unreadable line in %s: %s", path, line));
       end
     end
     $fclose(file);
@@ -1945,7 +2026,7 @@ module aare_bin_tb;
   task automatic test_edge();
     pass_config_t narrow = make_config(2, 1, 40, 30, 'h0800, 0);
     int right;
-    set_watchdog(30000);
+    set_watchdog(60000);
     start_run();
 
     // Full window: column 63, and column 62 whose crossing lands in 63
@@ -2006,7 +2087,10 @@ module aare_bin_tb;
     entry_timing();
 
     // Crossings at tile corners and along column edges
-    check_corner_passes("tests/cases/corner_crossings.txt");
+    check_corner_passes({cases_folder, "/corner_crossings.txt"});
+
+    // Header load against the scan's rule
+    play_header_cases("edge, headers");
     finish_traffic("edge");
   endtask
 
@@ -2014,13 +2098,14 @@ module aare_bin_tb;
   task automatic test_corner();
     set_watchdog(30000);
     start_run();
-    check_corner_passes("tests/cases/corner_diagonals.txt");
+    check_corner_passes({cases_folder, "/corner_diagonals.txt"});
     finish_traffic("corner");
   endtask
 
   // Header load cases: each pass against the figures that its file states, then binned and checked like any
-  // other pass
-  task automatic play_header_case(string path);
+  // other pass. A file written for one queue depth states it, and the stall cycles of its passes for that
+  // depth, which must be the model's.
+  task automatic play_header_case(string path, string what);
     int file = $fopen(path, "r");
     string line;
     string word;
@@ -2029,15 +2114,19 @@ module aare_bin_tb;
     pass_model model = new(cfg);
     int passes = 0;
     if (file == 0) begin
-      fail($sformatf("headers: %s cannot be read", path));
+      fail($sformatf("%s: %s cannot be read", what, path));
       return;
     end
     while ($fgets(line, file)) begin
-      int a, b, c, d, e;
+      int a, b, c, d, e, f;
       if (line.len() < 2 || line.substr(0, 0) == "#")
         continue;
       void'($sscanf(line, "%s", word));
-      if (word == "window" && $sscanf(line, "%s %d %d %d %d", word, a, b, c, d) == 5) begin
+      if (word == "depth" && $sscanf(line, "%s %d", word, a) == 2) begin
+        if (a != HEADER_QUEUE)
+          fail($sformatf("%s: %s is written for a header queue of %0d entries, the model has %0d", what, path, a,
+                         HEADER_QUEUE));
+      end else if (word == "window" && $sscanf(line, "%s %d %d %d %d", word, a, b, c, d) == 5) begin
         cfg = make_config(a, b, c, d, 'h0100 * (passes + 1), 0);
         model = new(cfg);
         set_config(cfg);
@@ -2046,34 +2135,47 @@ module aare_bin_tb;
         send(s);
         model.add_segment(s);
       end else if (word == "pass" && $sscanf(line, "%s %s headers %d peak %d step %d", word, name, a, b, e) == 5) begin
+        bit stated = $sscanf(line, "%s %s headers %d peak %d step %d stalls %d", word, name, a, b, e, f) == 6;
         tile_map map = model.expected(0);
         int step_cycle[$];
-        scan_load_t load = scan_load(map.step_headers, 0, step_cycle);
-        if (load.headers != a || load.peak != b || load.peak_step != e)
-          fail($sformatf("headers: %s pass %s states %0d headers and a backlog peak of %0d at step %0d, the model gives %0d, %0d and %0d",
-                         path, name, a, b, e, load.headers, load.peak, load.peak_step));
-        end_pass($sformatf("headers, %s", name));
+        scan_load_t free = scan_load(map.step_headers, 0, step_cycle);
+        scan_load_t load = scan_load(map.step_headers, HEADER_QUEUE, step_cycle);
+        int value;
+        if (free.headers != a || free.peak != b || free.peak_step != e)
+          fail($sformatf("%s: %s pass %s states %0d headers and a backlog peak of %0d at step %0d, the model gives %0d, %0d and %0d",
+                         what, path, name, a, b, e, free.headers, free.peak, free.peak_step));
+        if (stated && load.stalls != f)
+          fail($sformatf("%s: %s pass %s states %0d stall cycles, the model gives %0d for a queue of %0d", what, path,
+                         name, f, load.stalls, HEADER_QUEUE));
+        end_pass($sformatf("%s, %s", what, name));
+        if (scan_cycles_expected < 0)
+          fail($sformatf("%s, %s: hdr_ready fell during the pass, so the scan's rule was not checked", what, name));
+        check_scan_cycles($sformatf("%s, %s", what, name), value);
+        $display("%s: pass %s, %0d steps, %0d headers, SCAN_CYCLES %0d, %0d stall cycles for a queue of %0d", what,
+                 name, load.steps, load.headers, value, load.stalls, HEADER_QUEUE);
         passes++;
         model = new(cfg);
       end else begin
-        fail($sformatf("headers: unreadable line in %s: %s", path, line));
+        fail($sformatf("%s: unreadable line in %s: %s", what, path, line));
       end
     end
     $fclose(file);
-    $display("headers: %0d passes of %s", passes, path);
+    $display("%s: %0d passes of %s", what, passes, path);
     if (passes == 0)
-      fail($sformatf("headers: no pass in %s", path));
+      fail($sformatf("%s: no pass in %s", what, path));
+  endtask
+
+  task automatic play_header_cases(string what);
+    play_header_case({cases_folder, "/header_r29.txt"}, what);
+    play_header_case({cases_folder, "/header_shapes.txt"}, what);
+    play_header_case({cases_folder, "/header_glyphs.txt"}, what);
+    play_header_case({cases_folder, "/header_bound.txt"}, what);
   endtask
 
   task automatic test_headers();
-    string folder = "tests/cases";
-    void'($value$plusargs("cases=%s", folder));
     set_watchdog(120000);
     start_run();
-    play_header_case({folder, "/header_r29.txt"});
-    play_header_case({folder, "/header_shapes.txt"});
-    play_header_case({folder, "/header_glyphs.txt"});
-    play_header_case({folder, "/header_bound.txt"});
+    play_header_cases("headers");
     finish_traffic("headers");
   endtask
 
@@ -2612,6 +2714,7 @@ module aare_bin_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_folder));
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
     random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
@@ -2642,6 +2745,8 @@ module aare_bin_tb;
              test_name, requests_at_once, requests_after_reset, requests_answered_in_reset, requests_cut);
     $display("%s: SEGMENTS read with a segment accepted at the take edge %0d, one edge before %0d, two before %0d times",
              test_name, segments_reads[0], segments_reads[1], segments_reads[2]);
+    $display("%s: scan's rule for a queue of %0d held to %0d passes with hdr_ready high, %0d of them without a stall",
+             test_name, HEADER_QUEUE, rule_passes, rule_free_passes);
     conclude();
   end
 

@@ -69,7 +69,7 @@ module aare_header_cases;
   endfunction
 
   // The passes of a case with their statistics in the header comment
-  task automatic write_case(string file_name, string description[$]);
+  task automatic write_case(string file_name, string description[$], input bit for_depth = 0);
     string path = {folder, "/", file_name};
     int file = $fopen(path, "w");
     if (file == 0) begin
@@ -80,14 +80,18 @@ module aare_header_cases;
     foreach (description[n])
       $fdisplay(file, "# %s", description[n]);
     $fdisplay(file, "#");
-    $fdisplay(file, "# Written by tb/aare_header_cases.sv (make header-cases) with the reference model, for a");
-    $fdisplay(file, "# header queue of %0d entries. Change the generator and write the file again rather than", depth);
-    $fdisplay(file, "# edit it. The backlog is that of an unbounded queue, and the stall cycles follow from the");
-    $fdisplay(file, "# scan's rule for each depth.");
+    $fdisplay(file, "# Written by tb/aare_header_cases.sv (make header-cases) with the reference model.");
+    $fdisplay(file, "# Change the generator and write the file again rather than edit it. The backlog is that of");
+    $fdisplay(file, "# an unbounded queue, and the stall cycles follow from the scan's rule for each depth.");
     $fdisplay(file, "#");
+    if (for_depth)
+      $fdisplay(file, "# depth D                            the header queue that the file is written for");
     $fdisplay(file, "# window ox oy width height");
     $fdisplay(file, "# segment x0 y0 x1 y1                 in u");
-    $fdisplay(file, "# pass name headers H peak P step S   ends the pass; the model must give these figures");
+    if (for_depth)
+      $fdisplay(file, "# pass name headers H peak P step S stalls C   ends the pass; the model must give these");
+    else
+      $fdisplay(file, "# pass name headers H peak P step S   ends the pass; the model must give these figures");
     foreach (pass_name[p]) begin
       pass_model model;
       tile_map map;
@@ -106,18 +110,30 @@ module aare_header_cases;
         errors++;
       end
     end
+    if (for_depth) begin
+      $fdisplay(file, "");
+      $fdisplay(file, "depth %0d", depth);
+    end
     foreach (pass_name[p]) begin
       pass_model model;
       tile_map map;
       scan_load_t load;
+      scan_load_t bounded;
       int lane_most;
+      int step_cycle[$];
       pass_figures(pass_segments[p], model, map, load, lane_most);
+      bounded = scan_load(map.step_headers, depth, step_cycle);
       $fdisplay(file, "");
       $fdisplay(file, "window 0 0 64 64");
       foreach (pass_segments[p][n])
         $fdisplay(file, "segment %0d %0d %0d %0d", pass_segments[p][n].x0, pass_segments[p][n].y0,
                   pass_segments[p][n].x1, pass_segments[p][n].y1);
-      $fdisplay(file, "pass %s headers %0d peak %0d step %0d", pass_name[p], load.headers, load.peak, load.peak_step);
+      if (for_depth)
+        $fdisplay(file, "pass %s headers %0d peak %0d step %0d stalls %0d", pass_name[p], load.headers, load.peak,
+                  load.peak_step, bounded.stalls);
+      else
+        $fdisplay(file, "pass %s headers %0d peak %0d step %0d", pass_name[p], load.headers, load.peak,
+                  load.peak_step);
     end
     $fclose(file);
     pass_name.delete();
@@ -263,7 +279,7 @@ module aare_header_cases;
       "sends one a cycle, so with hdr_ready high the scan never stalls while every run of n >= 2",
       $sformatf("steps followed by another step issues at most n + depth - 6 = n + %0d headers. A run one", depth - 6),
       "header over stalls the steps after it by one cycle. Each header is a tile with one record",
-      "well inside it. Make the file again with +depth for another queue."});
+      "well inside it. For another queue, write the file with make header-cases DEPTH=N."}, 1);
   endtask
 
   initial begin

@@ -9,6 +9,9 @@ package aare_ref_pkg;
   localparam int HEADER_QUEUE = 16;
   localparam int SCAN_HEADROOM = 4;
 
+  // SCAN_CYCLES of a scan with hdr_ready high is its steps, its stall cycles and this fill
+  localparam int SCAN_FILL = 14;
+
   typedef struct {
     int ox;
     int oy;
@@ -509,6 +512,21 @@ package aare_ref_pkg;
       cycle++;
     end
     return load;
+  endfunction
+
+  // Cycle in which the queue sends each header of a scan, in scan order, with the cycles of its steps
+  // from scan_load. The second stage pushes a step's headers in the cycle after the step, and the queue
+  // sends the oldest one a cycle from the cycle after the push.
+  function automatic void header_send_cycles(ref int step_headers[$], ref int step_cycle[$], ref int send_cycle[$]);
+    int free = 0;
+    send_cycle.delete();
+    foreach (step_headers[s])
+      for (int n = 0; n < step_headers[s]; n++) begin
+        int arrival = step_cycle[s] + 2;
+        int sent = (arrival > free) ? arrival : free;
+        send_cycle.push_back(sent);
+        free = sent + 1;
+      end
   endfunction
 
   function automatic string scan_load_text(ref int step_headers[$]);
