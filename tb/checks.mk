@@ -117,3 +117,50 @@ header-backlog: $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv tb/aare_bin_l
 	echo "latency:"; grep -e '^scan of' -e '^ERROR' -e '^BENCH' $$log; \
 	$(call bench_passed,$$log) || failed=1; \
 	if [ $$failed = 0 ]; then echo "header-backlog PASS"; else echo "header-backlog FAIL"; fi; exit $$failed
+
+# Header queue ECO: the bench's patch, written from tb/ and tests/ with the model's queue at ECO_QUEUE
+# entries and the cases written again for it
+ECO_QUEUE := 32
+ECO_PATCH_WORK := $(VERIF_BUILD)/header_queue_patch
+.PHONY: header-queue-patch header-queue-copy header-queue-bench
+header-queue-patch: tb/aare_ref_pkg.sv tb/aare_header_cases.sv $(HEADER_CASES)
+	rm -rf $(ECO_PATCH_WORK) && mkdir -p $(ECO_PATCH_WORK)/a $(ECO_PATCH_WORK)/b $(ECO_PATCH_WORK)/cases
+	cp -r tb tests $(ECO_PATCH_WORK)/a/
+	cp -r tb tests $(ECO_PATCH_WORK)/b/
+	sed -i 's/^\(  localparam int HEADER_QUEUE = \)[0-9]*;/\1$(ECO_QUEUE);/' $(ECO_PATCH_WORK)/b/tb/aare_ref_pkg.sv
+	grep -q '^  localparam int HEADER_QUEUE = $(ECO_QUEUE);' $(ECO_PATCH_WORK)/b/tb/aare_ref_pkg.sv
+	printf '%s\n' $(ECO_PATCH_WORK)/b/tb/aare_ref_pkg.sv $(ECO_PATCH_WORK)/b/tb/aare_header_cases.sv \
+		> $(ECO_PATCH_WORK)/cases/files.f
+	$(call simulate,$(ECO_PATCH_WORK)/cases/files.f,aare_header_cases,$(ECO_PATCH_WORK)/cases/sim.log,+cases=$(ECO_PATCH_WORK)/b/tests/cases)
+	grep -q '^header cases written for a queue of $(ECO_QUEUE) entries' $(ECO_PATCH_WORK)/cases/sim.log
+	cd $(ECO_PATCH_WORK) && { diff -ru a/tb b/tb; test $$? -le 1; } > tb.diff && { diff -ru a/tests b/tests; test $$? -le 1; } > tests.diff
+	{ echo "Bench of the header queue ECO: the model's queue of $(ECO_QUEUE) entries and the cases written for it."; \
+	  echo "Written by make header-queue-patch from tb/ and tests/. Apply it with patch -p1 in a copy of both."; \
+	  sed 's/^\(---\|+++\) \([^\t]*\)\t.*$$/\1 \2/' $(ECO_PATCH_WORK)/tb.diff $(ECO_PATCH_WORK)/tests.diff; } \
+		> eco/header_queue/tb.patch
+	grep -c '^diff ' eco/header_queue/tb.patch
+
+# Copies of rtl/, tb/ and tests/ under the build folder with the ECO's patches (ECO_PATCHES=tb for the new
+# bench on the frozen RTL), and every run of the design's bench list and +test=headers on them
+ECO_PATCHES ?= rtl tb
+ECO_COPY := $(VERIF_BUILD)/header_queue
+header-queue-copy:
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	cp -r rtl tb tests $(ECO_COPY)/
+	for part in $(ECO_PATCHES); do (cd $(ECO_COPY) && patch -p1 -s < $(CURDIR)/eco/header_queue/$$part.patch) || exit 1; done
+
+header-queue-bench: header-queue-copy
+	printf '%s\n' $(KIT_CELLS) $(addprefix $(ECO_COPY)/,$(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv) \
+		> $(ECO_COPY)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("designs/aare_bin.json"))["bench"]["plusargs"]))' \
+		> $(ECO_COPY)/runs.txt
+	echo '+test=headers' >> $(ECO_COPY)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+		log=$(ECO_COPY)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
+		timeout $(SIM_TIMEOUT) $(call simulate,$(ECO_COPY)/files.f,aare_bin_tb,$$log,$$run +cases=$(ECO_COPY)/tests/cases +period_ns=0.943,$(ECO_DEFINES)) \
+			|| failed=1; \
+		if $(call bench_passed,$$log); then echo "$$run: PASS"; else echo "$$run: FAIL"; failed=1; \
+			grep -m 3 '^ERROR' $$log; fi; \
+	done < $(ECO_COPY)/runs.txt; \
+	if [ $$failed = 0 ]; then echo "header-queue-bench PASS"; else echo "header-queue-bench FAIL"; fi; exit $$failed
