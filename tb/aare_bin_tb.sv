@@ -290,6 +290,8 @@ module aare_bin_tb;
   int              rule_passes = 0;
   int              rule_free_passes = 0;
   int              scan_cycles_expected = -1;
+  int              last_scan_cycles = -1;
+  bit              scan_cycles_each_pass = 0;
 
   observed_pass    chain[$];
   longint unsigned lw_pending_record [4][$];
@@ -1220,7 +1222,10 @@ module aare_bin_tb;
   endtask
 
   // PASS_END after the segments sent so far, then every one of them binned.
-  // The write stays pending through stops and continuations.
+  // The write stays pending through stops and continuations. In runs that set
+  // scan_cycles_each_pass, SCAN_CYCLES of the last pass is then held to the
+  // scan's rule where hdr_ready stayed high. Other runs leave the read out,
+  // because it moves their later stimulus and its random draws.
   task automatic end_pass(string what, int limit = 16000);
     int target;
     int waited = 0;
@@ -1234,6 +1239,8 @@ module aare_bin_tb;
     if (waited >= limit)
       fail($sformatf("%s: the pass never ended", what));
     cycles(4);
+    if (scan_cycles_each_pass && scan_cycles_expected >= 0)
+      check_scan_cycles(what, last_scan_cycles);
   endtask
 
   task automatic expect_no_pass_end(int quiet, string what);
@@ -2027,6 +2034,7 @@ module aare_bin_tb;
     pass_config_t narrow = make_config(2, 1, 40, 30, 'h0800, 0);
     int right;
     set_watchdog(60000);
+    scan_cycles_each_pass = 1;
     start_run();
 
     // Full window: column 63, and column 62 whose crossing lands in 63
@@ -2140,7 +2148,6 @@ module aare_bin_tb;
         int step_cycle[$];
         scan_load_t free = scan_load(map.step_headers, 0, step_cycle);
         scan_load_t load = scan_load(map.step_headers, HEADER_QUEUE, step_cycle);
-        int value;
         if (free.headers != a || free.peak != b || free.peak_step != e)
           fail($sformatf("%s: %s pass %s states %0d headers and a backlog peak of %0d at step %0d, the model gives %0d, %0d and %0d",
                          what, path, name, a, b, e, free.headers, free.peak, free.peak_step));
@@ -2150,9 +2157,9 @@ module aare_bin_tb;
         end_pass($sformatf("%s, %s", what, name));
         if (scan_cycles_expected < 0)
           fail($sformatf("%s, %s: hdr_ready fell during the pass, so the scan's rule was not checked", what, name));
-        check_scan_cycles($sformatf("%s, %s", what, name), value);
-        $display("%s: pass %s, %0d steps, %0d headers, SCAN_CYCLES %0d, %0d stall cycles for a queue of %0d", what,
-                 name, load.steps, load.headers, value, load.stalls, HEADER_QUEUE);
+        else
+          $display("%s: pass %s, %0d steps, %0d headers, SCAN_CYCLES %0d, %0d stall cycles for a queue of %0d", what,
+                   name, load.steps, load.headers, last_scan_cycles, load.stalls, HEADER_QUEUE);
         passes++;
         model = new(cfg);
       end else begin
@@ -2166,6 +2173,7 @@ module aare_bin_tb;
   endtask
 
   task automatic play_header_cases(string what);
+    scan_cycles_each_pass = 1;
     play_header_case({cases_folder, "/header_r29.txt"}, what);
     play_header_case({cases_folder, "/header_shapes.txt"}, what);
     play_header_case({cases_folder, "/header_glyphs.txt"}, what);
