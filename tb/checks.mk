@@ -33,7 +33,7 @@ python3 scripts/netlist.py cells $(1)/cells.v $(CELL_MODELS) $(NETLISTS) > $(1)/
 printf '%s\n' $(KIT_CELLS) $(1)/cells.v $(MACRO_MODELS) $(NETLISTS) $(2) > $(1)/files.f
 endef
 
-.PHONY: scan-sim xcheck latency-netlist corner_crossing
+.PHONY: scan-sim xcheck latency-netlist corner_crossing header-cases header-backlog
 
 # Every chain counted in the netlists, then shifted from an unknown start
 scan-sim: $(NETLISTS) scripts/netlist.py $(TB_DIR)/aare_bin_scan_tb.sv
@@ -84,3 +84,86 @@ corner_crossing: $(DESIGN_RTL) $(TB_DIR)/aare_ref_pkg.sv $(TB_DIR)/aare_bin_tb.s
 	grep -e '^ERROR' -e '^BENCH' -e 'corner pass' $(VERIF_BUILD)/corner/sim.log | head -20; \
 	$(call bench_passed,$(VERIF_BUILD)/corner/sim.log) || failed=1; \
 	if [ $$failed = 0 ]; then echo "corner_crossing PASS"; else echo "corner_crossing FAIL"; fi; exit $$failed
+
+# Header load cases, written by the reference model for the depth of its header queue or for DEPTH
+HEADER_CASES := $(addprefix tests/cases/header_,r29.txt shapes.txt glyphs.txt bound.txt)
+header-cases: tb/aare_ref_pkg.sv tb/aare_header_cases.sv
+	mkdir -p $(VERIF_BUILD)/header_cases
+	printf '%s\n' tb/aare_ref_pkg.sv tb/aare_header_cases.sv > $(VERIF_BUILD)/header_cases/files.f
+	@failed=0; \
+	$(call simulate,$(VERIF_BUILD)/header_cases/files.f,aare_header_cases,$(VERIF_BUILD)/header_cases/sim.log,+cases=tests/cases $(if $(DEPTH),+depth=$(DEPTH))) \
+		|| failed=1; \
+	grep -v -e 'warning' $(VERIF_BUILD)/header_cases/sim.log; \
+	grep -q '^header cases written' $(VERIF_BUILD)/header_cases/sim.log || failed=1; \
+	if [ $$failed = 0 ]; then echo "header-cases PASS"; else echo "header-cases FAIL"; fi; exit $$failed
+
+# Scan load of the workload, edge and header load passes and of the latency bench on the RTL, with the
+# top-level bench probing the compactor's ports for the scan steps
+HEADER_RUNS := workload edge headers
+header-backlog: $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv tb/aare_bin_latency_tb.sv $(HEADER_CASES)
+	mkdir -p $(VERIF_BUILD)/backlog
+	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv \
+		> $(VERIF_BUILD)/backlog/files.f
+	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_latency_tb.sv \
+		> $(VERIF_BUILD)/backlog/latency_files.f
+	@failed=0; \
+	for run in $(HEADER_RUNS); do \
+		log=$(VERIF_BUILD)/backlog/$$run.log; \
+		timeout $(SIM_TIMEOUT) $(call simulate,$(VERIF_BUILD)/backlog/files.f,aare_bin_tb,$$log,+test=$$run +period_ns=0.943,SCAN_PROBES) \
+			|| failed=1; \
+		echo "$$run:"; grep -e '^scan of' -e '^headers:' -e '^ERROR' -e '^BENCH' $$log; \
+		$(call bench_passed,$$log) || failed=1; \
+	done; \
+	log=$(VERIF_BUILD)/backlog/latency.log; \
+	timeout $(SIM_TIMEOUT) $(call simulate,$(VERIF_BUILD)/backlog/latency_files.f,aare_bin_latency_tb,$$log,+period_ns=0.943) \
+		|| failed=1; \
+	echo "latency:"; grep -e '^scan of' -e '^ERROR' -e '^BENCH' $$log; \
+	$(call bench_passed,$$log) || failed=1; \
+	if [ $$failed = 0 ]; then echo "header-backlog PASS"; else echo "header-backlog FAIL"; fi; exit $$failed
+
+# Header queue ECO: the bench's patch, written from tb/ and tests/ with the model's queue at ECO_QUEUE
+# entries and the cases written again for it
+ECO_QUEUE := 32
+ECO_PATCH_WORK := $(VERIF_BUILD)/header_queue_patch
+.PHONY: header-queue-patch header-queue-copy header-queue-bench
+header-queue-patch: tb/aare_ref_pkg.sv tb/aare_header_cases.sv $(HEADER_CASES)
+	rm -rf $(ECO_PATCH_WORK) && mkdir -p $(ECO_PATCH_WORK)/a $(ECO_PATCH_WORK)/b $(ECO_PATCH_WORK)/cases
+	cp -r tb tests $(ECO_PATCH_WORK)/a/
+	cp -r tb tests $(ECO_PATCH_WORK)/b/
+	sed -i 's/^\(  localparam int HEADER_QUEUE = \)[0-9]*;/\1$(ECO_QUEUE);/' $(ECO_PATCH_WORK)/b/tb/aare_ref_pkg.sv
+	grep -q '^  localparam int HEADER_QUEUE = $(ECO_QUEUE);' $(ECO_PATCH_WORK)/b/tb/aare_ref_pkg.sv
+	printf '%s\n' $(ECO_PATCH_WORK)/b/tb/aare_ref_pkg.sv $(ECO_PATCH_WORK)/b/tb/aare_header_cases.sv \
+		> $(ECO_PATCH_WORK)/cases/files.f
+	$(call simulate,$(ECO_PATCH_WORK)/cases/files.f,aare_header_cases,$(ECO_PATCH_WORK)/cases/sim.log,+cases=$(ECO_PATCH_WORK)/b/tests/cases)
+	grep -q '^header cases written for a queue of $(ECO_QUEUE) entries' $(ECO_PATCH_WORK)/cases/sim.log
+	cd $(ECO_PATCH_WORK) && { diff -ru a/tb b/tb; test $$? -le 1; } > tb.diff && { diff -ru a/tests b/tests; test $$? -le 1; } > tests.diff
+	{ echo "Bench of the header queue ECO: the model's queue of $(ECO_QUEUE) entries and the cases written for it."; \
+	  echo "Written by make header-queue-patch from tb/ and tests/. Apply it with patch -p1 in a copy of both."; \
+	  sed 's/^\(---\|+++\) \([^\t]*\)\t.*$$/\1 \2/' $(ECO_PATCH_WORK)/tb.diff $(ECO_PATCH_WORK)/tests.diff; } \
+		> eco/header_queue/tb.patch
+	grep -c '^diff ' eco/header_queue/tb.patch
+
+# Copies of rtl/, tb/ and tests/ under the build folder with the ECO's patches (ECO_PATCHES=tb for the new
+# bench on the frozen RTL), and every run of the design's bench list and +test=headers on them
+ECO_PATCHES ?= rtl tb
+ECO_COPY := $(VERIF_BUILD)/header_queue
+header-queue-copy:
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	cp -r rtl tb tests $(ECO_COPY)/
+	for part in $(ECO_PATCHES); do (cd $(ECO_COPY) && patch -p1 -s < $(CURDIR)/eco/header_queue/$$part.patch) || exit 1; done
+
+header-queue-bench: header-queue-copy
+	printf '%s\n' $(KIT_CELLS) $(addprefix $(ECO_COPY)/,$(MACRO_MODELS) $(DESIGN_RTL) tb/aare_ref_pkg.sv tb/aare_bin_tb.sv) \
+		> $(ECO_COPY)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("designs/aare_bin.json"))["bench"]["plusargs"]))' \
+		> $(ECO_COPY)/runs.txt
+	echo '+test=headers' >> $(ECO_COPY)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+		log=$(ECO_COPY)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
+		timeout $(SIM_TIMEOUT) $(call simulate,$(ECO_COPY)/files.f,aare_bin_tb,$$log,$$run +cases=$(ECO_COPY)/tests/cases +period_ns=0.943,$(ECO_DEFINES)) \
+			|| failed=1; \
+		if $(call bench_passed,$$log); then echo "$$run: PASS"; else echo "$$run: FAIL"; failed=1; \
+			grep -m 3 '^ERROR' $$log; fi; \
+	done < $(ECO_COPY)/runs.txt; \
+	if [ $$failed = 0 ]; then echo "header-queue-bench PASS"; else echo "header-queue-bench FAIL"; fi; exit $$failed
