@@ -19,6 +19,10 @@ export LAYOUT_SKEW_BOUND := -max_skew
 export LAYOUT_EXTRACT_PAST_FAULTS := -allow_connection_faults
 # Repairs that rebuild logic may otherwise take in a port's own buffer.
 export LAYOUT_KEEP_PORT_BUFFERS := -keep_port_buffers 1
+# A functional ECO: the hook by which a routed design takes on a new netlist,
+# and timing repair that leaves the other cells where they stand.
+export LAYOUT_ECO_NETLIST_HOOK := tools/eco_netlist.tcl
+export LAYOUT_REPAIR_KEEP_PLACES := -skip_cell_moves
 
 # One layout stage: $(call layout,level,script,input,output stem[,more environment])
 layout = mkdir -p $(dir $(4))logs && DESIGN=$(1) STAGE_IN=$(3) STAGE_OUT=$(4) SDC=constraints/$(1)_func.sdc $(5) \
