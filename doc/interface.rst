@@ -94,6 +94,12 @@ the data steady until the beat moves, and may not take valid back. The
 receiver may raise and drop ready at any time. ``seg_ready``,
 ``hdr_valid`` and ``lwK_valid`` come straight from registers.
 
+Headers of a pass leave in scan order, one a cycle at most. The scan
+issues up to four a step into a 32-entry header queue and waits while the
+queue and the step in flight hold more than 28, so while ``hdr_ready`` is
+high a pass's headers are delayed only where a run of n steps issues more
+than n + 26 (the specification, Headers, gives the rule and its timing).
+
 Records of one channel leave in the order in which lane K stored them.
 The order between channels, and between list-write channels and the
 header stream, is free, except that the pass-end header follows the last

@@ -397,10 +397,24 @@ fill of the whole window gives one span header per row. Runs with a zero
 backdrop give nothing.
 
 Headers leave in scan order, in lane order within a step, through a
-16-entry header queue that drains one header a cycle. The scan stalls
-only while that queue can't take four more headers. A pass with more than
-about 1,000 headers in 1,024 steps is therefore bound by the header rate,
-one a cycle.
+32-entry header queue that sends one header a cycle while ``hdr_ready`` is
+high. The scan takes a step in a cycle only if the queue's occupancy plus
+the headers of the step before, which are still in the scan's second
+stage, is at most 28, the depth less the four headers that one step can
+add. The end items close the scan without that test.
+
+With ``hdr_ready`` high through the scan and the lanes' tiles ready, a pass
+therefore scans in exactly W x ceil(H / 4) steps, one a cycle, plus the
+fill, if and only if every run of n >= 2 consecutive steps that another
+step follows issues at most n + 26 headers. A run that issues one header
+more delays every later step by exactly one cycle, and in general each
+cycle of a stall lowers the occupancy by one. For example, eight steps in
+a row with a header in each of the four rows (32 headers) pass without a
+stall, and a ninth such step waits one cycle. The 188-header pass of
+review finding R29 peaks at 23 and scans in 1,024 cycles. A pass whose
+headers outnumber its steps by more than 26 over some run is bound by the
+header rate, one header a cycle, whatever its total. The figures of the
+workload and of the dense test scenes are in run ``r17``.
 
 Scatter
 ~~~~~~~
