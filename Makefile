@@ -148,3 +148,6 @@ include tb/checks.mk
 
 # Continuous integration beyond the partitions
 include ci.mk
+
+# Functional ECO of release 1.2
+include eco/eco.mk
