@@ -210,20 +210,26 @@ handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) doc/integrati
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
-# Sign-off of every level, built from the sources, then the project's own checks. Each level's verdict
-# stands in build/signoff_LEVEL.log; the target fails unless every level says SIGNOFF PASS and every
-# check passes. The two partitions' runs go side by side on half the cores each, since each takes about
-# 12 GB, and the top's run follows, as it reads their reports. The checks run through make on a line of
-# their own, so that make -n only prints the sign-off commands.
-SIGNOFF_PARTITIONS := bin_lane bin_compactor
+# Sign-off of every level of the release, built from the sources, then the project's own checks. Release
+# 1.2 is the lane, the compactor after its header queue ECO and the top with that compactor (eco/eco.mk).
+# Each level's verdict stands in build/signoff_LEVEL.log; the target fails unless every level says
+# SIGNOFF PASS and every check passes. The two partitions' runs go side by side on half the cores each,
+# since each takes about 12 GB, and the top's run follows, as it reads their reports. The checks run
+# through make on a line of their own, so that make -n only prints the sign-off commands.
+SIGNOFF_PARTITIONS := bin_lane bin_compactor_eco
+SIGNOFF_TOP := aare_bin_eco
+SIGNOFF_BUILT := bin_lane-views bin_compactor_eco-views aare_bin_eco-views
 PARTITION_SIGNOFF_THREADS ?= 7
 # Own checks, as make targets: flat timing, the floorplan checks of every level, the scan proof behind
-# the functional mode's scan exceptions, and the netlist simulations of the scan chains, of unknown
-# outputs after reset and of the latency bounds, and the open corner case of the crossing rule. The
-# partitions' floorplan checks read the placed stage, since the utilization bar is a placement figure
-# and fill cells count as cells after routing.
-SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check scan-proof scan-sim xcheck \
-	latency-netlist corner_crossing
+# the functional mode's scan exceptions with its planted fault, the ECO's equivalence with the new RTL
+# and its difference from the old, and the netlist simulations of the scan chains, of unknown outputs
+# after reset and of the latency bounds, and the open corner case of the crossing rule. The lane's
+# floorplan check reads its placed stage, since the utilization bar is a placement figure and fill cells
+# count as cells after routing; the compactor's reads the ECO stage, which has no fill yet. The top's
+# checks run on release 1.2's folders (eco-top-TARGET).
+SIGNOFF_CHECKS := eco-base-check eco-top-aare_bin-flat eco-top-aare_bin-check bin_lane-check bin_compactor_eco-check \
+	bin_lane-scan-proof aare_bin-scan-proof eco-proof eco-proof-old-rtl scan-proof-negative \
+	eco-top-scan-sim eco-top-xcheck eco-top-latency-netlist eco-top-corner_crossing
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
@@ -235,10 +241,10 @@ signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(B
 	tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS' || echo "$(1)" >> $(SIGNOFF_MISSES)
 
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(level)-views) aare_bin-views
+signoff: $(SIGNOFF_BUILT)
 	rm -f $(SIGNOFF_MISSES)
 	$(foreach level,$(SIGNOFF_PARTITIONS),( $(call signoff_level,$(level),$(PARTITION_SIGNOFF_THREADS)) ) & ) wait
-	$(call signoff_level,aare_bin,$(THREADS))
+	$(call signoff_level,$(SIGNOFF_TOP),$(THREADS))
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_MISSES); \
 	done
@@ -248,7 +254,7 @@ signoff: $(foreach level,$(LEVELS),$(level)-views) aare_bin-views
 # Release bars, after a recorded run, at the levels that have nothing open (make signoff-release
 # RELEASE_LEVELS="bin_lane bin_compactor"); the release compares each level's figures with the record.
 RELEASE_LEVELS ?= $(SIGNOFF_LEVELS_ALL)
-SIGNOFF_LEVELS_ALL := $(SIGNOFF_PARTITIONS) aare_bin
+SIGNOFF_LEVELS_ALL := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOP)
 .PHONY: signoff-release
 signoff-release:
 	rm -f $(BUILD)/signoff_release_misses.txt
