@@ -34,6 +34,23 @@ proc is_buffer {inst} {
   regexp {^(BUF|HB[0-9]|INV)} [[$inst getMaster] getName]
 }
 
+# The scan path from a flop's output net to the next SI pin, as the load pins
+# along it, nearest first
+proc scan_path {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list $iterm] }
+    if {[is_buffer $inst]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL"} continue
+      set rest [scan_path $next]
+      if {[llength $rest]} { return [concat [list $iterm] $rest] }
+    }
+  }
+  return {}
+}
+
 # The cell behind a net's loads: SI pins, reached through buffers
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
@@ -215,7 +232,15 @@ foreach inst $new_flops {
   set ahead [$block findInst $best]
   set ahead_net [[$ahead findITerm QN] getNet]
   set own_net [[$inst findITerm QN] getNet]
-  set iterm [lindex [scan_load $ahead_net] 0]
+  # The path is cut behind the last cell that it shares with the function,
+  # since repair may have buffered the flop's output for both.
+  set path [scan_path $ahead_net]
+  set iterm [lindex $path 0]
+  foreach load $path {
+    set loads 0
+    foreach other [[$load getNet] getITerms] { if {![$other isOutputSignal]} { incr loads } }
+    if {$loads > 1} { set iterm $load }
+  }
   set si [$inst findITerm SI]
   $si disconnect
   $si connect $ahead_net
