@@ -201,10 +201,10 @@ the separate latency testbench.
        early: 21 of 1,200 sampled entering segments started one row early
        (first store write in cycle 13), none late.
      - ``+test=edge`` checking the records of both segments, and the
-       latency testbench with both and 121 more entering segments. Both
-       write in cycle 12. Of the 123, 12 start one row early, each within
-       6 u plus 1/128 of its depth and 1/2048 of its height below a lane-3
-       row.
+       latency testbench with both and 137 more entering segments, whose
+       first store write in every lane is held to the cycle that the
+       specification's rule for the first row gives. Both write in cycle
+       12, and 14 of the 139 start one row early in lane 3 (cycle 13).
    * - R14
      - The scan clears a counter word once both its halves are read. With
        an odd W, the last column W - 1 is even, and its partner column W is

@@ -285,10 +285,18 @@ in a cycle of its own for a row with no record in the window.
 The setup stage picks the walker's first row so that the first record
 comes out early: an estimate of the first lane row in which the segment
 has a tile inside the window, from the segment's entry point into the
-window. The walker starts there and walks down to the segment's last lane
-row, then visits the lane rows above its start. Those rows get their
-records and crossings like any other, so the estimate affects timing only,
-never the result.
+window (First row, below). The walker starts there and walks down to the
+segment's last lane row, then visits the lane rows above its start,
+nearest first. Those rows get their records and crossings like any other,
+so the estimate affects timing only, never the result.
+
+A visited row takes one cycle for each of its records, or one cycle when
+it has no record in the window. A row part wholly right of the window has
+neither records nor a crossing. When the walk down reaches such a row
+above the segment's last lane row and the segment does not move left, the
+rows below it are left out, and the walker spends one cycle without a row
+before it turns to the rows above its start. The walk up ends in the same
+way at such a row unless the segment moves right.
 
 An in-order command (configuration or end) leaves the segment queue only
 when setup and every walker are empty, so everything before it in the
@@ -297,6 +305,48 @@ queue is finished when it acts.
 A walker halts on its own store's full flag in the cycle that it writes
 the 256th record, so a store is never overwritten. A stop freezes the
 segment queue, setup and every walker where they stand.
+
+First row
+~~~~~~~~~
+
+The estimate works on the ordered segment, in lane k. Let jf and jl be
+the first and last lane rows of lane k in which the segment lies (Rows of
+a segment). A segment that moves right enters the window from the left
+when it starts left of it, and one that moves left enters from the right.
+Its entry distance is
+
+    e = 256 ox - x0 when it moves right, x0 - (256 (ox + W) - 1) when it
+    moves left
+
+and it enters from a side when 0 < e <= adx. Every other segment starts at
+lane row jf. For an entering one, with nx the leading-zero count of adx
+(Slopes),
+
+    f = ((e << nx) * recip(adx)) >> 13
+
+    F = f - (f >> 8)
+
+F is the entry's fraction of the width, e / adx, in units of 1/4096, less
+1/256 of itself so that the estimate errs toward an earlier row. With
+``b = 256 (oy + 4 jf + k + 1) - y0``, the depth of the bottom of lane row
+jf below the start, the walker skips
+
+    s = (F * dy - 4096 (b - 1021)) >>> 22
+
+lane rows, cut to 0 to jl - jf, and starts at lane row jf + s. That is the
+first lane row whose bottom lies less than 3 u above the estimated depth
+of the entry, F dy / 4096, or below it.
+
+A segment that enters within a few u below the bottom of one of the
+lane's rows can therefore start a row early, in a row where it still lies
+outside the window. For example, in a 64 x 64 window at origin (0, 0) the
+segment (-80, 1750) to (320, 3250) reaches x = 0 at y = 2050, 2 u below
+row 7. In lane 3, jf = 1 (row 7) and b = 298. With adx = 400, nx = 7 and
+recip(400) = 655, f = (10240 x 655) >> 13 = 818 and F = 815. Then
+F dy - 4096 (b - 1021) = 4,183,908, just under 2^22, so s = 0 and the
+walker starts at row 7, which has no record in the window. The same
+segment 4 u lower, (-80, 1754) to (320, 3254), has b = 294 and s = 1, so
+its walker starts at row 11, the row of its first record.
 
 Passes
 ------
@@ -480,6 +530,13 @@ at which the input register captures the segment.
      - 12
    * - bound
      - 13
+
+The table holds when the walker's start row has a record in the window.
+Every row without one that the walker visits first adds a cycle, and so
+does a walk down that ends early (Walkers), so the first example of First
+row writes its first record in cycle 13. Lane k's station comes 3 - k
+cycles before lane 3's, so the same steps put lane k's first record in
+cycle 9 + k.
 
 .. list-table:: Record read in lane 3 to its list-write beat at the south edge
    :header-rows: 1

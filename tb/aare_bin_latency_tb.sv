@@ -1,23 +1,5 @@
 `timescale 1ns/1ps
-// Latency bounds at the record store pins of lane 3, and the full-window scan
-
-// Record store enables of lane 3. A netlist keeps the macros under the
-// flattened wrapper names, so NETLIST switches to the macro pins.
-`ifdef NETLIST
-`ifndef LANE3_STORE0_CE
-`define LANE3_STORE0_CE dut.u_lane3.\g_walker[0].u_store.u_macro .ce_in
-`define LANE3_STORE0_WE dut.u_lane3.\g_walker[0].u_store.u_macro .we_in
-`define LANE3_STORE1_CE dut.u_lane3.\g_walker[1].u_store.u_macro .ce_in
-`define LANE3_STORE1_WE dut.u_lane3.\g_walker[1].u_store.u_macro .we_in
-`endif
-`else
-`ifndef LANE3_STORE0_CE
-`define LANE3_STORE0_CE dut.u_lane3.g_walker[0].u_store.ce
-`define LANE3_STORE0_WE dut.u_lane3.g_walker[0].u_store.we
-`define LANE3_STORE1_CE dut.u_lane3.g_walker[1].u_store.ce
-`define LANE3_STORE1_WE dut.u_lane3.g_walker[1].u_store.we
-`endif
-`endif
+// First records at the record store pins of every lane, the list-write bound and the full-window scan
 
 // The compactor is hardened with its own ports, which keep their names in
 // the netlists.
@@ -107,12 +89,36 @@ module aare_bin_latency_tb;
     end
   end
 
+  // Record store enables of every lane, walker 1 in bit 1
+  logic [1:0] store_ce [4];
+  logic [1:0] store_we [4];
+
+`ifdef NETLIST
+  // A netlist keeps the macros under the flattened wrapper names
+  assign store_ce[0] = {dut.u_lane0.\g_walker[1].u_store.u_macro .ce_in, dut.u_lane0.\g_walker[0].u_store.u_macro .ce_in};
+  assign store_we[0] = {dut.u_lane0.\g_walker[1].u_store.u_macro .we_in, dut.u_lane0.\g_walker[0].u_store.u_macro .we_in};
+  assign store_ce[1] = {dut.u_lane1.\g_walker[1].u_store.u_macro .ce_in, dut.u_lane1.\g_walker[0].u_store.u_macro .ce_in};
+  assign store_we[1] = {dut.u_lane1.\g_walker[1].u_store.u_macro .we_in, dut.u_lane1.\g_walker[0].u_store.u_macro .we_in};
+  assign store_ce[2] = {dut.u_lane2.\g_walker[1].u_store.u_macro .ce_in, dut.u_lane2.\g_walker[0].u_store.u_macro .ce_in};
+  assign store_we[2] = {dut.u_lane2.\g_walker[1].u_store.u_macro .we_in, dut.u_lane2.\g_walker[0].u_store.u_macro .we_in};
+  assign store_ce[3] = {dut.u_lane3.\g_walker[1].u_store.u_macro .ce_in, dut.u_lane3.\g_walker[0].u_store.u_macro .ce_in};
+  assign store_we[3] = {dut.u_lane3.\g_walker[1].u_store.u_macro .we_in, dut.u_lane3.\g_walker[0].u_store.u_macro .we_in};
+`else
+  assign store_ce[0] = {dut.u_lane0.g_walker[1].u_store.ce, dut.u_lane0.g_walker[0].u_store.ce};
+  assign store_we[0] = {dut.u_lane0.g_walker[1].u_store.we, dut.u_lane0.g_walker[0].u_store.we};
+  assign store_ce[1] = {dut.u_lane1.g_walker[1].u_store.ce, dut.u_lane1.g_walker[0].u_store.ce};
+  assign store_we[1] = {dut.u_lane1.g_walker[1].u_store.we, dut.u_lane1.g_walker[0].u_store.we};
+  assign store_ce[2] = {dut.u_lane2.g_walker[1].u_store.ce, dut.u_lane2.g_walker[0].u_store.ce};
+  assign store_we[2] = {dut.u_lane2.g_walker[1].u_store.we, dut.u_lane2.g_walker[0].u_store.we};
+  assign store_ce[3] = {dut.u_lane3.g_walker[1].u_store.ce, dut.u_lane3.g_walker[0].u_store.ce};
+  assign store_we[3] = {dut.u_lane3.g_walker[1].u_store.we, dut.u_lane3.g_walker[0].u_store.we};
+`endif
+
   // Events at the rising edges, as the registers see them
-  logic   store_write;
   logic   store_read;
   longint cycle = 0;
   longint accept_edge = -1;
-  longint write_edge = -1;
+  longint write_edge [4] = '{-1, -1, -1, -1};
   longint read_edge = -1;
   longint beat_edge = -1;
   int     accepted = 0;
@@ -126,18 +132,18 @@ module aare_bin_latency_tb;
   longint scan_last_step = -1;
   int     scan_steps = 0;
 
-  assign store_write = (`LANE3_STORE0_CE & `LANE3_STORE0_WE) | (`LANE3_STORE1_CE & `LANE3_STORE1_WE);
-  assign store_read = (`LANE3_STORE0_CE & !`LANE3_STORE0_WE) | (`LANE3_STORE1_CE & !`LANE3_STORE1_WE);
+  assign store_read = |(store_ce[3] & ~store_we[3]);
 
   always @(posedge clk) begin
     cycle++;
     if (seg_valid && seg_ready === 1'b1) begin
       accept_edge = cycle;
-      write_edge = -1;
+      write_edge = '{-1, -1, -1, -1};
       accepted++;
     end
-    if (store_write === 1'b1 && write_edge < 0 && accept_edge >= 0)
-      write_edge = cycle;
+    for (int lane = 0; lane < 4; lane++)
+      if ((|(store_ce[lane] & store_we[lane])) === 1'b1 && write_edge[lane] < 0 && accept_edge >= 0)
+        write_edge[lane] = cycle;
     if (store_read === 1'b1 && read_edge < 0)
       read_edge = cycle;
     if (lw_valid[3] === 1'b1 && beat_edge < 0 && read_edge >= 0)
@@ -232,27 +238,54 @@ module aare_bin_latency_tb;
     end
   endtask
 
-  // Cycle of the first store write after acceptance, counted as in the
-  // first latency table: cycle 0 follows the accepting edge, and an enable
-  // seen at edge e was at the pins in cycle e - 1 - accept. The binner is
-  // left idle for the given cycles after that write.
-  task automatic first_record(segment_t s, int idle, output int latency);
-    int waited = 0;
+  // Cycle of the first store write in every lane after acceptance, counted
+  // as in the first latency table: cycle 0 follows the accepting edge, and an
+  // enable seen at edge e was at the pins in cycle e - 1 - accept. A lane
+  // that writes no record gives -1. The binner is left idle for the given
+  // cycles after acceptance, so that the next segment finds it idle too.
+  task automatic first_record(segment_t s, int idle, output int latency [4]);
     accept_edge = -1;
-    write_edge = -1;
     send(s);
-    while (write_edge < 0 && waited < 100) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (accept_edge < 0 || write_edge < 0) begin
-      $display("ERROR: %s: no record was written in lane 3", segment_text(s));
-      errors++;
-      latency = 999;
-    end else begin
-      latency = int'(write_edge - accept_edge - 1);
-    end
     cycles(idle);
+    foreach (latency[lane])
+      latency[lane] = (accept_edge < 0 || write_edge[lane] < 0) ? -1 : int'(write_edge[lane] - accept_edge - 1);
+  endtask
+
+  function automatic string cycle_text(int value);
+    return (value < 0) ? "no write" : $sformatf("cycle %0d", value);
+  endfunction
+
+  // Every lane held to the model's cycle, and lane 3 to the bound
+  int held = 0;
+  int lane3_late = 0;
+
+  task automatic check_first_record(segment_t s, pass_config_t cfg, int idle, output int lane3);
+    int latency [4];
+    int expected [4];
+    bit exact = 1;
+    first_record(s, idle, latency);
+    foreach (latency[lane]) begin
+      expected[lane] = first_write_cycle(s, cfg, lane);
+      if (latency[lane] != expected[lane]) begin
+        $display("ERROR: %s: first store write of lane %0d in %s, the model gives %s", segment_text(s), lane,
+                 cycle_text(latency[lane]), cycle_text(expected[lane]));
+        errors++;
+        exact = 0;
+      end
+    end
+    held += exact;
+    lane3 = latency[3];
+    if (lane3 > FIRST_RECORD_TABLE) begin
+      lane3_late++;
+      $display("%s: first store write of lane 3 in %s, the model's %s (lanes 0 to 2: %s, %s, %s)", segment_text(s),
+               cycle_text(lane3), cycle_text(expected[3]), cycle_text(latency[0]), cycle_text(latency[1]),
+               cycle_text(latency[2]));
+    end
+    if (lane3 > FIRST_RECORD_BOUND) begin
+      $display("ERROR: %s: first store write in cycle %0d, the bound is %0d", segment_text(s), lane3,
+               FIRST_RECORD_BOUND);
+      errors++;
+    end
   endtask
 
   // PASS_END, then the pass-end header. Every pass here has the full
@@ -276,19 +309,6 @@ module aare_bin_latency_tb;
     cycles(20);
   endtask
 
-  // Depth of a segment's entry below the bottom edge of the lane-3 row above
-  // it, from y at the window's left edge as the specification's slopes give
-  // it, and the depth within which the walker may start one row early
-  function automatic void entry_depth(segment_t s, pass_config_t cfg, output int below_edge, output int margin);
-    int adx = s.x1 - s.x0;
-    int dy = s.y1 - s.y0;
-    longint slope_y = longint'(dy) * longint'(recip(adx));
-    int y_entry = y_at(256 * cfg.ox, s.x0, s.y0, dy, slope_y, 25 - leading_zeros(adx));
-    int from_top = y_entry - 256 * cfg.oy;
-    below_edge = (from_top < 1024) ? 1024 : from_top % 1024;
-    margin = 6 + (y_entry - s.y0) / 128 + dy / 2048;
-  endfunction
-
   initial begin
     segment_t row_three;
     segment_t row_seven;
@@ -304,12 +324,10 @@ module aare_bin_latency_tb;
     int crossed_rows = 0;
     int row;
     int latency;
-    int below_edge;
-    int margin;
     int sweep_worst = 0;
-    int held_to_table = 0;
-    int near_edge = 0;
-    int late = 0;
+    int entering_segments;
+    int lane;
+    int step;
     int depths [10] = '{-200, 2, 6, 10, 12, 14, 16, 20, 60, 500};
     int shapes [3][2] = '{'{80, 300}, '{300, 300}, '{700, 200}};
     int edge_rows [4] = '{1, 4, 8, 13};
@@ -318,6 +336,21 @@ module aare_bin_latency_tb;
     int entry;
     int issue_span;
     int scan_cycles;
+
+    // Entries from the left and from the right in which one step of the
+    // estimate's fraction moves a lane's first store write, found by a search
+    // over the model's arithmetic. Each lane has one that a step down would
+    // start a row early, and one that starts a row early where a step up
+    // would not: x0, y0, x1, y1, lane, step
+    int decided [16][6] = '{
+      '{240, 8306, -467, 5740, 0, -1},        '{548, 3525, -685, 798, 0, 1},
+      '{1872, 11053, -241, 9562, 1, -1},      '{1052, 12508, -30, 10705, 1, 1},
+      '{774, 4665, -883, 2913, 2, -1},        '{-26, 4245, 59, 6288, 2, 1},
+      '{139, 4866, -39, 3885, 3, -1},         '{-457, 3593, 1733, 6024, 3, 1},
+      '{16420, 9279, 16072, 11132, 0, -1},    '{16218, 13530, 16616, 11175, 0, 1},
+      '{16307, 5735, 16411, 2801, 1, -1},     '{17306, 11686, 15061, 14414, 1, 1},
+      '{14623, 11099, 17011, 8207, 2, -1},    '{16610, 2149, 16075, 3735, 2, 1},
+      '{16317, 7640, 16438, 4915, 3, -1},     '{15697, 13960, 16432, 11076, 3, 1}};
 
     cfg = config_from_registers(0, 0, 'h3f3f, 0);
     row_three = make_segment(100, 3 * 256 + 10, 200, 3 * 256 + 200);
@@ -344,10 +377,10 @@ module aare_bin_latency_tb;
     cycles(20);
 
     // First segment of a pass, then one into the open pass
-    first_record(row_three, 120, fresh_pass);
+    check_first_record(row_three, cfg, 120, fresh_pass);
     $display("first segment of a pass, first tile in lane 3: store write enable in cycle %0d after acceptance",
              fresh_pass);
-    first_record(row_seven, 120, open_pass);
+    check_first_record(row_seven, cfg, 120, open_pass);
     $display("segment into an open pass, first tile in lane 3: store write enable in cycle %0d after acceptance",
              open_pass);
     if (fresh_pass != FIRST_RECORD_TABLE || open_pass != FIRST_RECORD_TABLE) begin
@@ -368,12 +401,10 @@ module aare_bin_latency_tb;
       $display("record read in lane 3: list-write beat on channel 3 in cycle %0d after the read enable", list_write);
     end
 
-    // Segments entering from the left, then 120 at depths around four lane-3
-    // row edges. The walker's first row is an estimate that may start one
-    // row early, and so one cycle late, where the entry lies just below a
-    // lane-3 row. We allow that within 6 u plus 1/128 of the entry's depth
-    // below the segment's start and 1/2048 of its height, about twice the
-    // rounding that the estimate needs. Every other one is held to cycle 12.
+    // Segments entering from the left, 120 of them at depths around four
+    // lane-3 row edges, where the first-row estimate may start a row early
+    held = 0;
+    lane3_late = 0;
     for (int n = 0; n <= 122; n++) begin
       if (n == 0) begin
         s = from_left;
@@ -387,38 +418,39 @@ module aare_bin_latency_tb;
         entry = 1024 * (edge_rows[((n - 1) / 10) % 4] + 1) + depths[(n - 1) % 10];
         s = make_segment(-width, entry - height, 4 * width, entry + 4 * height);
       end
-      entry_depth(s, cfg, below_edge, margin);
-      first_record(s, (n == 0) ? 120 : 40, latency);
+      check_first_record(s, cfg, (n == 0) ? 120 : 60, latency);
       if (n == 0) begin
         entering = latency;
         $display("segment entering from the left: store write enable in cycle %0d after acceptance", entering);
       end
       if (latency > sweep_worst)
         sweep_worst = latency;
-      if (latency > FIRST_RECORD_TABLE && latency != 999)
-        late++;
-      if (latency != 999 && below_edge >= margin) begin
-        held_to_table++;
-        if (latency != FIRST_RECORD_TABLE) begin
-          $display("ERROR: %s enters the window %0d u below a lane-3 row edge, first store write in cycle %0d, expected %0d",
-                   segment_text(s), below_edge, latency, FIRST_RECORD_TABLE);
-          errors++;
-        end
-      end else if (latency != 999) begin
-        near_edge++;
-        $display("%s enters the window %0d u below a lane-3 row edge, inside the margin of %0d u: first store write in cycle %0d",
-                 segment_text(s), below_edge, margin, latency);
-        if (latency > FIRST_RECORD_BOUND) begin
-          $display("ERROR: %s: first store write in cycle %0d, the bound is %0d", segment_text(s), latency,
-                   FIRST_RECORD_BOUND);
-          errors++;
-        end
-      end
       if (n % 40 == 0 || n == 122)
         end_pass(issue_span);
     end
-    $display("entering segments: %0d held to cycle %0d, %0d inside the margin held to the bound, %0d written after cycle %0d",
-             held_to_table, FIRST_RECORD_TABLE, near_edge, late, FIRST_RECORD_TABLE);
+
+    // Entries decided by one step of the estimate
+    foreach (decided[n]) begin
+      lane = decided[n][4];
+      step = decided[n][5];
+      s = make_segment(decided[n][0], decided[n][1], decided[n][2], decided[n][3]);
+      if (first_write_cycle(s, cfg, lane, step) == first_write_cycle(s, cfg, lane)) begin
+        $display("ERROR: %s: a step of %0d in the estimate's fraction leaves lane %0d's first store write in place",
+                 segment_text(s), step, lane);
+        errors++;
+      end
+      check_first_record(s, cfg, 60, latency);
+      if (latency > sweep_worst)
+        sweep_worst = latency;
+    end
+    end_pass(issue_span);
+    entering_segments = 123 + $size(decided);
+    $display("entering segments: %0d of %0d held to the model's cycle in every lane, %0d written in lane 3 after cycle %0d",
+             held, entering_segments, lane3_late, FIRST_RECORD_TABLE);
+    if (held != entering_segments) begin
+      $display("ERROR: %0d entering segments missed the model's cycle", entering_segments - held);
+      errors++;
+    end
 
     // Full-window fill: a background larger than the window, clockwise
     send(make_segment(-600, -600, 16984, -600));

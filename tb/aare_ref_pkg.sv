@@ -280,6 +280,128 @@ package aare_ref_pkg;
     end
   endfunction
 
+  // First record of a lane
+
+  // Segment ordered so that y runs downward
+  function automatic segment_t downward(segment_t s);
+    segment_t ordered = s;
+    if (s.y1 < s.y0) begin
+      ordered.x0 = s.x1;
+      ordered.y0 = s.y1;
+      ordered.x1 = s.x0;
+      ordered.y1 = s.y0;
+    end
+    return ordered;
+  endfunction
+
+  // Window rows of the segment in one lane, as lane rows first to last, or first > last for none
+  function automatic void lane_rows(segment_t s, pass_config_t cfg, int lane, output int first, output int last);
+    segment_t d = downward(s);
+    int row_from = floor_tile(d.y0) - cfg.oy;
+    int row_to = floor_tile(d.y1 - 1) - cfg.oy;
+    if (row_from < 0) row_from = 0;
+    if (row_to > cfg.height - 1) row_to = cfg.height - 1;
+    row_from += (lane - row_from + 1024) % 4;
+    row_to -= (row_to - lane + 1024) % 4;
+    first = row_from / 4;
+    last = (row_to < row_from) ? first - 1 : row_to / 4;
+  endfunction
+
+  // Lane row at which the walker starts, the estimate from the entry point. A step moves the estimate's
+  // fraction, so that a bench can tell the entries that a single step decides.
+  function automatic int start_row(segment_t s, pass_config_t cfg, int lane, int step = 0);
+    segment_t d = downward(s);
+    int dy = d.y1 - d.y0;
+    int dx = d.x1 - d.x0;
+    int adx = (dx < 0) ? -dx : dx;
+    int first;
+    int last;
+    int bottom;
+    int entry;
+    int normalized;
+    int fraction;
+    longint skip;
+    lane_rows(s, cfg, lane, first, last);
+    if (first > last)
+      return -1;
+    bottom = 256 * (cfg.oy + 4 * first + lane + 1) - d.y0;
+    entry = (dx > 0) ? 256 * cfg.ox - d.x0 : d.x0 - (256 * (cfg.ox + cfg.width) - 1);
+    if (dx == 0 || entry <= 0 || entry > adx)
+      return first;
+    normalized = (entry << leading_zeros(adx)) & 'hffff;
+    fraction = (normalized * recip(adx)) >> 13;
+    fraction = fraction - (fraction >> 8) + step;
+    skip = (longint'(fraction) * dy - 4096 * longint'(bottom - 1021)) >>> 22;
+    if (skip < 0)
+      skip = 0;
+    if (skip > last - first)
+      skip = last - first;
+    return first + int'(skip);
+  endfunction
+
+  // Whether the row part lies wholly right of the window
+  function automatic bit right_of_window(segment_t s, pass_config_t cfg, int row);
+    segment_t d = downward(s);
+    int dy = d.y1 - d.y0;
+    int adx = (d.x1 >= d.x0) ? d.x1 - d.x0 : d.x0 - d.x1;
+    int sx = (d.x1 >= d.x0) ? 1 : -1;
+    longint slope = longint'(adx) * longint'(recip(dy));
+    int sh = 25 - leading_zeros(dy);
+    int top = 256 * (cfg.oy + row);
+    int ya = (d.y0 > top) ? d.y0 : top;
+    int yb = (d.y1 < top + 256) ? d.y1 : top + 256;
+    int ca = floor_tile(x_at(ya, d.x0, d.y0, d.x1, d.y1, sx, adx, slope, sh)) - cfg.ox;
+    int cb = floor_tile(x_at(yb, d.x0, d.y0, d.x1, d.y1, sx, adx, slope, sh)) - cfg.ox;
+    return ((ca < cb) ? ca : cb) > cfg.width - 1;
+  endfunction
+
+  // Cycle of the lane's first record store write for a segment accepted by an idle binner, counted as in
+  // the first latency table, or -1 when the lane writes no record. The walker spends a cycle on every row
+  // without a record that it visits first, and one more when its downward walk ends early.
+  function automatic int first_write_cycle(segment_t s, pass_config_t cfg, int lane, int step = 0);
+    update_t updates[$];
+    bit records[64];
+    segment_t d = downward(s);
+    bit moves_left = d.x1 < d.x0;
+    bit moves_right = d.x1 > d.x0;
+    int first;
+    int last;
+    int start;
+    int cycle = 9 + lane;
+    for (int row = 0; row < 64; row++)
+      records[row] = 0;
+    bin_segment(s, cfg, updates);
+    foreach (updates[n])
+      if (updates[n].tile >= 0)
+        records[updates[n].tile / 64] = 1;
+    lane_rows(s, cfg, lane, first, last);
+    start = start_row(s, cfg, lane, step);
+    if (start < 0)
+      return -1;
+
+    // Down from the start row, ending at a row right of the window that the segment does not leave
+    for (int j = start; j <= last; j++) begin
+      if (records[4 * j + lane])
+        return cycle;
+      cycle++;
+      if (j != last && !moves_left && right_of_window(s, cfg, 4 * j + lane)) begin
+        if (start > first)
+          cycle++;
+        break;
+      end
+    end
+
+    // Up through the rows above the start
+    for (int j = start - 1; j >= first; j--) begin
+      if (records[4 * j + lane])
+        return cycle;
+      cycle++;
+      if (!moves_right && right_of_window(s, cfg, 4 * j + lane))
+        break;
+    end
+    return -1;
+  endfunction
+
   // Headers
 
   function automatic longint unsigned tile_header(bit cont, int row, int col, int span, int count, int slot, int backdrop);
