@@ -1885,6 +1885,39 @@ module aare_bin_tb;
     end_pass("edge, entry timing");
   endtask
 
+  // Walker 1 walks a segment in the same cycles as walker 0. The walk leaves the window's right edge in
+  // every lane with rows above its start still due, which costs a cycle without a row. The short lane-3
+  // segment in front of it keeps lane 3's walker 0 busy, so lane 3 takes the walk on walker 1, and its two
+  // records use bank 3, which the walk's first records do not. Lane 3 ends last as the top sees it, so
+  // BIN_CYCLES must count as many cycles for the pair as for the walk alone.
+  task automatic walker_timing();
+    segment_t walk = make_segment(-2000, 0, 4000, 6000);
+    segment_t lead = make_segment(6 * 256 + 10, 3 * 256 + 100, 7 * 256 + 200, 3 * 256 + 150);
+    int earlier;
+    int alone;
+    int pair;
+    set_config(make_config(0, 0, 8, 64, 'h0e00, 0));
+    reg_read(BIN_CYCLES, earlier);
+    send(walk);
+    wait_sent();
+    cycles(150);
+    reg_read(BIN_CYCLES, alone);
+    alone -= earlier;
+    reg_read(BIN_CYCLES, earlier);
+    send(lead);
+    send(walk);
+    wait_sent();
+    cycles(150);
+    reg_read(BIN_CYCLES, pair);
+    pair -= earlier;
+    if (pair != alone)
+      fail($sformatf("edge: BIN_CYCLES counts %0d cycles for %s on lane 3's walker 1 behind %s, and %0d for it alone",
+                     pair, segment_text(walk), segment_text(lead), alone));
+    else
+      $display("edge: BIN_CYCLES counts %0d cycles for the walk on walker 0 and on walker 1", alone);
+    end_pass("edge, walker timing");
+  endtask
+
   // Edges in the last column of a full window and of a narrower one
   task automatic test_edge();
     pass_config_t narrow = make_config(2, 1, 40, 30, 'h0800, 0);
@@ -1948,6 +1981,7 @@ module aare_bin_tb;
     send(make_segment(10, 1024, 910, 1025), 100);
     end_pass("edge, right side walks");
     entry_timing();
+    walker_timing();
 
     // Crossings at tile corners and along column edges
     check_corner_passes("tests/cases/corner_crossings.txt");
