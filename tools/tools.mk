@@ -34,10 +34,14 @@ endef
 # Equivalence of a netlist with the RTL in the functional mode: scan_en is held
 # at 0 and the scan outputs are off both sides, the reference's by the
 # reference writer and the netlist's by whoever puts it in place as in/net.v.
+# With EQUIV_RESET (for example rst_n: 0) the proof starts from that reset,
+# held for EQUIV_RESET_CYCLES cycles, instead of from any state.
 # $(call equivalence_job,level,work folder,RTL files,libraries[,hints folder][,black boxes])
 # The prover refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
 EQUIV_BUDGET_S ?= 1800
+EQUIV_RESET ?=
+EQUIV_RESET_CYCLES ?= 8
 define equivalence_job
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
@@ -55,6 +59,7 @@ $(if $(5),cp -r $(5) $(2)/in/stages)
   echo "coarse_cells: true"; \
   echo "clock: ['clk']"; \
   echo "constants: {scan_en: 0}"; \
+  $(if $(EQUIV_RESET),echo "reset: {$(EQUIV_RESET)}"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
   $(if $(5),echo "hints: ['in/stages']";) \
   echo "threads: $(THREADS)"; \
   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
