@@ -453,12 +453,15 @@ the separate latency testbench.
        header queue, which sends one a cycle, so a burst of headers stalls
        the scan although the pass has far fewer than 1,024 headers.
      - minor
-     - Still open. The specification bounds the scan only for passes of
-       more than about 1,000 headers; it should state the bound for bursts
-       of headers within a row, or the header queue be deepened. Not
-       changed at this freeze.
-     - The latency bench prints the issue span of its passes; only the
-       full-window fill is held to 1,024 cycles.
+     - Closed in release 1.2 by a functional ECO on the routed compactor:
+       the header queue holds 32 entries, and the specification (Headers)
+       states the exact rule, under which a run of n steps may issue
+       n + 26 headers without a stall. The measured backlog of 49 passes
+       chose the depth (run ``r17``); the R29 pass peaks at 23.
+     - The edge run plays the R29 pass, dense scenes and the passes at the
+       bound and one header over it, and checks each header's cycle at the
+       ports against the model; the R29 pass scans in 1,024 steps plus the
+       fill of 14 (runs ``r17`` and ``r18``)
    * - R30
      - A read request whose ``reg_addr`` changes at the end of the register
        port's 520 ps budget reaches ``u_registers.reg_rdata`` through the
