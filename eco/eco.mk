@@ -104,7 +104,7 @@ bin_compactor_eco-check: $(COMPACTOR_ECO)/7_eco_function_placed.odb
 # The sign-off's [frozen] table: the cells that the ECO removed and the clock tree's new cells are its
 # only exceptions. The sign-off compares signoff/bin_compactor_eco.frozen.toml with the one built here;
 # make eco-frozen copies it there.
-$(COMPACTOR_ECO)/frozen.toml: $(BUILD)/bin_compactor/6_final.def $(COMPACTOR_ECO)/8_final.odb scripts/eco_frozen.py
+$(COMPACTOR_ECO)/frozen.toml: $(BUILD)/bin_compactor/bin_compactor.odb $(COMPACTOR_ECO)/8_final.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(BUILD)/bin_compactor/6_final.def $(COMPACTOR_ECO)/8_final.def \
 		build/bin_compactor/6_final.def $@
 eco-frozen: $(COMPACTOR_ECO)/frozen.toml
@@ -112,7 +112,7 @@ eco-frozen: $(COMPACTOR_ECO)/frozen.toml
 
 # Picture of the compactor with the ECO's cells drawn apart
 $(ECO_VIEWS)/bin_compactor_eco.png: $(ECO_VIEWS)/bin_compactor.gds $(COMPACTOR_ECO)/bin_compactor.def \
-		$(BUILD)/bin_compactor/6_final.def scripts/eco_picture.py
+		$(BUILD)/bin_compactor/bin_compactor.odb scripts/eco_picture.py
 	klayout -zz -rd gds=$(ECO_VIEWS)/bin_compactor.gds -rd eco_def=$(COMPACTOR_ECO)/bin_compactor.def \
 		-rd base_def=$(BUILD)/bin_compactor/6_final.def -rd png=$@ -rd width=880 -r scripts/eco_picture.py \
 		> $(COMPACTOR_ECO)/logs/picture.log 2>&1 || { tail -20 $(COMPACTOR_ECO)/logs/picture.log; exit 1; }
