@@ -118,9 +118,9 @@ figure cells_added_netlist [llength $added]
 
 # New clock gates
 # A new entry row's gate takes the clock leaf of the row four below it in the
-# same bank and drives its flops through a buffer of the same kind, so that its
-# flops see the arrival of their neighbours'.
-set new_gates 0
+# same bank, so that its flops see the arrival of their neighbours'. Its flops
+# get their leaf buffers once they are placed.
+set new_gates {}
 foreach inst $added {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   if {![regexp {^(.*g_row\\\[)([0-9]+)(\\\].*)$} [$inst getName] -> head row tail]} {
@@ -131,27 +131,9 @@ foreach inst $added {
   set leaf [[$twin findITerm CLK] getNet]
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $leaf
-  set twin_buffer {}
-  foreach iterm [[[$twin findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} { set twin_buffer [[$iterm getInst] getMaster] }
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  set xs {}
-  set ys {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set center [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
-                   [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-  set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
-  insert_buffer -net [$gated getName] -buffer_cell [$twin_buffer getName] -location $center \
-    -buffer_name ${name}_clock -net_name ${name}_clock_net
-  incr new_gates
+  lappend new_gates $inst
 }
-figure clock_gates_added $new_gates
+figure clock_gates_added [llength $new_gates]
 
 # The base's cells are locked for legalization, then take their own status
 # again (the macros are fixed).
@@ -251,6 +233,51 @@ foreach inst $new_flops {
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   figure chain_${chain}_after [llength [chain_order $chain]]
 }
+
+# Leaf buffers of the new clock gates
+# The old rows' flops sit close together behind one buffer; the new ones are
+# spread over tens of microns, so each gate drives a leaf buffer for every
+# group of at most eight of its flops, split in halves along the longer side
+# of their spread until the groups are small enough, as the tree builder's
+# leaves of about ten registers are.
+proc clock_groups {pins} {
+  if {[llength $pins] <= $::clock_leaf_size} { return [list $pins] }
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]]] [clock_groups [lrange $sorted $half end]]]
+}
+set clock_leaf_size 8
+set clock_leaf_buffer BUFx8_ASAP7_75t_R
+set clock_leaves 0
+foreach gate $new_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+  }
+  set name [string map {\\ "" . _ \[ _ \] _} [$gate getName]]
+  foreach group [clock_groups $sinks] {
+    set xs [lmap pin $group {lindex [[$pin getInst] getLocation] 0}]
+    set ys [lmap pin $group {lindex [[$pin getInst] getLocation] 1}]
+    set center [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+                     [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    insert_buffer -load_pins [get_pins [lmap pin $group {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]] \
+      -buffer_cell $clock_leaf_buffer -location $center \
+      -buffer_name ${name}_clock -net_name ${name}_clock_net
+    incr clock_leaves
+  }
+}
+figure clock_leaf_buffers $clock_leaves
+hold_base LOCKED
+detailed_placement
+hold_base restore
+check_placement
 
 # The placed and stitched ECO before repair, for the study of the hold margin's cost
 write_db $::env(STAGE_OUT)_placed.odb
