@@ -427,10 +427,11 @@ typical only. Both modes time every flight, setup at SS and hold at FF. The
 functional mode holds ``scan_en`` at 0 like the partitions' own constraints
 and cuts setup on the scan-only flights ("cut" below), and the shift mode
 holds ``scan_en`` at 1 and runs the clock at 10 ns. The figures are from the
-release run ``t16``, whose top was built on the partitions' views of the
-same run. Its layouts are equal to those of run ``t14g``.
+release run ``t19`` of release 1.2: the top's layout of release 1.1 (run
+``t16``), the lanes of that release and the compactor after the header
+queue ECO (run ``r18``). Only the flights to and from the compactor moved.
 
-.. csv-table:: Worst slack of each flight, run ``t16`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t19`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
    "``sb``, broadcast register to lane 0", 396.0, 72.5, 9453.0, 72.5
@@ -444,32 +445,32 @@ same run. Its layouts are equal to those of run ``t14g``.
    "``rb``, lane 3 to lane 2", 327.8, 116.5, 9384.8, 107.2
    "``rb``, lane 2 to lane 1", 333.4, 114.5, 9390.4, 114.5
    "``rb``, lane 1 to lane 0", 330.3, 94.8, 9387.3, 94.8
-   "``rb``, lane 0 to the compactor", 290.7, 99.1, 9347.7, 99.1
-   "``rbc``, compactor to lane 0", 407.4, 73.8, 9464.4, 73.8
+   "``rb``, lane 0 to the compactor", 293.8, 98.1, 9350.8, 98.1
+   "``rbc``, compactor to lane 0", 375.0, 76.1, 9432.0, 76.1
    "``rbc``, lane 0 to lane 1", 372.8, 120.4, 9429.8, 120.4
    "``rbc``, lane 1 to lane 2", 378.6, 96.7, 9435.6, 96.7
    "``rbc``, lane 2 to lane 3", 375.2, 105.4, 9432.2, 105.4
-   "``hdr``, compactor to port stage", 159.8, 34.4, 9216.8, 34.4
+   "``hdr``, compactor to port stage", 146.0, 40.7, 9203.0, 40.7
    "``hdr``, port stage to pins", 77.7, 19.0, 7604.7, 19.0
-   "``lw0``, compactor to port stage", 263.5, 36.6, 9320.5, 36.6
+   "``lw0``, compactor to port stage", 249.0, 41.4, 9306.0, 41.4
    "``lw0``, port stage to pins", 69.4, 25.5, 7596.4, 18.0
-   "``lw1``, compactor to port stage", 313.2, 48.1, 9370.2, 48.1
+   "``lw1``, compactor to port stage", 264.3, 52.9, 9321.3, 52.9
    "``lw1``, port stage to pins", 71.7, 25.8, 7598.7, 18.2
-   "``lw2``, compactor to port stage", 256.3, 54.2, 9313.3, 54.2
+   "``lw2``, compactor to port stage", 217.7, 55.4, 9274.7, 55.4
    "``lw2``, port stage to pins", 85.6, 28.4, 7612.6, 22.3
-   "``lw3``, compactor to port stage", 229.2, 56.6, 9286.2, 56.6
+   "``lw3``, compactor to port stage", 227.4, 57.6, 9284.4, 57.6
    "``lw3``, port stage to pins", 86.8, 26.1, 7613.8, 20.7
-   "pass controller and compactor (``ctl``, ``sts``)", 231.8, 42.5, 9288.8, 42.5
-   "reset taps", 220.4, 43.1, 9277.4, 43.1
-   "scan inputs of the partitions", cut, 23.0, 7428.1, 23.0
-   "scan outputs of the partitions", cut, 65.5, 7431.2, 65.5
+   "pass controller and compactor (``ctl``, ``sts``)", 239.9, 42.8, 9296.9, 42.8
+   "reset taps", 220.4, 40.5, 9277.4, 40.5
+   "scan inputs of the partitions", cut, 19.9, 7428.1, 19.9
+   "scan outputs of the partitions", cut, 76.4, 7431.2, 76.4
    "segment input", 30.8, 20.6, 7467.8, 20.6
    "register port", 102.8, 20.6, 7679.8, 20.6
    "scan chains of the top", cut, 25.0, 7708.6, 25.0
-   "``scan_en`` at the shift clock", , , 6161.1, 18.0
+   "``scan_en`` at the shift clock", , , 6132.2, 18.0
 
 Every flight meets in both modes. The buses between the partitions keep at
-least 290.7 ps of setup (``rb`` into the compactor) and 59.6 ps of hold. The
+least 293.8 ps of setup (``rb`` into the compactor) and 59.6 ps of hold. The
 least setup of the functional mode is the segment input's 30.8 ps, into the
 input queue, and the register port keeps 102.8 ps since its request pins are
 registered ahead of the read multiplexer (the review table, R30). The port
@@ -486,7 +487,7 @@ Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t16`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t19`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
@@ -500,10 +501,10 @@ own registers are the ones that the port budgets count from.
      - 245.3 (235.7 to 255.0)
      -
    * - ``u_compactor``
-     - 7,694
-     - 491.5 (480.1 to 532.5)
-     - 233.0 (226.6 to 251.6)
-     - +7.6 and -12.3
+     - 8,673
+     - 503.8 (477.9 to 623.7)
+     - 238.5 (225.3 to 297.1)
+     - +19.9 and -6.8
    * - ``u_lane0``
      - 4,621
      - 480.7 (471.0 to 518.2)
@@ -527,10 +528,15 @@ own registers are the ones that the port budgets count from.
 
 In the functional mode 198 registers of lane 3 get no clock, because the
 tied inputs from the north hold their clock gate off. The shift mode clocks
-all 4,621. Every partition stands within 16.7 ps of the top's registers at
+all 4,621. Every partition stands within 19.9 ps of the top's registers at
 SS and 13.1 ps at FF, inside the 20 ps that the budgets keep (the
-specification, Clocking). In run ``t12`` the top's registers stood 47.9 to
-64.3 ps after the partitions at SS.
+specification, Clocking), though the compactor now uses nearly all of it.
+Its mean moved from +7.6 ps (run ``t16``) to +19.9 ps with the 979 flops
+of the header queue ECO and their 128 leaf buffers, which stand up to
+tens of microns from their clock gates; the latest registers arrive at
+623.7 ps. In
+run ``t12`` the top's registers stood 47.9 to 64.3 ps after the partitions
+at SS.
 
 Estimates and open points
 -------------------------

@@ -299,10 +299,14 @@ netlists and shifted through by ``make scan-sim`` on the netlists of runs
      - lanes 0, 1, 2 and 3, second chain
      - 2,308
      - as shifted in
-   * - 8, 9
-     - the compactor
-     - 3,843 each
+   * - 8
+     - the compactor, first chain
+     - 4,333
      - inverted
+   * - 9
+     - the compactor, second chain
+     - 4,332
+     - as shifted in
    * - 10
      - the top, south channel
      - 792
