@@ -146,5 +146,8 @@ endif
 # Netlist simulations
 include tb/checks.mk
 
+# Equivalence proofs of mutants
+include tests/mutants.mk
+
 # Continuous integration beyond the partitions
 include ci.mk
