@@ -146,6 +146,9 @@ endif
 # Netlist simulations
 include tb/checks.mk
 
+# Equivalence proofs of mutants
+include tests/mutants.mk
+
 # Continuous integration beyond the partitions
 include ci.mk
 
