@@ -7,10 +7,14 @@ column beside the shader array, with its south edge against the flattener
 and the list memory. These notes give what the block expects from the chip
 around it and what chip integration gets. ``make handoff`` writes them into
 the hand-off folder as its ``README.rst``. The figures name the run that
-made them: ``t`` runs are the top's, ``r`` runs the partitions', and the
-partitions' views of run ``r16`` are the ones that the top of run ``t16``
-was built with. Run ``t16`` (``r16`` for the partitions) rebuilt every
-level from a clean checkout and ran the whole sign-off on it.
+made them: ``t`` runs are the top's, ``r`` runs the partitions'. This is
+release 1.2: the top's and the lanes' layouts of release 1.1 (runs ``t16``
+and ``r16``) and the compactor after its header queue ECO (run ``r18``),
+whose views the top's final stage, flat timing and sign-off read. Run
+``t19`` (``r19`` for the partitions) rebuilt every level and the ECO from a
+clean checkout and ran the whole sign-off on it. ``make eco-top-handoff``
+writes release 1.2's hand-off; ``make handoff`` still writes release
+1.1's.
 
 Hand-off
 --------
@@ -146,23 +150,23 @@ breakdown").
      - 0.79%
      - ``r16``
    * - compactor
-     - 70.88
+     - 71.15
      - 1%
      - 0.94%
      - 0.99%
-     - ``r16``
+     - ``r19``
    * - top, pads to the partitions' pins
      - 1.65 of its own cells
      - 2%
-     - 1.79% (12.5 mV)
-     - 1.52% (10.6 mV)
-     - ``t16``
+     - 1.80% (12.6 mV)
+     - 1.53% (10.7 mV)
+     - ``t19``
    * - block, the top and the worst partition
-     - 269.2
+     - 269.5
      - 3%
-     - 2.73%
-     - 2.51%
-     - ``t16``
+     - 2.74%
+     - 2.52%
+     - ``t19``
 
 Every level keeps its share on both rails. The block's row adds the top's
 worst drop to the worst partition's, as the shares do. The top's worst
@@ -181,8 +185,8 @@ of the clock at the block's own port registers, which flat timing puts
 (early), with the top's registers between 468.8 and 493.5 ps at SS (run
 ``t16``).
 
-Every partition's mean arrival lies within 16.7 ps of the top's registers
-at SS and within 13.1 ps at FF, inside the 20 ps of skew that the budgets
+Every partition's mean arrival lies within 19.9 ps of the top's registers
+at SS (the compactor after its ECO, run ``t19``) and within 13.1 ps at FF, inside the 20 ps of skew that the budgets
 keep. The bus plan, section Flight slacks, gives the arrivals of every
 level.
 
@@ -211,7 +215,7 @@ picks a register whose arrival at SS is about 16 ps later than the one that
 the flow and flat timing count from, so it reads the inputs about that much
 tighter (run ``t09``).
 
-.. list-table:: Port budgets and their slack in flat timing, run ``t16`` (ps)
+.. list-table:: Port budgets and their slack in flat timing, run ``t19`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -249,11 +253,11 @@ tighter (run ``t09``).
    * - ``scan_in`` to the partitions
      - 520
      - cut
-     - 23.0
+     - 19.9
    * - ``scan_out`` from the partitions
      - 520
      - cut
-     - 65.5
+     - 76.4
    * - ``scan_in`` and ``scan_out`` of the top's chains
      - 520
      - cut
@@ -266,7 +270,7 @@ ignored and ``scan_out`` has no functional meaning, so that mode times the
 scan ports for hold alone ("cut"). The scan proof (``make scan-proof``)
 shows that no scan input reaches a functional register while ``scan_en``
 is low. In the scan shift mode every port has 2,000 ps outside, and the
-ports keep at least 7,428.1 ps of setup and 18.0 ps of hold (run ``t16``).
+ports keep at least 7,428.1 ps of setup and 18.0 ps of hold (run ``t19``).
 The sign-off, which times the partitions by their timing views at SS, TT
 and FF, meets setup and hold at every corner in both modes (the sign-off
 excerpts give its figures). The figures of every flight are in the bus
@@ -282,7 +286,7 @@ are ``scan_in[k]`` and ``scan_out[k]`` there, on M4 and 0.096 um apart:
 ``scan_in[11]`` from 12.060 um and ``scan_out[0]`` to ``scan_out[11]`` from
 13.212 um (run ``t09``). The lengths below were counted in the final
 netlists and shifted through by ``make scan-sim`` on the netlists of runs
-``t16`` and ``r16``.
+``t19`` and ``r19``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -344,13 +348,19 @@ input high, so a cycle in which the list memory holds ``lwK_ready`` or
      - 10
 
 The netlist figures are from ``make latency-netlist`` on the netlists of
-runs ``t16`` and ``r16``. Inside the block the pass controller waits a
+runs ``t19`` and ``r19``. Inside the block the pass controller waits a
 drain count of 16 cycles before it trusts the lanes' flags, since a command
 takes 6 cycles to lane 3's queue and a flag 6 cycles back, and 4 cycles are
 kept in hand.
 
 Using the lists
 ---------------
+
+Headers leave at most one a cycle. With ``hdr_ready`` held high a pass's
+headers are late only where some run of n scan steps issues more than
+n + 26 of them, as a band of shapes whose edges cross all four rows over
+many consecutive columns can (the specification, Headers). The list
+memory should keep ``hdr_ready`` high to keep the scan at 1,024 steps.
 
 A pass's records lie in the list memory from its ``LIST_BASE``, grouped
 by tile. Each tile header gives a tile's first slot and record count, and

@@ -990,7 +990,7 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t16`` the block draws 269.2 mW, which is 385 mA a
+On the workload of run ``t19`` the block draws 269.5 mW, which is 385 mA a
 rail, 16 mA a pad and about 4.0 W per mm2 over its 0.0667 mm2.
 
 In the top's analysis the sign-off draws each partition's current at the

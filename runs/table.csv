@@ -46,3 +46,7 @@ r15,bin_compactor,sign-off,32.8,0.0,10.9,not read,0,4275.5,22603,not read,first 
 r16,bin_lane,sign-off,39.5,0.0,8.1,not read,0,4180.2,29786,not read,release run 1.1; SIGNOFF PASS
 r16,bin_compactor,sign-off,32.8,0.0,10.9,not read,0,4275.5,22603,not read,release run 1.1; SIGNOFF PASS
 t16,aare_bin,sign-off,39.6,0.0,5.9,not read,0,not read,7645,not read,release run 1.1; SIGNOFF PASS; flat timing meets every flight; drop 1.79% and 1.52%
+r18,bin_compactor,final (ECO),8.9,0.0,7.5,25 (incremental route),0,4880.3,26607,70.4,header queue ECO on the routed compactor of release 1.1; own extraction; 503 cells removed and 4507 added; no base cell moved or resized
+r19,bin_lane,sign-off,39.5,0.0,8.1,not read,0,4180.2,29786,not read,release run 1.2 (layout of release 1.1); SIGNOFF PASS
+r19,bin_compactor,sign-off,27.0,0.0,11.2,not read,0,4880.3,26607,not read,release run 1.2; compactor after the header queue ECO (bin_compactor_eco); SIGNOFF PASS; frozen table holds
+t19,aare_bin,sign-off,39.6,0.0,5.9,not read,0,not read,7645,not read,release run 1.2 (aare_bin_eco; layout of release 1.1 on the ECO's views); SIGNOFF PASS; flat timing meets every flight; drop 1.80% and 1.53%
