@@ -29,7 +29,7 @@ aare_bin-gds: $(TOP_BUILD)/views/aare_bin.gds
 ifndef ECO_TOP_CALL
 
 # Patched copy of the sources, rewritten only when the sources or the patches change
-$(BUILD)/eco/stamps/src: $(sort $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv tb/*.mk tests/cases/*)) $(ECO_PATCH_FILES) FORCE
+$(BUILD)/eco/stamps/src: $(sort $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv tb/*.mk) $(shell find tests/cases -type f)) $(ECO_PATCH_FILES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^))
 $(ECO_SUMS): $(BUILD)/eco/stamps/src
 	rm -rf $(ECO_SRC)
