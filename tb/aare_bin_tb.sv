@@ -2036,7 +2036,7 @@ module aare_bin_tb;
   // BIN_CYCLES must count as many cycles for the pair as for the walk alone.
   task automatic walker_timing();
     segment_t walk = make_segment(-2000, 0, 4000, 6000);
-    segment_t lead = make_segment(6 * 256 + 10, 3 * 256 + 100, 7 * 256 + 200, 3 * 256 + 150);
+    segment_t front = make_segment(6 * 256 + 10, 3 * 256 + 100, 7 * 256 + 200, 3 * 256 + 150);
     int earlier;
     int alone;
     int pair;
@@ -2048,7 +2048,7 @@ module aare_bin_tb;
     reg_read(BIN_CYCLES, alone);
     alone -= earlier;
     reg_read(BIN_CYCLES, earlier);
-    send(lead);
+    send(front);
     send(walk);
     wait_sent();
     cycles(150);
@@ -2056,7 +2056,7 @@ module aare_bin_tb;
     pair -= earlier;
     if (pair != alone)
       fail($sformatf("edge: BIN_CYCLES counts %0d cycles for %s on lane 3's walker 1 behind %s, and %0d for it alone",
-                     pair, segment_text(walk), segment_text(lead), alone));
+                     pair, segment_text(walk), segment_text(front), alone));
     else
       $display("edge: BIN_CYCLES counts %0d cycles for the walk on walker 0 and on walker 1", alone);
     end_pass("edge, walker timing");
