@@ -86,6 +86,17 @@ segments to the model's cycle in every lane on the final netlists. The
 chains counted by ``make scan-sim`` are 4,333 (inverting) and 4,332 (not
 inverting) in the compactor; the others are unchanged.
 
-The release bars (``make signoff-release``) ran after the record on the
-same build; their result is in the closing lines of README's status and in
-``runs/table.csv``.
+The release bars then ran at all three levels on the same build, with
+the record that the run wrote (``make signoff-release``, 5 threads a level,
+02:00 to 02:53), and passed; each compared its figures with the record
+(``record``: 19, 18 and 18 items):
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS bin_compactor_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS aare_bin_eco: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The mutant proof targets and a renamed variable of the bench (commits after
+f92af33) landed after the run and change no sign-off input but the bench's
+text.
