@@ -16,6 +16,72 @@ clean checkout and ran the whole sign-off on it. ``make eco-top-handoff``
 writes release 1.2's hand-off; ``make handoff`` still writes release
 1.1's.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes the compactor by its header queue ECO (32 entries, the
+specification, Headers) and nothing else in the design. These files of the
+hand-off differ from release 1.1's (first 16 hex digits of their SHA-256,
+from ``make handoff`` on a build of tag ``v1.1`` and ``make eco-top-handoff``
+in the release run ``t19``); every other file is unchanged, the lane's
+views and the top's LEF, netlist and parasitics among them. The pin table's
+content is unchanged in its pins, which the top's unchanged DEF places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.1
+     - Release 1.2
+   * - ``aare_bin.gds``
+     - 858bf98b37ea311b
+     - 4d72cd433ff877da
+   * - ``aare_bin_FF.lib``
+     - edf616d237b01892
+     - 4834e8770fef35b6
+   * - ``aare_bin_SS.lib``
+     - e04dfb205ccba23f
+     - 7f5c8fa4b63e36fa
+   * - ``aare_bin_TT.lib``
+     - f422b09e7305b9d3
+     - 8927acb68cfe6921
+   * - ``aare_bin_pins.csv``
+     - e2771d383098f961
+     - 8cba0e12ee3be99b
+   * - ``bin_compactor.v``
+     - 73f785e745ff0e91
+     - bfb191ef060325c1
+   * - ``bin_compactor_FF.lib``
+     - 9e32224a4dbf147b
+     - 1348dd8f37951212
+   * - ``bin_compactor_FF.spef``
+     - 405e9d72032e16ad
+     - d448e952cb13a2fc
+   * - ``bin_compactor_SS.lib``
+     - 9094bd3e76228b13
+     - 17dc64eb1b355f1f
+   * - ``bin_compactor_SS.spef``
+     - 71a113b7b26dac70
+     - 40592a078f0b9d8e
+   * - ``bin_compactor_TT.lib``
+     - 692015b87833d021
+     - 3cbf19af6a5f953e
+   * - ``bin_compactor_TT.spef``
+     - ecb3ddd23bd57af1
+     - b0b8a52a3f9bf7a1
+   * - ``bin_compactor_func.sdc``
+     - 4b78687819ac6b24
+     - aa12981a7d1897d3
+   * - ``bin_compactor_shift.sdc``
+     - 7a81dba36ead9b32
+     - b410b2a0c7b5a471
+   * - ``interface.rst``
+     - 324222578fac2ab8
+     - ad5f5f01abd84d15
+   * - ``spec.rst``
+     - fb9e70924a0705c5
+     - 25243ebd45315d57
+
 Hand-off
 --------
 
