@@ -124,7 +124,7 @@ ci-$(1): $(BUILD)/$(1)/2_3_resize.odb
 	signoff run signoff/$(1).toml -j $(THREADS) --early $(BUILD)/$(1)/2_3_resize.def --out $(BUILD)/signoff_early_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
-ci: ci-function ci-function-eco $(foreach level,$(LEVELS),ci-$(level)) ci-aare_bin
+ci: ci-function $(foreach level,$(LEVELS),ci-$(level)) ci-aare_bin
 
 # Floorplan check of any stage: make bin_lane-check STAGE=3_cts
 STAGE ?= 2_3_resize
@@ -152,5 +152,5 @@ include tests/mutants.mk
 # Continuous integration beyond the partitions
 include ci.mk
 
-# Functional ECO of release 1.2
+# Functional ECO stage, out of the default build
 include eco/eco.mk

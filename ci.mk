@@ -7,13 +7,9 @@ CI_OUT := $(BUILD)/ci
 CI_TOP_FILES := $(RTL_aare_bin) $(filter-out $(RTL_aare_bin) $(RTL_bin_lane),$(RTL_bin_compactor)) \
 	$(filter-out $(RTL_aare_bin),$(RTL_bin_lane))
 
-.PHONY: ci-function ci-function-eco ci-aare_bin
+.PHONY: ci-function ci-aare_bin
 ci-function:
 	signoff run signoff/aare_bin.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-
-# The same checks on release 1.2's RTL and bench, the header queue ECO's patches applied to a copy
-ci-function-eco: eco-src
-	signoff run signoff/aare_bin_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_eco
 
 $(CI_OUT)/aare_bin_synth/aare_bin.v: $(RTL_aare_bin) $(RTL_bin_lane) $(RTL_bin_compactor) constraints/aare_bin_func.sdc tools/synth.tcl
 	$(call synthesize_boxed,aare_bin,$(CI_OUT)/aare_bin_synth,$(CI_TOP_FILES),bin_lane bin_compactor)

@@ -1,12 +1,16 @@
-# Functional ECO of release 1.2 on the routed compactor of release 1.1: a header queue of 32 entries
+# Functional ECO stage on the routed compactor of this build, out of the default build
 #
-# The frozen design's RTL, bench and scripts stay as they are, so that make still rebuilds its databases.
-# The ECO's RTL and bench changes are patches, applied to a copy of rtl/, tb/ and tests/. The new RTL is
-# synthesized with the release's settings, and flow/eco_function.tcl applies the difference to the
-# routed compactor. The top keeps its layout and takes the new compactor's views for its final stage,
-# its merged GDS, flat timing and sign-off.
+# Release 1.2 was this stage: a header queue of 32 entries applied to the routed compactor of release 1.1
+# (run record r18). Release 1.3 folded that change into rtl/, tb/ and tests/ and rebuilds every level
+# from RTL; release 1.2 itself rebuilds from its commit (README, Releases). The stage stays for the next
+# ECO on a routed base: its RTL and bench changes are patches in ECO_PATCH_FILES, applied to a copy of
+# rtl/, tb/ and tests/. The new RTL is synthesized with the release's settings, and
+# flow/eco_function.tcl applies the difference to the routed compactor. The top keeps its layout and
+# takes the new compactor's views for its final stage, its merged GDS, flat timing and sign-off.
+# signoff/bin_compactor_eco.toml and signoff/aare_bin_eco.toml sign the result off; make eco-frozen
+# writes the [frozen] table of the ECO at hand, which that toml compares.
 
-ECO_PATCH_FILES := eco/header_queue/rtl.patch eco/header_queue/tb.patch
+ECO_PATCH_FILES ?= $(sort $(wildcard eco/patches/*.patch))
 ECO_SRC := $(BUILD)/eco/src
 ECO_SUMS := $(BUILD)/eco/src.sha256
 ECO_RTL_SUMS := $(BUILD)/eco/rtl.sha256
@@ -32,6 +36,7 @@ ifndef ECO_TOP_CALL
 $(BUILD)/eco/stamps/src: $(sort $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv tb/*.mk) $(shell find tests/cases -type f)) $(ECO_PATCH_FILES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^))
 $(ECO_SUMS): $(BUILD)/eco/stamps/src
+	@[ -n "$(ECO_PATCH_FILES)" ] || { echo "eco: no patch in eco/patches (ECO_PATCH_FILES)"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests $(ECO_SRC)/
@@ -117,7 +122,7 @@ $(ECO_VIEWS)/bin_compactor_eco.png: $(ECO_VIEWS)/bin_compactor.gds $(COMPACTOR_E
 		-rd base_def=$(BUILD)/bin_compactor/6_final.def -rd png=$@ -rd width=880 -r scripts/eco_picture.py \
 		> $(COMPACTOR_ECO)/logs/picture.log 2>&1 || { tail -20 $(COMPACTOR_ECO)/logs/picture.log; exit 1; }
 
-# The top: the layout of release 1.1, whose final stage runs again on the new compactor's views
+# The top: the layout of the base, whose final stage runs again on the new compactor's views
 $(TOP_ECO)/8_eco.odb: $(TOP_BUILD)/8_eco.odb
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_BUILD)/8_eco.odb $@
@@ -131,9 +136,9 @@ $(TOP_ECO)/9_final.odb: $(TOP_ECO)/stamps/9_final
 	$(call layout_log_check,$(TOP_ECO)/logs/9_final.log)
 aare_bin_eco-final: $(TOP_ECO)/9_final.odb
 
-# The top's other targets run in a call of make of their own, on the release 1.2 folders. The files
+# The top's other targets run in a call of make of their own, on the ECO's folders. The files
 # built above are taken as they stand there (-o), so that make does not walk back through the top's
-# stages of release 1.1.
+# stages of the base.
 ECO_TOP_MAKE = $(MAKE) --no-print-directory ECO_TOP_CALL=1 TOP_BUILD=$(TOP_ECO) COMPACTOR_VIEWS=$(ECO_VIEWS) \
 	VERIF_BUILD=$(BUILD)/verif_eco DESIGN_JSON=designs/aare_bin_eco.json TB_DIR=$(ECO_SRC)/tb \
 	$(foreach file,$(ECO_VIEW_FILES) $(TOP_ECO)/9_final.odb $(TOP_ECO)/8_eco.odb,-o $(file))
@@ -141,7 +146,7 @@ eco-top-%: $(ECO_VIEW_FILES) $(TOP_ECO)/9_final.odb
 	$(ECO_TOP_MAKE) $*
 aare_bin_eco-views: eco-top-aare_bin-gds
 
-# Pictures of release 1.2's layouts: the top and the compactor as the README shows them, and the compactor
+# Pictures of the ECO's layouts: the top and the compactor as the README shows them, and the compactor
 # with the ECO's cells drawn apart
 $(ECO_VIEWS)/bin_compactor.png: $(ECO_VIEWS)/bin_compactor.gds scripts/layout_picture.py
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=440 -r scripts/layout_picture.py > $(COMPACTOR_ECO)/logs/picture.log 2>&1 \
@@ -155,7 +160,7 @@ eco-pictures: eco-top-aare_bin-gds $(ECO_VIEWS)/bin_compactor.png $(ECO_VIEWS)/b
 	cp $(ECO_VIEWS)/bin_compactor_eco.png doc/images/bin_compactor_eco.png
 
 # Equivalence of the ECO's final netlist, with scan_en held at 0 and the scan outputs off, with the new
-# RTL. The same proof against the RTL of release 1.1 must find a difference.
+# RTL. The same proof against the base's RTL must find a difference.
 ECO_PROOF := $(COMPACTOR_ECO)/proof
 ECO_PROOF_OLD := $(COMPACTOR_ECO)/proof_release_1_1
 .PHONY: eco-proof eco-proof-old-rtl
@@ -178,10 +183,11 @@ eco-hold-cost: $(COMPACTOR_ECO)/7_eco_function_placed.odb scripts/hold_margin_co
 	$(call layout,bin_compactor,../scripts/hold_margin_cost,$(COMPACTOR_ECO)/7_eco_function_placed.odb,$(COMPACTOR_ECO)/hold_margin_cost,HOLD_COST_OUT=$(COMPACTOR_ECO)/hold_margin_cost.txt)
 	cat $(COMPACTOR_ECO)/hold_margin_cost.txt
 
-# The ECO's base is release 1.1: the compactor's routed DEF, the top's layout and the lane's hand-off
-# views, as a build of tag v1.1 in a fresh clone wrote them (run r18), must equal this build's.
+# The ECO's base: the compactor's routed DEF, the top's layout and the lane's hand-off views must equal
+# the checksums in ECO_BASE_SUMS, written from a build of the base's tag in a fresh clone.
+ECO_BASE_SUMS ?= eco/base.sha256
 .PHONY: eco-base-check
 eco-base-check: $(BUILD)/bin_compactor/bin_compactor.odb $(TOP_BUILD)/9_final.odb $(LANE_VIEWS)/bin_lane_TT.lib \
 		$(LANE_VIEWS)/bin_lane_func.sdc $(LANE_VIEWS)/bin_lane_shift.sdc
-	sha256sum -c eco/header_queue/release_1_1.sha256
+	sha256sum -c $(ECO_BASE_SUMS)
 	@echo "eco-base-check PASS"

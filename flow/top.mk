@@ -210,26 +210,23 @@ handoff: $(HANDOFF_TOP) $(HANDOFF_PARTITIONS) $(HANDOFF_DOCUMENTS) doc/integrati
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
-# Sign-off of every level of the release, built from the sources, then the project's own checks. Release
-# 1.2 is the lane, the compactor after its header queue ECO and the top with that compactor (eco/eco.mk).
-# Each level's verdict stands in build/signoff_LEVEL.log; the target fails unless every level says
-# SIGNOFF PASS and every check passes. The two partitions' runs go side by side on half the cores each,
-# since each takes about 12 GB, and the top's run follows, as it reads their reports. The checks run
-# through make on a line of their own, so that make -n only prints the sign-off commands.
-SIGNOFF_PARTITIONS := bin_lane bin_compactor_eco
-SIGNOFF_TOP := aare_bin_eco
-SIGNOFF_BUILT := bin_lane-views bin_compactor_eco-views aare_bin_eco-views
+# Sign-off of every level of the release, built from the sources, then the project's own checks. Each
+# level's verdict stands in build/signoff_LEVEL.log; the target fails unless every level says SIGNOFF PASS
+# and every check passes. The two partitions' runs go side by side on half the cores each, since each
+# takes about 12 GB, and the top's run follows, as it reads their reports. The checks run through make on
+# a line of their own, so that make -n only prints the sign-off commands.
+SIGNOFF_PARTITIONS := bin_lane bin_compactor
+SIGNOFF_TOP := aare_bin
+SIGNOFF_BUILT := bin_lane-views bin_compactor-views aare_bin-views
 PARTITION_SIGNOFF_THREADS ?= 7
 # Own checks, as make targets: flat timing, the floorplan checks of every level, the scan proof behind
-# the functional mode's scan exceptions with its planted fault, the ECO's equivalence with the new RTL
-# and its difference from the old, and the netlist simulations of the scan chains, of unknown outputs
-# after reset and of the latency bounds, and the open corner case of the crossing rule. The lane's
-# floorplan check reads its placed stage, since the utilization bar is a placement figure and fill cells
-# count as cells after routing; the compactor's reads the ECO stage, which has no fill yet. The top's
-# checks run on release 1.2's folders (eco-top-TARGET).
-SIGNOFF_CHECKS := eco-base-check eco-top-aare_bin-flat eco-top-aare_bin-check bin_lane-check bin_compactor_eco-check \
-	bin_lane-scan-proof aare_bin-scan-proof eco-proof eco-proof-old-rtl scan-proof-negative \
-	eco-top-scan-sim eco-top-xcheck eco-top-latency-netlist eco-top-corner_crossing
+# the functional mode's scan exceptions with its planted fault, and the netlist simulations of the scan
+# chains, of unknown outputs after reset and of the latency bounds, and the open corner case of the
+# crossing rule. A partition's floorplan check reads its placed stage, since the utilization bar is a
+# placement figure and fill cells count as cells after routing.
+SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check \
+	bin_lane-scan-proof bin_compactor-scan-proof aare_bin-scan-proof scan-proof-negative \
+	scan-sim xcheck latency-netlist corner_crossing
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt

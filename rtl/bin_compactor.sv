@@ -70,7 +70,7 @@ module bin_compactor
   logic [3:0]       slice_done;
   logic [3:0]       slice_idle;
 
-  logic [4:0]       header_count;
+  logic [5:0]       header_count;
   logic [3:0]       header_valid;
   logic [3:0][60:0] header_data;
   logic [15:0]      header_total;

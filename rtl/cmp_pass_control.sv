@@ -23,7 +23,7 @@ module cmp_pass_control
   input  logic [3:0]  slice_done,
   input  logic [3:0]  slice_idle,
   input  logic [3:0]  record_pop,
-  input  logic [4:0]  header_count,
+  input  logic [5:0]  header_count,
   input  logic [15:0] header_total,
 
   output logic        final_valid,
@@ -109,7 +109,7 @@ module cmp_pass_control
   // Pass-end header
   // It waits until every slice has taken its end item and every record has left on its channel, so that it
   // follows the last list-write beat of the pass.
-  assign final_valid = scatter_active && (slice_done == 4'hf) && (slice_idle == 4'hf) && (header_count == 5'd0);
+  assign final_valid = scatter_active && (slice_done == 4'hf) && (slice_idle == 4'hf) && (header_count == 6'd0);
   assign final_data = {HDR_PASS_END, cont, stopped, 12'd0, records, header_total, base};
 
 endmodule

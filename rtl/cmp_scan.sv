@@ -20,7 +20,7 @@ module cmp_scan
   input  logic [3:0][31:0] head_tile,
   output logic             pop,
 
-  input  logic [4:0]       header_count,
+  input  logic [5:0]       header_count,
   output logic [3:0]       header_valid,
   output logic [3:0][60:0] header_data,
   output logic [15:0]      header_total,
@@ -85,7 +85,7 @@ module cmp_scan
   end
 
   // The headers of the step in the second stage are not yet in the queue, so they count as taken.
-  assign room = ({1'b0, header_count} + {3'b0, write_headers}) <= 6'd12;
+  assign room = ({1'b0, header_count} + {4'b0, write_headers}) <= 7'd28;
   assign step = active && tiles_ready && room;
   assign finish = active && ends_ready;
   assign pop = step || finish;

@@ -1,4 +1,4 @@
-# Top level of release 1.2: the layout of release 1.1 with the compactor of the header queue ECO
+# Top level after a functional ECO of the compactor: the base's layout with the ECO's compactor
 include = "signoff/aare_bin.limits.toml"
 design = "designs/aare_bin_eco.json"
 patience = 4

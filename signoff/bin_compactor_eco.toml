@@ -1,5 +1,4 @@
-# Compactor partition after the functional ECO of release 1.2 (header queue of 32 entries), on the routed
-# compactor of release 1.1
+# Compactor partition after a functional ECO (eco/eco.mk) on the routed compactor of this build
 include = ["signoff/bin_compactor.limits.toml", "signoff/bin_compactor_eco.frozen.toml"]
 design = "designs/bin_compactor_eco.json"
 

@@ -6,7 +6,7 @@ package aare_ref_pkg;
   localparam int TILES       = 4096;
 
   // Header queue of the compactor and the rule of its scan
-  localparam int HEADER_QUEUE = 16;
+  localparam int HEADER_QUEUE = 32;
   localparam int SCAN_HEADROOM = 4;
 
   // SCAN_CYCLES of a scan with hdr_ready high is its steps, its stall cycles and this fill
