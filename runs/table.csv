@@ -50,3 +50,4 @@ r18,bin_compactor,final (ECO),8.9,0.0,7.5,25 (incremental route),0,4880.3,26607,
 r19,bin_lane,sign-off,39.5,0.0,8.1,not read,0,4180.2,29786,not read,release run 1.2 (layout of release 1.1); SIGNOFF PASS
 r19,bin_compactor,sign-off,27.0,0.0,11.2,not read,0,4880.3,26607,not read,release run 1.2; compactor after the header queue ECO (bin_compactor_eco); SIGNOFF PASS; frozen table holds
 t19,aare_bin,sign-off,39.6,0.0,5.9,not read,0,not read,7645,not read,release run 1.2 (aare_bin_eco; layout of release 1.1 on the ECO's views); SIGNOFF PASS; flat timing meets every flight; drop 1.80% and 1.53%
+r21,chip (four lanes; compactor after the ECO; top),measured on the layouts of t19/r19 (no build),not read,not read,not read,not read,not read,22703.5,153396,not read,release 1.2 measured; 20739 hold buffers (10455 on SI pins; 5282 on macro inputs); power 269.5 mW with 252.1 mW in the macros; clock skew at FF 49.7 / 110.7 / 61.7 ps (lane / compactor / top)
