@@ -48,6 +48,8 @@ FLOW_COMMON := flow/open.tcl flow/save.tcl flow/settings/columns.tcl
 STAGES := 1_1_floorplan:floorplan 1_2_macros:macros 1_3_pins:pins 1_4_scan:scan_swap \
 	1_5_grid:grid 2_1_place:place 2_2_stitch:scan_stitch 2_3_resize:resize 3_cts:cts \
 	4_1_groute:global_route 4_2_droute:detailed_route 5_eco:eco 6_final:final
+# Scripts that a stage sources beside its own
+STAGE_DEPS_cts := flow/scan_restitch.tcl
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_script = $(word 2,$(subst :, ,$(1)))
 
@@ -77,7 +79,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # $(call stage_rules,level,stage,previous stage)
 define stage_rules
 $(BUILD)/$(1)/stamps/$(call stage_name,$(2)): $(if $(3),$(BUILD)/$(1)/$(call stage_name,$(3)).odb,$(BUILD)/$(1)/synth/$(1).v) \
-		flow/$(call stage_script,$(2)).tcl $(wildcard flow/$(call stage_script,$(2))_$(1).tcl) flow/settings/$(1).tcl $(FLOW_COMMON) constraints/$(1)_func.sdc FORCE
+		flow/$(call stage_script,$(2)).tcl $(wildcard flow/$(call stage_script,$(2))_$(1).tcl) $(STAGE_DEPS_$(call stage_script,$(2))) \
+		flow/settings/$(1).tcl $(FLOW_COMMON) constraints/$(1)_func.sdc FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 $(BUILD)/$(1)/$(call stage_name,$(2)).odb: $(BUILD)/$(1)/stamps/$(call stage_name,$(2))
 	$$(call layout,$(1),$(call stage_script,$(2)),$(if $(3),$(BUILD)/$(1)/$(call stage_name,$(3)).odb,$(BUILD)/$(1)/synth/$(1).v),$(BUILD)/$(1)/$(call stage_name,$(2)))
@@ -101,6 +104,7 @@ $(BUILD)/$(1)/views/$(1)_TT.lib: $(BUILD)/$(1)/stamps/views
 
 # The session of the last corner writes the other corners' views before it
 $(BUILD)/$(1)/views/$(1)_SS.lib $(BUILD)/$(1)/views/$(1)_FF.lib $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
+		$(BUILD)/$(1)/views/$(1)_SS.clock \
 		$(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).spef): $(BUILD)/$(1)/views/$(1)_TT.lib ;
 
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/$(1).odb flow/merge_gds.py FORCE

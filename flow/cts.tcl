@@ -1,20 +1,36 @@
 # Clock tree and timing repair at both corners
 source [file join [file dirname [info script]] open.tcl]
 
-# The macros' clock pins come off their net while the tree is built, so that
-# they don't get a tree of their own clocked far from the registers. Each
-# macro then gets a buffer of its own, a sibling of the nearest leaf buffer of
-# the register tree below its clock net, and the strongest one, since a bank's
-# two clock pins load it with 50 fF.
+# The macros' clocks come off the tree while it is built, so that they don't
+# get a tree of their own clocked far from the registers. A macro pin behind a
+# clock gate of its own (the RTL gates each macro port's clock with its enable)
+# takes that gate's clock input off the net; a pin on the clock net itself
+# comes off directly. Both are hung on the tree once it stands (below).
 set macro_clocks [dict create]
+set macro_gates {}
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-    dict lappend macro_clocks [$inst getName] [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set gate_clock [$driver findITerm CLK]
+      lappend macro_gates [list $driver [$gate_clock getNet] [[$iterm getMTerm] getName]]
+      $gate_clock disconnect
+    } else {
+      dict lappend macro_clocks [$inst getName] [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
   }
 }
+puts "[llength $macro_gates] macro clock gates and [dict size $macro_clocks] macros off the tree"
 
 # The tree builder spends skew on timing unless it is bounded.
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
@@ -80,13 +96,67 @@ dict for {name pins} $macro_clocks {
   [$buffer findITerm Y] connect $macro_net
   foreach pair $pins { [lindex $pair 0] connect $macro_net }
 }
+
+# A macro's clock gate hangs on the tree above the leaf buffer nearest to it:
+# on the net macro_clock_depth (by the macro's clock pin) tree buffers below
+# the clock port, or with a depth of -1 beside that leaf buffer (-2 one buffer
+# above it, and so on). A shallow net clocks the macro ahead
+# of the registers around it, where its inputs have the setup slack to spare,
+# and their hold then needs no delay cells (run record r21).
+proc net_parent {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+  return [[$driver findITerm A] getNet]
+}
+foreach pair $macro_gates {
+  lassign $pair gate net macro_pin
+  set depth [dict get $macro_clock_depth $macro_pin]
+  lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+  if {!$found} { lassign [$gate getLocation] gate_x gate_y }
+  set best ""
+  foreach leaf [leaf_nets $net] {
+    lassign [driver_place $leaf] found x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set target $net
+  if {$best ne ""} {
+    set ancestors {}
+    for {set above [net_parent $best]} {$above ne ""} {set above [net_parent $above]} {
+      set ancestors [linsert $ancestors 0 $above]
+    }
+    set index [expr {$depth >= 0 ? $depth : [llength $ancestors] + $depth + 1}]
+    set index [expr {max(0, min($index, [llength $ancestors] - 1))}]
+    if {[llength $ancestors]} { set target [lindex $ancestors $index] }
+  }
+
+  # The kit's weakest gate took 80 to 110 ps at FF into a macro's clock pin, and a shallow net reaches it
+  # over a long wire: the gate takes a stronger cell and a buffer of its own beside it.
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] [$gate getName]_clkbuf]
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $target
+  set gate_net [odb::dbNet_create $block [$gate getName]_clk]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm Y] connect $gate_net
+  [$gate findITerm CLK] connect $gate_net
+  puts "[$gate getName]: clock from [$target getName]"
+}
 global_connect
 
 # A clock gate with few registers may be left without a buffer of its own;
 # every clock net gets one, so that no tree is left unbuilt.
 set added 0
+set gate_names [lmap pair $macro_gates {[lindex $pair 0] getName}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  # A macro's own gate drives its pin directly.
+  if {[$inst getName] in $gate_names} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   set buffered 0
@@ -100,6 +170,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$added clock gates given a buffer"
+
+source $flow_dir/scan_restitch.tcl
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chains $chain }
+restitch_chains $chains
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival.

@@ -8,6 +8,7 @@ export LANE_VIEWS COMPACTOR_VIEWS
 RTL_aare_bin := rtl/aare_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/top_*.sv)) rtl/aare_bin.sv
 TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(LANE_VIEWS)/bin_lane_$(corner).lib $(COMPACTOR_VIEWS)/bin_compactor_$(corner).lib)
 TOP_VIEW_LEFS := $(LANE_VIEWS)/bin_lane.lef $(COMPACTOR_VIEWS)/bin_compactor.lef
+TOP_VIEW_CLOCKS := $(LANE_VIEWS)/bin_lane_SS.clock $(COMPACTOR_VIEWS)/bin_compactor_SS.clock
 TOP_FLOW := flow/top/settings.tcl flow/top/aare_bin.pins constraints/aare_bin_func.sdc
 
 .PHONY: aare_bin-synth aare_bin-floorplan aare_bin-place aare_bin-cts aare_bin-route aare_bin-eco \
@@ -27,11 +28,14 @@ aare_bin-synth: $(TOP_BUILD)/synth/aare_bin.v
 TOP_STAGES := 1_floorplan:floorplan 2_pins:pins 3_grid:grid 4_place:place 5_cts:cts 6_route:route \
 	7_fill:fill 8_eco:eco 9_final:final
 
+TOP_STAGE_DEPS_cts := flow/scan_restitch.tcl
+
 # $(call top_stage_rules,stage,previous stage)
 define top_stage_rules
 $(TOP_BUILD)/stamps/$(call stage_name,$(1)): \
 		$(if $(2),$(TOP_BUILD)/$(call stage_name,$(2)).odb,$(TOP_BUILD)/synth/aare_bin.v) \
-		flow/top/$(call stage_script,$(1)).tcl $(TOP_FLOW) $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) FORCE
+		flow/top/$(call stage_script,$(1)).tcl $(TOP_STAGE_DEPS_$(call stage_script,$(1))) $(TOP_FLOW) $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) \
+		$(TOP_VIEW_CLOCKS) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 $(TOP_BUILD)/$(call stage_name,$(1)).odb: $(TOP_BUILD)/stamps/$(call stage_name,$(1))
 	$$(call layout,aare_bin,top/$(call stage_script,$(1)),$(if $(2),$(TOP_BUILD)/$(call stage_name,$(2)).odb,$(TOP_BUILD)/synth/aare_bin.v),$(TOP_BUILD)/$(call stage_name,$(1)))

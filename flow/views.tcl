@@ -23,6 +23,18 @@ read_spef $views/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# Mean clock arrival at the registers' clock pins, derated as the SDC does and counted as flat timing
+# counts it, for the top's clock balance. The timing model gives only the shortest and longest clock
+# paths, and the macros' early clocks pull the shortest well below the registers' (run record r22).
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set clock_file [open $views/${design}_$corner.clock w]
+puts $clock_file [format "register_clock_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $clock_file "registers [llength $arrivals]"
+close $clock_file
+
 if {$corner eq "SS"} {
   # The top crosses the partition on M7 alone.
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

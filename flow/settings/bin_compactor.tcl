@@ -25,8 +25,10 @@ set west_start 1.2
 
 # Cells
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG*DC_*}
-# Hold buffers into the macros come cheaper with the delay cells.
-set free_cells {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L}
+# Hold repair takes the kit's delay cells, the longest of which gives about 34 ps at FF for the
+# area of a BUFx4: with the shortest alone, release 1.2 put three or four in series on many a pin.
+set free_cells {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -42,6 +44,12 @@ set scan_chains 2
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
+# The compactor's read ports take their clock two tree buffers below the port, ahead of the
+# registers; the write ports take theirs three buffers above the registers' leaf buffers, about
+# level with the registers, since their data came with 86 ps of setup slack at placement (run
+# record r21).
+set macro_gate_cell ICGx4_ASAP7_75t_R
+set macro_clock_depth {rclk 2 wclk -4}
 
 # Timing repair
 set setup_margin 10

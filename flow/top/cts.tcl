@@ -97,20 +97,16 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Balance: a partition's mean arrival is its clk pin's late arrival plus the middle of its view's clock
-# tree paths, derated late. Each branch buffer takes the size that brings its partitions' means nearest
-# the aim, a set time from the top registers' mean.
-proc clock_tree_middle {file} {
+# Balance: a partition's mean arrival is its clk pin's late arrival plus the mean clock arrival at its
+# registers that its slow view gives, derated there. Each branch buffer takes the size that brings its
+# partitions' means nearest the aim, a set time from the top registers' mean. The timing model alone
+# gives only the shortest and longest clock paths, and the macros' early clocks pull the shortest well
+# below the registers' (run record r22).
+proc clock_mean {file} {
   set text [read [set channel [open $file]]]
   close $channel
-  set middle 0.0
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;.*?values\\(\"(\[0-9.\]+)," $text -> first]} {
-      error "no $kind in $file"
-    }
-    set middle [expr {$middle + $first / 2.0}]
-  }
-  return $middle
+  if {![regexp {register_clock_mean_ps ([0-9.]+)} $text -> mean]} { error "no register_clock_mean_ps in $file" }
+  return $mean
 }
 
 proc top_mean_arrival {} {
@@ -125,7 +121,8 @@ proc top_mean_arrival {} {
 set middles {}
 foreach inst $partitions {
   set level [[$inst getMaster] getName]
-  dict set middles [$inst getName] [expr {1.05 * [clock_tree_middle [dict get $partition_views $level]/${level}_SS.lib]}]
+  dict set middles [$inst getName] [clock_mean [dict get $partition_views $level]/${level}_SS.clock]
+  puts [format "%s: mean clock path %.1f ps" [$inst getName] [dict get $middles [$inst getName]]]
 }
 proc partition_gaps {names} {
   set top_mean [top_mean_arrival]
@@ -200,6 +197,11 @@ foreach inst $partitions {
   puts [format "%-12s clk pin %.1f ps, mean %.1f ps from the top's" $name \
     [get_property [get_pins $name/clk] arrival_max_rise] [lindex [partition_gaps [list $name]] 0]]
 }
+
+# The top's own chains, leaf by leaf as in the partitions
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+restitch_chains {10 11}
+detailed_placement
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
