@@ -46,6 +46,8 @@ endef
 EQUIV_BUDGET_S ?= 1800
 EQUIV_RESET ?=
 EQUIV_RESET_CYCLES ?= 8
+# A block without scan, such as a macro wrapper, takes EQUIV_CONSTANTS empty.
+EQUIV_CONSTANTS ?= scan_en: 0
 define equivalence_job
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
@@ -62,7 +64,7 @@ $(if $(5),cp -r $(5) $(2)/in/stages)
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk']"; \
-  echo "constants: {scan_en: 0}"; \
+  $(if $(EQUIV_CONSTANTS),echo "constants: {$(EQUIV_CONSTANTS)}";) \
   $(if $(EQUIV_RESET),echo "reset: {$(EQUIV_RESET)}"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
   $(if $(5),echo "hints: ['in/stages']";) \
   echo "threads: $(THREADS)"; \
@@ -122,4 +124,16 @@ mkdir -p $(2)
 DESIGN=$(1) SYNTH_DIR=$(2) SDC=constraints/$(1)_func.sdc RTL_FILES="$(3)" BLACKBOXES="$(4)" MACRO_LIBS="$(MACRO_LIBS)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	|| { tail -30 $(2)/synth.log; exit 1; }
+endef
+
+# Synthesis with the macros built from their behavioural models, for a proof
+# in which the memories' contents take part: $(call synthesize_models,top,netlist folder,files)
+# The netlist serves that proof alone, so the period is nominal and no SDC is
+# read, and every model's memory fits under the limit of registers.
+SYNTH_MODEL_MEMORY_BITS := 16384
+define synthesize_models
+mkdir -p $(2)
+$(SYNTH_TOOL) --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) --period 943 --registers keep --same-polarity --provable \
+	--mem-max-bits $(SYNTH_MODEL_MEMORY_BITS) --threads $(THREADS) --stages $(2)/stages -o $(2)/$(1).v $(3) \
+	> $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 endef
