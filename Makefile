@@ -104,7 +104,7 @@ $(BUILD)/$(1)/views/$(1)_TT.lib: $(BUILD)/$(1)/stamps/views
 
 # The session of the last corner writes the other corners' views before it
 $(BUILD)/$(1)/views/$(1)_SS.lib $(BUILD)/$(1)/views/$(1)_FF.lib $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
-		$(BUILD)/$(1)/views/$(1)_SS.clock \
+		$(BUILD)/$(1)/views/$(1)_SS.clock $(BUILD)/$(1)/views/$(1)_FF.clock \
 		$(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).spef): $(BUILD)/$(1)/views/$(1)_TT.lib ;
 
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/$(1).odb flow/merge_gds.py FORCE
@@ -152,6 +152,9 @@ include tb/checks.mk
 
 # Equivalence proofs of mutants
 include tests/mutants.mk
+
+# Equivalence proofs of the macros' clock gates
+include tests/macro_gates.mk
 
 # Continuous integration beyond the partitions
 include ci.mk
