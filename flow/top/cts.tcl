@@ -87,6 +87,17 @@ set branch_names {}
 foreach group $branches y $heights {
   set name clkspine_branch[llength $branch_names]
   set net [spine_buffer $name $spine_cell $spine_x $y $center_net]
+  # The partitions' own trees run deeper than the top's, so the top's registers take a delay of their
+  # own, and every partition can then hang on the center like them, at both corners alike.
+  if {[lindex $group 0 0] eq "top"} {
+    set index 0
+    set die_middle [expr {[microns [[$block getDieArea] yCenter]]}]
+    foreach step $spine_top_delay {
+      lassign $step cell offset
+      set delay_y [expr {$y < $die_middle ? $y + $offset : $y - $offset}]
+      set net [spine_buffer ${name}_delay[incr index] $cell $spine_x $delay_y $net]
+    }
+  }
   foreach tap $group {
     foreach iterm [lindex $tap 2] { $iterm connect $net }
   }
@@ -102,18 +113,19 @@ estimate_parasitics -placement
 # partitions' means nearest the aim, a set time from the top registers' mean. The timing model alone
 # gives only the shortest and longest clock paths, and the macros' early clocks pull the shortest well
 # below the registers' (run record r22).
-proc clock_mean {file} {
+proc clock_mean {file key} {
   set text [read [set channel [open $file]]]
   close $channel
-  if {![regexp {register_clock_mean_ps ([0-9.]+)} $text -> mean]} { error "no register_clock_mean_ps in $file" }
+  if {![regexp "$key (\[0-9.\]+)" $text -> mean]} { error "no $key in $file" }
   return $mean
 }
 
-proc top_mean_arrival {} {
+# Means at SS, late, and at FF, early, as flat timing gives them
+proc top_mean_arrival {property} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property [$pin instance] is_macro]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend arrivals [get_property $pin $property]
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
@@ -121,53 +133,81 @@ proc top_mean_arrival {} {
 set middles {}
 foreach inst $partitions {
   set level [[$inst getMaster] getName]
-  dict set middles [$inst getName] [clock_mean [dict get $partition_views $level]/${level}_SS.clock]
-  puts [format "%s: mean clock path %.1f ps" [$inst getName] [dict get $middles [$inst getName]]]
+  set folder [dict get $partition_views $level]
+  dict set middles [$inst getName] [list [clock_mean $folder/${level}_SS.clock register_clock_mean_ps] \
+    [clock_mean $folder/${level}_FF.clock register_clock_early_mean_ps]]
+  puts [format "%s: mean clock path %.1f ps at SS, %.1f ps at FF" [$inst getName] {*}[dict get $middles [$inst getName]]]
 }
+
+# Gaps of the partitions' means from the top's, at SS and at FF
 proc partition_gaps {names} {
-  set top_mean [top_mean_arrival]
+  set top_late [top_mean_arrival arrival_max_rise]
+  set top_early [top_mean_arrival arrival_min_rise]
   lmap name $names {
-    expr {[get_property [get_pins $name/clk] arrival_max_rise] + [dict get $::middles $name] - $top_mean}
+    lassign [dict get $::middles $name] late early
+    set pin [get_pins $name/clk]
+    list [expr {[get_property $pin arrival_max_rise] + $late - $top_late}] \
+      [expr {[get_property $pin arrival_min_rise] + $early - $top_early}]
   }
+}
+
+# A partition's pair of gaps as flat timing would give them, and their distance from the top's mean
+proc flat_gaps {name gap} {
+  lmap value $gap offset [dict get $::spine_flat_offset $name] {expr {$value + $offset}}
+}
+proc aim_miss {name gap} {
+  tcl::mathfunc::max {*}[lmap value [flat_gaps $name $gap] {expr {abs($value)}}]
 }
 
 # Each partition's branch takes its input from the root's net or the center's, and the size that brings
-# its partitions' means nearest the aim without passing it, since balance buffers below can only delay.
-# The compactor's own tree is about 50 ps deeper than a lane's, so it is the one that can want the root.
-foreach name $branch_names group $branches {
-  set members [lmap tap $group {lindex $tap 0}]
-  if {"top" in $members} continue
-  set branch [$block findInst $name]
-  set best {}
-  foreach source [list $root_net $center_net] {
+# its partitions' means nearest the top's at both corners, as flat timing would give them, without passing it at either, since balance
+# buffers below can only delay. The branches are chosen twice over, since each choice loads the spine
+# that the others hang on.
+proc branch_miss {members} {
+  set worst 0
+  foreach name $members gap [partition_gaps $members] {
+    set miss [expr {[tcl::mathfunc::min {*}[flat_gaps $name $gap]] > $::spine_balance_least ? 1000 + [tcl::mathfunc::max {*}$gap] : [aim_miss $name $gap]}]
+    set worst [expr {max($worst, $miss)}]
+  }
+  return $worst
+}
+proc format_gaps {gaps} {
+  join [lmap gap $gaps {format "%.1f/%.1f" {*}$gap}]
+}
+foreach pass {1 2} {
+  foreach name $branch_names group $branches {
+    set members [lmap tap $group {lindex $tap 0}]
+    if {"top" in $members} continue
+    set branch [$block findInst $name]
+    set best {}
+    foreach source [list $root_net $center_net] {
+      [$branch findITerm A] disconnect
+      [$branch findITerm A] connect $source
+      foreach cell $spine_branch_cells {
+        replace_cell $name $cell
+        estimate_parasitics -placement
+        set worst [branch_miss $members]
+        puts [format "  %s from %s as %s: %s ps from the top's mean at SS/FF" $name [$source getName] $cell \
+          [format_gaps [partition_gaps $members]]]
+        if {![llength $best] || $worst < [lindex $best 2]} { set best [list $source $cell $worst] }
+      }
+    }
+    lassign $best source cell worst
     [$branch findITerm A] disconnect
     [$branch findITerm A] connect $source
-    foreach cell $spine_branch_cells {
-      replace_cell $name $cell
-      estimate_parasitics -placement
-      set gaps [partition_gaps $members]
-      set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {$gap - $spine_aim > $spine_balance_least ? 1000 + $gap : abs($gap - $spine_aim)}}]]
-      puts [format "  %s from %s as %s: %s ps from the top's mean" $name [$source getName] $cell \
-        [join [lmap gap $gaps {format %.1f $gap}]]]
-      if {![llength $best] || $worst < [lindex $best 2]} { set best [list $source $cell $worst] }
-    }
+    replace_cell $name $cell
+    puts [format "%s from %s as %s: within %.1f ps of the aim (pass %d)" $name [$source getName] $cell $worst $pass]
   }
-  lassign $best source cell worst
-  [$branch findITerm A] disconnect
-  [$branch findITerm A] connect $source
-  replace_cell $name $cell
-  puts [format "%s from %s as %s: within %.1f ps of the aim" $name [$source getName] $cell $worst]
 }
 estimate_parasitics -placement
 
-# A partition still early by more than the least step gets balance buffers beside its clk pin, each of
-# the size that leaves its mean nearest the aim.
+# A partition still early gets balance buffers beside its clk pin, each of the size that brings its means
+# nearest the aim, while they bring it nearer.
 foreach inst $partitions {
   set name [$inst getName]
   set added {}
   while {[llength $added] < $spine_balance_buffers} {
-    set gap [lindex [partition_gaps [list $name]] 0]
-    if {$spine_aim - $gap <= $spine_balance_least} break
+    set before [aim_miss $name [lindex [partition_gaps [list $name]] 0]]
     set buffer [get_full_name [insert_buffer -buffer_cell [lindex $spine_balance_cells 0] -load_pins [get_pins $name/clk] \
       -buffer_name clkbalance_$name -net_name clkbalance_${name}_net]]
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
@@ -176,10 +216,11 @@ foreach inst $partitions {
     foreach cell $spine_balance_cells {
       replace_cell $buffer $cell
       estimate_parasitics -placement
-      set left [expr {abs([lindex [partition_gaps [list $name]] 0] - $spine_aim)}]
+      set left [aim_miss $name [lindex [partition_gaps [list $name]] 0]]
+      puts [format "  %s balance buffer %d as %s: %.1f ps from the aim, %.1f before" $name [expr {[llength $added] + 1}] $cell $left $before]
       if {![llength $best] || $left < [lindex $best 1]} { set best [list $cell $left] }
     }
-    if {[lindex $best 1] >= abs($gap - $spine_aim)} {
+    if {[lindex $best 1] >= $before} {
       remove_buffers [list $buffer]
       estimate_parasitics -placement
       break
@@ -191,11 +232,13 @@ foreach inst $partitions {
   if {[llength $added]} { puts "$name: balance buffers [join $added]" }
 }
 estimate_parasitics -placement
-puts [format "top registers: mean late clock arrival %.1f ps" [top_mean_arrival]]
+puts [format "top registers: mean clock arrival %.1f ps late at SS, %.1f ps early at FF" \
+  [top_mean_arrival arrival_max_rise] [top_mean_arrival arrival_min_rise]]
 foreach inst $partitions {
   set name [$inst getName]
-  puts [format "%-12s clk pin %.1f ps, mean %.1f ps from the top's" $name \
-    [get_property [get_pins $name/clk] arrival_max_rise] [lindex [partition_gaps [list $name]] 0]]
+  set gap [lindex [partition_gaps [list $name]] 0]
+  puts [format "%-12s clk pin %.1f ps, means %s ps from the top's at SS/FF, as flat timing would give %s" $name \
+    [get_property [get_pins $name/clk] arrival_max_rise] [format_gaps [list $gap]] [format_gaps [list [flat_gaps $name $gap]]]]
 }
 
 # The top's own chains, leaf by leaf as in the partitions
@@ -205,7 +248,7 @@ detailed_placement
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc_free_scan_enable
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin

@@ -57,12 +57,26 @@ set spine_cell BUFx16f_ASAP7_75t_R
 set spine_branch_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set spine_branch_span 60.0
 set spine_repeater_span 200.0
-# This stage's estimate puts the top's registers about 15 ps later against the partitions than extracted
-# flat timing does (run t14a), so the branches aim each partition's mean that much before the top's.
-set spine_aim -15.0
+# This stage's estimate puts a partition's mean earlier against the top's registers than extracted flat
+# timing does, the less so the farther its pin lies from the spine's center: by 8 to 13 ps at SS and
+# 2 to 3 ps at FF for the compactor and lanes 0 and 1, by -1.5 to 2 ps at SS and -2 to -4 ps at FF for
+# lanes 2 and 3 (run record r22). The branches aim each partition's flat means at the top's.
+set spine_flat_offset {
+  u_compactor {13.0 3.0}
+  u_lane0 {8.5 2.0}
+  u_lane1 {8.0 1.5}
+  u_lane2 {2.0 -2.0}
+  u_lane3 {-1.5 -4.0}
+}
+# The partitions' trees reach their registers about 350 ps after their clk pins at SS, well past the
+# top's own, so the top's registers hang behind a delay of their own, which lets the partitions take their
+# clock from the center, as the top does. A lane's tree runs long wires, which slow less than cells from
+# FF to SS, so the delay is a buffer a long way up the channel rather than cells alone (run record r22).
+# Each step is a cell and its distance along the channel toward the die's middle, in um.
+set spine_top_delay {{BUFx16f_ASAP7_75t_R 100.0}}
 set spine_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set spine_balance_least 8.0
-set spine_balance_buffers 3
+set spine_balance_buffers 6
 set spine_balance_offset 2.0
 
 # Timing repair
@@ -125,12 +139,21 @@ proc read_views {} {
   foreach file [corner_libraries TT] { read_liberty -corner typical $file }
 }
 
+# The scan enable is free in the layout only for the hold of the scan paths; in use it is static, so its
+# own setup is not repaired, as in the partitions. Timed for setup, its paths into the registers' SE pins
+# missed by 48 ps once the top's registers took their later clock, and hold repair, which keeps setup
+# whole, then spent 1,101 buffers around them (run record r22).
+proc read_sdc_free_scan_enable {} {
+  read_sdc $::env(SDC)
+  if {[info exists ::scan_enable_free]} { set_false_path -setup -from [get_ports scan_en] }
+}
+
 # The stage before, with port budgets behind the tree once it is built
 proc open_stage {{clock_tree none}} {
   read_views
   read_db $::env(STAGE_IN)
   set ::clock_tree_built [expr {$clock_tree eq "built"}]
-  read_sdc $::env(SDC)
+  read_sdc_free_scan_enable
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
