@@ -102,7 +102,7 @@ dict for {name pins} $macro_clocks {
 # the clock port, or with a depth of -1 beside that leaf buffer (-2 one buffer
 # above it, and so on). A shallow net clocks the macro ahead
 # of the registers around it, where its inputs have the setup slack to spare,
-# and their hold then needs no delay cells (run record r21).
+# and their hold then needs no delay cells (run record r22).
 proc net_parent {net} {
   set driver [net_driver $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }

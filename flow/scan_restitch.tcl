@@ -1,6 +1,6 @@
 # Scan chains stitched again once the clock tree stands. Stitching by location
 # before the tree runs a chain across the leaves of different clock gates,
-# whose skew the shift path's hold then has to make up (run record r21). Each
+# whose skew the shift path's hold then has to make up (run record r22). Each
 # chain keeps its flops, its first and its last, and takes the others leaf by
 # leaf: the leaves in the order in which the chain first met them, and the
 # flops of a leaf by nearest neighbour, so that a link crosses from one leaf to

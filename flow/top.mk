@@ -8,7 +8,7 @@ export LANE_VIEWS COMPACTOR_VIEWS
 RTL_aare_bin := rtl/aare_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/top_*.sv)) rtl/aare_bin.sv
 TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(LANE_VIEWS)/bin_lane_$(corner).lib $(COMPACTOR_VIEWS)/bin_compactor_$(corner).lib)
 TOP_VIEW_LEFS := $(LANE_VIEWS)/bin_lane.lef $(COMPACTOR_VIEWS)/bin_compactor.lef
-TOP_VIEW_CLOCKS := $(LANE_VIEWS)/bin_lane_SS.clock $(COMPACTOR_VIEWS)/bin_compactor_SS.clock
+TOP_VIEW_CLOCKS := $(foreach corner,SS FF,$(LANE_VIEWS)/bin_lane_$(corner).clock $(COMPACTOR_VIEWS)/bin_compactor_$(corner).clock)
 TOP_FLOW := flow/top/settings.tcl flow/top/aare_bin.pins constraints/aare_bin_func.sdc
 
 .PHONY: aare_bin-synth aare_bin-floorplan aare_bin-place aare_bin-cts aare_bin-route aare_bin-eco \

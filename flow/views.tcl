@@ -26,13 +26,16 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # Mean clock arrival at the registers' clock pins, derated as the SDC does and counted as flat timing
 # counts it, for the top's clock balance. The timing model gives only the shortest and longest clock
 # paths, and the macros' early clocks pull the shortest well below the registers' (run record r22).
-set arrivals {}
+set late {}
+set early {}
 foreach pin [all_registers -clock_pins] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+  lappend late [get_property $pin arrival_max_rise]
+  lappend early [get_property $pin arrival_min_rise]
 }
 set clock_file [open $views/${design}_$corner.clock w]
-puts $clock_file [format "register_clock_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-puts $clock_file "registers [llength $arrivals]"
+puts $clock_file [format "register_clock_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+puts $clock_file [format "register_clock_early_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+puts $clock_file "registers [llength $late]"
 close $clock_file
 
 if {$corner eq "SS"} {

@@ -47,7 +47,7 @@ set clock_max_skew 30
 # The compactor's read ports take their clock two tree buffers below the port, ahead of the
 # registers; the write ports take theirs three buffers above the registers' leaf buffers, about
 # level with the registers, since their data came with 86 ps of setup slack at placement (run
-# record r21).
+# record r22).
 set macro_gate_cell ICGx4_ASAP7_75t_R
 set macro_clock_depth {rclk 2 wclk -4}
 

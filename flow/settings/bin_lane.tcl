@@ -48,7 +48,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
 # The lane's macros take their clock one tree buffer below the port, ahead of the registers:
 # their inputs had 490 ps of setup slack and their hold took 1,153 delay cells in release 1.2
-# (run record r21).
+# (run record r22).
 set macro_gate_cell ICGx4_ASAP7_75t_R
 set macro_clock_depth {rclk 1 wclk 1 clk 1}
 
