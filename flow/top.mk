@@ -91,6 +91,17 @@ $(BUILD)/cell_counts.rst: scripts/cell_counts.py $(foreach level,$(LEVELS) aare_
 cell-counts: $(BUILD)/cell_counts.rst
 	cat $<
 
+# Hold buffers of every level by endpoint class and by the stage that added them
+$(BUILD)/hold_classes.txt: scripts/hold_classes.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).odb) $(TOP_BUILD)/9_final.odb
+	{ $(foreach level,$(LEVELS),echo "$(level)"; python3 scripts/hold_classes.py $(BUILD)/$(level)/6_final.def \
+		cts=$(BUILD)/$(level)/3_cts.def groute=$(BUILD)/$(level)/4_1_groute.def eco=$(BUILD)/$(level)/5_eco.def &&) \
+	  echo aare_bin && python3 scripts/hold_classes.py $(TOP_BUILD)/9_final.def cts=$(TOP_BUILD)/5_cts.def \
+		route=$(TOP_BUILD)/6_route.def eco=$(TOP_BUILD)/8_eco.def; } > $@.new
+	mv $@.new $@
+.PHONY: hold-classes
+hold-classes: $(BUILD)/hold_classes.txt
+	cat $<
+
 # Floorplan targets of the top, on the routed database
 aare_bin-check: $(TOP_BUILD)/9_final.odb scripts/check_top_floorplan.py
 	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/9_final.def flow/top/aare_bin.pins $(CELL_LEFS) $(TOP_VIEW_LEFS) \
