@@ -399,7 +399,9 @@ These budgets keep 20 ps of skew between the two ends of a flight. The
 top's clock spine puts every partition within 20 ps of the top's own
 registers at SS and at FF (the specification, Clocking), so the budgets
 hold on the top's side of every flight as well. Flat timing checks every
-flight with the clock as built (Flight slacks below).
+flight with the clock as built (Flight slacks below). In run ``t23`` every
+partition stands within 13.5 ps of the top's registers at SS and 7.3 ps at
+FF.
 
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
@@ -427,67 +429,80 @@ typical only. Both modes time every flight, setup at SS and hold at FF. The
 functional mode holds ``scan_en`` at 0 like the partitions' own constraints
 and cuts setup on the scan-only flights ("cut" below), and the shift mode
 holds ``scan_en`` at 1 and runs the clock at 10 ns. The figures are from the
-release run ``t19`` of release 1.2: the top's layout of release 1.1 (run
-``t16``), the lanes of that release and the compactor after the header
-queue ECO (run ``r18``). Only the flights to and from the compactor moved.
+release run ``t23`` of release 1.3, which built every level again from RTL
+with the clock and hold changes of the run record "r22: release 1.3, the
+header queue folded in and the fixes".
 
-.. csv-table:: Worst slack of each flight, run ``t19`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t23`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
-   "``sb``, broadcast register to lane 0", 396.0, 72.5, 9453.0, 72.5
-   "``sb``, lane 0 to lane 1", 396.2, 104.8, 9453.2, 104.8
-   "``sb``, lane 1 to lane 2", 399.7, 84.0, 9456.7, 84.0
-   "``sb``, lane 2 to lane 3", 400.3, 90.2, 9457.3, 90.2
-   "``sbc``, lane 3 to lane 2", 472.6, 78.2, 9529.6, 78.2
-   "``sbc``, lane 2 to lane 1", 472.4, 84.7, 9529.4, 84.7
-   "``sbc``, lane 1 to lane 0", 476.2, 64.1, 9533.2, 64.1
-   "``sbc``, lane 0 to the pass controller", 386.3, 59.6, 9443.3, 59.6
-   "``rb``, lane 3 to lane 2", 327.8, 116.5, 9384.8, 107.2
-   "``rb``, lane 2 to lane 1", 333.4, 114.5, 9390.4, 114.5
-   "``rb``, lane 1 to lane 0", 330.3, 94.8, 9387.3, 94.8
-   "``rb``, lane 0 to the compactor", 293.8, 98.1, 9350.8, 98.1
-   "``rbc``, compactor to lane 0", 375.0, 76.1, 9432.0, 76.1
-   "``rbc``, lane 0 to lane 1", 372.8, 120.4, 9429.8, 120.4
-   "``rbc``, lane 1 to lane 2", 378.6, 96.7, 9435.6, 96.7
-   "``rbc``, lane 2 to lane 3", 375.2, 105.4, 9432.2, 105.4
-   "``hdr``, compactor to port stage", 146.0, 40.7, 9203.0, 40.7
-   "``hdr``, port stage to pins", 77.7, 19.0, 7604.7, 19.0
-   "``lw0``, compactor to port stage", 249.0, 41.4, 9306.0, 41.4
-   "``lw0``, port stage to pins", 69.4, 25.5, 7596.4, 18.0
-   "``lw1``, compactor to port stage", 264.3, 52.9, 9321.3, 52.9
-   "``lw1``, port stage to pins", 71.7, 25.8, 7598.7, 18.2
-   "``lw2``, compactor to port stage", 217.7, 55.4, 9274.7, 55.4
-   "``lw2``, port stage to pins", 85.6, 28.4, 7612.6, 22.3
-   "``lw3``, compactor to port stage", 227.4, 57.6, 9284.4, 57.6
-   "``lw3``, port stage to pins", 86.8, 26.1, 7613.8, 20.7
-   "pass controller and compactor (``ctl``, ``sts``)", 239.9, 42.8, 9296.9, 42.8
-   "reset taps", 220.4, 40.5, 9277.4, 40.5
-   "scan inputs of the partitions", cut, 19.9, 7428.1, 19.9
-   "scan outputs of the partitions", cut, 76.4, 7431.2, 76.4
-   "segment input", 30.8, 20.6, 7467.8, 20.6
-   "register port", 102.8, 20.6, 7679.8, 20.6
-   "scan chains of the top", cut, 25.0, 7708.6, 25.0
-   "``scan_en`` at the shift clock", , , 6132.2, 18.0
+   "``sb``, broadcast register to lane 0", 327.0, 53.8, 9384.0, 53.8
+   "``sb``, lane 0 to lane 1", 332.6, 105.0, 9389.6, 105.0
+   "``sb``, lane 1 to lane 2", 315.4, 95.1, 9372.4, 95.1
+   "``sb``, lane 2 to lane 3", 334.8, 90.2, 9391.8, 90.2
+   "``sbc``, lane 3 to lane 2", 409.1, 81.5, 9466.1, 81.5
+   "``sbc``, lane 2 to lane 1", 427.9, 77.7, 9484.9, 77.7
+   "``sbc``, lane 1 to lane 0", 410.3, 63.7, 9467.3, 63.7
+   "``sbc``, lane 0 to the pass controller", 339.5, 68.1, 9396.5, 68.1
+   "``rb``, lane 3 to lane 2", 302.5, 117.8, 9359.5, 113.3
+   "``rb``, lane 2 to lane 1", 322.5, 111.4, 9379.5, 111.4
+   "``rb``, lane 1 to lane 0", 306.9, 97.5, 9363.9, 97.5
+   "``rb``, lane 0 to the compactor", 207.1, 100.7, 9264.1, 100.7
+   "``rbc``, compactor to lane 0", 408.1, 72.6, 9465.1, 72.6
+   "``rbc``, lane 0 to lane 1", 350.4, 113.5, 9407.4, 113.5
+   "``rbc``, lane 1 to lane 2", 344.6, 103.8, 9401.6, 103.8
+   "``rbc``, lane 2 to lane 3", 350.0, 101.3, 9407.0, 101.3
+   "``hdr``, compactor to port stage", 147.8, 50.2, 9204.8, 50.2
+   "``hdr``, port stage to pins", 32.4, 28.7, 7559.4, 22.6
+   "``lw0``, compactor to port stage", 208.1, 41.4, 9265.1, 41.4
+   "``lw0``, port stage to pins", 67.6, 26.3, 7594.6, 23.8
+   "``lw1``, compactor to port stage", 248.0, 58.2, 9305.0, 58.2
+   "``lw1``, port stage to pins", 46.9, 31.9, 7573.9, 26.3
+   "``lw2``, compactor to port stage", 204.8, 54.0, 9261.8, 54.0
+   "``lw2``, port stage to pins", 68.4, 30.1, 7595.8, 22.8
+   "``lw3``, compactor to port stage", 163.7, 49.5, 9220.7, 49.5
+   "``lw3``, port stage to pins", 79.3, 28.2, 7606.7, 20.9
+   "pass controller and compactor (``ctl``, ``sts``)", 180.6, 59.8, 9237.6, 59.8
+   "reset taps", 533.3, 42.2, 9590.3, 42.2
+   "scan inputs of the partitions", cut, 21.1, 7393.8, 21.1
+   "scan outputs of the partitions", cut, 102.0, 7382.2, 102.0
+   "segment input", 43.0, 21.2, 7480.0, 21.2
+   "register port", 43.8, 23.4, 7620.8, 23.4
+   "scan chains of the top", cut, 27.5, 7636.8, 27.5
+   "``scan_en`` at the shift clock", , , 5893.2, 24.2
 
 Every flight meets in both modes. The buses between the partitions keep at
-least 293.8 ps of setup (``rb`` into the compactor) and 59.6 ps of hold. The
-least setup of the functional mode is the segment input's 30.8 ps, into the
-input queue, and the register port keeps 102.8 ps since its request pins are
-registered ahead of the read multiplexer (the review table, R30). The port
-stages keep 69.4 ps or more to their pins, where list-write channels 2 and 3
-had 1.5 ps and 10.1 ps in run ``t12``. Every hold side meets, the least by
-19.0 ps on ``hdr`` to its pins. The shift mode's hold slacks equal the
-functional ones but on the list-write pins, which the shift constraints load
-with 6 fF where the functional ones take 10 fF, and on the record bus from
-lane 3 to lane 2. The switch of ``scan_en`` between shift and capture, the
-table's last row, is timed in the shift mode alone, with its case analysis
-lifted.
+least 207.1 ps of setup (``rb`` into the compactor) and 63.7 ps of hold
+(``sbc`` from lane 1 to lane 0). The least setup of the functional mode is
+32.4 ps on the header port stage, from ``hdr_ready`` through the stage's
+output logic to its valid register, followed by the segment input's 43.0 ps
+into the pass controller's broadcast register and the register port's
+43.8 ps. The least hold is 21.1 ps on the scan inputs of the partitions in
+the functional mode and 20.9 ps on ``lw3`` to its pins in the shift mode.
+The shift mode's hold slacks equal the functional ones but on the header and
+list-write pins, which the shift constraints load with 6 fF where the
+functional ones take 10 fF, and on the record bus from lane 3 to lane 2. The
+switch of ``scan_en`` between shift and capture, the table's last row, is
+timed in the shift mode alone, with its case analysis lifted.
+
+Against release 1.2's run ``t19``, setup fell by 11 to 87 ps on every
+flight between the partitions but the compactor's credits to lane 0, which
+gained 33.1 ps, and hold stayed within 19 ps of its old figures. The largest
+loss is on ``rb`` into the compactor (293.8 to 207.1 ps). Its worst path
+now runs through five of the kit's delay cells at the partition pins, 450 ps
+in all, since the hold repair of release 1.3 may use the larger delay
+cells. The register port went from 102.8 to 43.8 ps,
+because its worst address input carries a chain of five hold buffers, and the
+header port stage from 77.7 to 32.4 ps, with two hold buffers behind
+``hdr_ready`` and one before its register. The segment input gained 12.2 ps
+and the reset taps 312.9 ps. The least hold went from 19.0 ps (``hdr`` to
+its pins) to 20.9 ps.
 
 Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t19`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t23`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
@@ -497,46 +512,48 @@ own registers are the ones that the port budgets count from.
      - From the top's mean, SS and FF
    * - top's own
      - 1,667
-     - 483.9 (468.8 to 493.5)
-     - 245.3 (235.7 to 255.0)
+     - 632.9 (615.5 to 642.6)
+     - 326.4 (316.6 to 334.3)
      -
    * - ``u_compactor``
      - 8,673
-     - 503.8 (477.9 to 623.7)
-     - 238.5 (225.3 to 297.1)
-     - +19.9 and -6.8
+     - 624.4 (498.2 to 669.0)
+     - 320.9 (255.6 to 339.9)
+     - -8.5 and -5.5
    * - ``u_lane0``
      - 4,621
-     - 480.7 (471.0 to 518.2)
-     - 244.4 (238.4 to 262.8)
-     - -3.2 and -0.9
+     - 627.9 (473.1 to 664.8)
+     - 333.7 (250.1 to 350.6)
+     - -5.0 and +7.3
    * - ``u_lane1``
      - 4,621
-     - 474.3 (464.6 to 511.8)
-     - 232.2 (226.1 to 250.5)
-     - -9.6 and -13.1
+     - 633.0 (478.2 to 669.9)
+     - 325.6 (241.9 to 342.4)
+     - +0.1 and -0.8
    * - ``u_lane2``
      - 4,621
-     - 470.5 (460.9 to 508.0)
-     - 239.5 (233.5 to 257.9)
-     - -13.4 and -5.8
+     - 619.4 (464.6 to 656.4)
+     - 327.1 (243.4 to 343.9)
+     - -13.5 and +0.7
    * - ``u_lane3``
      - 4,423 (198 without a clock)
-     - 467.2 (457.5 to 504.7)
-     - 240.5 (234.5 to 258.9)
-     - -16.7 and -4.8
+     - 626.1 (471.2 to 662.9)
+     - 332.8 (249.0 to 349.5)
+     - -6.8 and +6.4
 
 In the functional mode 198 registers of lane 3 get no clock, because the
 tied inputs from the north hold their clock gate off. The shift mode clocks
-all 4,621. Every partition stands within 19.9 ps of the top's registers at
-SS and 13.1 ps at FF, inside the 20 ps that the budgets keep (the
-specification, Clocking), though the compactor now uses nearly all of it.
-Its mean moved from +7.6 ps (run ``t16``) to +19.9 ps with the 979 flops
-of the header queue ECO and their 128 leaf buffers, which stand up to
-tens of microns from their clock gates; the latest registers arrive at
-623.7 ps. In
-run ``t12`` the top's registers stood 47.9 to 64.3 ps after the partitions
-at SS.
+all 4,621. Every partition stands within 13.5 ps of the top's registers at
+SS and 7.3 ps at FF, inside the 20 ps that the budgets keep (the
+specification, Clocking). In run ``t19`` the partitions stood -16.7 to
++19.9 ps from the top at SS and -13.1 to -0.9 ps at FF, and the compactor
+used nearly all of the 20 ps. The top now balances each partition on the
+mean register arrival that its timing views give, at SS and at FF, and its
+own registers hang behind a buffer 100 um up the channel, so that they take
+their clock from the spine's center as the partitions do. The price is
+insertion: the top's mean moved from 483.9 to 632.9 ps at SS and from 245.3
+to 326.4 ps at FF. In run ``t12`` the top's registers stood 47.9 to 64.3 ps
+after the partitions at SS.
 
 Estimates and open points
 -------------------------

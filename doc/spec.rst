@@ -604,7 +604,10 @@ Test
 Every flip-flop is scanned. There are 12 chains, two in each partition
 and two in the top, with ports ``scan_in[11:0]``, ``scan_out[11:0]`` and
 ``scan_en``. Scan shift runs at 10 ns. Clock gates have their test enable
-on ``scan_en``, so every register is clocked during shift. The chains of
+on ``scan_en``, so every register is clocked during shift. The memories'
+clock gates are the exception: each memory port's clock runs only in the
+cycles in which its enable is high, in shift as well, since the memories
+are not scanned and act on no edge while their enable is low. The chains of
 partition p (lane 0 to 3, then the compactor) are chains 2 p and 2 p + 1,
 and the top's own are chains 10 and 11. While ``scan_en`` is low no
 register takes its scan input, so ``scan_in`` may change at any time and
@@ -848,57 +851,69 @@ Clock tree
 
 The tree builder first builds the tree of the top's own registers alone
 (register block, input queue, port stages and pass controller, 16 clock
-gates among them), balanced among themselves within 25 ps at SS. Its depth
-is close to a partition's own tree behind its ``clk`` pin, so the top's tree
-and the partitions' pins hang on the spine at about the same depth.
+gates among them), balanced among themselves. The partitions' own trees
+reach their registers about 350 ps after their ``clk`` pins at SS, deeper
+than the top's, so the top's tree hangs behind a buffer of its own that
+stands 100 um up the channel from its branch. A long wire slows less than a
+cell from FF to SS, as a lane's tree does, so the top's registers and the
+partitions then move alike between the corners.
 
 The spine is built by query from the partitions' ``clk`` pins and the top
 tree's root. A root buffer (BUFx16f) stands at the pin, and its net runs up
 the middle of the west channel to a center buffer (BUFx16f) halfway between
 the lowest and the highest tap, at 165 um. Every tap has a branch buffer at
-its own height: one for the top's tree near the pin and one for each
-partition. A lane's branch takes the center's net. The compactor's own tree
-is about 50 ps deeper than a lane's, so its branch takes the root's net and
-balance buffers beside its pin bring it back to the others. In run ``t14g``
-the branches are BUFx4 to BUFx16f, the compactor has three balance buffers
-and lane 1, which stands next to the center, one.
+its own height: one for the top's tree and one for each partition. Each
+branch takes the root's net or the center's and one of five sizes, and
+balance buffers beside a partition's pin may delay it further. In run
+``t23`` every branch takes the center's net, and each partition has one or
+two balance buffers.
+
+Inside a partition each memory port's clock runs through a clock gate of
+its own, enabled by the port's enable, and the gate hangs on the tree ahead
+of the registers around it: in a lane one tree buffer below the ``clk``
+pin, in the compactor two below it for the read ports and about level with
+the registers for the write ports, whose data have the least setup slack.
+The memories' inputs want 50 ps of hold, which the earlier clock gives
+them.
 
 Balance
 ~~~~~~~
 
 The port budgets keep 20 ps of skew between the two ends of a flight, so
 every partition's mean clock arrival must lie within 20 ps of the top's
-registers' mean, at SS and at FF. After the spine the flow takes a
-partition's mean as its pin's arrival plus the middle of its view's clock
-tree paths, derated late, and gives each branch the input net and the size
-that bring that mean nearest the aim, then adds balance buffers while a
-partition is still early. Nothing delays the top's own registers. The
-clock tree stage's estimate puts the top about 15 ps later against the
-partitions than flat timing does, so the aim is 15 ps before the top's
-mean.
+registers' mean, at SS and at FF, and the release keeps 5 ps of that in
+hand. Each partition's views give the mean clock arrival at its registers,
+late at SS and early at FF, derated as its constraints derate it. After the
+spine the flow takes a partition's mean as its pin's arrival plus that
+mean, at both corners, and gives each branch the input net and the size
+that bring both means nearest the top's, then adds balance buffers while
+they bring the partition nearer. The clock tree stage's estimate puts a
+partition earlier than flat timing does, by up to 13 ps at SS and 3 ps at
+FF, the more so the lower the partition stands on the die, and the flow
+adds an offset for each partition and corner that calibrates it (run
+record r22).
 
-.. list-table:: Mean clock arrival at the registers, flat timing, run ``t14g`` (ps after the ``clk`` pin)
+.. list-table:: Mean clock arrival at the registers, flat timing, run ``t23`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
      - SS, late
      - FF, early
    * - top
-     - 483.9
-     - 245.3
+     - 632.9
+     - 326.4
    * - compactor
-     - 491.5
-     - 233.0
+     - 624.4
+     - 320.9
    * - lanes 0 to 3
-     - 467.2 to 480.7
-     - 232.2 to 244.4
+     - 619.4 to 633.0
+     - 325.6 to 333.7
 
 Every port flight pays the derate on the whole insertion delay, because an
 input or output delay counts from a reference register and gets no
-reconvergence credit. The spine took the top's mean from 548.4 ps to
-483.9 ps at SS, which is worth about 6 ps on each port flight besides the
-skew it removed (the run record "t14: the top's clock and its port inputs,
-closed at the cause").
+reconvergence credit. Release 1.2's spine had the top's mean at 483.9 ps at
+SS; the deeper trees of release 1.3 cost each port flight about 7 ps of that
+derate.
 
 Scan in the functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -924,10 +939,13 @@ registers and its partition's ``rst_n`` pin (run ``t09``).
 
 The top's own chains 10 and 11 are stitched by location after the first
 placement. Chain 10 runs out along the south half of the south channel and
-back along its north half (792 flops), chain 11 the same way up and down the
-west channel (875 flops), in run ``t16``. Both start and end on the west
-edge. ``scan_en`` drives a buffer tree of its own (156 buffers in 9 levels
-in run ``t09``).
+back along its north half (789 flops), chain 11 the same way up and down the
+west channel (878 flops), in run ``t23``. Both start and end on the west
+edge. Once the clock tree stands, every chain at every level is stitched
+again leaf by leaf: it keeps its flops, its first and its last, and takes
+the others in the order in which it first meets their leaves, so that a
+shift path rarely crosses between two clock gates' leaves. ``scan_en``
+drives a buffer tree of its own (156 buffers in 9 levels in run ``t09``).
 
 Power grid
 ----------
@@ -990,8 +1008,9 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t19`` the block draws 269.5 mW, which is 385 mA a
-rail, 16 mA a pad and about 4.0 W per mm2 over its 0.0667 mm2.
+On the workload of run ``t23`` the block draws 135.8 mW, which is 194 mA a
+rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (269.5 mW in
+run ``t19`` of release 1.2, before the memories' clocks were gated).
 
 In the top's analysis the sign-off draws each partition's current at the
 partition's centre from every one of its M6 straps, and feeds each supply

@@ -1,20 +1,20 @@
 name,figure,value
 aare_bin,bench_banks_bin_efficiency_pct,94.1
 aare_bin,bench_bin_efficiency_pct,83.4
-aare_bin,bench_cycles,11091
+aare_bin,bench_cycles,10879
 aare_bin,bench_fill_scan_cycles,1038
-aare_bin,cell_area_um2,1102.44
+aare_bin,cell_area_um2,1113.1
 aare_bin,core_area_um2,66664
 aare_bin,die_area_um2,66664
 aare_bin,excepted_endpoints,24
 aare_bin,exceptions,4
-aare_bin,hold_slack_ns,0.005944
+aare_bin,hold_slack_ns,0.014657
 aare_bin,period_ns,0.943
-aare_bin,power_mw,269.18
-aare_bin,setup_slack_ns,0.039559
-aare_bin,synth_cells,4786
+aare_bin,power_mw,135.757
+aare_bin,setup_slack_ns,0.031783
+aare_bin,synth_cells,4788
 aare_bin,timed_endpoints,10096
-aare_bin,wire_length_um,112118
+aare_bin,wire_length_um,113498
 aare_bin_eco,bench_banks_bin_efficiency_pct,94.1
 aare_bin_eco,bench_bin_efficiency_pct,83.4
 aare_bin_eco,bench_cycles,10879
@@ -33,20 +33,20 @@ aare_bin_eco,timed_endpoints,10096
 aare_bin_eco,wire_length_um,112118
 bin_compactor,bench_banks_bin_efficiency_pct,94.1
 bin_compactor,bench_bin_efficiency_pct,83.4
-bin_compactor,bench_cycles,11091
+bin_compactor,bench_cycles,10879
 bin_compactor,bench_fill_scan_cycles,1038
-bin_compactor,cell_area_um2,4275.54
+bin_compactor,cell_area_um2,4563.1
 bin_compactor,core_area_um2,9939.39
 bin_compactor,die_area_um2,10176.6
 bin_compactor,excepted_endpoints,4
 bin_compactor,exceptions,4
-bin_compactor,hold_slack_ns,0.010894
+bin_compactor,hold_slack_ns,0.011792
 bin_compactor,period_ns,0.943
-bin_compactor,power_mw,70.8839
-bin_compactor,setup_slack_ns,0.032817
-bin_compactor,synth_cells,16178
-bin_compactor,timed_endpoints,34066
-bin_compactor,wire_length_um,152368
+bin_compactor,power_mw,30.9456
+bin_compactor,setup_slack_ns,0.052797
+bin_compactor,synth_cells,17744
+bin_compactor,timed_endpoints,38046
+bin_compactor,wire_length_um,181832
 bin_compactor_eco,bench_banks_bin_efficiency_pct,94.1
 bin_compactor_eco,bench_bin_efficiency_pct,83.4
 bin_compactor_eco,bench_cycles,10879
@@ -65,18 +65,18 @@ bin_compactor_eco,timed_endpoints,38014
 bin_compactor_eco,wire_length_um,195954
 bin_lane,bench_banks_bin_efficiency_pct,94.1
 bin_lane,bench_bin_efficiency_pct,83.4
-bin_lane,bench_cycles,11091
+bin_lane,bench_cycles,10879
 bin_lane,bench_fill_scan_cycles,1038
-bin_lane,cell_area_um2,4180.17
+bin_lane,cell_area_um2,4095.68
 bin_lane,core_area_um2,10103.7
 bin_lane,die_area_um2,10342.1
 bin_lane,excepted_endpoints,268
 bin_lane,exceptions,8
-bin_lane,hold_slack_ns,0.008097
+bin_lane,hold_slack_ns,0.009888
 bin_lane,max_delays_ns,10.943
 bin_lane,period_ns,0.943
-bin_lane,power_mw,49.1622
-bin_lane,setup_slack_ns,0.03951
-bin_lane,synth_cells,24140
-bin_lane,timed_endpoints,20158
-bin_lane,wire_length_um,199699
+bin_lane,power_mw,25.7842
+bin_lane,setup_slack_ns,0.039248
+bin_lane,synth_cells,24160
+bin_lane,timed_endpoints,20178
+bin_lane,wire_length_um,193227

@@ -51,3 +51,9 @@ r19,bin_lane,sign-off,39.5,0.0,8.1,not read,0,4180.2,29786,not read,release run 
 r19,bin_compactor,sign-off,27.0,0.0,11.2,not read,0,4880.3,26607,not read,release run 1.2; compactor after the header queue ECO (bin_compactor_eco); SIGNOFF PASS; frozen table holds
 t19,aare_bin,sign-off,39.6,0.0,5.9,not read,0,not read,7645,not read,release run 1.2 (aare_bin_eco; layout of release 1.1 on the ECO's views); SIGNOFF PASS; flat timing meets every flight; drop 1.80% and 1.53%
 r21,chip (four lanes; compactor after the ECO; top),measured on the layouts of t19/r19 (no build),not read,not read,not read,not read,not read,22703.5,153396,not read,release 1.2 measured; 20739 hold buffers (10455 on SI pins; 5282 on macro inputs); power 269.5 mW with 252.1 mW in the macros; clock skew at FF 49.7 / 110.7 / 61.7 ps (lane / compactor / top)
+r22,bin_lane,final (attempt 14),28.3,0.0,10.0,not read,0,4095.7,27528,59.1,release 1.3 from RTL; macro clocks gated and hung ahead of the registers; scan chains stitched leaf by leaf; 982 hold buffers; sign-off setup +39.2 hold +9.9; power 25.8 mW
+r22,bin_compactor,final (attempt 14),34.7,0.0,12.3,not read,0,4563.1,22040,65.8,release 1.3 from RTL with the header queue of 32 entries; 1767 hold buffers; sign-off setup +52.8 hold +11.8; power 30.9 mW
+r22,aare_bin,final (attempt 14),not read,not read,not read,not read,0,not read,7589,not read,top balanced on the views' register means; partition means -13.5 to +0.1 ps (SS) and -5.5 to +7.3 ps (FF) from the top's; 1301 hold buffers; flat timing +18.5 / +10.0 ps; chip 139741 placed cells and 135.8 mW
+r23,bin_lane,sign-off,39.2,0.0,9.9,not read,0,4095.7,27528,not read,release run 1.3 (commit 53a7183); SIGNOFF PASS; power 25.78 mW; drop 0.33% and 0.34%; equal to r22 attempt 14
+r23,bin_compactor,sign-off,52.8,0.0,11.8,not read,0,4563.1,22040,not read,release run 1.3; SIGNOFF PASS; power 30.95 mW; drop 0.45% and 0.50%
+t23,aare_bin,sign-off,31.8,0.0,14.7,not read,0,1113.1,7589,not read,release run 1.3; SIGNOFF PASS; flat timing meets every flight (+18.5 / +10.0 ps); partition means within 13.5 ps (SS) and 7.3 ps (FF); power 135.76 mW; drop 0.79% and 0.67%
