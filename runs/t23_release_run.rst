@@ -86,3 +86,11 @@ ones just recorded:
    bin_lane: SIGNOFF PASS bin_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    aare_bin: SIGNOFF PASS aare_bin: 31 passed; not applicable: frozen, antenna, rebuilt
    PASS  record       19 of 19 items passed (lane), 18 of 18 (compactor), 18 of 18 (top)
+
+Hand-off
+--------
+
+``make handoff`` on the same build, after the documents of the release were
+pulled into the clone, wrote 38 files. Each checksum of its ``SHA256SUMS``
+equals the one that the integration notes give (37 files; the notes cannot
+hold their own).
