@@ -58,9 +58,9 @@ set spine_branch_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R B
 set spine_branch_span 60.0
 set spine_repeater_span 200.0
 # This stage's estimate puts a partition's mean earlier against the top's registers than extracted flat
-# timing does, the less so the farther its pin lies from the spine's center: by 8 to 13 ps at SS and
-# 2 to 3 ps at FF for the compactor and lanes 0 and 1, by -1.5 to 2 ps at SS and -2 to -4 ps at FF for
-# lanes 2 and 3 (run record r22). The branches aim each partition's flat means at the top's.
+# timing does, the more so the lower the partition stands on the die: by 8 to 13 ps at SS and 2 to 3 ps
+# at FF for the compactor and lanes 0 and 1, by -1.5 to 2 ps at SS and -2 to -4 ps at FF for lanes 2
+# and 3 (run record r22). The branches aim each partition's flat means at the top's.
 set spine_flat_offset {
   u_compactor {13.0 3.0}
   u_lane0 {8.5 2.0}
