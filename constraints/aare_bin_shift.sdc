@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift holds scan_en high for the whole mode, which the tester guarantees.
-set_case_analysis 1 [get_ports scan_en]
+# The tester steps scan_en between shift and capture at the scan clock. It changes the enable within
+# the 2 ns input budget after a rising edge and holds it for at least one scan period, so the enable's own
+# paths to the SE pins and the clock gates are timed here at one period (specification, Test).
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -4,8 +4,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode holds the scan enable, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# The tester steps scan_en between shift and capture at the scan clock. It changes the enable within
+# the 2 ns input budget after a rising edge and holds it for at least one scan period, so the enable's own
+# paths to the SE pins and the clock gates are timed here at one period (specification, Test).
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -27,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port
-set inputs [get_ports {rst_n ctl_* scan_in* rb_in* hdr_ready lw*_ready}]
+set inputs [get_ports {rst_n scan_en ctl_* scan_in* rb_in* hdr_ready lw*_ready}]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]

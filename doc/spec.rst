@@ -614,6 +614,15 @@ register takes its scan input, so ``scan_in`` may change at any time and
 ``scan_out`` carries nothing that the functional mode uses (see Clocking,
 Scan in the functional mode).
 
+The tester steps ``scan_en`` between shift and capture at the scan clock.
+It changes the enable within 2 ns of a rising edge, the input budget of
+every port in the shift mode, and holds it for at least one scan period,
+so the capture edge comes one full period of 10 ns after the enable falls,
+and the next shift edge one period after it rises. The shift mode times
+the enable's paths to every SE pin and clock gate at that period, with the
+case analysis of ``scan_en`` lifted, and flat timing reports its latest
+arrival at the SE pins of each level.
+
 Floorplan
 ---------
 

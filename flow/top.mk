@@ -28,7 +28,7 @@ aare_bin-synth: $(TOP_BUILD)/synth/aare_bin.v
 TOP_STAGES := 1_floorplan:floorplan 2_pins:pins 3_grid:grid 4_place:place 5_cts:cts 6_route:route \
 	7_fill:fill 8_eco:eco 9_final:final
 
-TOP_STAGE_DEPS_cts := flow/scan_restitch.tcl
+TOP_STAGE_DEPS_cts := flow/scan_restitch.tcl flow/top/clock_offsets.tcl
 
 # $(call top_stage_rules,stage,previous stage)
 define top_stage_rules
@@ -139,6 +139,29 @@ aare_bin-flat: $(TOP_FLAT_INPUTS)
 		cat $(TOP_BUILD)/flat/flights_$$mode.rpt || failed=1; \
 	done; exit $$failed
 
+# Offsets of the clock tree stage's estimate of each partition's register clock mean from flat timing's,
+# measured on this build. make clock-offsets writes them to the file that the top's clock tree stage reads
+# (CLOCK_OFFSETS_LABEL names the run in its header), and clock-offsets-compare sets them beside the
+# committed ones.
+CLOCK_OFFSETS := flow/top/clock_offsets.tcl
+CLOCK_OFFSETS_LABEL ?= this build
+.PHONY: clock-offsets clock-offsets-compare
+clock-offsets: aare_bin-flat scripts/clock_offsets.py
+	python3 scripts/clock_offsets.py write $(TOP_BUILD)/5_cts.gaps $(TOP_BUILD)/flat/flights_func.rpt \
+		$(CLOCK_OFFSETS) "$(CLOCK_OFFSETS_LABEL)"
+	cat $(CLOCK_OFFSETS)
+clock-offsets-compare: aare_bin-flat scripts/clock_offsets.py
+	python3 scripts/clock_offsets.py compare $(TOP_BUILD)/5_cts.gaps $(TOP_BUILD)/flat/flights_func.rpt \
+		$(CLOCK_OFFSETS) | tee $(TOP_BUILD)/flat/clock_offsets.txt
+
+# Scan enable at the SE pins of every level in the sign-off's shift mode, after make signoff; flat timing's
+# own table of it stands in flat/flights_shift.rpt.
+.PHONY: scan-enable
+scan-enable:
+	python3 scripts/scan_enable_signoff.py $(foreach level,bin_lane bin_compactor aare_bin,$(level)=$(BUILD)/signoff_$(level)) \
+		| tee $(BUILD)/scan_enable.txt
+	sed -n '/^SE pins/,/^$$/p' $(TOP_BUILD)/flat/flights_shift.rpt | tee -a $(BUILD)/scan_enable.txt
+
 # Scan proof: every level's final netlist equals its RTL with scan_en held at 0 and the scan outputs off
 # both sides, so no scan input reaches a functional register or port in the functional mode. The
 # functional constraints cut setup on the scan-only flights on the strength of it. At the top the
@@ -237,11 +260,12 @@ PARTITION_SIGNOFF_THREADS ?= 7
 # Own checks, as make targets: flat timing, the floorplan checks of every level, the scan proof behind
 # the functional mode's scan exceptions with its planted fault, and the netlist simulations of the scan
 # chains, of unknown outputs after reset and of the latency bounds, and the open corner case of the
-# crossing rule. A partition's floorplan check reads its placed stage, since the utilization bar is a
-# placement figure and fill cells count as cells after routing.
+# crossing rule, then two reports: the clock offsets that this build measures against the committed ones,
+# and the scan enable at the SE pins of every level. A partition's floorplan check reads its placed
+# stage, since the utilization bar is a placement figure and fill cells count as cells after routing.
 SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check \
 	bin_lane-scan-proof bin_compactor-scan-proof aare_bin-scan-proof scan-proof-negative \
-	scan-sim xcheck latency-netlist corner_crossing
+	scan-sim xcheck latency-netlist corner_crossing clock-offsets-compare scan-enable
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt

@@ -11,9 +11,10 @@ read_db $::env(STAGE_IN)
 
 # Constraints without the driving cells, which the model would count into every arc
 set ::clock_tree_built 1
-# The top times the scan flights in its shift mode through these views, so they keep the arcs that the
-# functional mode's scan exceptions would drop.
+# The top times the scan flights and the scan enable in its shift mode through these views, so they keep
+# the arcs that the functional mode's scan exceptions and its constant scan_en would drop.
 set ::timing_views 1
+set ::scan_enable_free 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 

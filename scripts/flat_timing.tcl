@@ -93,8 +93,7 @@ proc flight_slack {options delay corner detail} {
   return [format "%.1f" [get_property $worst slack]]
 }
 
-# Both modes hold scan_en, but the tester switches it between shift and capture at the shift clock. Its
-# own flight is therefore timed in the shift mode with the case analysis lifted.
+# The shift mode leaves scan_en free, since the tester steps it between shift and capture at the scan clock
 set scan_enable_flights {
   "scan_en at the shift clock"            {-from scan_en}
 }
@@ -132,11 +131,9 @@ foreach {name options} $flights {
   incr missed [time_flight $name $options]
 }
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
   foreach {name options} $scan_enable_flights {
     incr missed [time_flight $name $options]
   }
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Clock arrival at the registers of each level: late at the slow corner, early at the fast one
@@ -165,6 +162,30 @@ foreach level {top u_compactor u_lane0 u_lane1 u_lane2 u_lane3} {
     [expr {[tcl::mathop::+ {*}$late] / $count}] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
     [expr {[tcl::mathop::+ {*}$early] / $count}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
     [expr {[dict exists $unclocked $level] ? [dict get $unclocked $level] : 0}]]
+}
+
+# Scan enable at the SE pins of the scan flops and clock gates of each level, late at SS
+if {$mode eq "shift"} {
+  puts $table ""
+  puts $table [format "%-12s %8s %18s %12s %12s" "SE pins" "count" "latest at SS ps" "setup SS ps" "hold FF ps"]
+  foreach {level pattern} {top */SE u_compactor u_compactor/*/SE u_lane0 u_lane0/*/SE u_lane1 u_lane1/*/SE
+      u_lane2 u_lane2/*/SE u_lane3 u_lane3/*/SE} {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} { error "no SE pins at $level" }
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {
+      expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+    }]]
+    if {$latest > 1e9} { error "an SE pin at $level has no arrival from scan_en" }
+    set sides {}
+    foreach {delay corner} {max slow min fast} {
+      set ends [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $delay -corner $corner \
+        -group_path_count 1 -sort_by_slack]
+      if {![llength $ends]} { error "scan_en reaches no SE pin at $level" }
+      lappend sides [format "%.1f" [get_property [lindex $ends 0] slack]]
+    }
+    puts $table [format "%-12s %8d %18.1f %12s %12s" $level [llength $pins] $latest {*}$sides]
+    foreach slack $sides { if {$slack < 0} { incr missed } }
+  }
 }
 
 # Whole design, both corners

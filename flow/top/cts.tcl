@@ -24,7 +24,9 @@ set spine_x [expr {[microns $channel_east] / 2.0}]
 # branches too, and its depth is close to a partition's own tree, so the top's tree and the partitions'
 # clk pins hang on the spine at one depth.
 foreach inst $partitions { [$inst findITerm clk] disconnect }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+if {$::env(LAYOUT_SKEW_BOUND) ne ""} { lappend tree_options $::env(LAYOUT_SKEW_BOUND) $clock_max_skew }
+clock_tree_synthesis {*}$tree_options
 set top_tree_inputs [$clock_net getITerms]
 puts "top tree: [llength $top_tree_inputs] input pins on the clock net"
 
@@ -151,7 +153,10 @@ proc partition_gaps {names} {
   }
 }
 
-# A partition's pair of gaps as flat timing would give them, and their distance from the top's mean
+# A partition's pair of gaps as flat timing would give them, and their distance from the top's mean. The
+# offsets between this stage's estimate and flat timing are measured on a finished build (make
+# clock-offsets).
+source [file join [file dirname [info script]] clock_offsets.tcl]
 proc flat_gaps {name gap} {
   lmap value $gap offset [dict get $::spine_flat_offset $name] {expr {$value + $offset}}
 }
@@ -234,12 +239,16 @@ foreach inst $partitions {
 estimate_parasitics -placement
 puts [format "top registers: mean clock arrival %.1f ps late at SS, %.1f ps early at FF" \
   [top_mean_arrival arrival_max_rise] [top_mean_arrival arrival_min_rise]]
+set gaps_file [open $::env(STAGE_OUT).gaps w]
+puts $gaps_file "# partition, gap of its register mean from the top's at SS and at FF in this stage's estimate (ps)"
 foreach inst $partitions {
   set name [$inst getName]
   set gap [lindex [partition_gaps [list $name]] 0]
   puts [format "%-12s clk pin %.1f ps, means %s ps from the top's at SS/FF, as flat timing would give %s" $name \
     [get_property [get_pins $name/clk] arrival_max_rise] [format_gaps [list $gap]] [format_gaps [list [flat_gaps $name $gap]]]]
+  puts $gaps_file [format "%s %.2f %.2f" $name {*}$gap]
 }
+close $gaps_file
 
 # The top's own chains, leaf by leaf as in the partitions
 source [file join [file dirname [info script]] .. scan_restitch.tcl]

@@ -57,17 +57,6 @@ set spine_cell BUFx16f_ASAP7_75t_R
 set spine_branch_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set spine_branch_span 60.0
 set spine_repeater_span 200.0
-# This stage's estimate puts a partition's mean earlier against the top's registers than extracted flat
-# timing does, the more so the lower the partition stands on the die: by 8 to 13 ps at SS and 2 to 3 ps
-# at FF for the compactor and lanes 0 and 1, by -1.5 to 2 ps at SS and -2 to -4 ps at FF for lanes 2
-# and 3 (run record r22). The branches aim each partition's flat means at the top's.
-set spine_flat_offset {
-  u_compactor {13.0 3.0}
-  u_lane0 {8.5 2.0}
-  u_lane1 {8.0 1.5}
-  u_lane2 {2.0 -2.0}
-  u_lane3 {-1.5 -4.0}
-}
 # The partitions' trees reach their registers about 350 ps after their clk pins at SS, well past the
 # top's own, so the top's registers hang behind a delay of their own, which lets the partitions take their
 # clock from the center, as the top does. A lane's tree runs long wires, which slow less than cells from
