@@ -172,10 +172,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 }
+# Spare flops stay off the chains until an ECO takes one.
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
-    fault "[$inst getName] is on no chain"
-  }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set spare [string match spare_* [$inst getName]]
+  if {!$spare && ![dict exists $on_chain [$inst getName]]} { fault "[$inst getName] is on no chain" }
+  if {$spare && [dict exists $on_chain [$inst getName]]} { fault "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]" }
 }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fault "chains differ in length: $lengths"

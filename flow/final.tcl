@@ -23,11 +23,11 @@ report_checks -corner ff -path_delay min -group_path_count 5 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 
-# Threshold mix of the logic, without taps, fillers and decaps
+# Threshold mix of the logic, without taps, fillers, decaps and spare cells
 set flavours [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || [string match spare_* [$inst getName]]} continue
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} { dict incr flavours $flavour }
 }
 puts "cells by threshold: $flavours"

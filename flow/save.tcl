@@ -3,13 +3,15 @@ set stage_out $::env(STAGE_OUT)
 write_db $stage_out.odb
 write_def $stage_out.def
 
+# Cells of the design and spare cells with their ties apart; the area counts both.
 set cell_area 0.0
 set cells 0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   if {[string match *FILLER* [$master getName]] || [string match *DECAP* [$master getName]]} continue
-  incr cells
+  if {[string match spare_* [$inst getName]]} { incr spare_cells } else { incr cells }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]
@@ -22,6 +24,7 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set figures [open $stage_out.figures w]
 puts $figures "cells $cells"
+puts $figures "spare_cells $spare_cells"
 puts $figures [format "cell_area_um2 %.1f" $cell_area]
 puts $figures [format "die_um %.3f %.3f" [microns [$die dx]] [microns [$die dy]]]
 puts $figures [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $free_area}]]

@@ -4,7 +4,8 @@
 # chain keeps its flops, its first and its last, and takes the others leaf by
 # leaf: the leaves in the order in which the chain first met them, and the
 # flops of a leaf by nearest neighbour, so that a link crosses from one leaf to
-# another only once per leaf. Buffers left without a load are removed.
+# another only once per leaf. Buffers left without a load are removed, spare
+# cells aside.
 
 # Scan inputs reached from a net through buffers and inverters, which repair
 # may have put on a chain
@@ -132,6 +133,7 @@ proc restitch_chains {chains} {
     set removed 0
     foreach inst [$block getInsts] {
       if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+      if {[string match spare_* [$inst getName]]} continue
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} continue
       if {$out ne "NULL" && [$out getSigType] eq "CLOCK"} continue

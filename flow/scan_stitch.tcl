@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] open.tcl]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst [microns $x] [microns $y]]
 }
@@ -76,9 +77,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "chain $chain: [llength $order] flops"
 }
 
-# Nothing may be left unconstrained or unclocked.
+# Nothing may be left unconstrained or unclocked. Spare flops hold their clock pin on a tie cell, so
+# they are unclocked on purpose, and a warning that lists only their clock pins is let pass, as the
+# sign-off's own check of clock pins does.
 with_output_to_variable report { check_setup -verbose }
-set problems [lsearch -all -inline -regexp [split $report "\n"] {^Warning: There }]
+set problems {}
+set warning ""
+foreach line [concat [split $report "\n"] [list "Warning: There end"]] {
+  if {[string match "Warning: There *" $line]} {
+    if {$warning ne "" && !([string match "*unclocked register*" $warning] && $only_spares)} { lappend problems $warning }
+    set warning $line
+    set only_spares 1
+  } elseif {$warning ne "" && [string trim $line] ne "" && ![string match {spare_*/CLK} [string trim $line]]} {
+    set only_spares 0
+  }
+}
 if {[llength $problems]} {
   puts [join $problems "\n"]
   error "the constraints leave paths untimed"

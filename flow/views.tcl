@@ -26,9 +26,10 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # Mean clock arrival at the registers' clock pins, derated as the SDC does and counted as flat timing
 # counts it, for the top's clock balance. The timing model gives only the shortest and longest clock
 # paths, and the macros' early clocks pull the shortest well below the registers' (run record r22).
+# Only clocked registers count, since spare flops hold their clock pin on a tie cell.
 set late {}
 set early {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
   lappend late [get_property $pin arrival_max_rise]
   lappend early [get_property $pin arrival_min_rise]
 }

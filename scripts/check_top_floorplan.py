@@ -244,9 +244,11 @@ def main():
         if filler:
             continue
         cell_area[region] += w * h
-        if region == "north" and not master.startswith(("TIE", "TAPCELL")) and name not in tie_held:
-            fail(f"cell {name} ({master}) in the north channel, which holds only ties and their buffers")
-        if "WELLTAP" in kind or master.startswith("TAPCELL"):
+        # Spare cells cover the north channel too, since an ECO may need a gate there.
+        if region == "north" and not master.startswith(("TIE", "TAPCELL")) and name not in tie_held \
+                and not name.startswith("spare_"):
+            fail(f"cell {name} ({master}) in the north channel, which holds only ties, their buffers and spare cells")
+        if "WELLTAP" in kind or master.startswith("TAPCELL") or name.startswith("spare_"):
             continue
         cells += 1
         slvt += master.endswith("_SL")

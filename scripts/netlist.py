@@ -341,16 +341,22 @@ def write_chains(top, plusargs_path, netlists):
         plusargs.append(f"+chain_length_{chain}={flops}")
         plusargs.append(f"+chain_inverts_{chain}={parity}")
 
-    # Each module's chains together hold each of its scan flops once.
+    # Each module's chains together hold each of its scan flops once, and no spare flop.
     claimed = {}
     for (module, _), (_, _, _, owned) in tracer.paths.items():
         claimed.setdefault(module, []).extend(owned)
     for module in modules.values():
         flops = [name for cell, name, _ in module.instances if cell.startswith("SDFH")]
+        spares = [name for name in flops if name.startswith("spare_")]
+        flops = [name for name in flops if not name.startswith("spare_")]
+        owned = claimed.get(module.name, [])
+        chained_spares = [name for name in owned if name.startswith("spare_")]
+        if chained_spares:
+            tracer.faults.append(f"{module.name}: {len(chained_spares)} spare flops on a chain, "
+                                 f"such as {', '.join(chained_spares[:3])}")
         if not flops:
             continue
-        owned = claimed.get(module.name, [])
-        print(f"{module.name}: {len(flops)} scan flops, {len(owned)} on its chains")
+        print(f"{module.name}: {len(flops)} scan flops, {len(owned)} on its chains, {len(spares)} spare flops apart")
         times = {}
         for name in owned:
             times[name] = times.get(name, 0) + 1

@@ -120,10 +120,11 @@ proc clock_mean {file key} {
   return $mean
 }
 
-# Means at SS, late, and at FF, early, as flat timing gives them
+# Means at SS, late, and at FF, early, as flat timing gives them, over the clocked registers alone, since
+# spare flops hold their clock pin on a tie cell
 proc top_mean_arrival {property} {
   set arrivals {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     if {[get_property [$pin instance] is_macro]} continue
     lappend arrivals [get_property $pin $property]
   }

@@ -97,6 +97,7 @@ set west_edge [[$compactor getBBox] xMin]
 foreach loop {south_out south_back west_out west_back} { set $loop {} }
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   if {$y < $south_top && $x > $west_edge} {
     lappend [expr {$y < $south_top / 2 ? "south_out" : "south_back"}] [list $inst $x]
