@@ -46,10 +46,11 @@ FLOW_COMMON := flow/open.tcl flow/save.tcl flow/settings/columns.tcl
 
 # Layout stages in order: stage name, script
 STAGES := 1_1_floorplan:floorplan 1_2_macros:macros 1_3_pins:pins 1_4_scan:scan_swap \
-	1_5_grid:grid 2_1_place:place 2_2_stitch:scan_stitch 2_3_resize:resize 3_cts:cts \
-	4_1_groute:global_route 4_2_droute:detailed_route 5_eco:eco 6_final:final
+	1_5_grid:grid 1_6_spares:spares 2_1_place:place 2_2_stitch:scan_stitch 2_3_resize:resize \
+	3_cts:cts 4_1_groute:global_route 4_2_droute:detailed_route 5_eco:eco 6_final:final
 # Scripts that a stage sources beside its own
 STAGE_DEPS_cts := flow/scan_restitch.tcl
+STAGE_DEPS_spares := flow/spare_cells.tcl
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_script = $(word 2,$(subst :, ,$(1)))
 
@@ -62,13 +63,14 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
 
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(1)-floorplan: $(BUILD)/$(1)/1_5_grid.odb
+$(1)-spares: $(BUILD)/$(1)/1_6_spares.odb
 $(1)-place: $(BUILD)/$(1)/2_3_resize.odb
 $(1)-cts: $(BUILD)/$(1)/3_cts.odb
 $(1)-route: $(BUILD)/$(1)/4_2_droute.odb
 $(1)-eco: $(BUILD)/$(1)/5_eco.odb
 $(1)-final: $(BUILD)/$(1)/$(1).odb
-$(1)-views: $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1)_TT.lib
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-views
+$(1)-views: $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_spares.csv
+.PHONY: $(1)-synth $(1)-floorplan $(1)-spares $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-views
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/6_final.odb
 	cp $(BUILD)/$(1)/6_final.odb $$@
@@ -106,6 +108,12 @@ $(BUILD)/$(1)/views/$(1)_TT.lib: $(BUILD)/$(1)/stamps/views
 $(BUILD)/$(1)/views/$(1)_SS.lib $(BUILD)/$(1)/views/$(1)_FF.lib $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
 		$(BUILD)/$(1)/views/$(1)_SS.clock $(BUILD)/$(1)/views/$(1)_FF.clock \
 		$(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).spef): $(BUILD)/$(1)/views/$(1)_TT.lib ;
+
+# Spare table of the final layout
+$(BUILD)/$(1)/views/$(1)_spares.csv: $(BUILD)/$(1)/$(1).odb scripts/spare_table.py scripts/spare_reach.py
+	mkdir -p $(BUILD)/$(1)/views
+	python3 scripts/spare_table.py $(BUILD)/$(1)/$(1).def $$@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--placed-at $(BUILD)/$(1)/1_6_spares.def
 
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/$(1).odb flow/merge_gds.py FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))

@@ -11,8 +11,8 @@ TOP_VIEW_LEFS := $(LANE_VIEWS)/bin_lane.lef $(COMPACTOR_VIEWS)/bin_compactor.lef
 TOP_VIEW_CLOCKS := $(foreach corner,SS FF,$(LANE_VIEWS)/bin_lane_$(corner).clock $(COMPACTOR_VIEWS)/bin_compactor_$(corner).clock)
 TOP_FLOW := flow/top/settings.tcl flow/top/aare_bin.pins constraints/aare_bin_func.sdc
 
-.PHONY: aare_bin-synth aare_bin-floorplan aare_bin-place aare_bin-cts aare_bin-route aare_bin-eco \
-	aare_bin-final aare_bin-views aare_bin-check aare_bin-flat
+.PHONY: aare_bin-synth aare_bin-floorplan aare_bin-spares aare_bin-place aare_bin-cts aare_bin-route \
+	aare_bin-eco aare_bin-final aare_bin-views aare_bin-check aare_bin-flat
 
 # Synthesis, with the partitions as black boxes by their slow views. Their views take the place of the
 # memories' in this recipe alone; without private, make would hand them on to the partitions' own rules.
@@ -25,10 +25,11 @@ $(TOP_BUILD)/synth/aare_bin.v: $(TOP_BUILD)/stamps/synth
 aare_bin-synth: $(TOP_BUILD)/synth/aare_bin.v
 
 # Layout stages in order: stage name, script
-TOP_STAGES := 1_floorplan:floorplan 2_pins:pins 3_grid:grid 4_place:place 5_cts:cts 6_route:route \
-	7_fill:fill 8_eco:eco 9_final:final
+TOP_STAGES := 1_floorplan:floorplan 2_pins:pins 3_grid:grid 3_spares:spares 4_place:place 5_cts:cts \
+	6_route:route 7_fill:fill 8_eco:eco 9_final:final
 
 TOP_STAGE_DEPS_cts := flow/scan_restitch.tcl
+TOP_STAGE_DEPS_spares := flow/spare_cells.tcl
 
 # $(call top_stage_rules,stage,previous stage)
 define top_stage_rules
@@ -44,6 +45,7 @@ endef
 $(foreach i,$(shell seq 1 $(words $(TOP_STAGES))),$(eval $(call top_stage_rules,$(word $(i),$(TOP_STAGES)),$(if $(filter 1,$(i)),,$(word $(shell expr $(i) - 1),$(TOP_STAGES))))))
 
 aare_bin-floorplan: $(TOP_BUILD)/3_grid.odb
+aare_bin-spares: $(TOP_BUILD)/3_spares.odb
 aare_bin-place: $(TOP_BUILD)/4_place.odb
 aare_bin-cts: $(TOP_BUILD)/5_cts.odb
 aare_bin-route: $(TOP_BUILD)/6_route.odb
@@ -80,7 +82,49 @@ PICTURE_LEVELS := $(LEVELS) aare_bin
 pictures: $(foreach level,$(PICTURE_LEVELS),$(BUILD)/$(level)/views/$(level).png)
 	$(foreach level,$(PICTURE_LEVELS),cp $(BUILD)/$(level)/views/$(level).png doc/images/$(level)_layout.png;)
 
-aare_bin-views: $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.png
+aare_bin-views: $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.png $(TOP_BUILD)/views/aare_bin_spares.csv
+
+# Spare table of the top's final layout
+$(TOP_BUILD)/views/aare_bin_spares.csv: $(TOP_BUILD)/9_final.odb scripts/spare_table.py scripts/spare_reach.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_table.py $(TOP_BUILD)/9_final.def $@ $(TECH_LEF) $(CELL_LEFS) $(TOP_VIEW_LEFS) \
+		--placed-at $(TOP_BUILD)/3_spares.def
+
+# Reach of the spare cells in every level's final layout, and the same check on a copy of the lane's
+# final DEF without one cluster, which passes only when the check fails on the reach
+SPARE_REACH_DEF_bin_lane := $(BUILD)/bin_lane/bin_lane.def
+SPARE_REACH_DEF_bin_compactor := $(BUILD)/bin_compactor/bin_compactor.def
+SPARE_REACH_DEF_aare_bin := $(TOP_BUILD)/9_final.def
+SPARE_REACH_LEFS_bin_lane := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SPARE_REACH_LEFS_bin_compactor := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SPARE_REACH_LEFS_aare_bin := $(TECH_LEF) $(CELL_LEFS) $(TOP_VIEW_LEFS)
+SPARE_REACH_INPUT_bin_lane := $(BUILD)/bin_lane/bin_lane.odb
+SPARE_REACH_INPUT_bin_compactor := $(BUILD)/bin_compactor/bin_compactor.odb
+SPARE_REACH_INPUT_aare_bin := $(TOP_BUILD)/9_final.odb
+
+# $(call spare_reach_rules,level)
+define spare_reach_rules
+.PHONY: $(1)-spare-reach
+$(1)-spare-reach: $(SPARE_REACH_INPUT_$(1)) scripts/spare_reach.py
+	mkdir -p $(BUILD)/$(1)/logs
+	python3 scripts/spare_reach.py $(SPARE_REACH_DEF_$(1)) $(SPARE_REACH_LEFS_$(1)) > $(BUILD)/$(1)/logs/spare_reach.log 2>&1 \
+		|| { cat $(BUILD)/$(1)/logs/spare_reach.log; exit 1; }
+	cat $(BUILD)/$(1)/logs/spare_reach.log
+endef
+$(foreach level,bin_lane bin_compactor aare_bin,$(eval $(call spare_reach_rules,$(level))))
+
+.PHONY: spare-reach spare-reach-negative
+spare-reach: bin_lane-spare-reach bin_compactor-spare-reach aare_bin-spare-reach
+
+SPARE_FAULT := $(BUILD)/bin_lane/spare_reach_negative
+spare-reach-negative: $(SPARE_REACH_INPUT_bin_lane) scripts/spare_reach.py tests/faults/remove_spare_cluster.py
+	mkdir -p $(SPARE_FAULT)
+	python3 tests/faults/remove_spare_cluster.py $(SPARE_REACH_DEF_bin_lane) $(SPARE_FAULT)/fault.def
+	python3 scripts/spare_reach.py $(SPARE_FAULT)/fault.def $(SPARE_REACH_LEFS_bin_lane) > $(SPARE_FAULT)/reach.log 2>&1; \
+		status=$$?; cat $(SPARE_FAULT)/reach.log; \
+		[ $$status = 1 ] && grep -q '^spare reach FAIL' $(SPARE_FAULT)/reach.log \
+		|| { echo "spare-reach-negative: the check did not find the missing cluster (exit $$status)"; exit 1; }
+	@echo "spare-reach-negative PASS"
 
 # Cells of every level from synthesis to the final layout, by cause, as tables for the README
 $(BUILD)/cell_counts.rst: scripts/cell_counts.py $(foreach level,$(LEVELS) aare_bin,$(BUILD)/$(level)/synth/$(level).v) \
@@ -208,9 +252,10 @@ $(TOP_BUILD)/views/aare_bin_pins.csv: $(TOP_BUILD)/9_final.odb flow/top/aare_bin
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(TOP_BUILD)/views/aare_bin.gds $(TOP_BUILD)/views/aare_bin.lef \
 	$(foreach corner,SS TT FF,$(TOP_BUILD)/views/aare_bin_$(corner).lib $(TOP_BUILD)/aare_bin_$(corner).spef) \
-	$(TOP_BUILD)/aare_bin.v $(TOP_MODE_SDC) flow/top/aare_bin.pins $(TOP_BUILD)/views/aare_bin_pins.csv
+	$(TOP_BUILD)/aare_bin.v $(TOP_MODE_SDC) flow/top/aare_bin.pins $(TOP_BUILD)/views/aare_bin_pins.csv \
+	$(TOP_BUILD)/views/aare_bin_spares.csv
 partition_handoff = $(2)/$(1).lef $(2)/$(1).v $(foreach corner,SS TT FF,$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
-	$(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc
+	$(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc $(2)/$(1)_spares.csv
 HANDOFF_PARTITIONS := $(call partition_handoff,bin_lane,$(LANE_VIEWS)) $(call partition_handoff,bin_compactor,$(COMPACTOR_VIEWS))
 HANDOFF_DOCUMENTS := doc/spec.rst doc/bus_plan.rst doc/interface.rst
 .PHONY: handoff
@@ -236,12 +281,14 @@ SIGNOFF_BUILT := bin_lane-views bin_compactor-views aare_bin-views
 PARTITION_SIGNOFF_THREADS ?= 7
 # Own checks, as make targets: flat timing, the floorplan checks of every level, the scan proof behind
 # the functional mode's scan exceptions with its planted fault, and the netlist simulations of the scan
-# chains, of unknown outputs after reset and of the latency bounds, and the open corner case of the
-# crossing rule. A partition's floorplan check reads its placed stage, since the utilization bar is a
-# placement figure and fill cells count as cells after routing.
+# chains, of unknown outputs after reset and of the latency bounds, the open corner case of the
+# crossing rule, and the reach of the spare cells with its missing cluster. A partition's floorplan
+# check reads its placed stage, since the utilization bar is a placement figure and fill cells count as
+# cells after routing.
 SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check \
 	bin_lane-scan-proof bin_compactor-scan-proof aare_bin-scan-proof scan-proof-negative \
-	scan-sim xcheck latency-netlist corner_crossing
+	scan-sim xcheck latency-netlist corner_crossing \
+	bin_lane-spare-reach bin_compactor-spare-reach aare_bin-spare-reach spare-reach-negative
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt

@@ -34,6 +34,29 @@ set free_cells {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2x
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Spare cells
+# A cluster holds what a typical control fix takes (a status bit with its set and clear, a changed compare,
+# a gated enable), with the classes that release 1.2's functional ECO added most (run record r24). Each is
+# the kit's RVT cell that synthesis uses for that function; the flop is the scan flop of the design.
+set spare_masters {
+  inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R xnor2 XNOR2x2_ASAP7_75t_R
+  dff SDFHx1_ASAP7_75t_R icg ICGx1_ASAP7_75t_R
+}
+set spare_cluster {inv 3 buf 2 nand2 3 nor2 2 aoi21 2 oai21 2 xor2 1 xnor2 2 dff 2 icg 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_inputs 12
+# Clusters cover the rows at 24 um on a sample grid of 1 um by four rows, so that no site lies more than
+# 30 um from a spare of each type: the rest is left for the grid's coarseness and the cluster's spread.
+set spare_cover_reach 24.0
+set spare_sample_step 1.0
+set spare_sample_rows 4
+set spare_candidate_every 2
+set spare_phase_step 4.0
+# Centres keep off the rows along the die's edges, which take the ports' buffers and stages.
+set spare_edge_keepout 4.0
+set spare_row_reach 2.0
+
 # Placement
 set place_density 0.62
 # The check holds the placed cells under this share of the free area.

@@ -41,6 +41,30 @@ set strap_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
 set pad_pitch 50.0
 set pad_length 16.0
 
+# Spare cells
+# Each type is the kit's RVT cell that synthesis uses for that function; the flop is the design's scan flop.
+set spare_masters {
+  inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R xnor2 XNOR2x2_ASAP7_75t_R
+  dff SDFHx1_ASAP7_75t_R icg ICGx1_ASAP7_75t_R
+}
+# The top's logic is port stages, registers and repeaters, so a cluster holds one spare of each type, and
+# a fix draws on the two or three clusters within reach.
+set spare_cluster {inv 1 buf 1 nand2 1 nor2 1 aoi21 1 oai21 1 xor2 1 xnor2 1 dff 1 icg 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_inputs 12
+# Clusters cover the rows at 26 um on a sample grid of 1 um by four rows, so that no site lies more than
+# 30 um from a spare of each type: the rest is left for the grid's coarseness and the cluster's spread,
+# which is smaller than a partition's.
+set spare_cover_reach 26.0
+set spare_sample_step 1.0
+set spare_sample_rows 4
+set spare_candidate_every 2
+set spare_phase_step 4.0
+# Centres keep off the rows along the die's edges, which take the ports' buffers and stages.
+set spare_edge_keepout 4.0
+set spare_row_reach 2.0
+
 # Placement
 set port_region_margin 2.5
 set wide_flight_span 40.0
