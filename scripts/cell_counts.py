@@ -4,9 +4,10 @@
 usage: cell_counts.py BUILD LEF...
 
 Placed cells are those of the final DEF less the blocks (memories and
-partitions) and the physical-only cells, which the LEF classes as CORE
-SPACER (fill and decap) or CORE WELLTAP (taps and end caps). These are the
-cells that each stage's figures count. A cell that the synthesized netlist
+partitions), the physical-only cells, which the LEF classes as CORE SPACER
+(fill and decap) or CORE WELLTAP (taps and end caps), and the spare cells
+(spare_*), which are counted apart with their tie cells. These are the cells
+that each stage's figures count. A cell that the synthesized netlist
 doesn't have takes its cause from the name that the flow gives it, and a
 name that no rule knows gets a row of its own. Exits 1 when the causes don't
 add up to the growth or an input can't be read in full.
@@ -145,7 +146,11 @@ def count_level(build, level, classes):
     physical = ("CORE SPACER", "CORE WELLTAP", "BLOCK")
     synthesized_cells = {name: master for name, (master, _) in synthesized.items() if classes[master] != "BLOCK"}
     placed = {name: master for name, master in components.items() if classes[master] not in physical}
+    spares = {name: master for name, master in placed.items() if name.startswith("spare_")}
+    placed = {name: master for name, master in placed.items() if name not in spares}
     counts = collections.Counter(synthesized=len(synthesized_cells), placed=len(placed))
+    counts["spare ties"] = sum(1 for master in spares.values() if classes[master] in TIES)
+    counts["spare cells"] = len(spares) - counts["spare ties"]
 
     added = [name for name in placed if name not in synthesized_cells]
     buffers = {name for name in added if re.fullmatch(CHAIN_NAMES, name)}
@@ -219,13 +224,17 @@ def main():
 
     print(f".. Written by scripts/cell_counts.py (make cell-counts) from the netlists and DEFs in {build}/")
     print()
-    print("Placed cells are the standard cells of the final layout less fill, decap, tap cells and end caps.")
+    print("Placed cells are the standard cells of the final layout less fill, decap, tap cells, end caps and")
+    print("spare cells, which are counted apart with their tie cells.")
     print("Memories and partitions are not counted, and the chip counts the lane four times.")
     print()
     print_table("Cells by level", [
         row("synthesized", "synthesized"), row("placed", "placed"), row("growth", "growth", True),
         share("SLVT share, synthesized", "SLVT synthesized", "synthesized"),
         share("SLVT share, placed", "SLVT placed", "placed")])
+    print_table("Spare cells, apart from the placed cells", [
+        row("spare cells", "spare cells"), row("their tie cells", "spare ties"),
+        share("spare cells, share of the placed cells", "spare cells", "placed")])
     print_table("Growth from synthesis to the final layout, by cause",
                 [row(cause, cause, True) for cause in CAUSES + unclassified] + [row("total", "growth", True)])
     print_table("Changes that keep the count, and physical-only cells, which the counts leave out", [
