@@ -287,6 +287,7 @@ write_db $::env(STAGE_OUT)_placed.odb
 # buffers nets.
 proc hold_base_sizes {value} {
   foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[dict exists $::before [$inst getName]]} { $inst setDoNotTouch $value }
   }
 }

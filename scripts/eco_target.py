@@ -10,8 +10,9 @@ register exists there, the scan twin of the synthesized flop where it is new.
 A register that stays keeps its scan predecessor from the base, traced back
 through the base's buffers, and each chain's last flop drives its scan_out pin
 through its buffer. A new register takes its own output as its scan input, as a
-place holder until the layout stitches it by location. CHANGES.txt lists the
-registers that come and go.
+place holder until the layout stitches it by location. The base's spare cells
+(spare_*) and their tie nets go into OUT.v as they are, so that the ECO keeps
+them. CHANGES.txt lists the registers that come and go.
 """
 import re
 import sys
@@ -91,11 +92,12 @@ def scan_predecessor(instances, driven, flop):
 
 def main():
     base_path, new_path, out_path, changes_path = sys.argv[1:5]
-    _, _, base = read(base_path)
+    _, base_body, base = read(base_path)
     new_text, new_body, new = read(new_path)
     base_driven = drivers(base)
+    spares = sorted(name for name in base if name.startswith("spare_"))
 
-    base_flops = {name for name, (cell, _, _) in base.items() if FLOP.match(cell)}
+    base_flops = {name for name, (cell, _, _) in base.items() if FLOP.match(cell) and name not in spares}
     new_flops = {name for name, (cell, _, _) in new.items() if FLOP.match(cell)}
     kept = sorted(base_flops & new_flops)
     added = sorted(new_flops - base_flops)
@@ -200,7 +202,11 @@ def main():
     for number, (source, net) in enumerate(inverters):
         outputs.append(f"  INVx1_ASAP7_75t_R eco_scan_inverter_{number} (\n    .A({source}),\n"
                        f"    .Y({net})\n  );\n")
-    declarations = "".join(f"  wire {wire};\n" for wire in extra_wires)
+    for name in spares:
+        start, stop = base[name][2]
+        outputs.append("  " + base_body[start:stop].strip() + "\n")
+    spare_wires = sorted({net.strip() for name in spares for net in base[name][1].values() if net})
+    declarations = "".join(f"  wire {wire};\n" for wire in extra_wires + spare_wires)
     end = body.rindex("endmodule")
     body = body[:end] + "".join(outputs) + body[end:]
     header = new_text[:new_text.index(");") + 2]
@@ -218,7 +224,8 @@ def main():
         for port, flop in sorted(chain_end.items()):
             out.write(f"chain_end {port} {flop}\n")
     print(f"registers kept {len(kept)}, added {len(added)}, removed {len(removed)}; "
-          f"chain ends {len(chain_end)}, inverted scan links {len(inverters)}, ties removed {len(ties)}")
+          f"chain ends {len(chain_end)}, inverted scan links {len(inverters)}, ties removed {len(ties)}, "
+          f"spare cells kept {len(spares)}")
 
 
 if __name__ == "__main__":
