@@ -170,7 +170,12 @@ if {$mode eq "shift"} {
   puts $table [format "%-12s %8s %18s %12s %12s" "SE pins" "count" "latest at SS ps" "setup SS ps" "hold FF ps"]
   foreach {level pattern} {top */SE u_compactor u_compactor/*/SE u_lane0 u_lane0/*/SE u_lane1 u_lane1/*/SE
       u_lane2 u_lane2/*/SE u_lane3 u_lane3/*/SE} {
-    set pins [get_pins -quiet $pattern]
+    # Spare cells hold their SE pins on a tie cell.
+    set pins [get_pins -quiet [lmap pin [get_pins -quiet $pattern] {
+      set name [get_full_name $pin]
+      if {[string match *spare_* $name]} continue
+      set name
+    }]]
     if {![llength $pins]} { error "no SE pins at $level" }
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {
       expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
