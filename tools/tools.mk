@@ -137,3 +137,11 @@ $(SYNTH_TOOL) --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) --period 943 --r
 	--mem-max-bits $(SYNTH_MODEL_MEMORY_BITS) --threads $(THREADS) --stages $(2)/stages -o $(2)/$(1).v $(3) \
 	> $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 endef
+
+# A metal-only ECO's patch, resynthesized onto the masters of the spare cells:
+# $(call synthesize_patch,patch folder,masters)
+define synthesize_patch
+ECO_PATCH=$(1)/patch.sv ECO_PATCH_DIR=$(1) ECO_SPARE_MASTERS="$(2)" \
+	$(SYNTH_TOOL) tools/eco_patch_synth.tcl > $(1)/patch_synth.log 2>&1 \
+	|| { tail -30 $(1)/patch_synth.log; exit 1; }
+endef
