@@ -161,3 +161,6 @@ include ci.mk
 
 # Functional ECO stage, out of the default build
 include eco/eco.mk
+
+# Metal-only ECO stage on the spare cells, out of the default build
+include eco/metal.mk
