@@ -1,0 +1,142 @@
+# Binning lane after the metal-only ECO rehearsal (eco/metal.mk) on the routed lane of this build
+include = "signoff/bin_lane.limits.toml"
+design = "designs/bin_lane_metal_eco.json"
+
+[files]
+synth = "build/bin_lane_metal_eco/synth/bin_lane.v"
+def = "build/bin_lane_metal_eco/7_eco_metal.def"
+gds = "build/bin_lane_metal_eco/bin_lane.gds"
+
+# A metal-only change: the base's cells, fill included, stay where they are, and so do the pins and the
+# outline.
+[frozen]
+start = "build/bin_lane/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bin_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bin_lane_shift.sdc"]
+
+# Port budgets of the functional mode, from the bus plan's partition budgets
+[[timing.port]]
+name = "sb_*"
+modes = ["func"]
+input_ns = [0.020, 0.469]
+output_ns = [-0.040, 0.511]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# Lane 0 drives its status over the compactor to the pass controller.
+[[timing.port]]
+name = "sbc_*"
+modes = ["func"]
+input_ns = [0.020, 0.469]
+output_ns = [-0.040, 0.511]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 12
+
+[[timing.port]]
+name = "rb*"
+modes = ["func"]
+input_ns = [0.020, 0.469]
+output_ns = [-0.040, 0.511]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# Scan inputs and outputs, whose long runs through the top's repeaters hold them (bus plan, Partition budgets)
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.040, 0.667]
+output_ns = [-0.040, 0.297]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.040, 2.0]
+output_ns = [-0.040, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.020, 0.667]
+output_ns = [0.0, 0.297]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.020, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# Clock, reset tap and scan on the west edge
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.667]
+output_ns = [-0.040, 0.297]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# Every port during scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 2.0]
+output_ns = [-0.040, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["lane_id"]
+reason = "the top ties each lane's index to a constant, so it never switches"
+
+# Slots of the buses that the interface gives no use in a lane
+[[allow]]
+what = "unread_input"
+names = [
+  "rb_in[201]", "rb_in[202]", "rb_in[203]", "rb_in[204]", "rb_in[205]", "rb_in[206]", "rb_in[207]",
+  "rb_in[208]", "rb_in[209]", "rb_in[210]", "rb_in[211]", "rb_in[212]", "rb_in[213]", "rb_in[214]",
+  "rb_in[215]", "rb_in[216]", "rb_in[217]", "rb_in[218]", "rb_in[219]", "rb_in[220]", "rb_in[221]",
+  "rb_in[222]", "rb_in[223]", "rb_in[224]", "rb_in[225]", "rb_in[226]", "rb_in[227]", "rb_in[228]",
+  "rb_in[229]", "rb_in[230]", "rb_in[231]", "rb_in[232]", "rb_in[233]", "rb_in[234]", "rb_in[235]",
+  "rb_in[236]", "rb_in[237]", "rb_in[238]", "rb_in[239]", "rb_in[240]", "rb_in[241]", "rb_in[242]",
+  "rb_in[243]", "rb_in[244]", "rb_in[245]", "rb_in[246]", "rb_in[247]", "rb_in[248]", "rb_in[249]",
+  "rb_in[250]", "rb_in[251]", "rb_in[252]", "rb_in[253]", "rb_in[254]", "rb_in[255]", "rb_in[256]",
+  "rb_in[257]", "rb_in[258]", "rb_in[259]", "rb_in[260]", "rb_in[261]", "rb_in[262]", "rb_in[263]",
+  "rb_in[264]", "rb_in[265]", "rb_in[266]", "rb_in[267]", "sbc_in[24]", "sbc_in[25]", "sbc_in[26]",
+  "sbc_in[27]", "sbc_in[28]", "sbc_in[29]", "sbc_in[30]", "sbc_in[31]"
+]
+reason = "a southbound bus moves slot i of the lane above into slot i + 1, so slot 3 of rb_in and sbc_in ends in the lane"
+
+[[allow]]
+what = "constant_output"
+names = ["rbc_out[3]"]
+reason = "a northbound bus takes slot 0 and passes slot i + 1 on as slot i, so slot 3 of rbc_out leaves at 0"
