@@ -468,7 +468,8 @@ class Simulation:
         return result if self.register_polarity(cell) else self.mask ^ result
 
     def enable(self, net, depth=0):
-        """Enable of a clock net: 1 behind buffers from a port, the gate's enable behind a clock gate."""
+        """Enable of a clock net: 1 behind buffers from a port, the gate's enable behind a clock gate, 0 on a
+        tie (a spare flop's clock)."""
         if depth > 64:
             raise SystemExit(f"clock net {net}: too deep")
         if net not in self.driven:
@@ -484,6 +485,8 @@ class Simulation:
         tree = cell.functions.get(pin)
         if tree is not None and tree[0] == "var":
             return self.enable(pins[tree[1]], depth + 1)
+        if tree is not None and tree[0] == "const":
+            return 0
         raise SystemExit(f"clock net {net} is driven by {instance} ({master}), neither buffer nor clock gate")
 
 

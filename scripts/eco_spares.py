@@ -23,7 +23,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_logic as logic  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
-TIE_NET = re.compile(r"^spare_\d+_tie_\d+$")
+TIE = re.compile(r"^spare_\d+_tie_\d+$")
 REFUSED = 3
 
 
@@ -127,7 +127,7 @@ def main():
             pins_on.setdefault(net, []).append((name, pin))
     loads = base.loads(library)
     for name, (master, pins) in base.instances.items():
-        if re.match(r"^spare_\d+_tie_\d+$", name):
+        if TIE.match(name):
             tie_driven.update(net for net in pins.values() if net is not None)
     spares = {}
     masters = {}
@@ -142,7 +142,7 @@ def main():
         for pin in cell.directions:
             direction = cell.direction(pin)
             net = pins.get(pin)
-            if direction == "input" and (net is None or net not in tie_driven or not TIE_NET.match(net)):
+            if direction == "input" and (net is None or net not in tie_driven):
                 free = False
             if direction == "output" and net is not None and len(pins_on.get(net, [])) > 1:
                 free = False
