@@ -5,8 +5,8 @@
 # top of the routed base, cut at base nets of the same function, and the patch is resynthesized onto the
 # masters of the base's spare cells alone. scripts/eco_spares.py proves the patch, maps each of its cells
 # onto the nearest free spare of its type within METAL_ECO_REACH um, or refuses, and writes the
-# rewiring. flow/eco_metal.tcl rewires the routed database, routes the touched nets again and writes the
-# netlist, DEF and parasitics; the GDS is merged from that DEF. signoff/level_metal_eco.toml judges it.
+# rewiring. flow/eco_metal*.tcl rewire the routed database, route the touched nets again while every other net is
+# held, and write the netlist, DEF and parasitics; the GDS is merged from that DEF. signoff/level_metal_eco.toml judges it.
 
 METAL_ECO_LEVELS := bin_lane bin_compactor
 METAL_ECO_PATCH_bin_lane ?= eco/metal/bin_lane_fault.patch
@@ -67,14 +67,22 @@ $$($(1)_METAL_ECO)/patch/edits.tcl: $$($(1)_METAL_ECO)/patch/patch.v scripts/eco
 	python3 scripts/eco_spares.py $(BUILD)/$(1)/6_final.def $$($(1)_METAL_ECO)/synth/$(1).v $(1) \
 		$$($(1)_METAL_ECO)/patch $$(METAL_ECO_REACH) $$(CELL_LEFS) $$(MACRO_LEFS) $$(LIBS_SS) $$(MACRO_LIBS)
 
-# The layout stage on the routed base, and the GDS of its DEF
-$$($(1)_METAL_ECO)/7_eco_metal.odb: $$($(1)_METAL_ECO)/patch/edits.tcl flow/eco_metal.tcl flow/settings/$(1).tcl \
-		$$(FLOW_COMMON) constraints/$(1)_func.sdc
-	$$(call layout,$(1),eco_metal,$(BUILD)/$(1)/6_final.odb,$$($(1)_METAL_ECO)/7_eco_metal,ECO_EDITS=$$($(1)_METAL_ECO)/patch/edits.tcl ECO_BASE_SPEF=$(BUILD)/$(1)/6_final.spef)
-	$$(call layout_log_check,$$($(1)_METAL_ECO)/logs/7_eco_metal.log)
-	cat $$($(1)_METAL_ECO)/7_eco_metal.eco
-$$($(1)_METAL_ECO)/$(1).gds: $$($(1)_METAL_ECO)/7_eco_metal.odb flow/merge_gds.py
-	klayout -zz -rd def_file=$$($(1)_METAL_ECO)/7_eco_metal.def -rd gds_file=$$@ -r flow/merge_gds.py \
+# The layout stage on the routed base: rewiring, the route of the touched nets in a scratch session that
+# holds every other net, the splice of their wires into the rewired DEF, and the final steps; then the GDS
+$$($(1)_METAL_ECO)/7_3_final.odb: $$($(1)_METAL_ECO)/patch/edits.tcl flow/eco_metal.tcl flow/eco_metal_route.tcl \
+		flow/eco_metal_final.tcl scripts/eco_splice.py flow/settings/$(1).tcl $$(FLOW_COMMON) constraints/$(1)_func.sdc
+	$$(call layout,$(1),eco_metal,$(BUILD)/$(1)/6_final.odb,$$($(1)_METAL_ECO)/7_1_rewire,ECO_EDITS=$$($(1)_METAL_ECO)/patch/edits.tcl ECO_BASE_SPEF=$(BUILD)/$(1)/6_final.spef)
+	$$(call layout,$(1),eco_metal_route,$$($(1)_METAL_ECO)/7_1_rewire.def,$$($(1)_METAL_ECO)/7_2_route,ECO_EDITS=$$($(1)_METAL_ECO)/patch/edits.tcl)
+	python3 scripts/eco_splice.py $(BUILD)/$(1)/6_final.def $$($(1)_METAL_ECO)/7_1_rewire.def \
+		$$($(1)_METAL_ECO)/7_2_route.def $$($(1)_METAL_ECO)/patch/edits.tcl $$($(1)_METAL_ECO)/7_2_splice.def \
+		$$($(1)_METAL_ECO)/7_2_splice.figures
+	$$(call layout,$(1),eco_metal_final,$$($(1)_METAL_ECO)/7_2_splice.def,$$($(1)_METAL_ECO)/7_3_final)
+	$$(foreach step,7_1_rewire 7_2_route 7_3_final,$$(call layout_log_check,$$($(1)_METAL_ECO)/logs/$$(step).log) &&) true
+	cat $$($(1)_METAL_ECO)/7_1_rewire.eco $$($(1)_METAL_ECO)/7_2_splice.figures $$($(1)_METAL_ECO)/7_3_final.figures
+	echo "router's violations $$$$(grep -c 'violation type' $$($(1)_METAL_ECO)/7_2_route.drc.rpt), \
+		final check's $$$$(grep -c 'violation type' $$($(1)_METAL_ECO)/7_3_final.drc.rpt)"
+$$($(1)_METAL_ECO)/$(1).gds: $$($(1)_METAL_ECO)/7_3_final.odb flow/merge_gds.py
+	klayout -zz -rd def_file=$$($(1)_METAL_ECO)/7_3_final.def -rd gds_file=$$@ -r flow/merge_gds.py \
 		> $$($(1)_METAL_ECO)/logs/gds.log 2>&1 || { tail -20 $$($(1)_METAL_ECO)/logs/gds.log; exit 1; }
 $(1)-metal-eco: $$($(1)_METAL_ECO)/$(1).gds
 

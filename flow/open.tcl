@@ -15,8 +15,12 @@ if {[file extension $::env(STAGE_IN)] eq ".odb"} {
 } else {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-  read_verilog $::env(STAGE_IN)
-  link_design $design
+  if {[file extension $::env(STAGE_IN)] eq ".def"} {
+    read_def $::env(STAGE_IN)
+  } else {
+    read_verilog $::env(STAGE_IN)
+    link_design $design
+  }
 }
 
 set ::scan_enable_free 1

@@ -4,7 +4,7 @@ design = "designs/bin_compactor_metal_eco.json"
 
 [files]
 synth = "build/bin_compactor_metal_eco/synth/bin_compactor.v"
-def = "build/bin_compactor_metal_eco/7_eco_metal.def"
+def = "build/bin_compactor_metal_eco/7_3_final.def"
 gds = "build/bin_compactor_metal_eco/bin_compactor.gds"
 
 # A metal-only change: the base's cells, fill included, stay where they are, and so do the pins and the

@@ -4,7 +4,7 @@ design = "designs/bin_lane_metal_eco.json"
 
 [files]
 synth = "build/bin_lane_metal_eco/synth/bin_lane.v"
-def = "build/bin_lane_metal_eco/7_eco_metal.def"
+def = "build/bin_lane_metal_eco/7_3_final.def"
 gds = "build/bin_lane_metal_eco/bin_lane.gds"
 
 # A metal-only change: the base's cells, fill included, stay where they are, and so do the pins and the

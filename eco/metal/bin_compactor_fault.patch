@@ -13,8 +13,8 @@
        .out_data (head_item[k])
      );
  
-+    // A lane flags its protocol faults in bit 0 of its end items.
-+    assign lane_fault[k] = rb_in[SLOT_BITS * k + 66] && (rb_in[SLOT_BITS * k + 64 +: 2] == KIND_END) && rb_in[SLOT_BITS * k];
++    // A lane flags its protocol faults in bit 0 of its end items, read at the queue's head register.
++    assign lane_fault[k] = head_valid[k] && (head_kind[k] == KIND_END) && head_item[k][0];
 +
      assign head_kind[k] = head_item[k][65:64];
      assign head_tile[k] = head_item[k][31:0];
