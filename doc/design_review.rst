@@ -17,7 +17,8 @@ R11 to R23; where they took another fix than the one first proposed, the
 fix column gives the one they took. R24 records where the choice of
 ``WALKERS`` departs from the plan's rule. The last column names the run
 that covers each finding, among the ``+test`` runs of the testbench and
-the separate latency testbench.
+the separate latency testbench. R31 to R33 come from reading
+release 1.3's constraints, top settings and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +480,41 @@ the separate latency testbench.
      - ``+test=regs`` and ``+test=reset`` check the take and acknowledge
        edges, held and back-to-back requests, ``SEGMENTS`` around the take
        edge and requests across a reset; flat timing of run ``t14g``
+   * - R31
+     - The functional constraints hold ``scan_en`` at 0 and the shift
+       constraints held it at 1, so the enable's own edges, the step from
+       shift to capture and back through its buffer trees, were timed in no
+       mode (release 1.3).
+     - major
+     - The shift constraints of every level leave ``scan_en`` free, as an
+       input with the 2 ns budget of the shift mode, and time it at one scan
+       period, which the tester's protocol in the specification's Test
+       section sets. The partitions' timing views keep the enable's arcs.
+     - ``make scan-enable`` on the sign-off of the shift mode (lane on
+       release 1.3's layout: 4,659 SE pins, +6.757 ns); flat timing of run
+       ``r25``: latest arrival 3.4 to 4.5 ns at the SE pins of each level
+   * - R32
+     - The top's clock offsets between the clock tree stage's estimate and
+       flat timing were typed into the top's settings from run ``r22`` and
+       moved by up to 7 ps between builds.
+     - minor
+     - The clock tree stage writes its estimate, ``make clock-offsets``
+       measures the offsets from flat timing into a generated file that the
+       stage reads, half way from the committed values, and
+       ``make clock-offsets-compare`` sets a build's measurement beside them.
+       On the spare base the offsets moved by up to 13 ps between top
+       builds, so the 15 ps bar on the partitions' means is not yet held
+       (lane 1 at +15.1 ps at SS in run ``r25``). Open.
+     - run ``r25``
+   * - R33
+     - 862 of the top's hold buffers (814 in run ``r25``) sit on the
+       compactor's flights to the port stages, which flat timing gives 41 to
+       58 ps of hold. The top reads the compactor through its timing model,
+       which credits no clock reconvergence inside the partition (11 ps on
+       the header flight) and is priced on estimated parasitics at route.
+     - minor
+     - None yet. Open.
+     - flat timing of runs ``t23`` and ``r25``
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16

@@ -215,6 +215,9 @@ views from the partition's final layout.
        ``bin_compactor_func.sdc``, ``bin_compactor_shift.sdc``
      - the partitions' budgets: their constraints of each mode, written from
        their final layouts; one lane set serves all four placements
+   * - ``aare_bin_spares.csv``, ``bin_lane_spares.csv``,
+       ``bin_compactor_spares.csv``
+     - the spare table of each level (section Spare cells)
    * - ``spec.rst``
      - the specification, with the floorplan, clocking and power grid that
        these notes cite
@@ -515,6 +518,57 @@ netlists and shifted through by ``make scan-sim`` on the netlists of runs
      - the top, west channel
      - 878
      - as shifted in
+
+Spare cells
+-----------
+
+Every level carries spare cells for a metal-only fix after tape-out: in
+clusters of 20 spares in each partition and 10 at the top, one cluster
+within 30 um of every placeable site, of inverters, BUFx2, NAND2, NOR2,
+AOI21, OAI21, XOR2, XNOR2, scan flops (SDFHx1) and clock gates (ICGx1), all
+RVT. The specification, section Spare cells, gives the mix and the rules.
+Every input is tied low through a TIELOx1 cell, the flop's clock too, and
+every output is open. The spares are in the netlists and parasitics of the
+hand-off, and the timing models have no arcs through them.
+
+.. list-table:: Spare cells by level, run ``r25``
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Tie cells
+     - Share of the placed cells
+     - Farthest site from a spare, worst type
+   * - lane (each of four)
+     - 15
+     - 300
+     - 60
+     - 1.1%
+     - 25.3 um (buf)
+   * - compactor
+     - 16
+     - 320
+     - 64
+     - 1.4%
+     - 25.9 um (buf)
+   * - top
+     - 19
+     - 190
+     - 38
+     - 2.6%
+     - 27.6 um (nand2)
+
+Each level's spare table (``LEVEL_spares.csv``) has a row for every spare
+and tie cell: ``instance``, ``cell``, ``cluster``, ``type``, ``x_um`` and
+``y_um`` (the instance's origin in the level's own coordinates),
+``orientation`` and ``tie_net``, the net that ties the spare's inputs or that
+the tie cell drives. A lane's table holds for all four lane instances, each
+offset by its instance's place in the top. An ECO that takes a spare cuts
+its inputs from the tie net and connects them, and its outputs, to the
+design; a spare flop's clock goes to the nearest leaf net of the tree and
+its SI and SE to a chain and ``scan_en``, so that the design stays full
+scan.
 
 Latency bounds and the list memory
 ----------------------------------

@@ -1029,3 +1029,163 @@ array, which took 8.5 mV of the top's 20.4 mV on VDD before the straps were
 widened (run records "t10: the top's static drop, part by part" and "t11:
 the top's grid after the breakdown"). The top's drop is worst at the middle
 of the compactor.
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a fault found after tape-out can
+be mended by a change of the metal layers alone. They stand in clusters
+spread over each level's rows: the whole core of a partition, less the
+memories and their keep-outs, and the top's south, west and north
+channels. No placeable site lies more than 30 um (Manhattan) from a free
+spare of each type. A spare is free while every input is on a net that a
+spare tie cell drives and no output is connected.
+
+Mix
+~~~
+
+The mix comes from what release 1.2's functional ECO added and from a
+typical control fix. Run ``r18``'s ECO added 2,268 cells besides its hold
+and repair buffers: 979 flops (43%), 777 AND-OR and OR-AND gates (mostly
+OA332, then OA331, AO21 and OAI21), 257 wide ANDs and ORs, 225 buffers and
+inverters (128 of them clock leaf buffers), 16 clock gates and 4 XOR or
+XNOR gates (run record r25). A control fix is smaller. A sticky status bit
+takes a flop and its set and clear term, ``q <= (q | set) & ~clear``, which
+is one OAI21 and an inverter. A changed compare takes an XNOR or XOR a bit
+and a NAND2 or NOR2 to join them. A gated enable takes a NAND2 and an
+inverter, or a clock gate where it stops a group of registers. A partition's
+cluster holds such a fix with a second state bit, and the AND-OR gates that
+r18 shows most. The top's logic is port stages, registers and repeaters,
+so its cluster holds one spare of each type, and a fix there draws on the
+two or three clusters within reach.
+
+.. list-table:: Spare types, one cluster
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Partition
+     - Top
+     - Used for
+   * - ``inv``
+     - INVx1
+     - 3
+     - 1
+     - a signal's polarity, the clear term of a status bit
+   * - ``buf``
+     - BUFx2
+     - 2
+     - 1
+     - driving a mended signal further than a gate can, or a hold delay
+   * - ``nand2``
+     - NAND2x1
+     - 3
+     - 1
+     - a gated enable, the join of a compare, wide ANDs as a tree
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - 1
+     - wide ORs as a tree, the join of a compare
+   * - ``aoi21``
+     - AOI21x1
+     - 2
+     - 1
+     - AND-OR terms and halves of a 2:1 multiplexer
+   * - ``oai21``
+     - OAI21x1
+     - 2
+     - 1
+     - the set and clear term of a status bit, OR-AND terms
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - 1
+     - a changed compare or parity
+   * - ``xnor2``
+     - XNOR2x2
+     - 2
+     - 1
+     - an equality compare, bit by bit
+   * - ``dff``
+     - SDFHx1
+     - 2
+     - 1
+     - a new state bit
+   * - ``icg``
+     - ICGx1
+     - 1
+     - 1
+     - an enable that gates a group of registers' clock
+
+Every cell is the kit's RVT flavour, the design's main one, and the one
+that synthesis maps that function to. The flop is the design's scan flop
+SDFHx1 rather than the plain DFFHQNx1, which is a fifth smaller, so that
+an ECO's new register can join a chain by metal (SI from its neighbour's
+QN, SE on ``scan_en``) and the design stays full scan. A partition's
+cluster holds 20 spares and 4 tie cells, the top's 10 and 2.
+
+Place
+~~~~~
+
+The spare stage runs after the power grid and before global placement, in
+the partitions as ``1_6_spares`` and at the top as ``3_spares``. It samples
+the rows every 1 um along a row and every fourth row, and chooses cluster
+centres among every other sample point that stands at least 4 um from the
+die's edges, since the rows along the edges take the ports' buffers and
+stages. The centres cover every sample point at a reach of 24 um in a
+partition and 26 um at the top. The rest of the 30 um is left for the
+coarseness of the samples and the spread of a cluster, which is smaller
+at the top. Three covers compete: a lattice on which the reach's diamonds
+tile the plane (rows a reach apart, centres two reaches apart in a row,
+every other row shifted by a reach), tried at every phase on a 4 um grid
+with each lattice point moved to the nearest candidate and the points left
+out covered greedily; a greedy cover that takes the candidate reaching
+most uncovered points; and one that first picks the uncovered point that
+the fewest candidates reach. Centres that others make redundant go, and
+two centres give way to one candidate that reaches all that only they
+reach. The cover with the fewest centres wins. Run ``r25`` takes 15
+clusters in a lane, 16 in the compactor and 19 at the top.
+
+A cluster's cells, widest first, each take the free legal site nearest the
+centre in the rows within 2 um of it, with one free site east of each.
+They are FIXED and dont_touch, and so are their tie nets. Clusters are
+numbered from south to north, west to east. A spare is named
+``spare_NN_TYPE_I`` (``spare_03_nand2_1`` is the second NAND2 of cluster
+3), a tie cell ``spare_NN_tie_J``, and the net that it drives
+``spare_NN_tie_J_net``, since a Verilog module can't hold a net and an
+instance of one name. Nothing else in the design is named ``spare_*``.
+
+Connection
+~~~~~~~~~~
+
+Every input is tied low through TIELOx1 cells, at most 12 inputs to a tie
+cell, and every output is left open. The spare flop's clock is tied low
+like its other inputs, so it draws no clock power, loads no tree and is
+never seen by the tree builder. An ECO that takes one connects its clock
+to the nearest leaf net of the tree. The timer counts the spare flops as
+unclocked registers; the sign-off's constraint check accepts a register
+whose clock pin is held constant, and the flow's own check after scan
+stitching lets through a warning that lists spare clock pins alone. The
+partitions' views and the top's clock balance average over clocked
+registers only.
+
+Spare cells stay out of the scan chains, whose stitching and restitching
+skip them, and the floorplan check and the scan simulation fail on a spare
+flop that is on a chain. The tree builder and the macro clock-gate step
+never reach them, because their clock pins hang on tie nets and the step
+finds a macro's gate from the macro's clock pin. Repair, resizing, the
+top's tie-fanout repair, the ECO stages, filling and the final stages leave
+FIXED and dont_touch cells and nets where they are, and the restitch's
+removal of buffers without a load passes over them. The spare table of each
+level (``make LEVEL-views``) fails unless every spare and tie of the spare
+stage is present at its place and every spare is free, and
+``make LEVEL-spare-reach`` fails unless each type reaches every placeable
+site of the final layout within 30 um. ``make spare-reach-negative`` takes
+one cluster out of a copy of the lane's final DEF and passes only when the
+reach check fails on it.
+
+``make cell-counts`` counts the spare cells and their ties apart from the
+placed cells. The spares are 1 to 3% of each level's placed cells: in run
+``r25`` 300 in a lane (1.1%), 320 in the compactor (1.4%) and 190 at the top
+(2.6%).
