@@ -507,7 +507,7 @@ release 1.3's constraints, top settings and hold buffers.
        (lane 1 at +15.1 ps at SS in run ``r25``). Open.
      - run ``r25``
    * - R33
-     - 862 of the top's hold buffers (814 in run ``r25``) sit on the
+     - 862 of the top's hold buffers (834 in run ``r25``) sit on the
        compactor's flights to the port stages, which flat timing gives 41 to
        58 ps of hold. The top reads the compactor through its timing model,
        which credits no clock reconvergence inside the partition (11 ps on

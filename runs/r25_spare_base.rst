@@ -122,23 +122,23 @@ Cells and hold buffers
      -
    * - placed cells, top
      - 7,589
-     - 7,363
+     - 7,376
      -
    * - placed cells, chip
      - 139,741
-     - 141,448
+     - 141,461
      - at most 140,000 (missed)
    * - hold buffers, lane / compactor / top
      - 982 / 1,767 / 1,301
-     - 1,347 / 1,984 / 1,176
+     - 1,347 / 1,984 / 1,189
      -
    * - hold buffers, chip
      - 6,996
-     - 8,548
+     - 8,561
      - at most 7,700 (missed)
    * - SLVT, placed: lane / compactor / top
      - 18.4 / 1.7 / 9.4%
-     - 19.2 / 2.1 / 8.0%
+     - 19.2 / 2.1 / 7.5%
      - at most 25%
 
 The lane's growth is most of the chip's, since it counts four times: 431
@@ -194,6 +194,15 @@ do not settle within the bar's margin, and that item stays open.
 
 Flat timing of build 3 met every flight in both modes, worst setup +24.6 ps
 at SS and hold +9.5 ps at FF.
+
+Reproduction
+------------
+
+The figures above are those of top build 3. A rebuild of every level from
+the committed files of 2887595 (the merged spare branch, whose comments
+differ, and flat timing's table without the spares' tied SE pins) gave
+the same cell counts and hold buffers in both partitions and a functional
+flat timing report equal line for line to build 3's.
 
 Not run
 -------

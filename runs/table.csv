@@ -59,4 +59,4 @@ r23,bin_compactor,sign-off,52.8,0.0,11.8,not read,0,4563.1,22040,not read,releas
 t23,aare_bin,sign-off,31.8,0.0,14.7,not read,0,1113.1,7589,not read,release run 1.3; SIGNOFF PASS; flat timing meets every flight (+18.5 / +10.0 ps); partition means within 13.5 ps (SS) and 7.3 ps (FF); power 135.76 mW; drop 0.79% and 0.67%
 r25,bin_lane,final,not read,not read,not read,not read,not read,not read,27959,not read,spare base (15 clusters of 20 spares; 300 spares and 60 ties; reach 25.3 um); 1347 hold buffers; no sign-off run
 r25,bin_compactor,final,not read,not read,not read,not read,not read,not read,22249,not read,spare base (16 clusters; 320 spares and 64 ties; reach 25.9 um); 1984 hold buffers; no sign-off run
-r25,aare_bin,final (top build 3),not read,not read,not read,not read,not read,not read,7363,not read,spare base (19 clusters; 190 spares and 38 ties; reach 27.6 um); 1176 hold buffers; flat timing +24.6 / +9.5 ps; partition means +7.3 to +15.1 ps (SS) and -2.9 to +7.8 ps (FF); chip 141448 placed cells and 8548 hold buffers; no sign-off run
+r25,aare_bin,final (top build 3),not read,not read,not read,not read,not read,not read,7376,not read,spare base (19 clusters; 190 spares and 38 ties; reach 27.6 um); 1189 hold buffers; flat timing +24.6 / +9.5 ps; partition means +7.3 to +15.1 ps (SS) and -2.9 to +7.8 ps (FF); chip 141461 placed cells and 8561 hold buffers; no sign-off run
