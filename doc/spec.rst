@@ -1049,7 +1049,7 @@ typical control fix. Run ``r18``'s ECO added 2,268 cells besides its hold
 and repair buffers: 979 flops (43%), 777 AND-OR and OR-AND gates (mostly
 OA332, then OA331, AO21 and OAI21), 257 wide ANDs and ORs, 225 buffers and
 inverters (128 of them clock leaf buffers), 16 clock gates and 4 XOR or
-XNOR gates (run record r25). A control fix is smaller. A sticky status bit
+XNOR gates, counted on run ``r18``'s layout against its base. A control fix is smaller. A sticky status bit
 takes a flop and its set and clear term, ``q <= (q | set) & ~clear``, which
 is one OAI21 and an inverter. A changed compare takes an XNOR or XOR a bit
 and a NAND2 or NOR2 to join them. A gated enable takes a NAND2 and an

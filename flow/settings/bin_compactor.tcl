@@ -36,8 +36,8 @@ set tap_distance 25
 
 # Spare cells
 # A cluster holds what a typical control fix takes (a status bit with its set and clear, a changed compare,
-# a gated enable), with the classes that release 1.2's functional ECO added most (run record r24). Each is
-# the kit's RVT cell that synthesis uses for that function; the flop is the scan flop of the design.
+# a gated enable), with the classes that release 1.2's functional ECO added most (run record r18).
+# Each is the kit's RVT cell that synthesis uses for that function; the flop is the scan flop of the design.
 set spare_masters {
   inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
   aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R xnor2 XNOR2x2_ASAP7_75t_R
