@@ -341,7 +341,8 @@ proc spare_cluster {block rows number centre content masters tie_master tie_inpu
   foreach group $groups {
     set name [format "spare_%02d_tie_%d" $number $tie_index]
     incr tie_index
-    set net [odb::dbNet_create $block $name]
+    # A Verilog module can't hold a net and an instance of one name, so the tie net takes a suffix.
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType SIGNAL
     foreach cell [concat [list [list tie 0 $tie]] $group] {
       lassign $cell type index master
