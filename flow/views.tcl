@@ -11,9 +11,10 @@ read_db $::env(STAGE_IN)
 
 # Constraints without the driving cells, which the model would count into every arc
 set ::clock_tree_built 1
-# The top times the scan flights in its shift mode through these views, so they keep the arcs that the
-# functional mode's scan exceptions would drop.
+# The top times the scan flights and the scan enable in its shift mode through these views, so they keep
+# the arcs that the functional mode's scan exceptions and its constant scan_en would drop.
 set ::timing_views 1
+set ::scan_enable_free 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
@@ -26,9 +27,10 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # Mean clock arrival at the registers' clock pins, derated as the SDC does and counted as flat timing
 # counts it, for the top's clock balance. The timing model gives only the shortest and longest clock
 # paths, and the macros' early clocks pull the shortest well below the registers' (run record r22).
+# Only clocked registers count, since spare flops hold their clock pin on a tie cell.
 set late {}
 set early {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
   lappend late [get_property $pin arrival_max_rise]
   lappend early [get_property $pin arrival_min_rise]
 }
