@@ -19,20 +19,29 @@ source $::env(ECO_EDITS)
 foreach name $eco_nets {
   odb::dbNet_create $block $name
 }
+# The spares and their tie nets are dont_touch; the hold is lifted for the edit and put back after it.
+set held {}
 foreach edit $eco_edits {
   lassign $edit action inst_name pin net_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} { error "ECO: no instance $inst_name" }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "ECO: $inst_name has no pin $pin" }
+  set net [expr {$action eq "disconnect" ? [$iterm getNet] : [$block findNet $net_name]}]
+  if {$net eq "NULL"} { error "ECO: no net $net_name for $inst_name $pin" }
+  foreach object [list $inst $net] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
   if {$action eq "disconnect"} {
     $iterm disconnect
   } else {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} { error "ECO: no net $net_name" }
     $iterm connect $net
   }
 }
+foreach object $held { $object setDoNotTouch 1 }
 figure edits [llength $eco_edits]
 figure nets_created [llength $eco_nets]
 

@@ -25,6 +25,8 @@ import eco_logic as logic  # noqa: E402
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 TIE = re.compile(r"^spare_\d+_tie_\d+$")
 REFUSED = 3
+# Distance in um from a register beyond which the patch reads its output through a spare buffer
+BUFFER_FROM = 10.0
 
 
 def lef_sizes(paths):
@@ -265,8 +267,40 @@ def main():
     def layout_instance(name):
         return base.layout_names.get(name, name)
 
-    for port, base_net in ports.items():
+    # A register output read far from its register gets a spare buffer beside the register, so that the
+    # patch's wire does not load the base's paths from it.
+    buffered = {}
+    for port, base_net in sorted(ports.items()):
         net_names[port] = layout_net(base_net)
+        driver = driven.get(base_net, ("", None))[0]
+        if not driver or driver not in base.places or library.cell(base.instances[driver][0]).state is None:
+            continue
+        origin = centre(driver)
+        readers = [placed[name] for name in by_net.get(port, [])]
+        if not readers or max(abs(x - origin[0]) + abs(y - origin[1]) for x, y in readers) <= BUFFER_FROM:
+            continue
+        choices = sorted((abs(x - origin[0]) + abs(y - origin[1]), spare)
+                         for spare in spares.get("buf", []) if spare not in taken
+                         for x, y in [centre(spare)])
+        if not choices or choices[0][0] > reach:
+            print(f"refused: the patch input {base_net} needs a spare buf within {reach:g} um of its driver "
+                  f"{driver}", file=sys.stderr)
+            sys.exit(REFUSED)
+        distance, spare = choices[0]
+        taken.add(spare)
+        new_net = f"eco_{port}"
+        created.append(new_net)
+        for pin, direction in library.cell(base.instances[spare][0]).directions.items():
+            net = base.instances[spare][1].get(pin)
+            if direction == "input":
+                edits.append(("disconnect", layout_instance(spare), pin))
+                touched.add(layout_net(net))
+                edits.append(("connect", layout_instance(spare), pin, layout_net(base_net)))
+            elif direction == "output":
+                edits.append(("connect", layout_instance(spare), pin, new_net))
+        touched.add(layout_net(base_net))
+        net_names[port] = new_net
+        buffered[port] = (spare, base_net, distance)
     sink_plans = []
     for port, sink in difference["sinks"].items():
         if sink["kind"] != "register":
@@ -353,11 +387,16 @@ def main():
     for port, how, net, instance in sink_plans:
         report["sinks"][port] = {"how": how, "net": net, "instance": instance}
         lines.append(f"{port}: {how} on {net} ({instance})")
+    distances = [entry[3] for entry in assignment.values()]
+    for port, (spare, base_net, distance) in sorted(buffered.items()):
+        report["cells"][f"buffer {port}"] = {"spare": spare, "type": "buf", "master": base.instances[spare][0],
+                                             "net": base_net, "distance_um": round(distance, 2)}
+        lines.append(f"{spare} ({base.instances[spare][0]}) buffers {base_net}: {distance:.1f} um from its driver")
+        distances.append(distance)
     for name, (neighbour, net) in clock_of.items():
         report["clocks"][name] = {"net": net, "beside": neighbour}
         lines.append(f"clock of {assignment[name][0]}: {net}, as {neighbour}")
-    distances = [entry[3] for entry in assignment.values()]
-    lines.append(f"spares used {len(assignment)}, distance mean {sum(distances) / len(distances):.1f} um, "
+    lines.append(f"spares used {len(assignment) + len(buffered)} ({len(buffered)} buffers), distance mean {sum(distances) / len(distances):.1f} um, "
                  f"largest {max(distances):.1f} um; nets created {len(set(created))}, touched {len(touched)}")
     report["nets_touched"] = sorted(touched)
     with open(os.path.join(folder, "spares.json"), "w") as handle:
