@@ -57,3 +57,5 @@ r22,aare_bin,final (attempt 14),not read,not read,not read,not read,0,not read,7
 r23,bin_lane,sign-off,39.2,0.0,9.9,not read,0,4095.7,27528,not read,release run 1.3 (commit 53a7183); SIGNOFF PASS; power 25.78 mW; drop 0.33% and 0.34%; equal to r22 attempt 14
 r23,bin_compactor,sign-off,52.8,0.0,11.8,not read,0,4563.1,22040,not read,release run 1.3; SIGNOFF PASS; power 30.95 mW; drop 0.45% and 0.50%
 t23,aare_bin,sign-off,31.8,0.0,14.7,not read,0,1113.1,7589,not read,release run 1.3; SIGNOFF PASS; flat timing meets every flight (+18.5 / +10.0 ps); partition means within 13.5 ps (SS) and 7.3 ps (FF); power 135.76 mW; drop 0.79% and 0.67%
+r24,bin_lane,metal-only ECO final,30.4,0.0,10.5,not read,0,4163.6,27959,60.1,fault flag rehearsal on 32 spares (10 buffers); sign-off slack and electrical pass; equiv and frozen stop on the tie nets' names
+r24,bin_compactor,metal-only ECO final,6.2,0.0,9.6,not read,0,4631.0,22249,66.8,fault flag rehearsal on 42 spares (18 buffers); sign-off slack and electrical pass; equiv and frozen stop on the tie nets' names
