@@ -10,14 +10,14 @@ registers pair by name. A register, output or macro input whose value differs is
 is a space-separated list of output ports, wildcards allowed, that the comparison leaves out (the scan
 outputs, which the layout stitches).
 
-A changed sink is first written as a function of a few base nets, its own old net first: the nets are
-chosen greedily from the old net's fan-in, the base nets that match nets of the new fan-in, and the new
-registers, until no two patterns agree on them and differ at the sink. The function's table holds the
-combinations that the patterns showed; the others are left free. This keeps the old logic in place and
-adds only the difference. A sink that needs more than MAX_SUPPORT nets, and every new register, takes
-the new netlist's own fan-in instead, walked back until a net whose values equal those of a base net or
-their complement; each such pair is proved equal by the SMT solver, and a pair that fails is walked
-through. The patch as a whole is proved after its resynthesis (eco_spares.py).
+From each changed sink and each new register, the new netlist is walked back. A net stops the walk where
+its values equal those of a base net or their complement (a cut), or where they are a function of at most
+INNER_SUPPORT base nets or new registers that the patterns fix (a table, whose candidates are the base
+nets that depend on nothing but the net's own sources); a changed sink tries a table of up to MAX_SUPPORT
+nets first, its own old net among them, which keeps the old logic and adds only the difference. Else the
+net's gate joins the patch. The SMT solver proves every cut, and every table on the rows that it has and
+that no other row can occur; what fails is walked through. The patch as a whole is proved again after its
+resynthesis (eco_spares.py).
 
 OUT_FOLDER gets patch.sv, difference.json and difference.txt.
 """

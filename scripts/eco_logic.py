@@ -490,11 +490,6 @@ class Simulation:
         raise SystemExit(f"clock net {net} is driven by {instance} ({master}), neither buffer nor clock gate")
 
 
-def registers(design, library):
-    return sorted(name for name, (master, _) in design.instances.items()
-                  if library.cell(master) is not None and library.cell(master).state is not None)
-
-
 def sinks(design, library, simulation):
     """Values of every place that the logic feeds: outputs, registers' next state and clock enable, macro
     inputs and macro clock enables."""

@@ -8,9 +8,10 @@ PATCH_FOLDER holds difference.json and patch.sv (eco_difference.py) and patch.v 
 patch is first proved: with its inputs on their base nets and its registers named as the new netlist's,
 every changed sink and every new register's next state equals the new netlist's. Each patch cell then
 takes the nearest free spare of its type to the pins that it connects: base nets by their driver, sinks by
-their register, other patch cells by their own spare or estimate. A cell whose type has no free spare
-within REACH_UM (Manhattan, between cell centres) stops the stage with exit code 3. A spare is free when
-every input is on a spare tie net and no output is connected.
+their register, other patch cells by their own spare or estimate. A register output that the patch reads
+more than BUFFER_FROM um from its register goes through the nearest free spare buffer. A cell whose type
+has no free spare within REACH_UM (Manhattan, between cell centres) stops the stage with exit code 3. A
+spare is free when a spare tie cell drives every input and no output is connected.
 
 PATCH_FOLDER gets edits.tcl (the rewiring, for the layout stage), spares.txt and spares.json.
 """

@@ -8,7 +8,7 @@ def = "build/bin_lane_metal_eco/7_3_final.def"
 gds = "build/bin_lane_metal_eco/bin_lane.gds"
 
 # A metal-only change: the base's cells, fill included, stay where they are, and so do the pins and the
-# outline.
+# outline. The spares that the ECO uses need no exception, since none is moved or resized.
 [frozen]
 start = "build/bin_lane/6_final.def"
 keep = ["base_layers", "pins", "outline"]
