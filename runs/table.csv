@@ -60,3 +60,5 @@ t23,aare_bin,sign-off,31.8,0.0,14.7,not read,0,1113.1,7589,not read,release run 
 r25,bin_lane,final,not read,not read,not read,not read,not read,not read,27959,not read,spare base (15 clusters of 20 spares; 300 spares and 60 ties; reach 25.3 um); 1347 hold buffers; no sign-off run
 r25,bin_compactor,final,not read,not read,not read,not read,not read,not read,22249,not read,spare base (16 clusters; 320 spares and 64 ties; reach 25.9 um); 1984 hold buffers; no sign-off run
 r25,aare_bin,final (top build 3),not read,not read,not read,not read,not read,not read,7376,not read,spare base (19 clusters; 190 spares and 38 ties; reach 27.6 um); 1189 hold buffers; flat timing +24.6 / +9.5 ps; partition means +7.3 to +15.1 ps (SS) and -2.9 to +7.8 ps (FF); chip 141461 placed cells and 8561 hold buffers; no sign-off run
+r24,bin_lane,metal-only ECO final,30.4,0.0,10.5,not read,0,4163.6,27959,60.1,fault flag rehearsal on 32 spares (10 buffers); sign-off slack and electrical pass; equiv and frozen stop on the tie nets' names
+r24,bin_compactor,metal-only ECO final,6.2,0.0,9.6,not read,0,4631.0,22249,66.8,fault flag rehearsal on 42 spares (18 buffers); sign-off slack and electrical pass; equiv and frozen stop on the tie nets' names
