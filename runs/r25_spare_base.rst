@@ -204,10 +204,31 @@ differ, and flat timing's table without the spares' tied SE pins) gave
 the same cell counts and hold buffers in both partitions and a functional
 flat timing report equal line for line to build 3's.
 
+Sign-off attempts on the spare base
+-----------------------------------
+
+A whole ``signoff run`` of each partition on the first spare base stopped
+at its netlist reader: every tie cell ``spare_NN_tie_J`` had the name of
+the net it drove, which a Verilog netlist can't hold, so rtl, structure,
+crossings, equiv, power and ir ended in ERROR, and the compactor's 64 tie
+nets read as without parasitics. The tie nets now end in ``_net`` (commit
+244d82c). The layouts after the rename have the same cells, slack and
+flat timing.
+
+The same runs on the renamed base (out folders outside the build, not
+recorded) had passed, by the time this record was written, lock,
+placement, grid, size, structure, design, lvs, equiv, parasitics,
+electrical, slack, corners, routing and macros on the lane, and lock,
+placement, grid, size, structure, design, lvs, crossings, equiv and macros
+on the compactor, with no entry for the spares. The rest of each run
+(bench, coverage, mutants, gatesim, power, ir, drc and the others) had not
+ended, and the top's was not started.
+
 Not run
 -------
 
-No ``make signoff``, no release bars and no ``make handoff`` ran on the
-spare base, so its sign-off slack, power, static drop, utilization after
-routing, mutant bars and scan proofs are not measured. Version 1.4 is not
-tagged.
+No recorded ``make signoff``, no release bars and no ``make handoff`` ran
+on the spare base, so its power, static drop, utilization after routing,
+mutant bars and scan proofs are not measured here (run record r26 gives the
+utilization and a scan proof of the lane from the spare branch's build).
+Version 1.4 is not tagged.
