@@ -108,9 +108,9 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 [[crossing]]
 scheme = "static"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["lane_id"]
-reason = "the top ties each lane's index to a constant, so it never switches"
+reason = "the top ties each lane's index to a constant, so it never switches, in shift as in the functional mode"
 
 # Slots of the buses that the interface gives no use in a lane
 [[allow]]
