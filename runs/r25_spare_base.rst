@@ -216,13 +216,22 @@ nets read as without parasitics. The tie nets now end in ``_net`` (commit
 flat timing.
 
 The same runs on the renamed base (out folders outside the build, not
-recorded) had passed, by the time this record was written, lock,
-placement, grid, size, structure, design, lvs, equiv, parasitics,
-electrical, slack, corners, routing and macros on the lane, and lock,
-placement, grid, size, structure, design, lvs, crossings, equiv and macros
-on the compactor, with no entry for the spares. The rest of each run
-(bench, coverage, mutants, gatesim, power, ir, drc and the others) had not
-ended, and the top's was not started.
+recorded, started before the last two commits' changes to the lane's
+sign-off file):
+
+- compactor: SIGNOFF FAIL with 29 checks passed and only ``record``
+  failed, since the record of run ``t23`` predates the timed scan enable
+  (timed endpoints 46,841 against 38,046 recorded, exceptions 3 against 4).
+  Setup +36.8 ps, hold +9.4 ps, power 31.32 mW on the workload (30.95 mW in
+  ``t23``).
+- lane: crossings failed on 127 unlisted crossings from ``lane_id`` in the
+  shift mode, which now reaches the D pins since ``scan_en`` is free there.
+  The lane's static crossing of ``lane_id`` now holds in both modes, and
+  ``--only crossings`` then passed. Lock, placement, grid, size, structure,
+  design, lvs, equiv, rtl, parasitics, electrical, slack,
+  corners, routing, macros, bench and power had passed; the
+  rest had not ended when this record was written.
+- top: not run.
 
 Not run
 -------
