@@ -18,10 +18,13 @@ PALETTE = {
     "u_port": ("#756bb1", None),
     "u_pass_control": ("#d6308f", None),
     "macro": ("#3a6ea5", "#1d3f66"),
+    "spares": ("#00c8d7", "#006d75"),
     "pin": ("#d7191c", None),
 }
 TOP_UNITS = ["u_registers", "u_input_queue", "u_port", "u_pass_control"]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+# Spare cells and their tie cells, by instance name (the specification, section Spare cells)
+SPARE = re.compile(r"^spare_\d+_")
 # GDS property that holds the DEF instance name
 INSTANCE_NAME = 1
 
@@ -79,7 +82,10 @@ def walk(cell, trans, inside_partition):
             walk(child, placed, True)
         elif "_ASAP7_75t_" in child.name and not PHYSICAL.match(child.name):
             box = placed * child.dbbox()
-            if inside_partition:
+            if SPARE.match(str(inst.property(INSTANCE_NAME))):
+                # Drawn a pixel wider, so that a cluster reads at the top's scale too
+                spare_boxes.append(box.enlarged(pixel, pixel))
+            elif inside_partition:
                 draw("partition cells", box)
             elif is_top:
                 unit = top_class(str(inst.property(INSTANCE_NAME)), child.name)
@@ -88,8 +94,14 @@ def walk(cell, trans, inside_partition):
                 draw("cells", box)
 
 
+spare_boxes = []
 draw("die", die)
 walk(top, pya.DCplxTrans(), False)
+for box in spare_boxes:
+    draw("spares", box)
+if not spare_boxes:
+    raise SystemExit(f"{gds}: no spare cells found by instance name")
+print(f"spare cells drawn: {len(spare_boxes)}")
 
 # Named units win a tile over buffers and unnamed logic.
 for (column, row), areas in top_tiles.items():
