@@ -3,6 +3,7 @@
 import collections
 import os
 import re
+import sys
 import pya
 
 # Fill and frame colours, drawn in this order
@@ -100,7 +101,10 @@ walk(top, pya.DCplxTrans(), False)
 for box in spare_boxes:
     draw("spares", box)
 if not spare_boxes:
-    raise SystemExit(f"{gds}: no spare cells found by instance name")
+    # klayout swallows SystemExit, so the script leaves with the status itself
+    print(f"{gds}: no spare cells found by instance name", file=sys.stderr)
+    sys.stdout.flush()
+    os._exit(1)
 print(f"spare cells drawn: {len(spare_boxes)}")
 
 # Named units win a tile over buffers and unnamed logic.
