@@ -90,8 +90,11 @@ through the layout, with the GDS.
 Results
 -------
 
-The bases are this build's lane and compactor at merge 34c2432, with the
-spare cells (lane 15 clusters, compactor 16). Slack "own" is the layout
+The first bases were this build's lane and compactor at merge 34c2432,
+with the spare cells (lane 15 clusters, compactor 16). The rehearsals then
+ran again, unchanged, on the bases of commit 95fdb6a, whose only difference
+is the tie nets' names (below, Second rehearsal); every figure of the table
+came out the same in both, and the last two rows are the second's. Slack "own" is the layout
 tool's extraction at the stage's ends; the sign-off column is
 ``signoff run --only frozen,equiv,slack,electrical``. Distances are
 Manhattan, between cell centres, from a cell's target to its spare.
@@ -138,19 +141,24 @@ Manhattan, between cell centres, from a cell's target to its spare.
    * - sign-off electrical
      - pass (13 of 13)
      - pass (13 of 13)
-   * - sign-off equiv, frozen
+   * - sign-off equiv, frozen, first bases
      - error: the netlist can't be read (below)
      - error: the netlist can't be read (below)
+   * - sign-off equiv, frozen, second bases
+     - pass, pass: 0 cells added, removed, resized or moved, 66 nets
+       rerouted
+     - pass, pass: 0 cells added, removed, resized or moved, 91 nets
+       rerouted
 
 The sign-off runs are in ``build/bin_lane_metal_eco/signoff`` and
-``build/bin_compactor_metal_eco/signoff``. The bases' own sign-off slack was
-not run here.
+``build/bin_compactor_metal_eco/signoff``. The bases' own sign-off slack
+stands in the release run's record (``runs/signoff.csv``).
 
-What failed and why
--------------------
+What failed in the first rehearsal and why
+-----------------------------------------
 
-**equiv and frozen can't read the netlists.** Both checks stop before they
-judge anything, on the base's DEF as well as on the ECO's:
+**equiv and frozen can't read the netlists.** Both checks stopped before they
+judged anything, on the base's DEF as well as on the ECO's:
 
 .. code-block:: text
 
@@ -198,6 +206,44 @@ dont_touch nor the router's options hold them, so the stage now routes in a
 scratch session where every other net is special wiring, and splices the
 result back (sign-off's ``nets_rerouted`` then equals the touched nets).
 
+Second rehearsal
+----------------
+
+The tie nets now end in ``_net`` (commit 244d82c), and the rehearsals ran
+again on the bases of commit 95fdb6a with ``make LEVEL-metal-eco-signoff``
+and ``make LEVEL-metal-eco-refusal`` at 4 threads. Those bases' final DEFs
+and timing views are byte for byte the ones that release 1.4's run
+(``t27``/``r27``) built from a clean clone. The patches, the
+difference, the spares taken, their distances, the touched nets and the
+wire came out as in the first rehearsal, cell for cell. The whole
+``signoff run --only frozen,equiv,slack,electrical`` passed on both
+levels:
+
+.. code-block:: text
+
+   bin_lane
+   PASS  frozen       3 of 3 items passed, 109 s
+   PASS  equiv        6 of 6 items passed, 206 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1]
+   PASS  electrical   13 of 13 items passed, 352 s
+   PASS  slack        36 of 36 items passed, 352 s
+   figures: period_ns=0.943 setup_slack_ns=0.037148 hold_slack_ns=0.010314
+   bin_compactor
+   PASS  frozen       3 of 3 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  electrical   13 of 13 items passed, 358 s
+   PASS  slack        36 of 36 items passed, 359 s
+   figures: period_ns=0.943 setup_slack_ns=0.017261 hold_slack_ns=0.009416
+
+``frozen`` kept ``base_layers``, ``pins`` and ``outline`` and counted
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at
+0 on both levels, with ``nets_rerouted`` 66 (lane) and 91 (compactor), the
+touched nets. ``equiv`` compared with the scan enable at 0 and the scan
+outputs left out, as the levels' own sign-off does. No ``except`` entry was
+needed. The compactor's setup after the change, +17.3 ps, stays above the
+15 ps that a level's sign-off holds, by 2.3 ps.
+
 Refusal check
 -------------
 
@@ -215,8 +261,8 @@ both levels. Run with a reach of 45 um it fails, as it should:
 Not done
 --------
 
-- No level passed ``equiv`` or ``frozen``, so neither rehearsal is signed
-  off; both wait for the tie nets' rename.
+- A rehearsal is judged by the four sign-off items above, not by a whole
+  sign-off run of the changed level.
 - The spare flop stays outside the scan chains, so the new flags are not
   tested by scan.
 - Only registers' D pins are rewired as sinks; a change of an output port,
