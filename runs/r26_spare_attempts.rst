@@ -95,6 +95,22 @@ rose from 229 to 541, most of them added at global routing. Three different
 covers and contents missed the limits, so they stand as open items with the
 taken attempt's figures (README, Open items).
 
+What limits the lane was read afterwards from the tree stage's reports of
+the taken attempt and of release 1.3's release build (``r23``), not from a
+new build. The lane's clock tree came out 48 ps longer: latency 331.5 to
+339.4 ps against 283.8 to 292.1 ps, 483 buffers against 453, at the same
+skew (7.8 against 8.2 ps). The root buffer stands 16 um from the clock
+port, beside cluster 00, where release 1.3's stood at the port, and the
+tree below it took another shape: its first branch buffer is a BUFx8
+against a BUFx16f, and one buffer of the second level drives 18 others
+against 5, so the register clocks part later and further down. The
+compactor's tree is 6 to 9 ps longer than release 1.3's. The SDC's derates
+(5% early and late) act on the part of two clock paths below the point
+where they part, so a longer tree there takes more of the 10 ps hold
+margin from the short register paths. That this is the cause of the lane's
+365 added hold buffers is a reading of these figures, not a measurement,
+and no attempt was built on it.
+
 Final figures
 -------------
 
