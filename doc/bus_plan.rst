@@ -399,9 +399,8 @@ These budgets keep 20 ps of skew between the two ends of a flight. The
 top's clock spine puts every partition within 20 ps of the top's own
 registers at SS and at FF (the specification, Clocking), so the budgets
 hold on the top's side of every flight as well. Flat timing checks every
-flight with the clock as built (Flight slacks below). In run ``t23`` every
-partition stands within 13.5 ps of the top's registers at SS and 7.3 ps at
-FF.
+flight with the clock as built (Flight slacks below). In release 1.4's run ``t27`` every
+partition stands within 10.3 ps of the top's registers at SS and at FF.
 
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
@@ -427,82 +426,79 @@ constraints as the final layout writes them, so port budgets count from the
 top's own registers, with 5% derates and 10% on the memories, whose views are
 typical only. Both modes time every flight, setup at SS and hold at FF. The
 functional mode holds ``scan_en`` at 0 like the partitions' own constraints
-and cuts setup on the scan-only flights ("cut" below), and the shift mode
-holds ``scan_en`` at 1 and runs the clock at 10 ns. The figures are from the
-release run ``t23`` of release 1.3, which built every level again from RTL
-with the clock and hold changes of the run record "r22: release 1.3, the
-header queue folded in and the fixes".
+and cuts setup on the scan-only flights ("cut" below). The shift mode runs
+the clock at 10 ns and, since release 1.4, leaves ``scan_en`` free, timed
+from its port at one scan period (the specification, Test), so it times the
+functional D pins as well as the scan inputs. The figures are from the
+release run ``t27`` of release 1.4, which built every level again from RTL
+with the spare cells.
 
-.. csv-table:: Worst slack of each flight, run ``t23`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t27`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
-   "``sb``, broadcast register to lane 0", 327.0, 53.8, 9384.0, 53.8
-   "``sb``, lane 0 to lane 1", 332.6, 105.0, 9389.6, 105.0
-   "``sb``, lane 1 to lane 2", 315.4, 95.1, 9372.4, 95.1
-   "``sb``, lane 2 to lane 3", 334.8, 90.2, 9391.8, 90.2
-   "``sbc``, lane 3 to lane 2", 409.1, 81.5, 9466.1, 81.5
-   "``sbc``, lane 2 to lane 1", 427.9, 77.7, 9484.9, 77.7
-   "``sbc``, lane 1 to lane 0", 410.3, 63.7, 9467.3, 63.7
-   "``sbc``, lane 0 to the pass controller", 339.5, 68.1, 9396.5, 68.1
-   "``rb``, lane 3 to lane 2", 302.5, 117.8, 9359.5, 113.3
-   "``rb``, lane 2 to lane 1", 322.5, 111.4, 9379.5, 111.4
-   "``rb``, lane 1 to lane 0", 306.9, 97.5, 9363.9, 97.5
-   "``rb``, lane 0 to the compactor", 207.1, 100.7, 9264.1, 100.7
-   "``rbc``, compactor to lane 0", 408.1, 72.6, 9465.1, 72.6
-   "``rbc``, lane 0 to lane 1", 350.4, 113.5, 9407.4, 113.5
-   "``rbc``, lane 1 to lane 2", 344.6, 103.8, 9401.6, 103.8
-   "``rbc``, lane 2 to lane 3", 350.0, 101.3, 9407.0, 101.3
-   "``hdr``, compactor to port stage", 147.8, 50.2, 9204.8, 50.2
-   "``hdr``, port stage to pins", 32.4, 28.7, 7559.4, 22.6
-   "``lw0``, compactor to port stage", 208.1, 41.4, 9265.1, 41.4
-   "``lw0``, port stage to pins", 67.6, 26.3, 7594.6, 23.8
-   "``lw1``, compactor to port stage", 248.0, 58.2, 9305.0, 58.2
-   "``lw1``, port stage to pins", 46.9, 31.9, 7573.9, 26.3
-   "``lw2``, compactor to port stage", 204.8, 54.0, 9261.8, 54.0
-   "``lw2``, port stage to pins", 68.4, 30.1, 7595.8, 22.8
-   "``lw3``, compactor to port stage", 163.7, 49.5, 9220.7, 49.5
-   "``lw3``, port stage to pins", 79.3, 28.2, 7606.7, 20.9
-   "pass controller and compactor (``ctl``, ``sts``)", 180.6, 59.8, 9237.6, 59.8
-   "reset taps", 533.3, 42.2, 9590.3, 42.2
-   "scan inputs of the partitions", cut, 21.1, 7393.8, 21.1
-   "scan outputs of the partitions", cut, 102.0, 7382.2, 102.0
-   "segment input", 43.0, 21.2, 7480.0, 21.2
-   "register port", 43.8, 23.4, 7620.8, 23.4
-   "scan chains of the top", cut, 27.5, 7636.8, 27.5
-   "``scan_en`` at the shift clock", , , 5893.2, 24.2
+   "``sb``, broadcast register to lane 0", 346.2, 55.2, 9403.2, 55.2
+   "``sb``, lane 0 to lane 1", 327.1, 112.8, 9384.1, 112.8
+   "``sb``, lane 1 to lane 2", 326.7, 90.9, 9383.7, 90.9
+   "``sb``, lane 2 to lane 3", 338.8, 91.0, 9395.8, 91.0
+   "``sbc``, lane 3 to lane 2", 406.3, 88.5, 9463.3, 88.5
+   "``sbc``, lane 2 to lane 1", 420.4, 90.9, 9477.4, 90.9
+   "``sbc``, lane 1 to lane 0", 417.3, 67.5, 9474.3, 67.5
+   "``sbc``, lane 0 to the pass controller", 396.9, 63.6, 9453.9, 63.6
+   "``rb``, lane 3 to lane 2", 276.0, 115.4, 9333.0, 115.4
+   "``rb``, lane 2 to lane 1", 284.3, 115.2, 9341.3, 115.2
+   "``rb``, lane 1 to lane 0", 284.3, 94.4, 9341.3, 94.4
+   "``rb``, lane 0 to the compactor", 226.2, 97.9, 9283.2, 97.9
+   "``rbc``, compactor to lane 0", 368.0, 85.6, 9425.0, 85.6
+   "``rbc``, lane 0 to lane 1", 312.4, 131.9, 9369.4, 131.9
+   "``rbc``, lane 1 to lane 2", 321.3, 109.8, 9378.3, 109.8
+   "``rbc``, lane 2 to lane 3", 327.4, 111.8, 9384.4, 111.8
+   "``hdr``, compactor to port stage", 61.6, 59.6, 9118.6, 59.6
+   "``hdr``, port stage to pins", 43.2, 25.1, 7570.2, 17.6
+   "``lw0``, compactor to port stage", 215.3, 69.6, 9272.3, 69.6
+   "``lw0``, port stage to pins", 54.7, 24.2, 7581.7, 19.9
+   "``lw1``, compactor to port stage", 289.3, 53.1, 9346.3, 53.1
+   "``lw1``, port stage to pins", 69.8, 23.0, 7597.1, 20.0
+   "``lw2``, compactor to port stage", 236.4, 50.3, 9293.4, 50.3
+   "``lw2``, port stage to pins", 75.8, 27.5, 7603.1, 20.1
+   "``lw3``, compactor to port stage", 206.7, 54.4, 9263.7, 54.4
+   "``lw3``, port stage to pins", 77.5, 26.3, 7604.5, 18.9
+   "pass controller and compactor (``ctl``, ``sts``)", 144.4, 61.3, 9201.4, 61.3
+   "reset taps", 569.1, 42.6, 9626.1, 42.6
+   "scan inputs of the partitions", cut, 13.2, 7397.3, 13.2
+   "scan outputs of the partitions", cut, 83.6, 7449.1, 83.6
+   "segment input", 51.0, 17.4, 7488.0, 17.4
+   "register port", 49.5, 15.0, 7626.5, 15.0
+   "scan chains of the top", cut, 22.5, 7645.6, 22.5
+   "``scan_en`` at the shift clock", , , 5847.7, 30.6
 
 Every flight meets in both modes. The buses between the partitions keep at
-least 207.1 ps of setup (``rb`` into the compactor) and 63.7 ps of hold
-(``sbc`` from lane 1 to lane 0). The least setup of the functional mode is
-32.4 ps on the header port stage, from ``hdr_ready`` through the stage's
-output logic to its valid register, followed by the segment input's 43.0 ps
-into the pass controller's broadcast register and the register port's
-43.8 ps. The least hold is 21.1 ps on the scan inputs of the partitions in
-the functional mode and 20.9 ps on ``lw3`` to its pins in the shift mode.
-The shift mode's hold slacks equal the functional ones but on the header and
-list-write pins, which the shift constraints load with 6 fF where the
-functional ones take 10 fF, and on the record bus from lane 3 to lane 2. The
-switch of ``scan_en`` between shift and capture, the table's last row, is
-timed in the shift mode alone, with its case analysis lifted.
+least 226.2 ps of setup (``rb`` into the compactor) and 63.6 ps of hold
+(``sbc`` into the pass controller). The least setup of the functional mode
+is 43.2 ps on the header port stage to its pins, followed by the register
+port's 49.5 ps and the segment input's 51.0 ps. The least hold is 13.2 ps
+on the scan inputs of the partitions, in both modes, and 15.0 ps on the
+register port. The shift mode's hold slacks equal the functional ones but
+on the header and list-write pins, which the shift constraints load with
+6 fF where the functional ones take 10 fF. The switch of ``scan_en``
+between shift and capture, the table's last row, is timed in the shift mode
+alone; its latest arrival at the SE pins is 3,488.4 ps at the top's
+registers, 4,575.8 ps in the compactor and 3,997.7 to 4,280.2 ps in the
+lanes.
 
-Against release 1.2's run ``t19``, setup fell by 11 to 87 ps on every
-flight between the partitions but the compactor's credits to lane 0, which
-gained 33.1 ps, and hold stayed within 19 ps of its old figures. The largest
-loss is on ``rb`` into the compactor (293.8 to 207.1 ps). Its worst path
-now runs through five of the kit's delay cells at the partition pins, 450 ps
-in all, since the hold repair of release 1.3 may use the larger delay
-cells. The register port went from 102.8 to 43.8 ps,
-because its worst address input carries a chain of five hold buffers, and the
-header port stage from 77.7 to 32.4 ps, with two hold buffers behind
-``hdr_ready`` and one before its register. The segment input gained 12.2 ps
-and the reset taps 312.9 ps. The least hold went from 19.0 ps (``hdr`` to
-its pins) to 20.9 ps.
+Against release 1.3's run ``t23``, setup on the flights between the
+partitions moved by -40.1 to +57.4 ps: the record bus and its credits lost
+up to 40.1 ps (``rbc`` from the compactor to lane 0), and ``sbc`` into the
+pass controller gained 57.4 ps. The header flight from the compactor to its
+port stage fell from 147.8 to 61.6 ps. Hold on every flight stayed within
+28.2 ps of release 1.3's, and the least hold fell from 20.9 ps (``lw3`` to
+its pins, shift mode) to 13.2 ps (the scan inputs of the partitions). The
+least functional setup rose from 32.4 to 43.2 ps.
 
 Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t23`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t27`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
@@ -511,49 +507,47 @@ own registers are the ones that the port budgets count from.
      - Mean at FF (range)
      - From the top's mean, SS and FF
    * - top's own
-     - 1,667
-     - 632.9 (615.5 to 642.6)
-     - 326.4 (316.6 to 334.3)
+     - 1,668
+     - 616.9 (598.7 to 630.0)
+     - 321.3 (313.1 to 332.8)
      -
    * - ``u_compactor``
      - 8,673
-     - 624.4 (498.2 to 669.0)
-     - 320.9 (255.6 to 339.9)
-     - -8.5 and -5.5
+     - 608.6 (465.8 to 655.2)
+     - 318.0 (246.1 to 339.4)
+     - -8.3 and -3.3
    * - ``u_lane0``
      - 4,621
-     - 627.9 (473.1 to 664.8)
-     - 333.7 (250.1 to 350.6)
-     - -5.0 and +7.3
+     - 620.0 (419.8 to 656.7)
+     - 325.7 (222.6 to 342.3)
+     - +3.1 and +4.4
    * - ``u_lane1``
      - 4,621
-     - 633.0 (478.2 to 669.9)
-     - 325.6 (241.9 to 342.4)
-     - +0.1 and -0.8
+     - 615.7 (415.5 to 652.4)
+     - 311.0 (207.9 to 327.5)
+     - -1.2 and -10.3
    * - ``u_lane2``
      - 4,621
-     - 619.4 (464.6 to 656.4)
-     - 327.1 (243.4 to 343.9)
-     - -13.5 and +0.7
+     - 609.5 (409.3 to 646.2)
+     - 317.4 (214.3 to 333.9)
+     - -7.4 and -3.9
    * - ``u_lane3``
      - 4,423 (198 without a clock)
-     - 626.1 (471.2 to 662.9)
-     - 332.8 (249.0 to 349.5)
-     - -6.8 and +6.4
+     - 616.1 (416.0 to 652.9)
+     - 323.0 (219.9 to 339.6)
+     - -0.8 and +1.7
 
 In the functional mode 198 registers of lane 3 get no clock, because the
 tied inputs from the north hold their clock gate off. The shift mode clocks
-all 4,621. Every partition stands within 13.5 ps of the top's registers at
-SS and 7.3 ps at FF, inside the 20 ps that the budgets keep (the
-specification, Clocking). In run ``t19`` the partitions stood -16.7 to
-+19.9 ps from the top at SS and -13.1 to -0.9 ps at FF, and the compactor
-used nearly all of the 20 ps. The top now balances each partition on the
-mean register arrival that its timing views give, at SS and at FF, and its
-own registers hang behind a buffer 100 um up the channel, so that they take
-their clock from the spine's center as the partitions do. The price is
-insertion: the top's mean moved from 483.9 to 632.9 ps at SS and from 245.3
-to 326.4 ps at FF. In run ``t12`` the top's registers stood 47.9 to 64.3 ps
-after the partitions at SS.
+all 4,621. Every partition stands within 8.3 ps of the top's registers at
+SS and 10.3 ps at FF, inside the 20 ps that the budgets keep (the
+specification, Clocking) and the 15 ps that release 1.4 holds. The top
+balances each partition on the mean register arrival that its timing views
+give, at SS and at FF, corrected by the offsets that ``make clock-offsets``
+measures from flat timing (the specification, Clocking). In release 1.3's
+run ``t23`` the partitions stood -13.5 to +0.1 ps from the top at SS and
+-5.5 to +7.3 ps at FF, with the top's mean at 632.9 ps at SS; in run
+``t19`` of release 1.2 they stood -16.7 to +19.9 ps and -13.1 to -0.9 ps.
 
 Estimates and open points
 -------------------------

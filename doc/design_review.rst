@@ -490,9 +490,11 @@ release 1.3's constraints, top settings and hold buffers.
        input with the 2 ns budget of the shift mode, and time it at one scan
        period, which the tester's protocol in the specification's Test
        section sets. The partitions' timing views keep the enable's arcs.
-     - ``make scan-enable`` on the sign-off of the shift mode (lane on
-       release 1.3's layout: 4,659 SE pins, +6.757 ns); flat timing of run
-       ``r25``: latest arrival 3.4 to 4.5 ns at the SE pins of each level
+     - ``make scan-enable`` on the sign-off of the shift mode, release run
+       ``t27``/``r27``: setup at SS +6.895 ns (lane, 4,659 SE pins),
+       +6.183 ns (compactor, 8,795), +6.913 ns (top, 1,684); flat timing:
+       latest arrival at the SE pins 3.49 ns (top), 4.58 ns (compactor),
+       4.00 to 4.28 ns (lanes). Fixed.
    * - R32
      - The top's clock offsets between the clock tree stage's estimate and
        flat timing were typed into the top's settings from run ``r22`` and
@@ -503,18 +505,22 @@ release 1.3's constraints, top settings and hold buffers.
        stage reads, half way from the committed values, and
        ``make clock-offsets-compare`` sets a build's measurement beside them.
        On the spare base the offsets moved by up to 13 ps between top
-       builds, so the 15 ps bar on the partitions' means is not yet held
-       (lane 1 at +15.1 ps at SS in run ``r25``). Open.
-     - run ``r25``
+       builds (run ``r25``). The release build used offsets generated from
+       ``r25``'s third top build and put the partitions' means within
+       10.3 ps of the top's, inside the 15 ps bar; it measured the offsets
+       up to 7.2 ps from the committed ones, so the loop has not settled.
+       Fixed as the finding asks; the settling stays open.
+     - runs ``r25`` and ``t27`` (``make clock-offsets-compare``)
    * - R33
-     - 862 of the top's hold buffers (834 in run ``r25``) sit on the
+     - 862 of the top's hold buffers (834 in run ``r25``, 908 in the
+       release run ``t27``) sit on the
        compactor's flights to the port stages, which flat timing gives 41 to
        58 ps of hold. The top reads the compactor through its timing model,
        which credits no clock reconvergence inside the partition (11 ps on
        the header flight) and is priced on estimated parasitics at route.
      - minor
      - None yet. Open.
-     - flat timing of runs ``t23`` and ``r25``
+     - flat timing of runs ``t23``, ``r25`` and ``t27``
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16

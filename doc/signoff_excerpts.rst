@@ -1,14 +1,11 @@
 Sign-off excerpts
 =================
 
-These are short excerpts of the sign-off command's reports for release 1.3,
+These are short excerpts of the sign-off command's reports for release 1.4,
 on the layouts that the hand-off holds. The figures are those of the release
-run (``r23`` for the partitions, ``t23`` for the top), which rebuilds the
-layouts of the run record "r22: release 1.3, the header queue folded in and
-the fixes" unchanged. Release 1.3 builds every level from RTL with the header
-queue in the compactor's own RTL, so there is no ECO level: the compactor is
-signed off as ``bin_compactor`` and the top as ``aare_bin``. The full
-reports are written under ``build/signoff_LEVEL/`` by ``make signoff``.
+run (``r27`` for the partitions, ``t27`` for the top) on commit 0e4008d, with
+the spare cells in every level and ``scan_en`` timed in the shift mode. The
+full reports are written under ``build/signoff_LEVEL/`` by ``make signoff``.
 
 Verdicts
 --------
@@ -22,7 +19,7 @@ Verdicts
 The release run recorded its figures (``--record``), so its record check
 wrote ``runs/signoff.csv`` rather than compare with it. The release bars
 (``make signoff-release``) then compared each level with those records
-(run record "t23: the release run of 1.3").
+(run record "t27: the release run of 1.4").
 
 ``signoff/pending`` is empty.
 
@@ -34,10 +31,11 @@ the cells' own power (internal, switching and leakage, the macros' Liberty
 models included) plus the fixed estimates of the limits files for the
 macros, 17.0 mW a lane and 20.0 mW in the compactor, so the macro figures
 are estimates. The top's macro figure is the five partitions' totals, each
-lane counted with 25.78 mW and the compactor with 30.95 mW. Hold slack is
-the same in both modes at every level.
+lane counted with 25.83 mW and the compactor with 31.32 mW. Hold slack is
+the same in both modes at every level. Placed cells and cell area here are
+the sign-off's and take in the spare cells and their tie cells.
 
-.. list-table:: Sign-off figures, runs ``r23`` and ``t23``
+.. list-table:: Sign-off figures, runs ``r27`` and ``t27``
    :header-rows: 1
 
    * - Figure
@@ -45,64 +43,64 @@ the same in both modes at every level.
      - Compactor
      - Top
    * - setup, functional, SS / TT / FF (ps)
-     - +39.2 / +100.0 / +133.3
-     - +52.8 / +124.3 / +153.8
-     - +31.8 / +159.0 / +222.4
+     - +38.0 / +118.0 / +147.3
+     - +36.8 / +109.2 / +142.1
+     - +57.8 / +172.8 / +232.2
    * - setup, shift, SS / TT / FF (ns)
-     - +7.132 / +7.363 / +7.489
-     - +7.454 / +7.605 / +7.687
-     - +7.377 / +7.572 / +7.680
+     - +6.895 / +7.236 / +7.430
+     - +6.183 / +6.760 / +7.086
+     - +5.834 / +6.521 / +6.913
    * - hold, both modes, SS / TT / FF (ps)
-     - +24.7 / +15.3 / +9.9
-     - +24.7 / +18.9 / +11.8
-     - +44.2 / +25.5 / +14.7
+     - +26.3 / +16.0 / +10.3
+     - +22.6 / +16.2 / +9.4
+     - +35.9 / +18.5 / +5.3
    * - power (mW)
-     - 25.78
-     - 30.95
-     - 135.76 (chip)
+     - 25.83
+     - 31.32
+     - 136.33 (chip)
    * - macros, with the fixed estimates (mW)
      - 22.76
      - 26.83
-     - 134.08 (the partitions)
+     - 134.66 (the partitions)
    * - clock, sequential, combinational (mW)
-     - 1.30, 1.35, 0.37
-     - 1.60, 1.57, 0.95
-     - 0.74, 0.82, 0.12
+     - 1.34, 1.35, 0.38
+     - 1.95, 1.58, 0.96
+     - 0.73, 0.82, 0.12
    * - internal, switching, leakage (mW)
-     - 7.05, 0.90, 0.83
-     - 8.27, 1.63, 1.04
-     - 1.17, 0.50, 0.01
+     - 7.10, 0.90, 0.84
+     - 8.59, 1.69, 1.05
+     - 1.16, 0.51, 0.01
    * - worst static drop
      - 0.34% (2.39 mV, VSS)
-     - 0.50% (3.48 mV, VSS)
-     - 0.79% (5.51 mV, VDD)
-   * - placed cells, cell area
-     - 27,528, 4,095.7 um2
-     - 22,040, 4,563.1 um2
-     - 7,589, 1,113.1 um2
+     - 0.53% (3.68 mV, VDD)
+     - 0.80% (5.58 mV, VDD)
+   * - placed cells with the spares, cell area
+     - 28,319, 4,163.6 um2
+     - 22,633, 4,631.0 um2
+     - 7,711, 1,126.5 um2
    * - wire length (um)
-     - 193,227
-     - 181,832
-     - 113,498
+     - 196,130
+     - 182,953
+     - 111,078
    * - mutants caught, all and control
      - 28 of 30, 19 of 20
      - 29 of 30, 18 of 20
      - 30 of 30, 20 of 20
 
-In release 1.2, before the macros' clocks were gated by their enables, the
-chip drew 269.5 mW and the top's worst drop was 1.80% (run ``t19``).
+Release 1.3 drew 135.76 mW with a worst drop of 0.79% at the top (run
+``t23``).
 
 Static drop
 -----------
 
 .. code-block:: text
 
-   aare_bin       drop/VDD 0.78757 % (at most 2), 5.51 mV at u_compactor (86.631, 43.393)
-   aare_bin       drop/VSS 0.66571 % (at most 2), 4.66 mV at u_compactor (86.631, 45.453)
-   bin_compactor  drop/VDD 0.45357 % (at most 1), 3.17 mV at clkbuf_leaf_20_clk
-   bin_compactor  drop/VSS 0.49657 % (at most 1), 3.48 mV at rebuffer2576
-   bin_lane       drop/VDD 0.32857 % (at most 1), 2.3 mV at g_bank[2].u_bank.u_macro
-   bin_lane       drop/VSS 0.34186 % (at most 1), 2.39 mV at g_bank[3].u_bank.u_macro
+   aare_bin       drop/VDD 0.79686 % (at most 2), 5.58 mV at u_compactor (86.631, 43.393)
+   aare_bin       drop/VSS 0.67386 % (at most 2), 4.72 mV at u_compactor (86.631, 45.453)
+   bin_compactor  drop/VDD 0.52643 % (at most 1), 3.68 mV at clkbuf_5_19__f_clk (143.748, 38.07)
+   bin_compactor  drop/VSS 0.50729 % (at most 1), 3.55 mV at clkbuf_5_20__f_clk (143.748, 38.34)
+   bin_lane       drop/VDD 0.32857 % (at most 1), 2.3 mV at g_bank[2].u_bank.u_macro (38.44, 33.888)
+   bin_lane       drop/VSS 0.34171 % (at most 1), 2.39 mV at g_bank[3].u_bank.u_macro (114.758, 33.504)
 
 Worst paths
 -----------
@@ -110,23 +108,20 @@ Worst paths
 .. code-block:: text
 
    setup at SS, functional mode
-   bin_lane       +39.2 ps  rst_n to rst_q
-   bin_compactor  +52.8 ps  u_scan.total[1] to u_scan.total[15]
-   aare_bin       +31.8 ps  hdr_ready to u_port_hdr.u_gate_skid.u_icg (ENA)
+   bin_lane       +38.0 ps  u_setup.s3_y_slope[1] to u_setup.s4_edge_product[17]
+   bin_compactor  +36.8 ps  u_pass_control.records[0] to u_pass_control.base[13]
+   aare_bin       +57.8 ps  seg_valid to u_pass_control.credit[14]
 
    hold at FF, functional mode
-   bin_lane       +9.9 ps   u_setup.head[271] to u_setup.head[272] (SI)
-   bin_compactor  +11.8 ps  u_scan.column[2] to u_scan.column[3] (SI)
-   aare_bin       +14.7 ps  u_port_lw2.skid_data[36] to u_port_lw2.out_data[43] (SI)
+   bin_lane       +10.3 ps  u_setup.head[271] to u_setup.head[183] (SI)
+   bin_compactor  +9.4 ps   u_slice0.u_list_queue.out_data[54] to out_data[57] (SI)
+   aare_bin       +5.3 ps   reg_wdata[8] to u_registers.request_wdata[8] (D)
 
-The lane's worst setup path is its reset input, which keeps the budgets'
-input delay of 667 ps and runs through two delay cells and its input buffer
-to the reset register. The compactor's runs along the scan unit's running
-total. None of these paths touches a memory, so none is an estimate. The top's worst setup path runs
-from ``hdr_ready`` to the enable of the header port stage's clock gate,
-timed from the register that the sign-off takes for the mean arrival of the
-top's registers. The top's sign-off times the partitions by their Liberty
-views, not flat. Every level's worst hold path ends at a scan input.
+None of these paths touches a memory, so none is an estimate. The top's
+worst hold path is an input of the register port, whose minimum input
+delay is 0 ps from the top registers' mean clock arrival; the partitions'
+worst hold paths end at scan inputs.
+The top's sign-off times the partitions by their Liberty views, not flat.
 
 Mutants
 -------
@@ -147,6 +142,18 @@ Mutants
                   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 2 set aside)
 
 The three survivors of each partition are not caught by the testbench yet.
+
+Scan enable
+-----------
+
+The shift mode now times ``scan_en`` from its port, and its crossings
+check sees the lane index ``lane_id``, a static input, reach the D pins
+through the scan mux; the lane's configuration lists that crossing in both
+modes:
+
+.. code-block:: text
+
+   bin_lane       crossings static/lane_id 127 crossings
 
 Scan inputs
 -----------

@@ -874,8 +874,8 @@ the lowest and the highest tap, at 165 um. Every tap has a branch buffer at
 its own height: one for the top's tree and one for each partition. Each
 branch takes the root's net or the center's and one of five sizes, and
 balance buffers beside a partition's pin may delay it further. In run
-``t23`` every branch takes the center's net, and each partition has one or
-two balance buffers.
+``t27`` every branch takes the center's net, and lane 1 alone has a
+balance buffer.
 
 Inside a partition each memory port's clock runs through a clock gate of
 its own, enabled by the port's enable, and the gate hangs on the tree ahead
@@ -890,33 +890,38 @@ Balance
 
 The port budgets keep 20 ps of skew between the two ends of a flight, so
 every partition's mean clock arrival must lie within 20 ps of the top's
-registers' mean, at SS and at FF, and the release keeps 5 ps of that in
-hand. Each partition's views give the mean clock arrival at its registers,
+registers' mean, at SS and at FF, and release 1.4 keeps 5 ps of that in
+hand (15 ps). Each partition's views give the mean clock arrival at its registers,
 late at SS and early at FF, derated as its constraints derate it. After the
 spine the flow takes a partition's mean as its pin's arrival plus that
 mean, at both corners, and gives each branch the input net and the size
 that bring both means nearest the top's, then adds balance buffers while
-they bring the partition nearer. The clock tree stage's estimate puts a
-partition earlier than flat timing does, by up to 13 ps at SS and 3 ps at
-FF, the more so the lower the partition stands on the die, and the flow
-adds an offset for each partition and corner that calibrates it (run
-record r22).
+they bring the partition nearer. The clock tree stage's estimate differs
+from flat timing by an offset for each partition and corner, which the flow
+adds. ``make clock-offsets`` measures the offsets on a finished build, as
+flat timing's gap of each partition's mean from the top's less the stage's
+estimate of it (the stage writes that estimate beside its database), and
+writes ``flow/top/clock_offsets.tcl``, half way from the committed values,
+since the offsets steer the layout that they are measured on. On the spare
+base they moved by up to 13 ps from one top build to the next (run record
+r25), and the release build measured them up to 7.2 ps from the committed
+ones while its means stood within 10.3 ps of the top's (run record t27).
 
-.. list-table:: Mean clock arrival at the registers, flat timing, run ``t23`` (ps after the ``clk`` pin)
+.. list-table:: Mean clock arrival at the registers, flat timing, run ``t27`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
      - SS, late
      - FF, early
    * - top
-     - 632.9
-     - 326.4
+     - 616.9
+     - 321.3
    * - compactor
-     - 624.4
-     - 320.9
+     - 608.6
+     - 318.0
    * - lanes 0 to 3
-     - 619.4 to 633.0
-     - 325.6 to 333.7
+     - 609.5 to 620.0
+     - 311.0 to 325.7
 
 Every port flight pays the derate on the whole insertion delay, because an
 input or output delay counts from a reference register and gets no
@@ -1017,9 +1022,10 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t23`` the block draws 135.8 mW, which is 194 mA a
-rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (269.5 mW in
-run ``t19`` of release 1.2, before the memories' clocks were gated).
+On the workload of run ``t27`` the block draws 136.3 mW, which is 195 mA a
+rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (135.8 mW in
+run ``t23`` of release 1.3, and 269.5 mW in run ``t19`` of release 1.2,
+before the memories' clocks were gated).
 
 In the top's analysis the sign-off draws each partition's current at the
 partition's centre from every one of its M6 straps, and feeds each supply
@@ -1186,6 +1192,6 @@ one cluster out of a copy of the lane's final DEF and passes only when the
 reach check fails on it.
 
 ``make cell-counts`` counts the spare cells and their ties apart from the
-placed cells. The spares are 1 to 3% of each level's placed cells: in run
-``r25`` 300 in a lane (1.1%), 320 in the compactor (1.4%) and 190 at the top
-(2.6%).
+placed cells. The spares are 1 to 3% of each level's placed cells: in the
+release run ``t27``/``r27`` 300 in a lane (1.1%), 320 in the compactor
+(1.4%) and 190 at the top (2.5%).

@@ -62,3 +62,8 @@ r25,bin_compactor,final,not read,not read,not read,not read,not read,not read,22
 r25,aare_bin,final (top build 3),not read,not read,not read,not read,not read,not read,7376,not read,spare base (19 clusters; 190 spares and 38 ties; reach 27.6 um); 1189 hold buffers; flat timing +24.6 / +9.5 ps; partition means +7.3 to +15.1 ps (SS) and -2.9 to +7.8 ps (FF); chip 141461 placed cells and 8561 hold buffers; no sign-off run
 r24,bin_lane,metal-only ECO final,30.4,0.0,10.5,not read,0,4163.6,27959,60.1,fault flag rehearsal on 32 spares (10 buffers); sign-off slack and electrical pass; equiv and frozen stop on the tie nets' names
 r24,bin_compactor,metal-only ECO final,6.2,0.0,9.6,not read,0,4631.0,22249,66.8,fault flag rehearsal on 42 spares (18 buffers); sign-off slack and electrical pass; equiv and frozen stop on the tie nets' names
+r24,bin_lane,metal-only ECO final (renamed base),30.4,0.0,10.5,not read,0,4163.6,27959,60.1,second rehearsal on the base of 95fdb6a (the release run's lane byte for byte); sign-off frozen equiv slack and electrical pass; 0 cells added or moved; 66 nets rerouted
+r24,bin_compactor,metal-only ECO final (renamed base),6.2,0.0,9.6,not read,0,4631.0,22249,66.8,second rehearsal on the base of 95fdb6a; sign-off frozen equiv slack and electrical pass; sign-off setup +17.3 ps; 91 nets rerouted
+r27,bin_lane,sign-off,38.0,0.0,10.3,not read,0,4163.6,27959,60.1,release run 1.4 (commit 0e4008d); SIGNOFF PASS; 300 spares and 60 ties apart; 1347 hold buffers; power 25.83 mW; drop 0.33% and 0.34%
+r27,bin_compactor,sign-off,36.8,0.0,9.4,not read,0,4631.0,22249,66.8,release run 1.4; SIGNOFF PASS; 320 spares and 64 ties apart; 1984 hold buffers; power 31.32 mW; drop 0.53% and 0.51%
+t27,aare_bin,sign-off,57.8,0.0,5.3,not read,0,1126.5,7483,not read,release run 1.4; SIGNOFF PASS; 190 spares and 38 ties apart; flat timing meets every flight (+24.6 / +9.6 ps); partition means -8.3 to +3.1 ps (SS) and -10.3 to +4.4 ps (FF); chip 141568 placed cells (missed 140000) and 8639 hold buffers (missed 7700); power 136.33 mW; drop 0.80% and 0.67%
