@@ -138,8 +138,11 @@ Cells and hold buffers
      -
 
 The top synthesizes to 20 cells fewer than in release 1.3 from the same RTL
-and functional constraints; the mix of its logic cells differs across
-some forty masters by a few cells each, and the cause was not looked for.
+and functional constraints, with one flop more (1,668 scan flops against
+1,667). Its synthesis times the partitions by their slow views, which
+changed with the spares' layouts, and its mix of logic cells differs across
+some forty masters by a few cells each. The top's chain 10 is 790 flops
+long against 789 and no longer inverts (``make scan-sim``).
 The top's hold buffers into the port stages (``partition_out``, review
 finding R33) are 908, against 834 in run r25 and 862 in release 1.3. What
 limits the placed cells and the hold buffers is in run record r26: the
