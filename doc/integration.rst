@@ -39,8 +39,137 @@ Changes from release 1.3
 ------------------------
 
 Release 1.3's hand-off (``make handoff`` in its release run ``t23``) and
-this one (``make handoff`` on the layouts of ``t27`` and ``r27``) are
-compared file by file below.
+this one (``make handoff`` on the layouts of ``t27`` and ``r27``) list 37
+and 40 files in ``SHA256SUMS``. Three are new, the spare tables
+``aare_bin_spares.csv``, ``bin_lane_spares.csv`` and
+``bin_compactor_spares.csv``. Six are unchanged: ``aare_bin.lef``,
+``aare_bin.pins``, ``aare_bin_pins.csv``, ``bin_lane.lef``,
+``bin_compactor.lef`` and ``interface.rst``, so the outline, the pins and
+the abstracts are release 1.3's to the byte. The other 31 differ. The six
+constraint files differ from release 1.3's in the register that each delay
+names as its reference, the one that stands for the mean clock arrival
+(Timing at the ports, below), and the three shift-mode files also in
+``scan_en``: its case analysis at 1 is gone, and the partitions' files give
+it an input delay of 2,000 ps (20 ps for hold) like their other inputs;
+every other budget keeps its value. The top's three parasitics files hold
+the same values, as before.
+
+The table gives the full SHA-256 of every new or changed file; that of
+these notes stands in ``SHA256SUMS`` alone. A GDS file carries the date of
+its writing on every structure, so ``aare_bin.gds`` of another build
+differs from this one in those dates alone. A build of the same inputs in
+another folder gave the partitions' final DEFs and timing views and the
+top's final DEF byte for byte (run record t27); the other hand-off files
+of such a build were not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.3
+     - Release 1.4
+   * - ``aare_bin.gds``
+     - b045d5d0866bdc9ff520e25f0050dcccb29b902ab3cb6473ef24eae2e20bdac1
+     - da983cf19560a117953679d2fdb523fcdadb059e8e572c05ec6e8fa9dc6c0225
+   * - ``aare_bin.v``
+     - 32943521189b50a399efc86a8c15d35526a0405dce11149a4e87f3c11c8adaa0
+     - 1fb29a6c03bfd43646c265bcf209e3b8bc95105481ea9a5ba84f4f4de8eb66bf
+   * - ``aare_bin_FF.lib``
+     - 3ceee22690821d838730c40144f997d61fcf4cfe049ed9a79e6d7dd42ec8d0a2
+     - d2a50c4f3af2091d6703ebbe15e14d48812240e253aa765b7920bf7e676e0bdc
+   * - ``aare_bin_FF.spef``
+     - df04f27dba971dbbf6b1badc3ff6d57024c877fce2f081f9fb25d64084d841fd
+     - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
+   * - ``aare_bin_SS.lib``
+     - b6ea73f4a866f20526ec3711c73e70a3f4a8fdd3d0168ba7d37850ae19935785
+     - f313fdc62e391d7d3692e9e5e5ad3df548598953805978746f956db2250df442
+   * - ``aare_bin_SS.spef``
+     - df04f27dba971dbbf6b1badc3ff6d57024c877fce2f081f9fb25d64084d841fd
+     - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
+   * - ``aare_bin_TT.lib``
+     - f19693a63401ca6b9c1f299f98e6cf250a8c17e150e46ca9731aa673c2d822e2
+     - 97557ffe983e54cb59601ebb535da7d23e1ecfb94742781bdf5486b74a70752d
+   * - ``aare_bin_TT.spef``
+     - df04f27dba971dbbf6b1badc3ff6d57024c877fce2f081f9fb25d64084d841fd
+     - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
+   * - ``aare_bin_func.sdc``
+     - 026d2863fedd85f73e53d16637eb7d70dd415dbda0747f4b0439fbf453d588bf
+     - b94389e0c25fa1b65075680f7354b2c00df13b8424b76a80125df9e128648e4a
+   * - ``aare_bin_shift.sdc``
+     - cff8575d4a007fe4689dd4d8bc47a127b90da0c67a3798e871358582b8ade365
+     - 06b15061a835cdabcfc8effe90bbb28810df18c76ca821530ca2ce00877d2b68
+   * - ``aare_bin_spares.csv``
+     - none
+     - 9e8dc9c54add7db259ae0da9bcae97980223bd6ee22e819c13a91140cc3348c9
+   * - ``bin_compactor.v``
+     - 9bb1cdd563eac24ff01436debf0dbcef88bdb6920268de8888755713ac73c1fc
+     - b0c9a9b728717bb0cde6e1e3901ef6ee31963bac09680b275d4c43a0b9d55385
+   * - ``bin_compactor_FF.lib``
+     - 6379a85fa97eceb8e4996bd579b6b55961e209b97e34aa8ae584187c1010beca
+     - 6808082679ea9f8aab0de47553304c1949deebcd2683e0f17c6fefc0f7b3bd37
+   * - ``bin_compactor_FF.spef``
+     - c09a912aff1bb6ee532a8bf634a7c9e579c49f7504b39e1f6421464fa573ef54
+     - bd85ccc99630d410ade7b8981791bfef543fa6456a0495ae38035a47886e8589
+   * - ``bin_compactor_SS.lib``
+     - 68ae76ea7f3310dd771c0729c1a4dc888a357bc7087846a79a6a45091fa2fdfe
+     - 78b98bb1b3040c6dfd540e67bf980475a1300579c18038336ad1e5b5e92f31f0
+   * - ``bin_compactor_SS.spef``
+     - 2f923f86ea24c086259f01907941d79ef1adeec91960e5ae9f29f730191b5157
+     - 729374c035c3601acf5ff319b91ef1d16ac979fda35ef33b74af9b0ed2b020ac
+   * - ``bin_compactor_TT.lib``
+     - 3b19be7bdc5f598dbf2b21239e58607467b64741fe015a187f786e9a14eb6fb9
+     - 725b7ec71de80b5cb797030996ac69a3b626b964e78f5a466ce0641a85b5bd96
+   * - ``bin_compactor_TT.spef``
+     - 3fb2733da99ed1938d2b58cdd3b0fc0a2d22e9edb9b421d936beeeae80485e7f
+     - 12c087315b53438a2f6f29d6574da9fc61c7bcd02efcee48667a911ad13a23a0
+   * - ``bin_compactor_func.sdc``
+     - 6316afe0813edd2099a24ad927f6c52e284a168eef9ec9df93c374cdf8315d14
+     - 1fd0e68579782418d965cb026612f5d63eee791e673a19ab97affb4304848cea
+   * - ``bin_compactor_shift.sdc``
+     - a1334f0404aab1b7f7f37531d1e35fa7e54113d4ad911966be192b78f09ce1d5
+     - 8ead0220ab0c96579de78011d668da637288fa2b0a00c3fce796d7905292d61b
+   * - ``bin_compactor_spares.csv``
+     - none
+     - 2ab1fed6b9b61a4606d642962c517babdf35ff43c0f9295f27e506b3048eedac
+   * - ``bin_lane.v``
+     - cad6564d7ff8c4126ab33fd92e0dbe8721c018fec773b0d99ed9f16ec8de8367
+     - e907427a99eca13ff8f8dede1997fc6b4aa1cdd62e5ce8aa052d67576b5b686e
+   * - ``bin_lane_FF.lib``
+     - 541ff1cbafab10ea03dd34b0dd5ed86dbad83e6c02ae466a186634916017e5bd
+     - 104e3ae80e35127c237080deb41a8c5a531a4dd38931933a334f5e0421d8c95a
+   * - ``bin_lane_FF.spef``
+     - 2dd2510e99bcbb2402a65a9cb51653736b9c0a905bfb5a3771a7ceeff50f8775
+     - e9ef545b43cef6b7c844e06665310c25cb5753a87ac676df3fc84d906dfe48d7
+   * - ``bin_lane_SS.lib``
+     - 80e928f700b39d30ecdefb92f16fffa920832f59372f74b4da70e45388bcae89
+     - 9f25dd8ae9ec95e223faede94bff2c1bac9697c73ac5989dddf512bf43577ff4
+   * - ``bin_lane_SS.spef``
+     - 5a80d9312e073691e20a83879ac2d86020cc09b6abf944e89e4f9eac46d93846
+     - 98a0d471e8dfe0edf2c4d44ddb0bb9b5c92ee7d259d08c24441dbe8fb6204795
+   * - ``bin_lane_TT.lib``
+     - b54d14230332c69639f419741e73f602551178232341f6b5cae65a449dc2964a
+     - f14fad11049ec4c36d066f4cf122e0ad929dece174546eadd1a279038a483ba5
+   * - ``bin_lane_TT.spef``
+     - 216afa9431dbfa442e7d2b3b7d9f972f19f9dff9687d8d7c1f81e1d11f0cd2aa
+     - 9ac6505a9f7b0296df4b40e7d0b23509bb7b1ad769ffcdf988dcfd33d9f0eef7
+   * - ``bin_lane_func.sdc``
+     - 508d27b99659f824dcdc4a95d29ef9bc0afe1f8064f82229844ff333d329101b
+     - 94a86204c377249b3cccb4fc85c91311174947d986c30070adea0bb22056b14e
+   * - ``bin_lane_shift.sdc``
+     - 02d0480440a05dd13aece8c8828cbe25dc703e0d728ad006155f92a284872fd4
+     - 3bf9b2e77ec78eeceb84acd60e3e68abde4d4ce4e50af8533b93ecd857896f96
+   * - ``bin_lane_spares.csv``
+     - none
+     - 1075df6f1e37bd7412ed3bc1288545dc5d1467b3a68d3428e7cea17181bcc03e
+   * - ``spec.rst``
+     - fee1f61bdbe6f2d3d3251d0bbe7370f08ac2cd418fd24da5167e32e10985abf1
+     - a6c5ab698e5a97bf603ca5fdc3cb449a2123b36fc66d55830f7d3933cde05a11
+   * - ``bus_plan.rst``
+     - 2680e1fe4985c213ac292d5945a65454387f54706061b4186678aca7a19de26b
+     - 93fe7970173e02396f88b921d927855d7a9fd8aa3da0c3bd866f156c2f6216aa
+   * - ``README.rst``
+     - 1bc9e99d2ba6e45685ed71f22b2e89b3b553eb1109089a2fcc85c2e59893c7a9
+     - in ``SHA256SUMS``
 
 Hand-off
 --------

@@ -214,3 +214,15 @@ ones just recorded:
    bin_lane: SIGNOFF PASS bin_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    aare_bin: SIGNOFF PASS aare_bin: 31 passed; not applicable: frozen, antenna, rebuilt
    PASS  record       19 of 19 items passed (lane), 18 of 18 (compactor), 18 of 18 (top)
+
+Hand-off
+--------
+
+``make handoff`` on the same build, after the documents of the release were
+pulled into the clone (commit f566ca2), wrote 41 files in 21 s. Against
+release 1.3's hand-off, three files are new (the spare tables), six are
+unchanged (``aare_bin.lef``, ``aare_bin.pins``, ``aare_bin_pins.csv``,
+``bin_lane.lef``, ``bin_compactor.lef``, ``interface.rst``) and 31 differ;
+the integration notes give the checksum of each. The notes then took the
+table in and ``make handoff`` ran again, which changed ``README.rst``
+alone.
