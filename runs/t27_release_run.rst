@@ -224,5 +224,5 @@ release 1.3's hand-off, three files are new (the spare tables), six are
 unchanged (``aare_bin.lef``, ``aare_bin.pins``, ``aare_bin_pins.csv``,
 ``bin_lane.lef``, ``bin_compactor.lef``, ``interface.rst``) and 31 differ;
 the integration notes give the checksum of each. The notes then took the
-table in and ``make handoff`` ran again, which changed ``README.rst``
-alone.
+table in (commit 921ee9d) and ``make handoff`` ran again; each of the 33
+checksums that the notes give equals the one in its ``SHA256SUMS``.
