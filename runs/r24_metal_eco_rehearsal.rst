@@ -155,7 +155,7 @@ The sign-off runs are in ``build/bin_lane_metal_eco/signoff`` and
 stands in the release run's record (``runs/signoff.csv``).
 
 What failed in the first rehearsal and why
------------------------------------------
+------------------------------------------
 
 **equiv and frozen can't read the netlists.** Both checks stopped before they
 judged anything, on the base's DEF as well as on the ECO's:
