@@ -226,3 +226,13 @@ unchanged (``aare_bin.lef``, ``aare_bin.pins``, ``aare_bin_pins.csv``,
 the integration notes give the checksum of each. The notes then took the
 table in (commit 921ee9d) and ``make handoff`` ran again; each of the 33
 checksums that the notes give equals the one in its ``SHA256SUMS``.
+
+Release 1.3 from its tag
+------------------------
+
+A clean clone of ``v1.3`` (c7cc260) ran ``make -j2 THREADS=7
+aare_bin-flat`` in an empty build folder, from 18:56 to 19:02, beside
+nothing else. The final DEFs of the lane, the compactor and the top and
+flat timing's flight reports of both modes equal those of release 1.3's
+release run (``t23``/``r23``) byte for byte. Its sign-off was not run
+again.
