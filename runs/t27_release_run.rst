@@ -78,6 +78,11 @@ the committed clock offsets before the run.
      - 10,879
      - 10,879
 
+The die areas and the FIXED places of every macro and partition in the
+three final DEFs equal release 1.3's, and the abstracts, the pin file and
+the pin table of the hand-off are release 1.3's byte for byte (Hand-off,
+below).
+
 The survivors are those of release 1.3: lane 2, 28 and 94, compactor 21, 90
 and 107. The timed endpoints grew because the shift mode now times the
 functional D pins too, with ``scan_en`` free, and each level lost one
