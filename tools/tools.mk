@@ -19,6 +19,10 @@ export LAYOUT_SKEW_BOUND := -max_skew
 export LAYOUT_EXTRACT_PAST_FAULTS := -allow_connection_faults
 # Repairs that rebuild logic may otherwise take in a port's own buffer.
 export LAYOUT_KEEP_PORT_BUFFERS := -keep_port_buffers 1
+# Hold repair pads only the ends that miss the hold margin. By default it also
+# keeps slack in hand at ends that already meet it, which strung 980 buffers on
+# flights with twice the margin at the top's routing stage of release 1.4.
+export LAYOUT_HOLD_MISSED_ONLY := -hold_missed_only
 # A functional ECO: the hook by which a routed design takes on a new netlist,
 # and timing repair that leaves the other cells where they stand.
 export LAYOUT_ECO_NETLIST_HOOK := tools/eco_netlist.tcl
