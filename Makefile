@@ -146,7 +146,7 @@ STAGE ?= 2_3_resize
 # Environment of the flow's scripts, for a session by hand: eval $$(make -s env)
 .PHONY: env
 env:
-	@$(foreach name,THREADS KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS LAYOUT_SKEW_BOUND LAYOUT_EXTRACT_PAST_FAULTS,echo "export $(name)='$($(name))';";)
+	@$(foreach name,THREADS KIT LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS LAYOUT_SKEW_BOUND LAYOUT_EXTRACT_PAST_FAULTS LAYOUT_HOLD_MISSED_ONLY,echo "export $(name)='$($(name))';";)
 
 FORCE:
 

@@ -262,7 +262,7 @@ read_sdc_free_scan_enable
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_MISSED_ONLY)
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,7 @@ if {$setup_before < $setup_margin || $hold_before < 0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_MISSED_ONLY)
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -51,7 +51,7 @@ global_route -congestion_report_file $build/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_MISSED_ONLY)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
