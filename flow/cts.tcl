@@ -37,6 +37,22 @@ set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
 if {$::env(LAYOUT_SKEW_BOUND) ne ""} { lappend tree_options $::env(LAYOUT_SKEW_BOUND) $clock_max_skew }
 clock_tree_synthesis {*}$tree_options
 
+# Root at the clock port, in the keep-out that the spare cells leave free there. The tree builder may
+# place it inside the core (16 um in from the lane's port in release 1.4), and the port's own driver then
+# runs the first wire.
+set clock_port [$block findBTerm clk]
+set root ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+}
+if {$root ne ""} {
+  set port_box [$clock_port getBBox]
+  lassign [$root getLocation] root_x root_y
+  set core [$block getCoreArea]
+  $root setLocation [$core xMin] [expr {[$port_box yCenter] - [[$root getMaster] getHeight] / 2}]
+  puts [format "clock root %s moved from (%.2f, %.2f) to the port" [$root getName] [microns $root_x] [microns $root_y]]
+}
+
 # Leaf nets below a clock net: through the tree's buffers, not through clock gates
 proc leaf_nets {net} {
   set leaves {}

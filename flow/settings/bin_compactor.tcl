@@ -51,6 +51,8 @@ set spare_tie_inputs 12
 set spare_cover_reach 24.0
 set spare_sample_step 1.0
 set spare_sample_rows 4
+# No cluster within this of the clock port, so that the tree's root can stand at the port
+set clock_entry_keepout 8.0
 set spare_candidate_every 2
 set spare_phase_step 4.0
 # Centres keep off the rows along the die's edges, which take the ports' buffers and stages.

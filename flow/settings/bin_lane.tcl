@@ -53,6 +53,8 @@ set spare_tie_inputs 12
 set spare_cover_reach 24.0
 set spare_sample_step 1.0
 set spare_sample_rows 4
+# No cluster within this of the clock port, so that the tree's root can stand at the port
+set clock_entry_keepout 8.0
 set spare_candidate_every 2
 set spare_phase_step 4.0
 # Centres keep off the rows along the die's edges, which take the ports' buffers and stages.
@@ -66,7 +68,10 @@ set utilization_ceiling 0.70
 set scan_chains 2
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The tree's first levels take the strongest buffer too. Without it the lane's first branch was a BUFx8 on
+# a 60 um wire, and the tree reached its registers in 331 to 339 ps at SS, against 282 to 290 ps with it
+# (run record r28).
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
 # The lane's macros take their clock one tree buffer below the port, ahead of the registers:
