@@ -85,8 +85,11 @@ set spine_repeater_span 200.0
 # top's own, so the top's registers hang behind a delay of their own, which lets the partitions take their
 # clock from the center, as the top does. A lane's tree runs long wires, which slow less than cells from
 # FF to SS, so the delay is a buffer a long way up the channel rather than cells alone (run record r22).
+# With the lane's shorter tree of release 1.5 the top's registers came out at 605 ps at SS behind a buffer
+# 100 um up, and at 570 ps behind one 50 um up, where the lanes then missed them by up to 19 ps at FF; at
+# 75 um they sit at 596 ps (run record t28).
 # Each step is a cell and its distance along the channel toward the die's middle, in um.
-set spine_top_delay {{BUFx16f_ASAP7_75t_R 100.0}}
+set spine_top_delay {{BUFx16f_ASAP7_75t_R 75.0}}
 set spine_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set spine_balance_least 8.0
 set spine_balance_buffers 6
