@@ -18,7 +18,8 @@ fix column gives the one they took. R24 records where the choice of
 ``WALKERS`` departs from the plan's rule. The last column names the run
 that covers each finding, among the ``+test`` runs of the testbench and
 the separate latency testbench. R31 to R33 come from reading
-release 1.3's constraints, top settings and hold buffers.
+release 1.3's constraints, top settings and hold buffers, and R34 to R37
+from reading release 1.4's clock trees, hold slack, CI and mutant runs.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +510,17 @@ release 1.3's constraints, top settings and hold buffers.
        ``r25``'s third top build and put the partitions' means within
        10.3 ps of the top's, inside the 15 ps bar; it measured the offsets
        up to 7.2 ps from the committed ones, so the loop has not settled.
-       Fixed as the finding asks; the settling stays open.
-     - runs ``r25`` and ``t27`` (``make clock-offsets-compare``)
+       In release 1.5 the offsets stand mainly for the placement
+       estimate's pessimism on the top's clock wires (604.1 against
+       588.0 ps at the top's registers on one database). With the top's
+       delay buffer at 75 um and the offsets generated on the new
+       partitions, two builds in a row gave the same layout and measured
+       the offsets within 1.5 ps of the committed ones, with the top's
+       registers at 595.8 ps at SS. Lane 0 stays 12.0 ps early at SS and
+       lane 3 10.5 ps late at FF against the 10 ps bar, since a lane's
+       clock path slows 14 to 24 ps less from FF to SS than the top
+       registers'. Settled; the 10 ps bar stays open for those two lanes.
+     - runs ``r25``, ``t27`` and ``t28`` (``make clock-offsets-compare``)
    * - R33
      - 862 of the top's hold buffers (834 in run ``r25``, 908 in the
        release run ``t27``) sit on the
@@ -519,8 +529,53 @@ release 1.3's constraints, top settings and hold buffers.
        which credits no clock reconvergence inside the partition (11 ps on
        the header flight) and is priced on estimated parasitics at route.
      - minor
-     - None yet. Open.
-     - flat timing of runs ``t23``, ``r25`` and ``t27``
+     - The model was not the cause: timed with the views, release 1.4's
+       final top gives those flights the hold of flat timing to 0.2 ps,
+       and the model is written underated. Before the routing stage's
+       hold repair the flights had 27.6 to 34.7 ps at FF against the
+       15 ps margin, and the repair strung 980 buffers on them because it
+       keeps slack in hand at ends that meet the margin by default. The
+       top's hold repair now pads only the ends that miss it, with the
+       margin unchanged: no buffer on those flights and 366 in all
+       (1,267). Fixed.
+     - run ``t28``; flat timing and the views on the last build agree
+       within 0.2 ps on every compactor flight
+   * - R34
+     - The lane's clock tree of release 1.4 reached its registers in
+       331.5 to 339.4 ps at SS, 48 ps later than release 1.3's, and each
+       lane carried 365 more hold buffers, 312 more of them on D pins.
+     - minor
+     - The tree builder took a BUFx8 for the lane's first branch and
+       smaller cells below, since its buffer list ended at BUFx12f. The
+       list takes the BUFx16f, the root stands at the clock port, and the
+       spare stage keeps its clusters 8 um from the port. The tree reaches
+       its registers in 282.1 to 290.0 ps, with 75 hold buffers on D pins
+       (541). Fixed.
+     - run ``r28``, builds A to E
+   * - R35
+     - The top's hold at sign-off fell from +14.7 ps (release 1.3) to
+       +5.3 ps at ``reg_wdata[8]``.
+     - minor
+     - The port budgets count from the register nearest the mean, a reset
+       tap 58 ps earlier than the capturing register, with no credit for
+       the shared clock path, and the flow times from another register
+       than sign-off. The rebuilt top signs off hold at +11.1 ps with the
+       margins unchanged. The mechanism stays, so a later tree can move
+       the figure again.
+     - run ``t28``
+   * - R36
+     - ``.ci/run`` took 34 minutes at 4 threads against the requirements'
+       aim of 20.
+     - minor
+     - The steps took 1,014 s serially at 8 threads on an idle machine,
+       and now run side by side (``make -j3``), every check kept.
+     - run ``t28`` and the CI rehearsal of the release run record
+   * - R37
+     - Six mutants survive the sign-off's mutant bench since release 1.2:
+       lane 2, 28 and 94, compactor 21, 90 and 107.
+     - minor
+     - See run record r29.
+     - run ``r29``
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16
