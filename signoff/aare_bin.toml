@@ -38,6 +38,15 @@ sdc = ["constraints/aare_bin_func.sdc"]
 name = "shift"
 sdc = ["constraints/aare_bin_shift.sdc"]
 
+# Record timing of entering segments at the top's ports. It stands apart from the top-level bench because
+# that bench is locked and already has the twelve runs that a bench may have.
+[[extra_bench]]
+top = "aare_entry_tb"
+files = [
+  "tb/aare_ref_pkg.sv", "tb/aare_entry_tb.sv"
+]
+plusargs = ["+test=entry_steps"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -75,6 +75,18 @@ output_ns = [-0.040, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
+# Record timing of entering segments at the top's ports. It stands apart from the top-level bench because
+# that bench is locked and already has the twelve runs that a bench may have.
+[[extra_bench]]
+top = "aare_entry_tb"
+files = [
+  "rtl/lane_arbiter.sv", "rtl/lane_bank.sv", "rtl/lane_queue.sv", "rtl/lane_readout.sv", "rtl/lane_recip.sv",
+  "rtl/lane_row.sv", "rtl/lane_setup.sv", "rtl/lane_walker.sv", "rtl/bin_lane.sv", "rtl/top_input_queue.sv",
+  "rtl/top_pass_control.sv", "rtl/top_port_stage.sv", "rtl/top_registers.sv", "rtl/top_reset_pin.sv",
+  "rtl/top_reset_tap.sv", "rtl/aare_bin.sv", "tb/aare_ref_pkg.sv", "tb/aare_entry_tb.sv"
+]
+plusargs = ["+test=entry_steps"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
