@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench and the latency testbench in Verilator and
-# runs every bench run of the design description. Exits non-zero on a failure.
+# Builds the top-level testbench, the entry bench and the latency testbench in
+# Verilator and runs every bench run of the design description, then the other
+# two. Exits non-zero on a failure.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +28,10 @@ compile() {
 status=0
 if ! compile aare_bin_tb tb/aare_ref_pkg.sv tb/aare_bin_tb.sv; then
   echo "FAIL build of aare_bin_tb, see $build/aare_bin_tb.build.log"
+  exit 1
+fi
+if ! compile aare_entry_tb tb/aare_ref_pkg.sv tb/aare_entry_tb.sv; then
+  echo "FAIL build of aare_entry_tb, see $build/aare_entry_tb.build.log"
   exit 1
 fi
 if ! compile aare_bin_latency_tb tb/aare_ref_pkg.sv tb/aare_bin_latency_tb.sv; then
@@ -56,6 +61,10 @@ for run in "${runs[@]}"; do
   check "$name" "$log" $?
   grep '^FIGURE ' "$log"
 done
+
+log="$build/run.entry_steps.log"
+timeout 600 "$build/aare_entry_tb/Vaare_entry_tb" +verilator+seed+1 +test=entry_steps +period_ns=$period > "$log" 2>&1
+check entry_steps "$log" $?
 
 log="$build/run.latency.log"
 timeout 600 "$build/aare_bin_latency_tb/Vaare_bin_latency_tb" +verilator+seed+1 +period_ns=$period > "$log" 2>&1
