@@ -212,10 +212,11 @@ Not run
 -------
 
 The runs of this record checked the RTL alone. The sign-off's gate-level
-bench (``gatesim``) and coverage were not run with the new bench, and
-``scripts/run_bench.sh`` was not run as a whole after its change. The new
-bench was built and run by hand with the script's Verilator options, and
-the latency bench, which is unchanged, was not run again. The delays from
+bench (``gatesim``) and coverage were not run with the new bench.
+``scripts/run_bench.sh`` ran once at 4df77aa, and every run of the
+top-level bench, the entry bench (0.19 s of CPU) and the latency bench
+passed, the latency figures unchanged (first record in cycle 12, 13 for
+the sweep, list-write beat in cycle 10). The delays from
 a lane's store write to ``RECORDS`` are measured on the design under test,
 so a shift that moved every store write and its count together would
 pass this bench, and the first latency table stays the latency bench's
