@@ -1,4 +1,4 @@
-r28: the six mutant survivors of release 1.4
+r29: the six mutant survivors of release 1.4
 ============================================
 
 The sign-off's mutant check (``signoff run --only lock,design,bench,mutants``,
