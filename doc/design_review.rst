@@ -574,7 +574,13 @@ from reading release 1.4's clock trees, hold slack, CI and mutant runs.
      - Six mutants survive the sign-off's mutant bench since release 1.2:
        lane 2, 28 and 94, compactor 21, 90 and 107.
      - minor
-     - See run record r29.
+     - Lane 28 is caught by a new bench (``tb/aare_entry_tb.sv``), which
+       reads ``RECORDS`` at every edge while 17 entering segments are
+       binned and holds it to the write cycles of the specification's walk
+       rules. The sign-off runs it as an extra bench, since the top-level
+       bench is locked, and counts it in its own mutant run (lane 29 of
+       30) but not at a release. The other five change nothing at the
+       binner's ports and stay open on their arguments.
      - run ``r29``
 
 Other cases were worked through and held. The credit loop of a lane-3
