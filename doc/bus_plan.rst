@@ -399,8 +399,8 @@ These budgets keep 20 ps of skew between the two ends of a flight. The
 top's clock spine puts every partition within 20 ps of the top's own
 registers at SS and at FF (the specification, Clocking), so the budgets
 hold on the top's side of every flight as well. Flat timing checks every
-flight with the clock as built (Flight slacks below). In release 1.4's run ``t27`` every
-partition stands within 10.3 ps of the top's registers at SS and at FF.
+flight with the clock as built (Flight slacks below). In release 1.5's run ``t30`` every
+partition stands within 12.0 ps of the top's registers at SS and 10.5 ps at FF.
 
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
@@ -430,75 +430,70 @@ and cuts setup on the scan-only flights ("cut" below). The shift mode runs
 the clock at 10 ns and, since release 1.4, leaves ``scan_en`` free, timed
 from its port at one scan period (the specification, Test), so it times the
 functional D pins as well as the scan inputs. The figures are from the
-release run ``t27`` of release 1.4, which built every level again from RTL
-with the spare cells.
+release run ``t30`` of release 1.5, which built every level again from RTL.
 
-.. csv-table:: Worst slack of each flight, run ``t27`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t30`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
-   "``sb``, broadcast register to lane 0", 346.2, 55.2, 9403.2, 55.2
-   "``sb``, lane 0 to lane 1", 327.1, 112.8, 9384.1, 112.8
-   "``sb``, lane 1 to lane 2", 326.7, 90.9, 9383.7, 90.9
-   "``sb``, lane 2 to lane 3", 338.8, 91.0, 9395.8, 91.0
-   "``sbc``, lane 3 to lane 2", 406.3, 88.5, 9463.3, 88.5
-   "``sbc``, lane 2 to lane 1", 420.4, 90.9, 9477.4, 90.9
-   "``sbc``, lane 1 to lane 0", 417.3, 67.5, 9474.3, 67.5
-   "``sbc``, lane 0 to the pass controller", 396.9, 63.6, 9453.9, 63.6
-   "``rb``, lane 3 to lane 2", 276.0, 115.4, 9333.0, 115.4
-   "``rb``, lane 2 to lane 1", 284.3, 115.2, 9341.3, 115.2
-   "``rb``, lane 1 to lane 0", 284.3, 94.4, 9341.3, 94.4
-   "``rb``, lane 0 to the compactor", 226.2, 97.9, 9283.2, 97.9
-   "``rbc``, compactor to lane 0", 368.0, 85.6, 9425.0, 85.6
-   "``rbc``, lane 0 to lane 1", 312.4, 131.9, 9369.4, 131.9
-   "``rbc``, lane 1 to lane 2", 321.3, 109.8, 9378.3, 109.8
-   "``rbc``, lane 2 to lane 3", 327.4, 111.8, 9384.4, 111.8
-   "``hdr``, compactor to port stage", 61.6, 59.6, 9118.6, 59.6
-   "``hdr``, port stage to pins", 43.2, 25.1, 7570.2, 17.6
-   "``lw0``, compactor to port stage", 215.3, 69.6, 9272.3, 69.6
-   "``lw0``, port stage to pins", 54.7, 24.2, 7581.7, 19.9
-   "``lw1``, compactor to port stage", 289.3, 53.1, 9346.3, 53.1
-   "``lw1``, port stage to pins", 69.8, 23.0, 7597.1, 20.0
-   "``lw2``, compactor to port stage", 236.4, 50.3, 9293.4, 50.3
-   "``lw2``, port stage to pins", 75.8, 27.5, 7603.1, 20.1
-   "``lw3``, compactor to port stage", 206.7, 54.4, 9263.7, 54.4
-   "``lw3``, port stage to pins", 77.5, 26.3, 7604.5, 18.9
-   "pass controller and compactor (``ctl``, ``sts``)", 144.4, 61.3, 9201.4, 61.3
-   "reset taps", 569.1, 42.6, 9626.1, 42.6
-   "scan inputs of the partitions", cut, 13.2, 7397.3, 13.2
-   "scan outputs of the partitions", cut, 83.6, 7449.1, 83.6
-   "segment input", 51.0, 17.4, 7488.0, 17.4
-   "register port", 49.5, 15.0, 7626.5, 15.0
-   "scan chains of the top", cut, 22.5, 7645.6, 22.5
-   "``scan_en`` at the shift clock", , , 5847.7, 30.6
+   "``sb``, broadcast register to lane 0", 282.2, 55.7, 9339.2, 55.7
+   "``sb``, lane 0 to lane 1", 356.6, 103.6, 9413.6, 103.6
+   "``sb``, lane 1 to lane 2", 343.5, 88.9, 9400.5, 88.9
+   "``sb``, lane 2 to lane 3", 343.9, 95.5, 9400.9, 95.5
+   "``sbc``, lane 3 to lane 2", 418.8, 80.1, 9475.8, 80.1
+   "``sbc``, lane 2 to lane 1", 417.7, 88.7, 9474.7, 88.7
+   "``sbc``, lane 1 to lane 0", 404.9, 73.4, 9461.9, 73.4
+   "``sbc``, lane 0 to the pass controller", 373.3, 59.4, 9430.3, 59.4
+   "``rb``, lane 3 to lane 2", 265.8, 112.2, 9322.8, 101.2
+   "``rb``, lane 2 to lane 1", 269.1, 109.8, 9326.1, 109.8
+   "``rb``, lane 1 to lane 0", 257.2, 94.5, 9314.2, 94.5
+   "``rb``, lane 0 to the compactor", 268.2, 90.1, 9325.2, 90.1
+   "``rbc``, compactor to lane 0", 342.2, 77.4, 9399.2, 77.4
+   "``rbc``, lane 0 to lane 1", 326.2, 113.3, 9383.2, 113.3
+   "``rbc``, lane 1 to lane 2", 314.0, 99.3, 9371.0, 99.3
+   "``rbc``, lane 2 to lane 3", 317.2, 104.6, 9374.2, 104.6
+   "``hdr``, compactor to port stage", 133.7, 56.5, 9190.7, 56.5
+   "``hdr``, port stage to pins", 28.8, 30.4, 7556.1, 30.4
+   "``lw0``, compactor to port stage", 280.2, 57.9, 9337.6, 57.9
+   "``lw0``, port stage to pins", 66.2, 35.7, 7593.5, 35.6
+   "``lw1``, compactor to port stage", 291.8, 42.5, 9349.2, 42.5
+   "``lw1``, port stage to pins", 71.3, 24.4, 7598.5, 24.7
+   "``lw2``, compactor to port stage", 276.8, 46.5, 9334.1, 46.5
+   "``lw2``, port stage to pins", 83.0, 23.9, 7610.0, 24.1
+   "``lw3``, compactor to port stage", 197.3, 45.7, 9254.7, 45.7
+   "``lw3``, port stage to pins", 88.0, 24.6, 7615.0, 24.7
+   "pass controller and compactor (``ctl``, ``sts``)", 229.4, 57.0, 9286.4, 57.0
+   "reset taps", 516.1, 38.7, 9573.1, 38.7
+   "scan inputs of the partitions", cut, 17.1, 7350.8, 17.1
+   "scan outputs of the partitions", cut, 93.4, 7407.4, 93.4
+   "segment input", 70.6, 17.7, 7507.6, 17.7
+   "register port", 46.6, 26.3, 7623.6, 26.3
+   "scan chains of the top", cut, 29.8, 7626.4, 29.8
+   "``scan_en`` at the shift clock", , , 6031.3, 34.3
 
 Every flight meets in both modes. The buses between the partitions keep at
-least 226.2 ps of setup (``rb`` into the compactor) and 63.6 ps of hold
+least 257.2 ps of setup (``rb`` from lane 1 to lane 0) and 59.4 ps of hold
 (``sbc`` into the pass controller). The least setup of the functional mode
-is 43.2 ps on the header port stage to its pins, followed by the register
-port's 49.5 ps and the segment input's 51.0 ps. The least hold is 13.2 ps
-on the scan inputs of the partitions, in both modes, and 15.0 ps on the
-register port. The shift mode's hold slacks equal the functional ones but
-on the header and list-write pins, which the shift constraints load with
-6 fF where the functional ones take 10 fF. The switch of ``scan_en``
-between shift and capture, the table's last row, is timed in the shift mode
-alone; its latest arrival at the SE pins is 3,488.4 ps at the top's
-registers, 4,575.8 ps in the compactor and 3,997.7 to 4,280.2 ps in the
-lanes.
+is 28.8 ps on the header port stage to its pins, followed by the register
+port's 46.6 ps. The least hold is 17.1 ps on the scan inputs of the
+partitions and 17.7 ps on the segment input, in both modes. The switch of
+``scan_en`` between shift and capture, the table's last row, is timed in
+the shift mode alone; its latest arrival at the SE pins is 3,423.0 ps at
+the top's registers, 4,374.1 ps in the compactor and 3,963.3 to 4,325.2 ps
+in the lanes.
 
-Against release 1.3's run ``t23``, setup on the flights between the
-partitions moved by -40.1 to +57.4 ps: the record bus and its credits lost
-up to 40.1 ps (``rbc`` from the compactor to lane 0), and ``sbc`` into the
-pass controller gained 57.4 ps. The header flight from the compactor to its
-port stage fell from 147.8 to 61.6 ps. Hold on every flight stayed within
-28.2 ps of release 1.3's, and the least hold fell from 20.9 ps (``lw3`` to
-its pins, shift mode) to 13.2 ps (the scan inputs of the partitions). The
-least functional setup rose from 32.4 to 43.2 ps.
+Against release 1.4's run ``t27``, the header flight from the compactor to
+its port stage rose from 61.6 to 133.7 ps of setup, and the header port
+stage to its pins fell from 43.2 to 28.8 ps, the least functional setup of
+this release. The top's registers take the clock 21.1 ps earlier at SS
+(595.8 against 616.9 ps), which the port budgets count from. The
+compactor's flights to the port stages keep 42.5 to 57.9 ps of hold
+without a hold buffer of the top on them (run record t28).
 
 Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t27`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t30`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
@@ -508,40 +503,41 @@ own registers are the ones that the port budgets count from.
      - From the top's mean, SS and FF
    * - top's own
      - 1,668
-     - 616.9 (598.7 to 630.0)
-     - 321.3 (313.1 to 332.8)
+     - 595.8 (579.3 to 607.4)
+     - 307.6 (300.6 to 318.9)
      -
    * - ``u_compactor``
      - 8,673
-     - 608.6 (465.8 to 655.2)
-     - 318.0 (246.1 to 339.4)
-     - -8.3 and -3.3
+     - 589.2 (446.7 to 633.8)
+     - 306.7 (234.9 to 327.6)
+     - -6.6 and -0.9
    * - ``u_lane0``
      - 4,621
-     - 620.0 (419.8 to 656.7)
-     - 325.7 (222.6 to 342.3)
-     - +3.1 and +4.4
+     - 583.8 (438.9 to 618.2)
+     - 315.0 (235.9 to 332.4)
+     - -12.0 and +7.4
    * - ``u_lane1``
      - 4,621
-     - 615.7 (415.5 to 652.4)
-     - 311.0 (207.9 to 327.5)
-     - -1.2 and -10.3
+     - 594.5 (449.6 to 629.0)
+     - 309.4 (230.2 to 326.7)
+     - -1.3 and +1.8
    * - ``u_lane2``
      - 4,621
-     - 609.5 (409.3 to 646.2)
-     - 317.4 (214.3 to 333.9)
-     - -7.4 and -3.9
+     - 591.0 (446.0 to 625.4)
+     - 317.1 (238.0 to 334.5)
+     - -4.8 and +9.5
    * - ``u_lane3``
-     - 4,423 (198 without a clock)
-     - 616.1 (416.0 to 652.9)
-     - 323.0 (219.9 to 339.6)
-     - -0.8 and +1.7
+     - 4,423
+     - 587.5 (442.5 to 621.9)
+     - 318.1 (238.9 to 335.4)
+     - -8.3 and +10.5
 
 In the functional mode 198 registers of lane 3 get no clock, because the
 tied inputs from the north hold their clock gate off. The shift mode clocks
-all 4,621. Every partition stands within 8.3 ps of the top's registers at
-SS and 10.3 ps at FF, inside the 20 ps that the budgets keep (the
-specification, Clocking) and the 15 ps that release 1.4 holds. The top
+all 4,621. Every partition stands within 12.0 ps of the top's registers at
+SS and 10.5 ps at FF, inside the 20 ps that the budgets keep (the
+specification, Clocking), but lane 0 at SS and lane 3 at FF miss the
+10 ps that release 1.5 aims at (run record t28). The top
 balances each partition on the mean register arrival that its timing views
 give, at SS and at FF, corrected by the offsets that ``make clock-offsets``
 measures from flat timing (the specification, Clocking). In release 1.3's

@@ -9,167 +9,144 @@ around it and what chip integration gets. ``make handoff`` writes them into
 the hand-off folder as its ``README.rst``. The figures name the run that
 made them: ``t`` runs are the top's, ``r`` runs the partitions'.
 
-This is release 1.4 (tag ``v1.4``), whose sign-off inputs are those of
-commit 0e4008d. It builds every level from RTL, as release 1.3 did, with
-spare cells in every level for a metal-only fix after tape-out. Its release
-run (``t27`` for the top, ``r27`` for the partitions) rebuilt every level
-from a clean checkout and ran the whole sign-off on it, and ``make handoff``
-writes its hand-off.
+This is release 1.5, commit db3d1f6 (tag ``v1.5``). It builds every level
+from RTL, as release 1.4 did, with shorter clock trees in the lanes and
+far fewer hold buffers. Its release run (``t30`` for the top, ``r30`` for
+the partitions) rebuilt every level from a clean checkout and ran the whole
+sign-off on it, and ``make handoff`` writes its hand-off.
 
-The block does at its ports what release 1.3 did, and its outline, pins,
-abstracts and budgets are those of release 1.3, the scan enable's in the
-shift mode aside. For an integrator four things changed:
+The block does at its ports what release 1.4 did, and its outline, pins
+and budgets are those of release 1.4. For an integrator two things
+changed:
 
-- Every level carries spare cells and their tie cells, in the netlists,
-  parasitics and GDS of the hand-off, with a spare table for each level
-  (section Spare cells, below).
-- The shift mode's constraints leave ``scan_en`` free and time it from its
-  pin at one scan period, with the mode's 2 ns outside, where release 1.3
-  held it at 1. The tester steps ``scan_en`` within 2 ns after a rising
-  edge of the scan clock and holds it for at least one period (the
-  specification, Test).
 - The clock trees were rebuilt. The top's registers now take the clock
-  616.9 ps after the ``clk`` pin at SS, 16.0 ps earlier than in release
-  1.3, and every partition's mean arrival lies within 10.3 ps of the top's
-  at SS and at FF (Clock, below).
-- The top's scan chain 10 now holds 790 flops and leaves its output as
-  shifted in; release 1.3's held 789 and inverted it (Scan, below).
+  595.8 ps after the ``clk`` pin at SS, 21.1 ps earlier than in release
+  1.4, and every partition's mean arrival lies within 12.0 ps of the
+  top's at SS and 10.5 ps at FF (Clock, below).
+- The top holds 366 hold buffers (release 1.4: 1,267), a lane 779
+  (1,347) and the compactor 1,701 (1,984), so the netlists, parasitics
+  and GDS differ throughout; the block draws 136.45 mW on the workload,
+  0.12 mW more than release 1.4 (Power, below).
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-Release 1.3's hand-off (``make handoff`` in its release run ``t23``) and
-this one (``make handoff`` on the layouts of ``t27`` and ``r27``) list 37
-and 40 files in ``SHA256SUMS``. Three are new, the spare tables
-``aare_bin_spares.csv``, ``bin_lane_spares.csv`` and
-``bin_compactor_spares.csv``. Six are unchanged: ``aare_bin.lef``,
+Release 1.4's hand-off (``make handoff`` in its release run ``t27``) and
+this one (``make handoff`` on the layouts of ``t30`` and ``r30``) list 40
+files each in ``SHA256SUMS``. Nine are unchanged: ``aare_bin.lef``,
 ``aare_bin.pins``, ``aare_bin_pins.csv``, ``bin_lane.lef``,
-``bin_compactor.lef`` and ``interface.rst``, so the outline, the pins and
-the abstracts are release 1.3's to the byte. The other 31 differ. The six
-constraint files differ from release 1.3's in the register that each delay
-names as its reference, the one that stands for the mean clock arrival
-(Timing at the ports, below), and the three shift-mode files also in
-``scan_en``: its case analysis at 1 is gone, and the partitions' files give
-it an input delay of 2,000 ps (20 ps for hold) like their other inputs;
-every other budget keeps its value. The top's three parasitics files hold
-the same values, as before.
+``bin_compactor.lef``, the three spare tables and ``interface.rst``, so the
+outline, the pins, the abstracts and the spare cells are release 1.4's to
+the byte. The other 31 differ. The six constraint files differ from
+release 1.4's only in the register that each delay names as its
+reference, the one that stands for the mean clock arrival (Timing at the
+ports, below); every budget keeps its value.
 
-The table gives the full SHA-256 of every new or changed file; that of
-these notes stands in ``SHA256SUMS`` alone. A GDS file carries the date of
-its writing on every structure, so ``aare_bin.gds`` of another build
-differs from this one in those dates alone. A build of the same inputs in
-another folder gave the partitions' final DEFs and timing views and the
-top's final DEF byte for byte (run record t27); the other hand-off files
-of such a build were not compared.
+The table gives the full SHA-256 of every changed file; that of these
+notes stands in ``SHA256SUMS`` alone. A GDS file carries the date of its
+writing on every structure, so ``aare_bin.gds`` of another build differs
+from this one in those dates alone. The release run's final DEFs and flight
+reports equal those of a working build of the same commit byte for byte
+(run record t30); the other hand-off files of that build were not
+compared.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - ``aare_bin.gds``
-     - b045d5d0866bdc9ff520e25f0050dcccb29b902ab3cb6473ef24eae2e20bdac1
      - da983cf19560a117953679d2fdb523fcdadb059e8e572c05ec6e8fa9dc6c0225
+     - 629b41e5106f4c9c70d31d7d6f8e0d88e310a3c5ee4fcc7515393a30721e5506
    * - ``aare_bin.v``
-     - 32943521189b50a399efc86a8c15d35526a0405dce11149a4e87f3c11c8adaa0
      - 1fb29a6c03bfd43646c265bcf209e3b8bc95105481ea9a5ba84f4f4de8eb66bf
+     - 187d77add2ec28190d43f4a12c33b5b96860dc69385c7d1a34d86a2e4bf3b75d
    * - ``aare_bin_FF.lib``
-     - 3ceee22690821d838730c40144f997d61fcf4cfe049ed9a79e6d7dd42ec8d0a2
      - d2a50c4f3af2091d6703ebbe15e14d48812240e253aa765b7920bf7e676e0bdc
+     - ffb2f39ede533dbe0d716a7671d8990e257eb3327b2ff3490b980f027f1ba0de
    * - ``aare_bin_FF.spef``
-     - df04f27dba971dbbf6b1badc3ff6d57024c877fce2f081f9fb25d64084d841fd
      - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
+     - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
    * - ``aare_bin_SS.lib``
-     - b6ea73f4a866f20526ec3711c73e70a3f4a8fdd3d0168ba7d37850ae19935785
      - f313fdc62e391d7d3692e9e5e5ad3df548598953805978746f956db2250df442
+     - d930cc85de3117e8e5cf00687684b4a17fbb737aa6cf48992c5ba5d1450fa889
    * - ``aare_bin_SS.spef``
-     - df04f27dba971dbbf6b1badc3ff6d57024c877fce2f081f9fb25d64084d841fd
      - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
+     - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
    * - ``aare_bin_TT.lib``
-     - f19693a63401ca6b9c1f299f98e6cf250a8c17e150e46ca9731aa673c2d822e2
      - 97557ffe983e54cb59601ebb535da7d23e1ecfb94742781bdf5486b74a70752d
+     - 170969444afef1703e538fe13e7180560a164768caceec05842ddb4b1fb222c4
    * - ``aare_bin_TT.spef``
-     - df04f27dba971dbbf6b1badc3ff6d57024c877fce2f081f9fb25d64084d841fd
      - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
+     - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
    * - ``aare_bin_func.sdc``
-     - 026d2863fedd85f73e53d16637eb7d70dd415dbda0747f4b0439fbf453d588bf
      - b94389e0c25fa1b65075680f7354b2c00df13b8424b76a80125df9e128648e4a
+     - df138b6d5c999ffd3f959ca1c033e7c2eb5bb9896c3c1b98091417b13477eaac
    * - ``aare_bin_shift.sdc``
-     - cff8575d4a007fe4689dd4d8bc47a127b90da0c67a3798e871358582b8ade365
      - 06b15061a835cdabcfc8effe90bbb28810df18c76ca821530ca2ce00877d2b68
-   * - ``aare_bin_spares.csv``
-     - none
-     - 9e8dc9c54add7db259ae0da9bcae97980223bd6ee22e819c13a91140cc3348c9
+     - 8ad539163ff530c9da01faa23686629b8a0d39b35a395e6830a80968a63256d9
    * - ``bin_compactor.v``
-     - 9bb1cdd563eac24ff01436debf0dbcef88bdb6920268de8888755713ac73c1fc
      - b0c9a9b728717bb0cde6e1e3901ef6ee31963bac09680b275d4c43a0b9d55385
+     - bc61343f883a1873efae9abc74751620c1d6e949b41aab520143bcab75e5897b
    * - ``bin_compactor_FF.lib``
-     - 6379a85fa97eceb8e4996bd579b6b55961e209b97e34aa8ae584187c1010beca
      - 6808082679ea9f8aab0de47553304c1949deebcd2683e0f17c6fefc0f7b3bd37
+     - 194bfbb028b24583ffc29742e7f454c7c09816015290a775a04aa513e703cf73
    * - ``bin_compactor_FF.spef``
-     - c09a912aff1bb6ee532a8bf634a7c9e579c49f7504b39e1f6421464fa573ef54
      - bd85ccc99630d410ade7b8981791bfef543fa6456a0495ae38035a47886e8589
+     - ad5efd83e585d8655709020d5e4b9adc7ff928413f84198a9c3f90fc655c0a6b
    * - ``bin_compactor_SS.lib``
-     - 68ae76ea7f3310dd771c0729c1a4dc888a357bc7087846a79a6a45091fa2fdfe
      - 78b98bb1b3040c6dfd540e67bf980475a1300579c18038336ad1e5b5e92f31f0
+     - b4e31f9e65dd9f708a7939114c4799b70a44c07f35fede4ac0e608d8e74c5325
    * - ``bin_compactor_SS.spef``
-     - 2f923f86ea24c086259f01907941d79ef1adeec91960e5ae9f29f730191b5157
      - 729374c035c3601acf5ff319b91ef1d16ac979fda35ef33b74af9b0ed2b020ac
+     - 52e1862566c4a009a1d3fc030b162101ee3da55c1c4bd0e0f7fc231a5fa352d1
    * - ``bin_compactor_TT.lib``
-     - 3b19be7bdc5f598dbf2b21239e58607467b64741fe015a187f786e9a14eb6fb9
      - 725b7ec71de80b5cb797030996ac69a3b626b964e78f5a466ce0641a85b5bd96
+     - 4ca9847df2d663eedc0659851452f4486a1b160e93fea5b3008ea6fa26991cd7
    * - ``bin_compactor_TT.spef``
-     - 3fb2733da99ed1938d2b58cdd3b0fc0a2d22e9edb9b421d936beeeae80485e7f
      - 12c087315b53438a2f6f29d6574da9fc61c7bcd02efcee48667a911ad13a23a0
+     - 43474570fc727c2219c709076f0ad4bfade923b45cf523b90db92c806b1f2ffe
    * - ``bin_compactor_func.sdc``
-     - 6316afe0813edd2099a24ad927f6c52e284a168eef9ec9df93c374cdf8315d14
      - 1fd0e68579782418d965cb026612f5d63eee791e673a19ab97affb4304848cea
+     - e38f3464b97d3e33aaab9dd1659381758cfad8def1c2321875a9cfb18c4a618a
    * - ``bin_compactor_shift.sdc``
-     - a1334f0404aab1b7f7f37531d1e35fa7e54113d4ad911966be192b78f09ce1d5
      - 8ead0220ab0c96579de78011d668da637288fa2b0a00c3fce796d7905292d61b
-   * - ``bin_compactor_spares.csv``
-     - none
-     - 2ab1fed6b9b61a4606d642962c517babdf35ff43c0f9295f27e506b3048eedac
+     - 2406e7f9e698b7e55ec246e540e0f9d8feebe13614398edd5ea5565337e553fc
    * - ``bin_lane.v``
-     - cad6564d7ff8c4126ab33fd92e0dbe8721c018fec773b0d99ed9f16ec8de8367
      - e907427a99eca13ff8f8dede1997fc6b4aa1cdd62e5ce8aa052d67576b5b686e
+     - 21ceee3129df439e03486b52f0d2a2fae451188caa8f6bbac01c040941669fa3
    * - ``bin_lane_FF.lib``
-     - 541ff1cbafab10ea03dd34b0dd5ed86dbad83e6c02ae466a186634916017e5bd
      - 104e3ae80e35127c237080deb41a8c5a531a4dd38931933a334f5e0421d8c95a
+     - 60d696307dc70778d53cdc76da4e63b96fbe608fc49e8bd2534cb4f90d87c332
    * - ``bin_lane_FF.spef``
-     - 2dd2510e99bcbb2402a65a9cb51653736b9c0a905bfb5a3771a7ceeff50f8775
      - e9ef545b43cef6b7c844e06665310c25cb5753a87ac676df3fc84d906dfe48d7
+     - 8cbbf9e78cd6c126fb3d15a1eedca0be1efed137f194d9925ad8258b093c9ac6
    * - ``bin_lane_SS.lib``
-     - 80e928f700b39d30ecdefb92f16fffa920832f59372f74b4da70e45388bcae89
      - 9f25dd8ae9ec95e223faede94bff2c1bac9697c73ac5989dddf512bf43577ff4
+     - bdbe8f0561c485a361ca7eb74818714b2d5d0240b38e535946a9f884b3584b80
    * - ``bin_lane_SS.spef``
-     - 5a80d9312e073691e20a83879ac2d86020cc09b6abf944e89e4f9eac46d93846
      - 98a0d471e8dfe0edf2c4d44ddb0bb9b5c92ee7d259d08c24441dbe8fb6204795
+     - e941356c9be4be3fa921e59acc2067fa2d303b81e60cf9d9a1acedbb2add2b7b
    * - ``bin_lane_TT.lib``
-     - b54d14230332c69639f419741e73f602551178232341f6b5cae65a449dc2964a
      - f14fad11049ec4c36d066f4cf122e0ad929dece174546eadd1a279038a483ba5
+     - 7868b88bc2cfd2a1571a275707b6ab55129af82d65a9080ffaf5142a517c9a32
    * - ``bin_lane_TT.spef``
-     - 216afa9431dbfa442e7d2b3b7d9f972f19f9dff9687d8d7c1f81e1d11f0cd2aa
      - 9ac6505a9f7b0296df4b40e7d0b23509bb7b1ad769ffcdf988dcfd33d9f0eef7
+     - d389ee5db4413a760d7b0ca8ef2ad7d92ef4277b86832dc394fc1a7b85943208
    * - ``bin_lane_func.sdc``
-     - 508d27b99659f824dcdc4a95d29ef9bc0afe1f8064f82229844ff333d329101b
      - 94a86204c377249b3cccb4fc85c91311174947d986c30070adea0bb22056b14e
+     - 9b3e70f9d836eb476f673fd7206ece07a1e7a2380ad3f44135945a717992e6da
    * - ``bin_lane_shift.sdc``
-     - 02d0480440a05dd13aece8c8828cbe25dc703e0d728ad006155f92a284872fd4
      - 3bf9b2e77ec78eeceb84acd60e3e68abde4d4ce4e50af8533b93ecd857896f96
-   * - ``bin_lane_spares.csv``
-     - none
-     - 1075df6f1e37bd7412ed3bc1288545dc5d1467b3a68d3428e7cea17181bcc03e
-   * - ``spec.rst``
-     - fee1f61bdbe6f2d3d3251d0bbe7370f08ac2cd418fd24da5167e32e10985abf1
-     - a6c5ab698e5a97bf603ca5fdc3cb449a2123b36fc66d55830f7d3933cde05a11
+     - 98c8bbb55aa3941c45b1ae201681cdced03f28ab8e1264bad378806b4e015419
    * - ``bus_plan.rst``
-     - 2680e1fe4985c213ac292d5945a65454387f54706061b4186678aca7a19de26b
      - 93fe7970173e02396f88b921d927855d7a9fd8aa3da0c3bd866f156c2f6216aa
-   * - ``README.rst``
-     - 1bc9e99d2ba6e45685ed71f22b2e89b3b553eb1109089a2fcc85c2e59893c7a9
-     - in ``SHA256SUMS``
+     - fe5e472784fcabaf01750880057df63965c66755da953ae7685e9fc099f6d8da
+   * - ``spec.rst``
+     - a6c5ab698e5a97bf603ca5fdc3cb449a2123b36fc66d55830f7d3933cde05a11
+     - bbcfab9d93f68e55ef60149c467375b3fee1a02d98e7315e00ff4e0dffe8f22d
+
 
 Hand-off
 --------
@@ -296,39 +273,39 @@ pad, 24 pads and 64 pin shapes a rail. The pin table gives every shape.
      - Leakage, included
      - Run
    * - lane, each of four
-     - 25.83
+     - 25.87
      - 22.76
-     - 1.34
+     - 1.38
      - 1.35
      - 0.38
      - 0.84
-     - ``r27``
+     - ``r30``
    * - compactor
-     - 31.32
+     - 31.31
      - 26.83
      - 1.95
-     - 1.58
+     - 1.57
      - 0.96
-     - 1.05
-     - ``r27``
+     - 1.04
+     - ``r30``
    * - top, its own cells
-     - 1.67
+     - 1.65
      - none
-     - 0.73
+     - 0.74
      - 0.82
-     - 0.12
+     - 0.09
      - 0.01
-     - ``t27``
+     - ``t30``
 
-The top's sign-off counts each lane at 25.83 mW and the compactor at
-31.32 mW, as their own runs give them, and adds its own cells, so the
-block draws 136.3 mW (run ``t27``), against 135.8 mW in release 1.3 (run
-``t23``) and 269.5 mW in release 1.2 (run ``t19``). The macros' column holds their Liberty power, which charges
+The top's sign-off counts each lane at 25.87 mW and the compactor at
+31.31 mW, as their own runs give them, and adds its own cells, so the
+block draws 136.45 mW (run ``t30``), against 136.33 mW in release 1.4 (run
+``t27``), 135.8 mW in release 1.3 (run ``t23``) and 269.5 mW in release 1.2 (run ``t19``). The macros' column holds their Liberty power, which charges
 every clock edge that reaches them, and the stated estimates of 17 mW a
 lane and 20 mW for the compactor. By kind, the cells and the macros'
-Liberty models draw 7.10 mW of internal, 0.90 mW of switching and 0.84 mW
-of leakage power in a lane, 8.59, 1.69 and 1.05 mW in the compactor and
-1.16, 0.51 and 0.01 mW in the top's own cells. The activity comes from a
+Liberty models draw 7.12 mW of internal, 0.91 mW of switching and 0.84 mW
+of leakage power in a lane, 8.58, 1.69 and 1.04 mW in the compactor and
+1.15, 0.49 and 0.01 mW in the top's own cells. The activity comes from a
 simulation without cell delays, so glitch power is not in these figures.
 
 The static drop limit of 3% per rail is shared out, 2% to the top from the
@@ -352,27 +329,28 @@ breakdown").
      - 1%
      - 0.33% (2.30 mV)
      - 0.34% (2.39 mV)
-     - ``r27``
+     - ``r30``
    * - compactor
      - 1%
      - 0.53% (3.68 mV)
-     - 0.51% (3.55 mV)
-     - ``r27``
+     - 0.52% (3.67 mV)
+     - ``r30``
    * - top, pads to the partitions' pins
      - 2%
      - 0.80% (5.58 mV)
-     - 0.67% (4.72 mV)
-     - ``t27``
+     - 0.67% (4.71 mV)
+     - ``t30``
    * - block, the top and the worst partition
      - 3%
      - 1.33%
-     - 1.18%
-     - ``t27``
+     - 1.19%
+     - ``t30``
 
 Every level keeps its share on both rails. The block's row adds the top's
 worst drop to the worst partition's, as the shares do. The top's worst
-point lies at the middle of the compactor on both rails. In release 1.3
-the block's figures were 1.24% and 1.16% (run ``t23``), in release 1.2
+point lies at the middle of the compactor on both rails. In release 1.4
+the block's figures were 1.33% and 1.18% (run ``t27``), in release 1.3
+1.24% and 1.16% (run ``t23``), in release 1.2
 2.74% and 2.52% (run ``t19``).
 
 Clock
@@ -383,23 +361,23 @@ shift. The block builds its own tree from the pin: a spine up the west
 channel with a branch to each partition's ``clk`` pin and one to the tree
 of the top's own registers (the specification, Clocking). The partitions'
 trees reach their registers about 350 ps after their pins at SS, so the
-top's registers hang behind a buffer 100 um up the channel and take their
+top's registers hang behind a buffer 75 um up the channel and take their
 clock as late as the partitions' registers do. The chip's tree should end
 at the ``clk`` pin.
 
 The port budgets count from the mean arrival of the clock at the block's
-own port registers, which flat timing puts 616.9 ps after the pin at SS
-(late, derated) and 321.3 ps after it at FF (early), with the top's
-registers between 598.7 and 630.0 ps at SS (run ``t27``). That is 16.0 ps
-earlier at SS and 5.1 ps earlier at FF than in release 1.3 (632.9 and
-326.4 ps, run ``t23``), so a chip tree that lines the flattener's and the
+own port registers, which flat timing puts 595.8 ps after the pin at SS
+(late, derated) and 307.6 ps after it at FF (early), with the top's
+registers between 579.3 and 607.4 ps at SS (run ``t30``). That is 21.1 ps
+earlier at SS and 13.7 ps earlier at FF than in release 1.4 (616.9 and
+321.3 ps, run ``t27``), so a chip tree that lines the flattener's and the
 list memory's registers up with that mean reaches the block's ``clk``
-pin about that much later than it did for release 1.3. The block's
+pin about that much earlier than it did for release 1.4. The block's
 timing views give the insertion as their clock tree paths.
 
-Every partition's mean arrival lies within 8.3 ps of the top's registers
-at SS (lanes -7.4 to +3.1 ps, the compactor -8.3 ps) and within 10.3 ps
-at FF (lanes -10.3 to +4.4 ps, the compactor -3.3 ps), run ``t27``, inside
+Every partition's mean arrival lies within 12.0 ps of the top's registers
+at SS (lanes -12.0 to -1.3 ps, the compactor -6.6 ps) and within 10.5 ps
+at FF (lanes +1.8 to +10.5 ps, the compactor -0.9 ps), run ``t30``, inside
 the 20 ps of skew that the budgets keep. The bus plan, section Flight
 slacks, gives the arrivals of every level.
 
@@ -428,7 +406,7 @@ picks a register whose arrival at SS is about 16 ps later than the one that
 the flow and flat timing count from, so it reads the inputs about that much
 tighter (run ``t09``).
 
-.. list-table:: Port budgets and their slack in flat timing, run ``t27`` (ps)
+.. list-table:: Port budgets and their slack in flat timing, run ``t30`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -437,44 +415,44 @@ tighter (run ``t09``).
      - Hold at FF
    * - ``seg_valid``, ``seg_data``, ``seg_path_end``, ``seg_ready``
      - 380 (the flattener abuts)
-     - 51.0
-     - 17.4
+     - 70.6
+     - 17.7
    * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 470 (the list memory sits across a channel)
-     - 43.2
-     - 25.1
+     - 28.8
+     - 30.4
    * - ``lw0_*``
      - 470
-     - 54.7
-     - 24.2
+     - 66.2
+     - 35.7
    * - ``lw1_*``
      - 470
-     - 69.8
-     - 23.0
+     - 71.3
+     - 24.4
    * - ``lw2_*``
      - 470
-     - 75.8
-     - 27.5
+     - 83.0
+     - 23.9
    * - ``lw3_*``
      - 470
-     - 77.5
-     - 26.3
+     - 88.0
+     - 24.6
    * - ``reg_*``
      - 520
-     - 49.5
-     - 15.0
+     - 46.6
+     - 26.3
    * - ``scan_in`` to the partitions
      - 520
      - cut
-     - 13.2
+     - 17.1
    * - ``scan_out`` from the partitions
      - 520
      - cut
-     - 83.6
+     - 93.4
    * - ``scan_in`` and ``scan_out`` of the top's chains
      - 520
      - cut
-     - 22.5
+     - 29.8
 
 The register port registers its request pins before it decodes them, so
 ``reg_ack`` comes in the second cycle after a request starts (the interface
@@ -483,10 +461,10 @@ ignored and ``scan_out`` has no functional meaning, so that mode times the
 scan ports for hold alone ("cut"). The scan proof (``make scan-proof``)
 shows that no scan input reaches a functional register while ``scan_en``
 is low. In the scan shift mode every port has 2,000 ps outside, and the
-ports keep at least 7,397.3 ps of setup and 13.2 ps of hold (run ``t27``).
+ports keep at least 7,350.8 ps of setup and 17.1 ps of hold (run ``t30``).
 The scan enable, timed from its pin in the shift mode since release 1.4,
-keeps 5,847.7 ps of setup and 30.6 ps of hold at the shift clock; its
-latest arrival at an SE pin is 4,575.8 ps after the clock edge at SS, its
+keeps 6,031.3 ps of setup and 34.3 ps of hold at the shift clock; its
+latest arrival at an SE pin is 4,374.1 ps after the clock edge at SS, its
 2 ns outside included.
 The sign-off, which times the partitions by their timing views at SS, TT
 and FF, meets setup and hold at every corner in both modes (the sign-off
@@ -503,7 +481,7 @@ are ``scan_in[k]`` and ``scan_out[k]`` there, on M4 and 0.096 um apart:
 ``scan_in[11]`` from 12.060 um and ``scan_out[0]`` to ``scan_out[11]`` from
 13.212 um (run ``t09``). The lengths below were counted in the final
 netlists and shifted through by ``make scan-sim`` on the netlists of runs
-``t27`` and ``r27``. The spare flops are on no chain.
+``t30`` and ``r30``. The spare flops are on no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -549,7 +527,7 @@ Every input is tied low through a TIELOx1 cell, the flop's clock too, and
 every output is open. The spares are in the netlists and parasitics of the
 hand-off, and the timing models have no arcs through them.
 
-.. list-table:: Spare cells by level, runs ``t27`` and ``r27``
+.. list-table:: Spare cells by level, runs ``t30`` and ``r30``
    :header-rows: 1
 
    * - Level
@@ -568,13 +546,13 @@ hand-off, and the timing models have no arcs through them.
      - 16
      - 320
      - 64
-     - 1.4%
+     - 1.5%
      - 25.87 um (buf)
    * - top
      - 19
      - 190
      - 38
-     - 2.5%
+     - 2.9%
      - 27.57 um (nand2)
 
 Each level's spare table (``LEVEL_spares.csv``) has a row for every spare
@@ -616,7 +594,7 @@ input high, so a cycle in which the list memory holds ``lwK_ready`` or
      - 10
 
 The netlist figures are from ``make latency-netlist`` on the netlists of
-runs ``t27`` and ``r27``. Inside the block the pass controller waits a
+runs ``t30`` and ``r30``. Inside the block the pass controller waits a
 drain count of 16 cycles before it trusts the lanes' flags, since a command
 takes 6 cycles to lane 3's queue and a flag 6 cycles back, and 4 cycles are
 kept in hand.

@@ -1,10 +1,9 @@
 Sign-off excerpts
 =================
 
-These are short excerpts of the sign-off command's reports for release 1.4,
+These are short excerpts of the sign-off command's reports for release 1.5,
 on the layouts that the hand-off holds. The figures are those of the release
-run (``r27`` for the partitions, ``t27`` for the top) on commit 0e4008d, with
-the spare cells in every level and ``scan_en`` timed in the shift mode. The
+run (``r30`` for the partitions, ``t30`` for the top) on commit db3d1f6. The
 full reports are written under ``build/signoff_LEVEL/`` by ``make signoff``.
 
 Verdicts
@@ -19,7 +18,7 @@ Verdicts
 The release run recorded its figures (``--record``), so its record check
 wrote ``runs/signoff.csv`` rather than compare with it. The release bars
 (``make signoff-release``) then compared each level with those records
-(run record "t27: the release run of 1.4").
+(run record "t30: the release run of 1.5").
 
 ``signoff/pending`` is empty.
 
@@ -31,11 +30,11 @@ the cells' own power (internal, switching and leakage, the macros' Liberty
 models included) plus the fixed estimates of the limits files for the
 macros, 17.0 mW a lane and 20.0 mW in the compactor, so the macro figures
 are estimates. The top's macro figure is the five partitions' totals, each
-lane counted with 25.83 mW and the compactor with 31.32 mW. Hold slack is
+lane counted with 25.87 mW and the compactor with 31.31 mW. Hold slack is
 the same in both modes at every level. Placed cells and cell area here are
 the sign-off's and take in the spare cells and their tie cells.
 
-.. list-table:: Sign-off figures, runs ``r27`` and ``t27``
+.. list-table:: Sign-off figures, runs ``r30`` and ``t30``
    :header-rows: 1
 
    * - Figure
@@ -43,64 +42,64 @@ the sign-off's and take in the spare cells and their tie cells.
      - Compactor
      - Top
    * - setup, functional, SS / TT / FF (ps)
-     - +38.0 / +118.0 / +147.3
-     - +36.8 / +109.2 / +142.1
-     - +57.8 / +172.8 / +232.2
+     - +35.7 / +99.6 / +135.8
+     - +39.1 / +103.8 / +135.1
+     - +25.7 / +158.8 / +218.1
    * - setup, shift, SS / TT / FF (ns)
-     - +6.895 / +7.236 / +7.430
-     - +6.183 / +6.760 / +7.086
-     - +5.834 / +6.521 / +6.913
+     - +6.904 / +7.239 / +7.433
+     - +6.193 / +6.770 / +7.092
+     - +6.015 / +6.644 / +7.002
    * - hold, both modes, SS / TT / FF (ps)
-     - +26.3 / +16.0 / +10.3
-     - +22.6 / +16.2 / +9.4
-     - +35.9 / +18.5 / +5.3
+     - +24.1 / +15.8 / +10.3
+     - +22.6 / +17.1 / +9.3
+     - +42.7 / +24.9 / +15.0
    * - power (mW)
-     - 25.83
-     - 31.32
-     - 136.33 (chip)
+     - 25.87
+     - 31.31
+     - 136.45 (chip)
    * - macros, with the fixed estimates (mW)
      - 22.76
      - 26.83
-     - 134.66 (the partitions)
+     - 134.80 (the partitions)
    * - clock, sequential, combinational (mW)
-     - 1.34, 1.35, 0.38
-     - 1.95, 1.58, 0.96
-     - 0.73, 0.82, 0.12
+     - 1.38, 1.35, 0.38
+     - 1.95, 1.57, 0.96
+     - 0.74, 0.82, 0.09
    * - internal, switching, leakage (mW)
-     - 7.10, 0.90, 0.84
-     - 8.59, 1.69, 1.05
-     - 1.16, 0.51, 0.01
+     - 7.12, 0.91, 0.84
+     - 8.58, 1.69, 1.04
+     - 1.15, 0.49, 0.01
    * - worst static drop
      - 0.34% (2.39 mV, VSS)
      - 0.53% (3.68 mV, VDD)
-     - 0.80% (5.58 mV, VDD)
+     - 0.80% (5.57 mV, VDD)
    * - placed cells with the spares, cell area
-     - 28,319, 4,163.6 um2
-     - 22,633, 4,631.0 um2
-     - 7,711, 1,126.5 um2
+     - 27,643, 4,121.0 um2
+     - 22,382, 4,621.7 um2
+     - 6,771, 1,067.5 um2
    * - wire length (um)
-     - 196,130
-     - 182,953
-     - 111,078
+     - 190,710
+     - 182,554
+     - 111,451
    * - mutants caught, all and control
-     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (28 of 30 at a release)
      - 29 of 30, 18 of 20
      - 30 of 30, 20 of 20
 
-Release 1.3 drew 135.76 mW with a worst drop of 0.79% at the top (run
-``t23``).
+Release 1.4 drew 136.33 mW with a worst drop of 0.80% at the top (run
+``t27``), release 1.3 135.76 mW (run ``t23``).
 
 Static drop
 -----------
 
 .. code-block:: text
 
-   aare_bin       drop/VDD 0.79686 % (at most 2), 5.58 mV at u_compactor (86.631, 43.393)
-   aare_bin       drop/VSS 0.67386 % (at most 2), 4.72 mV at u_compactor (86.631, 45.453)
-   bin_compactor  drop/VDD 0.52643 % (at most 1), 3.68 mV at clkbuf_5_19__f_clk (143.748, 38.07)
-   bin_compactor  drop/VSS 0.50729 % (at most 1), 3.55 mV at clkbuf_5_20__f_clk (143.748, 38.34)
-   bin_lane       drop/VDD 0.32857 % (at most 1), 2.3 mV at g_bank[2].u_bank.u_macro (38.44, 33.888)
-   bin_lane       drop/VSS 0.34171 % (at most 1), 2.39 mV at g_bank[3].u_bank.u_macro (114.758, 33.504)
+   aare_bin       drop/VDD 0.79643 % (at most 2), 5.57 mV at u_compactor (86.631, 43.393)
+   aare_bin       drop/VSS 0.67343 % (at most 2), 4.71 mV at u_compactor (86.631, 45.453)
+   bin_compactor  drop/VDD 0.52629 % (at most 1), 3.68 mV at clkbuf_5_19__f_clk (143.748, 38.07)
+   bin_compactor  drop/VSS 0.52386 % (at most 1), 3.67 mV at clkbuf_leaf_69_clk (143.748, 36.72)
+   bin_lane       drop/VDD 0.32871 % (at most 1), 2.3 mV at g_bank[2].u_bank.u_macro (38.44, 33.888)
+   bin_lane       drop/VSS 0.34186 % (at most 1), 2.39 mV at g_bank[3].u_bank.u_macro (114.758, 33.504)
 
 Worst paths
 -----------
@@ -108,19 +107,19 @@ Worst paths
 .. code-block:: text
 
    setup at SS, functional mode
-   bin_lane       +38.0 ps  u_setup.s3_y_slope[1] to u_setup.s4_edge_product[17]
-   bin_compactor  +36.8 ps  u_pass_control.records[0] to u_pass_control.base[13]
-   aare_bin       +57.8 ps  seg_valid to u_pass_control.credit[14]
+   bin_lane       +35.7 ps  rst_n to rst_q (D)
+   bin_compactor  +39.1 ps  hdr_ready to u_header_queue.count[5] (D)
+   aare_bin       +25.7 ps  hdr_ready to u_port_hdr.u_gate_skid.u_icg (ENA)
 
    hold at FF, functional mode
-   bin_lane       +10.3 ps  u_setup.head[271] to u_setup.head[183] (SI)
-   bin_compactor  +9.4 ps   u_slice0.u_list_queue.out_data[54] to out_data[57] (SI)
-   aare_bin       +5.3 ps   reg_wdata[8] to u_registers.request_wdata[8] (D)
+   bin_lane       +10.3 ps  u_setup.head[281] to u_setup.head[279] (SI)
+   bin_compactor  +9.3 ps   rb_in[111] to g_lane[1].u_input_queue.g_entry[0].value[44] (D)
+   aare_bin       +15.0 ps  u_registers.scan_count[2] to u_registers.scan_count[1] (SI)
 
-None of these paths touches a memory, so none is an estimate. The top's
-worst hold path is an input of the register port, whose minimum input
-delay is 0 ps from the top registers' mean clock arrival; the partitions'
-worst hold paths end at scan inputs.
+None of these paths touches a memory, so none is an estimate. Three of
+them start at an input port, whose delay counts from the register that
+stands for the mean clock arrival, and the lane's and the top's worst hold
+paths end at scan inputs.
 The top's sign-off times the partitions by their Liberty views, not flat.
 
 Mutants
@@ -128,10 +127,9 @@ Mutants
 
 .. code-block:: text
 
-   bin_lane       all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   bin_lane       all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
                   control: 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
            note: survivor 2 (all): rtl/lane_readout.sv:142: u_readout.scan_on stuck at 0 in '!scan_on', in the logic of u_readout.scatter_on
-           note: survivor 28 (all): rtl/lane_setup.sv:322: u_setup.s2_entry[3] inverted (Yosys's $dff, pin Q, bit 3 of 16)
            note: survivor 94 (control): rtl/lane_bank.sv:39: g_bank[0].u_pipe.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of g_bank[3].u_pipe.ren
    bin_compactor  all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
                   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
@@ -141,7 +139,10 @@ Mutants
    aare_bin       all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
                   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 2 set aside)
 
-The three survivors of each partition are not caught by the testbench yet.
+Lane mutant 28 is caught by the entry bench, which the sign-off runs as an
+extra bench in this recorded run; the release bars count the top-level
+bench alone and list it again (run record r29). The other survivors are
+not caught by any bench.
 
 Scan enable
 -----------

@@ -863,7 +863,7 @@ The tree builder first builds the tree of the top's own registers alone
 gates among them), balanced among themselves. The partitions' own trees
 reach their registers about 350 ps after their ``clk`` pins at SS, deeper
 than the top's, so the top's tree hangs behind a buffer of its own that
-stands 100 um up the channel from its branch. A long wire slows less than a
+stands 75 um up the channel from its branch. A long wire slows less than a
 cell from FF to SS, as a lane's tree does, so the top's registers and the
 partitions then move alike between the corners.
 
@@ -874,7 +874,7 @@ the lowest and the highest tap, at 165 um. Every tap has a branch buffer at
 its own height: one for the top's tree and one for each partition. Each
 branch takes the root's net or the center's and one of five sizes, and
 balance buffers beside a partition's pin may delay it further. In run
-``t27`` every branch takes the center's net, and lane 1 alone has a
+``t30`` every branch takes the center's net, and lane 1 alone has a
 balance buffer.
 
 Inside a partition each memory port's clock runs through a clock gate of
@@ -890,8 +890,7 @@ Balance
 
 The port budgets keep 20 ps of skew between the two ends of a flight, so
 every partition's mean clock arrival must lie within 20 ps of the top's
-registers' mean, at SS and at FF, and release 1.4 keeps 5 ps of that in
-hand (15 ps). Each partition's views give the mean clock arrival at its registers,
+registers' mean, at SS and at FF, and release 1.5 aims at 10 ps. Each partition's views give the mean clock arrival at its registers,
 late at SS and early at FF, derated as its constraints derate it. After the
 spine the flow takes a partition's mean as its pin's arrival plus that
 mean, at both corners, and gives each branch the input net and the size
@@ -904,24 +903,28 @@ estimate of it (the stage writes that estimate beside its database), and
 writes ``flow/top/clock_offsets.tcl``, half way from the committed values,
 since the offsets steer the layout that they are measured on. On the spare
 base they moved by up to 13 ps from one top build to the next (run record
-r25), and the release build measured them up to 7.2 ps from the committed
-ones while its means stood within 10.3 ps of the top's (run record t27).
+r25). The offsets stand mainly for the placement estimate's pessimism on
+the top's clock wires. With release 1.5's partitions two builds in a row
+gave the same layout, and the release build measured the offsets within
+1.5 ps of the committed ones (run record t28). A lane's clock path slows
+14 to 24 ps less from FF to SS than the top registers', so lane 0 stays
+12.0 ps early at SS and lane 3 10.5 ps late at FF.
 
-.. list-table:: Mean clock arrival at the registers, flat timing, run ``t27`` (ps after the ``clk`` pin)
+.. list-table:: Mean clock arrival at the registers, flat timing, run ``t30`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
      - SS, late
      - FF, early
    * - top
-     - 616.9
-     - 321.3
+     - 595.8
+     - 307.6
    * - compactor
-     - 608.6
-     - 318.0
+     - 589.2
+     - 306.7
    * - lanes 0 to 3
-     - 609.5 to 620.0
-     - 311.0 to 325.7
+     - 583.8 to 594.5
+     - 309.4 to 318.1
 
 Every port flight pays the derate on the whole insertion delay, because an
 input or output delay counts from a reference register and gets no
@@ -1022,9 +1025,9 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t27`` the block draws 136.3 mW, which is 195 mA a
-rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (135.8 mW in
-run ``t23`` of release 1.3, and 269.5 mW in run ``t19`` of release 1.2,
+On the workload of run ``t30`` the block draws 136.5 mW, which is 195 mA a
+rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (136.3 mW in
+run ``t27`` of release 1.4, 135.8 mW in run ``t23`` of release 1.3, and 269.5 mW in run ``t19`` of release 1.2,
 before the memories' clocks were gated).
 
 In the top's analysis the sign-off draws each partition's current at the
@@ -1193,5 +1196,5 @@ reach check fails on it.
 
 ``make cell-counts`` counts the spare cells and their ties apart from the
 placed cells. The spares are 1 to 3% of each level's placed cells: in the
-release run ``t27``/``r27`` 300 in a lane (1.1%), 320 in the compactor
-(1.4%) and 190 at the top (2.5%).
+release run ``t30``/``r30`` 300 in a lane (1.1%), 320 in the compactor
+(1.5%) and 190 at the top (2.9%).

@@ -148,6 +148,18 @@ Results
 The figures of build E are those of the release candidate; the release
 run's own figures stand in the release run record.
 
+Power
+-----
+
+The stronger tree costs power. On the sign-off's workload the lane draws
+25.87 mW against 25.83 mW in release 1.4: its clock buffers draw
+1.299 mW against 1.259 mW (cell by cell from the power report), and its
+hold buffers 0.018 against 0.023 mW. Four lanes then take the block to
+136.45 mW, 0.12 mW over the 136.33 mW that release 1.5 holds. The lane's
+macro clock buffers, which took the buffer list's last cell and so became
+BUFx16f, were tried as BUFx12f again: the lane drew 25.869 mW and lost
+6 ps of setup (+29.7 ps), so that was not kept. The miss stays listed.
+
 What was not checked
 --------------------
 

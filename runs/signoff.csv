@@ -3,18 +3,18 @@ aare_bin,bench_banks_bin_efficiency_pct,94.1
 aare_bin,bench_bin_efficiency_pct,83.4
 aare_bin,bench_cycles,10879
 aare_bin,bench_fill_scan_cycles,1038
-aare_bin,cell_area_um2,1126.52
+aare_bin,cell_area_um2,1067.55
 aare_bin,core_area_um2,66664
 aare_bin,die_area_um2,66664
 aare_bin,excepted_endpoints,24
 aare_bin,exceptions,3
-aare_bin,hold_slack_ns,0.00531
+aare_bin,hold_slack_ns,0.015042
 aare_bin,period_ns,0.943
-aare_bin,power_mw,136.33
-aare_bin,setup_slack_ns,0.057767
-aare_bin,synth_cells,4768
+aare_bin,power_mw,136.449
+aare_bin,setup_slack_ns,0.025659
+aare_bin,synth_cells,4759
 aare_bin,timed_endpoints,11789
-aare_bin,wire_length_um,111078
+aare_bin,wire_length_um,111451
 aare_bin_eco,bench_banks_bin_efficiency_pct,94.1
 aare_bin_eco,bench_bin_efficiency_pct,83.4
 aare_bin_eco,bench_cycles,10879
@@ -35,18 +35,18 @@ bin_compactor,bench_banks_bin_efficiency_pct,94.1
 bin_compactor,bench_bin_efficiency_pct,83.4
 bin_compactor,bench_cycles,10879
 bin_compactor,bench_fill_scan_cycles,1038
-bin_compactor,cell_area_um2,4631.02
+bin_compactor,cell_area_um2,4621.66
 bin_compactor,core_area_um2,9939.39
 bin_compactor,die_area_um2,10176.6
 bin_compactor,excepted_endpoints,4
 bin_compactor,exceptions,3
-bin_compactor,hold_slack_ns,0.009415
+bin_compactor,hold_slack_ns,0.009331
 bin_compactor,period_ns,0.943
-bin_compactor,power_mw,31.3243
-bin_compactor,setup_slack_ns,0.036756
+bin_compactor,power_mw,31.3131
+bin_compactor,setup_slack_ns,0.039132
 bin_compactor,synth_cells,17744
 bin_compactor,timed_endpoints,46841
-bin_compactor,wire_length_um,182953
+bin_compactor,wire_length_um,182554
 bin_compactor_eco,bench_banks_bin_efficiency_pct,94.1
 bin_compactor_eco,bench_bin_efficiency_pct,83.4
 bin_compactor_eco,bench_cycles,10879
@@ -67,16 +67,16 @@ bin_lane,bench_banks_bin_efficiency_pct,94.1
 bin_lane,bench_bin_efficiency_pct,83.4
 bin_lane,bench_cycles,10879
 bin_lane,bench_fill_scan_cycles,1038
-bin_lane,cell_area_um2,4163.63
+bin_lane,cell_area_um2,4120.99
 bin_lane,core_area_um2,10103.7
 bin_lane,die_area_um2,10342.1
 bin_lane,excepted_endpoints,268
 bin_lane,exceptions,7
-bin_lane,hold_slack_ns,0.010314
+bin_lane,hold_slack_ns,0.010289
 bin_lane,max_delays_ns,10.943
 bin_lane,period_ns,0.943
-bin_lane,power_mw,25.8332
-bin_lane,setup_slack_ns,0.03797
+bin_lane,power_mw,25.8722
+bin_lane,setup_slack_ns,0.035721
 bin_lane,synth_cells,24160
 bin_lane,timed_endpoints,24837
-bin_lane,wire_length_um,196130
+bin_lane,wire_length_um,190710

@@ -67,3 +67,11 @@ r24,bin_compactor,metal-only ECO final (renamed base),6.2,0.0,9.6,not read,0,463
 r27,bin_lane,sign-off,38.0,0.0,10.3,not read,0,4163.6,27959,60.1,release run 1.4 (commit 0e4008d); SIGNOFF PASS; 300 spares and 60 ties apart; 1347 hold buffers; power 25.83 mW; drop 0.33% and 0.34%
 r27,bin_compactor,sign-off,36.8,0.0,9.4,not read,0,4631.0,22249,66.8,release run 1.4; SIGNOFF PASS; 320 spares and 64 ties apart; 1984 hold buffers; power 31.32 mW; drop 0.53% and 0.51%
 t27,aare_bin,sign-off,57.8,0.0,5.3,not read,0,1126.5,7483,not read,release run 1.4; SIGNOFF PASS; 190 spares and 38 ties apart; flat timing meets every flight (+24.6 / +9.6 ps); partition means -8.3 to +3.1 ps (SS) and -10.3 to +4.4 ps (FF); chip 141568 placed cells (missed 140000) and 8639 hold buffers (missed 7700); power 136.33 mW; drop 0.80% and 0.67%
+r28,bin_lane,final,28.7,0.0,10.4,1 track on 1 gcell edge,0,4121.0,27283,59.5,build E: BUFx16f in the tree's buffer list and the root at the clock port; tree 282.1 to 290.0 ps at SS; hold repair without padding past the margin before the ECO stage; 779 hold buffers (75 on D pins); sign-off slack +35.7 / +10.3 ps
+r28,bin_compactor,final,16.1,0.0,11.2,1 track on 1 gcell edge,0,4621.7,21998,66.7,build E: hold repair without padding past the margin before the ECO stage; 1701 hold buffers; sign-off slack +39.1 / +9.3 ps
+r28,bin_lane,final,not read,not read,not read,not read,not read,not read,not read,not read,build C: no padding past the hold margin at any stage; 451 hold buffers; sign-off slack +37.1 / +4.8 ps (under the +9 ps bar)
+t28,aare_bin,flat timing,26.5,0.0,10.4,1 gcell edge,0,1067.5,6543,not read,build 5: top registers' delay buffer 75 um up the channel; hold repair without padding past the margin; 366 hold buffers (0 on the compactor's flights); top registers' mean 595.8 ps at SS; measured offsets within 1.5 ps of the committed
+t28,aare_bin,flat timing,26.2,0.0,9.3,not read,not read,not read,not read,not read,build 2: delay buffer 50 um up the channel; top registers' mean 569.5 ps at SS; lanes up to 18.9 ps late at FF
+r30,bin_lane,sign-off,35.7,0.0,10.3,1 track on 1 gcell edge,0,4121.0,27283,59.5,release run 1.5 (commit db3d1f6); SIGNOFF PASS; 300 spares and 60 ties apart; 779 hold buffers; power 25.87 mW; drop 0.33% and 0.34%
+r30,bin_compactor,sign-off,39.1,0.0,9.3,1 track on 1 gcell edge,0,4621.7,21998,66.7,release run 1.5; SIGNOFF PASS; 320 spares and 64 ties apart; 1701 hold buffers; power 31.31 mW; drop 0.53% and 0.52%
+t30,aare_bin,sign-off,25.7,0.0,15.0,1 gcell edge,0,1067.5,6543,not read,release run 1.5; TOPVERDICT; 190 spares and 38 ties apart; flat timing meets every flight (+26.5 / +10.4 ps); partition means -12.0 to -1.3 ps (SS) and -0.9 to +10.5 ps (FF); chip 137673 placed cells and 5183 hold buffers; power 136.45 mW (missed 136.33); drop 0.80% and 0.67%
