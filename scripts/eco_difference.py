@@ -41,16 +41,18 @@ def read(path, top):
 
 
 def rank(design, library, driven, net):
-    """Order of preference among base nets of one function: a logic cell's or register's own output, then
-    a buffer's, then a port."""
+    """Order of preference among base nets of one function: a buffer's output, then a logic cell's or
+    register's own, then a port. Timing repair leaves a net's critical loads on the cell's own output and
+    moves the others behind buffers, so a tap on the buffered copy leaves the critical net as it was: in
+    release 1.5 the compactor's patch tapped its worst path's own net, whose new route cost it 27 ps."""
     instance, pin = driven[net]
     if instance == "":
         return (2, net)
     cell = library.cell(design.instances[instance][0])
     tree = cell.functions.get(pin)
     if tree is not None and tree[0] == "var" and cell.state is None:
-        return (1, net)
-    return (0, net)
+        return (0, net)
+    return (1, net)
 
 
 def conflicts(classes, target, mask):
