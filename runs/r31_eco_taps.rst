@@ -87,8 +87,8 @@ Results
      - not read
      - +9.2 ps
    * - compactor spares used (buffers)
-     - 38 (14)
      - 42 (18)
+     - 42 (18, 4 of them on gates)
      - 38 (14)
    * - compactor nets touched
      - 91
@@ -107,6 +107,9 @@ Results
      - not run
      - 30, 60
 
+Three of the compactor's cuts moved from a register's output, which the
+stage buffers when the patch reads it from afar, to a repair buffer's
+output, so the patch takes four spare buffers fewer.
 The compactor's worst path is the same one, now short of the base by the
 reroute of ``_09800_`` alone (+17.2 against +39.1 ps). The router and the
 final check report no violation at either level.
