@@ -74,4 +74,9 @@ t28,aare_bin,flat timing,26.5,0.0,10.4,1 gcell edge,0,1067.5,6543,not read,build
 t28,aare_bin,flat timing,26.2,0.0,9.3,not read,not read,not read,not read,not read,build 2: delay buffer 50 um up the channel; top registers' mean 569.5 ps at SS; lanes up to 18.9 ps late at FF
 r30,bin_lane,sign-off,35.7,0.0,10.3,1 track on 1 gcell edge,0,4121.0,27283,59.5,release run 1.5 (commit db3d1f6); SIGNOFF PASS; 300 spares and 60 ties apart; 779 hold buffers; power 25.87 mW; drop 0.33% and 0.34%
 r30,bin_compactor,sign-off,39.1,0.0,9.3,1 track on 1 gcell edge,0,4621.7,21998,66.7,release run 1.5; SIGNOFF PASS; 320 spares and 64 ties apart; 1701 hold buffers; power 31.31 mW; drop 0.53% and 0.52%
-t30,aare_bin,sign-off,25.7,0.0,15.0,1 gcell edge,0,1067.5,6543,not read,release run 1.5; TOPVERDICT; 190 spares and 38 ties apart; flat timing meets every flight (+26.5 / +10.4 ps); partition means -12.0 to -1.3 ps (SS) and -0.9 to +10.5 ps (FF); chip 137673 placed cells and 5183 hold buffers; power 136.45 mW (missed 136.33); drop 0.80% and 0.67%
+t30,aare_bin,sign-off,25.7,0.0,15.0,1 gcell edge,0,1067.5,6543,not read,release run 1.5; SIGNOFF PASS; 190 spares and 38 ties apart; flat timing meets every flight (+26.5 / +10.4 ps); partition means -12.0 to -1.3 ps (SS) and -0.9 to +10.5 ps (FF); chip 137673 placed cells and 5183 hold buffers; power 136.45 mW (missed 136.33); drop 0.80% and 0.67%
+r31,bin_compactor,metal-only ECO rehearsal,17.2,0.0,9.2,not read,0,4621.7,21998,66.7,patch taps a buffered copy of its base net; 38 spares (14 buffers); 85 nets touched; release 1.5 base
+r31,bin_lane,metal-only ECO rehearsal,35.8,0.0,10.3,not read,0,4121.0,27283,59.5,patch taps a buffered copy of its base net; 30 spares (10 buffers); 60 nets touched; release 1.5 base
+t31,aare_bin,flat timing,18.3,0.0,6.2,not read,not read,not read,not read,not read,attempt 1: balance chains chosen with the branch; lanes 0 1 3 on the root's net; top registers' mean 647.3 ps at SS
+t31,aare_bin,flat timing,24.4,0.0,7.8,not read,not read,not read,not read,not read,attempt 2: early spine buffer beside the root; lanes 0 and 1 within 2.7 ps; lane 2 +12.0 ps at FF and lane 3 -11.0 ps at SS
+t31,aare_bin,flat timing,26.5,0.0,10.4,1 gcell edge,not read,not read,not read,not read,attempt 3: clk pins straight on a source net allowed; compactor +38.5 ps and lane 0 -47.0 ps at SS
