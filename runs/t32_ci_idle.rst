@@ -26,5 +26,5 @@ three early sign-offs finish beside it at 4 threads each. The load average
 was 0.9 over the minute before the start.
 
 A first try ran the script under ``env -i`` and lost the tools' own
-environment (the kit's library path), so synthesis stopped at once; CI
+environment (``FLOW_HOME``, from which the flow takes the kit's path), so synthesis stopped at once; CI
 keeps the machine's environment and empties HOME alone, as this run did.
