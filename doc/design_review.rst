@@ -519,8 +519,14 @@ from reading release 1.4's clock trees, hold slack, CI and mutant runs.
        registers at 595.8 ps at SS. Lane 0 stays 12.0 ps early at SS and
        lane 3 10.5 ps late at FF against the 10 ps bar, since a lane's
        clock path slows 14 to 24 ps less from FF to SS than the top
-       registers'. Settled; the 10 ps bar stays open for those two lanes.
-     - runs ``r25``, ``t27`` and ``t28`` (``make clock-offsets-compare``)
+       registers'. Settled. Three attempts at the 10 ps bar followed:
+       balance chains chosen with each branch, an early spine buffer
+       beside the root, and clk pins straight on a source net. The second
+       brought lanes 0 and 1 within 2.7 ps but left lanes 2 and 3, above
+       the center, at 12.0 and 11.0 ps, and none was kept. The bar stays
+       open at 12.0 ps.
+     - runs ``r25``, ``t27``, ``t28`` and ``t31`` (``make
+       clock-offsets-compare``)
    * - R33
      - 862 of the top's hold buffers (834 in run ``r25``, 908 in the
        release run ``t27``) sit on the
@@ -568,8 +574,10 @@ from reading release 1.4's clock trees, hold slack, CI and mutant runs.
        aim of 20.
      - minor
      - The steps took 1,014 s serially at 8 threads on an idle machine,
-       and now run side by side (``make -j3``), every check kept.
-     - run ``t28`` and the CI rehearsal of the release run record
+       and now run side by side (``make -j3``), every check kept. A clean
+       clone with an empty HOME passed in 15 minutes 46 s on an idle
+       machine. Fixed.
+     - runs ``t28`` and ``t32``
    * - R37
      - Six mutants survive the sign-off's mutant bench since release 1.2:
        lane 2, 28 and 94, compactor 21, 90 and 107.
