@@ -35,6 +35,7 @@ puts "[llength $macro_gates] macro clock gates and [dict size $macro_clocks] mac
 # The tree builder spends skew on timing unless it is bounded.
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
 if {$::env(LAYOUT_SKEW_BOUND) ne ""} { lappend tree_options $::env(LAYOUT_SKEW_BOUND) $clock_max_skew }
+if {[info exists clock_leaf_buffers]} { lappend tree_options -sink_clustering_buffer $clock_leaf_buffers }
 clock_tree_synthesis {*}$tree_options
 
 # Root at the clock port, in the keep-out that the spare cells leave free there. The tree builder may

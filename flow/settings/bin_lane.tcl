@@ -73,6 +73,9 @@ set scan_chains 2
 # (run record r28).
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
+# Register clusters take a BUFx8 or a BUFx12f. With the BUFx16f free for them too, the builder drove 13 of
+# them with it and took 401 cells in all, and its clock network drew 0.48 mW more (run record r32).
+set clock_leaf_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
 # The lane's macros take their clock one tree buffer below the port, ahead of the registers:
 # their inputs had 490 ps of setup slack and their hold took 1,153 delay cells in release 1.2
