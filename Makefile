@@ -47,7 +47,7 @@ FLOW_COMMON := flow/open.tcl flow/save.tcl flow/settings/columns.tcl
 # Layout stages in order: stage name, script
 STAGES := 1_1_floorplan:floorplan 1_2_macros:macros 1_3_pins:pins 1_4_scan:scan_swap \
 	1_5_grid:grid 1_6_spares:spares 2_1_place:place 2_2_stitch:scan_stitch 2_3_resize:resize \
-	3_cts:cts 4_1_groute:global_route 4_2_droute:detailed_route 5_eco:eco 6_final:final
+	3_cts:cts 4_1_groute:global_route 4_2_droute:detailed_route 5_eco:eco 5_hold:eco_hold 6_final:final
 # Scripts that a stage sources beside its own
 STAGE_DEPS_cts := flow/scan_restitch.tcl
 STAGE_DEPS_spares := flow/spare_cells.tcl

@@ -138,7 +138,7 @@ cell-counts: $(BUILD)/cell_counts.rst
 # Hold buffers of every level by endpoint class and by the stage that added them
 $(BUILD)/hold_classes.txt: scripts/hold_classes.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).odb) $(TOP_BUILD)/9_final.odb
 	{ $(foreach level,$(LEVELS),echo "$(level)"; python3 scripts/hold_classes.py $(BUILD)/$(level)/6_final.def \
-		cts=$(BUILD)/$(level)/3_cts.def groute=$(BUILD)/$(level)/4_1_groute.def eco=$(BUILD)/$(level)/5_eco.def &&) \
+		cts=$(BUILD)/$(level)/3_cts.def groute=$(BUILD)/$(level)/4_1_groute.def eco=$(BUILD)/$(level)/5_eco.def hold=$(BUILD)/$(level)/5_hold.def &&) \
 	  echo aare_bin && python3 scripts/hold_classes.py $(TOP_BUILD)/9_final.def cts=$(TOP_BUILD)/5_cts.def \
 		route=$(TOP_BUILD)/6_route.def eco=$(TOP_BUILD)/8_eco.def; } > $@.new
 	mv $@.new $@
