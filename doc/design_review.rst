@@ -18,8 +18,9 @@ fix column gives the one they took. R24 records where the choice of
 ``WALKERS`` departs from the plan's rule. The last column names the run
 that covers each finding, among the ``+test`` runs of the testbench and
 the separate latency testbench. R31 to R33 come from reading
-release 1.3's constraints, top settings and hold buffers, and R34 to R37
-from reading release 1.4's clock trees, hold slack, CI and mutant runs.
+release 1.3's constraints, top settings and hold buffers, R34 to R37
+from reading release 1.4's clock trees, hold slack, CI and mutant runs,
+and R38 to R40 from reading release 1.5's power, hold and ECO rehearsal.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +591,33 @@ from reading release 1.4's clock trees, hold slack, CI and mutant runs.
        30) but not at a release. The other five change nothing at the
        binner's ports and stay open on their arguments.
      - run ``r29``
+   * - R38
+     - Release 1.5's workload drew 136.45 mW against release 1.4's
+       136.33 mW, each lane 0.04 mW more in its clock.
+     - minor
+     - The lane's tree builder drove 13 register clusters with a BUFx16f
+       and most others with a BUFx12f. The clusters now take a BUFx8 or a
+       BUFx12f, the BUFx16f kept for the levels above; the lane's clock
+       draws 1.114 mW at sign-off (1.384). Fixed.
+     - runs ``r32`` and ``t34``
+   * - R39
+     - With the new lane tree, sign-off read +6.7 ps of hold at FF on the
+       lane's record-bus inputs where the flow read +10.0 ps.
+     - minor
+     - With SS and FF loaded together, the SDC helper's reference register
+       for the port budgets is another than in a one-corner session, as
+       sign-off runs. A stage repairs hold at FF in a session of that corner
+       alone. The lane signs off at +10.5 ps. Fixed.
+     - runs ``r33`` and ``t34``
+   * - R40
+     - The compactor's metal-only ECO rehearsal kept +12.0 ps of setup
+       against 15 ps.
+     - minor
+     - The patch tapped its worst path's own net, which the stage routed
+       again in full around held wiring (8.9 to 15.5 fF). A patch now taps
+       a repair buffer's copy of a base net where one exists: +17.2 ps.
+       Fixed.
+     - run ``r31``
 
 Other cases were worked through and held. The credit loop of a lane-3
 segment queue and of a compactor input queue is 12 cycles each, against 16
