@@ -3,18 +3,18 @@ aare_bin,bench_banks_bin_efficiency_pct,94.1
 aare_bin,bench_bin_efficiency_pct,83.4
 aare_bin,bench_cycles,10879
 aare_bin,bench_fill_scan_cycles,1038
-aare_bin,cell_area_um2,1067.55
+aare_bin,cell_area_um2,1046.16
 aare_bin,core_area_um2,66664
 aare_bin,die_area_um2,66664
 aare_bin,excepted_endpoints,24
 aare_bin,exceptions,3
-aare_bin,hold_slack_ns,0.015042
+aare_bin,hold_slack_ns,0.01215
 aare_bin,period_ns,0.943
-aare_bin,power_mw,136.449
-aare_bin,setup_slack_ns,0.025659
-aare_bin,synth_cells,4759
+aare_bin,power_mw,135.308
+aare_bin,setup_slack_ns,0.032249
+aare_bin,synth_cells,4753
 aare_bin,timed_endpoints,11789
-aare_bin,wire_length_um,111451
+aare_bin,wire_length_um,109682
 aare_bin_eco,bench_banks_bin_efficiency_pct,94.1
 aare_bin_eco,bench_bin_efficiency_pct,83.4
 aare_bin_eco,bench_cycles,10879
@@ -67,16 +67,16 @@ bin_lane,bench_banks_bin_efficiency_pct,94.1
 bin_lane,bench_bin_efficiency_pct,83.4
 bin_lane,bench_cycles,10879
 bin_lane,bench_fill_scan_cycles,1038
-bin_lane,cell_area_um2,4120.99
+bin_lane,cell_area_um2,4089.78
 bin_lane,core_area_um2,10103.7
 bin_lane,die_area_um2,10342.1
 bin_lane,excepted_endpoints,268
 bin_lane,exceptions,7
-bin_lane,hold_slack_ns,0.010289
+bin_lane,hold_slack_ns,0.010522
 bin_lane,max_delays_ns,10.943
 bin_lane,period_ns,0.943
-bin_lane,power_mw,25.8722
-bin_lane,setup_slack_ns,0.035721
+bin_lane,power_mw,25.5856
+bin_lane,setup_slack_ns,0.023049
 bin_lane,synth_cells,24160
 bin_lane,timed_endpoints,24837
-bin_lane,wire_length_um,190710
+bin_lane,wire_length_um,194377

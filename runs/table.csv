@@ -80,3 +80,9 @@ r31,bin_lane,metal-only ECO rehearsal,35.8,0.0,10.3,not read,0,4121.0,27283,59.5
 t31,aare_bin,flat timing,18.3,0.0,6.2,not read,not read,not read,not read,not read,attempt 1: balance chains chosen with the branch; lanes 0 1 3 on the root's net; top registers' mean 647.3 ps at SS
 t31,aare_bin,flat timing,24.4,0.0,7.8,not read,not read,not read,not read,not read,attempt 2: early spine buffer beside the root; lanes 0 and 1 within 2.7 ps; lane 2 +12.0 ps at FF and lane 3 -11.0 ps at SS
 t31,aare_bin,flat timing,26.5,0.0,10.4,1 gcell edge,not read,not read,not read,not read,attempt 3: clk pins straight on a source net allowed; compactor +38.5 ps and lane 0 -47.0 ps at SS
+r32,bin_lane,final,26.7,0.0,10.1,not read,not read,4163.5,28012,60.1,attempt 2: register clusters on BUFx8 alone; 545 clock buffers; 1309 hold buffers; flow's estimate
+r32,bin_lane,final,15.3,0.0,10.0,1 track on 1 gcell edge,0,4089.8,27074,59.0,attempt 3 (kept): register clusters on BUFx8 or BUFx12f; 283 clock buffers; 700 hold buffers; flow's estimate; stopped run of 8a8f734 signed off hold at +6.7 ps
+r33,bin_lane,final,15.3,0.0,10.7,1 track on 1 gcell edge,0,4089.8,27074,59.0,hold stage at FF alone: 3 cells resized; hold +6.3 -> +10.7 ps in a one-corner session
+r34,bin_lane,sign-off,23.0,0.0,10.5,1 track on 1 gcell edge,0,4089.8,27074,59.0,release run 1.5.1 (commit 1a88b7d); SIGNOFF PASS; 300 spares and 60 ties apart; 700 hold buffers; power 25.59 mW; drop 0.33% and 0.34%
+r34,bin_compactor,sign-off,39.1,0.0,9.3,1 track on 1 gcell edge,0,4621.7,21998,66.7,release run 1.5.1; SIGNOFF PASS; final DEF equal to release 1.5's; 1701 hold buffers; power 31.31 mW; drop 0.53% and 0.52%
+t34,aare_bin,sign-off,32.2,0.0,12.2,1 gcell edge,0,1046.2,6451,not read,release run 1.5.1; SIGNOFF PASS; flat timing meets every flight (+15.3 / +10.7 ps); partition means -3.7 to +9.4 ps (SS) and +0.4 to +13.1 ps (FF); offsets measured up to 11.1 ps from the committed; chip 136745 placed cells and 4808 hold buffers; power 135.31 mW; drop 0.80% and 0.67%
