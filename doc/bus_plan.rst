@@ -399,8 +399,9 @@ These budgets keep 20 ps of skew between the two ends of a flight. The
 top's clock spine puts every partition within 20 ps of the top's own
 registers at SS and at FF (the specification, Clocking), so the budgets
 hold on the top's side of every flight as well. Flat timing checks every
-flight with the clock as built (Flight slacks below). In release 1.5's run ``t30`` every
-partition stands within 12.0 ps of the top's registers at SS and 10.5 ps at FF.
+flight with the clock as built (Flight slacks below). In release 1.5.1's
+run ``t34`` every partition stands within 9.4 ps of the top's registers at
+SS and 13.1 ps at FF.
 
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
@@ -430,70 +431,79 @@ and cuts setup on the scan-only flights ("cut" below). The shift mode runs
 the clock at 10 ns and, since release 1.4, leaves ``scan_en`` free, timed
 from its port at one scan period (the specification, Test), so it times the
 functional D pins as well as the scan inputs. The figures are from the
-release run ``t30`` of release 1.5, which built every level again from RTL.
+release run ``t34`` of release 1.5.1, which built every level again from
+RTL.
 
-.. csv-table:: Worst slack of each flight, run ``t30`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t34`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
-   "``sb``, broadcast register to lane 0", 282.2, 55.7, 9339.2, 55.7
-   "``sb``, lane 0 to lane 1", 356.6, 103.6, 9413.6, 103.6
-   "``sb``, lane 1 to lane 2", 343.5, 88.9, 9400.5, 88.9
-   "``sb``, lane 2 to lane 3", 343.9, 95.5, 9400.9, 95.5
-   "``sbc``, lane 3 to lane 2", 418.8, 80.1, 9475.8, 80.1
-   "``sbc``, lane 2 to lane 1", 417.7, 88.7, 9474.7, 88.7
-   "``sbc``, lane 1 to lane 0", 404.9, 73.4, 9461.9, 73.4
-   "``sbc``, lane 0 to the pass controller", 373.3, 59.4, 9430.3, 59.4
-   "``rb``, lane 3 to lane 2", 265.8, 112.2, 9322.8, 101.2
-   "``rb``, lane 2 to lane 1", 269.1, 109.8, 9326.1, 109.8
-   "``rb``, lane 1 to lane 0", 257.2, 94.5, 9314.2, 94.5
-   "``rb``, lane 0 to the compactor", 268.2, 90.1, 9325.2, 90.1
-   "``rbc``, compactor to lane 0", 342.2, 77.4, 9399.2, 77.4
-   "``rbc``, lane 0 to lane 1", 326.2, 113.3, 9383.2, 113.3
-   "``rbc``, lane 1 to lane 2", 314.0, 99.3, 9371.0, 99.3
-   "``rbc``, lane 2 to lane 3", 317.2, 104.6, 9374.2, 104.6
-   "``hdr``, compactor to port stage", 133.7, 56.5, 9190.7, 56.5
-   "``hdr``, port stage to pins", 28.8, 30.4, 7556.1, 30.4
-   "``lw0``, compactor to port stage", 280.2, 57.9, 9337.6, 57.9
-   "``lw0``, port stage to pins", 66.2, 35.7, 7593.5, 35.6
-   "``lw1``, compactor to port stage", 291.8, 42.5, 9349.2, 42.5
-   "``lw1``, port stage to pins", 71.3, 24.4, 7598.5, 24.7
-   "``lw2``, compactor to port stage", 276.8, 46.5, 9334.1, 46.5
-   "``lw2``, port stage to pins", 83.0, 23.9, 7610.0, 24.1
-   "``lw3``, compactor to port stage", 197.3, 45.7, 9254.7, 45.7
-   "``lw3``, port stage to pins", 88.0, 24.6, 7615.0, 24.7
-   "pass controller and compactor (``ctl``, ``sts``)", 229.4, 57.0, 9286.4, 57.0
-   "reset taps", 516.1, 38.7, 9573.1, 38.7
-   "scan inputs of the partitions", cut, 17.1, 7350.8, 17.1
-   "scan outputs of the partitions", cut, 93.4, 7407.4, 93.4
-   "segment input", 70.6, 17.7, 7507.6, 17.7
-   "register port", 46.6, 26.3, 7623.6, 26.3
-   "scan chains of the top", cut, 29.8, 7626.4, 29.8
-   "``scan_en`` at the shift clock", , , 6031.3, 34.3
+   "``sb``, broadcast register to lane 0", 343.4, 46.8, 9400.4, 46.8
+   "``sb``, lane 0 to lane 1", 350.5, 106.4, 9407.5, 106.4
+   "``sb``, lane 1 to lane 2", 357.3, 81.0, 9414.3, 81.0
+   "``sb``, lane 2 to lane 3", 339.7, 96.0, 9396.7, 96.0
+   "``sbc``, lane 3 to lane 2", 445.7, 76.7, 9502.7, 76.7
+   "``sbc``, lane 2 to lane 1", 423.7, 92.8, 9480.7, 92.8
+   "``sbc``, lane 1 to lane 0", 433.1, 66.2, 9490.1, 66.2
+   "``sbc``, lane 0 to the pass controller", 345.4, 72.1, 9402.4, 72.1
+   "``rb``, lane 3 to lane 2", 272.1, 95.2, 9329.1, 88.8
+   "``rb``, lane 2 to lane 1", 257.9, 106.2, 9314.9, 106.2
+   "``rb``, lane 1 to lane 0", 262.2, 79.9, 9319.2, 79.9
+   "``rb``, lane 0 to the compactor", 261.0, 79.1, 9318.0, 79.1
+   "``rbc``, compactor to lane 0", 400.8, 76.8, 9457.8, 76.8
+   "``rbc``, lane 0 to lane 1", 364.1, 116.0, 9421.1, 116.0
+   "``rbc``, lane 1 to lane 2", 372.8, 88.8, 9429.8, 88.8
+   "``rbc``, lane 2 to lane 3", 359.9, 106.6, 9416.9, 106.6
+   "``hdr``, compactor to port stage", 79.7, 51.4, 9136.7, 51.4
+   "``hdr``, port stage to pins", 26.7, 29.7, 7554.0, 22.2
+   "``lw0``, compactor to port stage", 151.9, 69.1, 9209.2, 69.1
+   "``lw0``, port stage to pins", 77.1, 26.3, 7604.1, 20.5
+   "``lw1``, compactor to port stage", 155.6, 55.6, 9213.0, 55.6
+   "``lw1``, port stage to pins", 75.7, 28.7, 7602.7, 26.0
+   "``lw2``, compactor to port stage", 198.5, 57.4, 9255.8, 57.4
+   "``lw2``, port stage to pins", 81.9, 24.3, 7609.2, 16.9
+   "``lw3``, compactor to port stage", 132.5, 63.6, 9189.8, 63.6
+   "``lw3``, port stage to pins", 71.2, 26.7, 7598.6, 19.3
+   "pass controller and compactor (``ctl``, ``sts``)", 228.7, 49.3, 9285.7, 49.3
+   "reset taps", 552.0, 30.7, 9609.0, 30.7
+   "scan inputs of the partitions", cut, 14.1, 7429.9, 14.1
+   "scan outputs of the partitions", cut, 63.9, 7402.5, 63.9
+   "segment input", 64.9, 16.2, 7501.9, 16.2
+   "register port", 82.7, 17.4, 7659.7, 17.4
+   "scan chains of the top", cut, 20.4, 7664.8, 20.4
+   "``scan_en`` at the shift clock", , , 5363.6, 32.2
 
-Every flight meets in both modes. The buses between the partitions keep at
-least 257.2 ps of setup (``rb`` from lane 1 to lane 0) and 59.4 ps of hold
-(``sbc`` into the pass controller). The least setup of the functional mode
-is 28.8 ps on the header port stage to its pins, followed by the register
-port's 46.6 ps. The least hold is 17.1 ps on the scan inputs of the
-partitions and 17.7 ps on the segment input, in both modes. The switch of
-``scan_en`` between shift and capture, the table's last row, is timed in
-the shift mode alone; its latest arrival at the SE pins is 3,423.0 ps at
-the top's registers, 4,374.1 ps in the compactor and 3,963.3 to 4,325.2 ps
-in the lanes.
+Every flight meets in both modes. The buses of the partitions keep at
+least 257.9 ps of setup (``rb`` from lane 2 to lane 1) and 46.8 ps of hold
+(``sb`` from the broadcast register into lane 0). The least setup of the
+functional mode is 26.7 ps on the header port stage to its pins, followed
+by the segment input's 64.9 ps. The least hold is 14.1 ps on the scan
+inputs of the partitions and 16.2 ps on the segment input, in both modes.
+The switch of ``scan_en`` between shift and capture, the table's last row,
+is timed in the shift mode alone; its latest arrival at the SE pins is
+3,730.2 ps at the top's registers, 5,038.7 ps in the compactor and 3,975.2
+to 4,373.6 ps in the lanes.
 
-Against release 1.4's run ``t27``, the header flight from the compactor to
-its port stage rose from 61.6 to 133.7 ps of setup, and the header port
-stage to its pins fell from 43.2 to 28.8 ps, the least functional setup of
-this release. The top's registers take the clock 21.1 ps earlier at SS
-(595.8 against 616.9 ps), which the port budgets count from. The
-compactor's flights to the port stages keep 42.5 to 57.9 ps of hold
-without a hold buffer of the top on them (run record t28).
+Against release 1.5's run ``t30``, the flights from the compactor to the
+port stages lost setup, although the compactor's layout is the same. The
+header flight fell from 133.7 to 79.7 ps, and the list-write flights from
+197.3 to 291.8 ps down to 132.5 to 198.5 ps. The list-write flights'
+worst paths end at the header port stage's ``out_valid`` register, as in
+release 1.5, but now run through four hold buffers of the top in front of
+it, about 105 ps. The header port
+stage to its pins fell from 28.8 to 26.7 ps and is still the least
+functional setup, while the register port rose from 46.6 to 82.7 ps. The
+least hold, on the partitions' scan inputs, fell from 17.1 to 14.1 ps, and
+the broadcast into lane 0 from 55.7 to 46.8 ps. The ``scan_en`` switch
+keeps 5,363.6 ps of setup (6,031.3 ps in release 1.5), because it reaches
+the compactor's SE pins 664.6 ps later. The top's registers take the clock
+20.4 ps earlier at SS (575.4 against 595.8 ps), which the port budgets
+count from.
 
 Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t30`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t34`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
@@ -503,45 +513,49 @@ own registers are the ones that the port budgets count from.
      - From the top's mean, SS and FF
    * - top's own
      - 1,668
-     - 595.8 (579.3 to 607.4)
-     - 307.6 (300.6 to 318.9)
+     - 575.4 (563.8 to 592.4)
+     - 296.9 (287.3 to 306.1)
      -
    * - ``u_compactor``
      - 8,673
-     - 589.2 (446.7 to 633.8)
-     - 306.7 (234.9 to 327.6)
-     - -6.6 and -0.9
+     - 584.8 (442.3 to 629.5)
+     - 304.5 (232.7 to 325.4)
+     - +9.4 and +7.6
    * - ``u_lane0``
      - 4,621
-     - 583.8 (438.9 to 618.2)
-     - 315.0 (235.9 to 332.4)
-     - -12.0 and +7.4
+     - 578.9 (449.9 to 614.4)
+     - 310.0 (239.3 to 326.6)
+     - +3.5 and +13.1
    * - ``u_lane1``
      - 4,621
-     - 594.5 (449.6 to 629.0)
-     - 309.4 (230.2 to 326.7)
-     - -1.3 and +1.8
+     - 578.0 (449.0 to 613.5)
+     - 297.3 (226.6 to 313.9)
+     - +2.6 and +0.4
    * - ``u_lane2``
      - 4,621
-     - 591.0 (446.0 to 625.4)
-     - 317.1 (238.0 to 334.5)
-     - -4.8 and +9.5
+     - 584.4 (455.4 to 619.9)
+     - 308.6 (237.9 to 325.3)
+     - +9.0 and +11.7
    * - ``u_lane3``
      - 4,423
-     - 587.5 (442.5 to 621.9)
-     - 318.1 (238.9 to 335.4)
-     - -8.3 and +10.5
+     - 571.7 (442.9 to 607.4)
+     - 305.1 (234.5 to 321.9)
+     - -3.7 and +8.2
 
 In the functional mode 198 registers of lane 3 get no clock, because the
 tied inputs from the north hold their clock gate off. The shift mode clocks
-all 4,621. Every partition stands within 12.0 ps of the top's registers at
-SS and 10.5 ps at FF, inside the 20 ps that the budgets keep (the
-specification, Clocking), but lane 0 at SS and lane 3 at FF miss the
-10 ps that release 1.5 aims at (run record t28). The top
-balances each partition on the mean register arrival that its timing views
-give, at SS and at FF, corrected by the offsets that ``make clock-offsets``
-measures from flat timing (the specification, Clocking). In release 1.3's
-run ``t23`` the partitions stood -13.5 to +0.1 ps from the top at SS and
+all 4,621. Every partition stands within 9.4 ps of the top's registers at
+SS and 13.1 ps at FF, inside the 20 ps that the budgets keep (the
+specification, Clocking), but lane 0 (+13.1 ps) and lane 2 (+11.7 ps) at
+FF miss the 10 ps that the release aims at. The top balances each
+partition on the mean register arrival that its timing views give, at SS
+and at FF, corrected by the offsets that ``make clock-offsets`` measures
+from flat timing (the specification, Clocking). The committed offsets were
+measured on release 1.5's lanes, and on the new lanes flat timing measured
+them again up to 11.1 ps away (lane 0 at SS, run record t34). In release
+1.5's run ``t30`` the partitions stood -12.0 to -1.3 ps from the top at SS
+and -0.9 to +10.5 ps at FF, with the top's mean at 595.8 ps at SS; in
+release 1.3's run ``t23`` they stood -13.5 to +0.1 ps from the top at SS and
 -5.5 to +7.3 ps at FF, with the top's mean at 632.9 ps at SS; in run
 ``t19`` of release 1.2 they stood -16.7 to +19.9 ps and -13.1 to -0.9 ps.
 

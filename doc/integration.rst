@@ -9,144 +9,128 @@ around it and what chip integration gets. ``make handoff`` writes them into
 the hand-off folder as its ``README.rst``. The figures name the run that
 made them: ``t`` runs are the top's, ``r`` runs the partitions'.
 
-This is release 1.5, commit db3d1f6 (tag ``v1.5``). It builds every level
-from RTL, as release 1.4 did, with shorter clock trees in the lanes and
-far fewer hold buffers. Its release run (``t30`` for the top, ``r30`` for
-the partitions) rebuilt every level from a clean checkout and ran the whole
-sign-off on it, and ``make handoff`` writes its hand-off.
+This is release 1.5.1, commit 1a88b7d (tag ``v1.5.1``). It is release 1.5
+with a new clock tree in the lanes, whose register clusters are driven by
+smaller buffers, and a hold stage at FF in each partition. The metal-only
+ECO stage now taps buffered copies of a net, which was rehearsed only and
+changes no file of the hand-off. Its release run (``t34`` for the top,
+``r34`` for the partitions) rebuilt every level from a clean checkout and
+ran the whole sign-off on it, and ``make handoff`` writes its hand-off.
 
-The block does at its ports what release 1.4 did, and its outline, pins
-and budgets are those of release 1.4. For an integrator two things
+The block does at its ports what release 1.5 did, and its outline, pins
+and budgets are those of release 1.5. For an integrator these things
 changed:
 
-- The clock trees were rebuilt. The top's registers now take the clock
-  595.8 ps after the ``clk`` pin at SS, 21.1 ps earlier than in release
-  1.4, and every partition's mean arrival lies within 12.0 ps of the
-  top's at SS and 10.5 ps at FF (Clock, below).
-- The top holds 366 hold buffers (release 1.4: 1,267), a lane 779
-  (1,347) and the compactor 1,701 (1,984), so the netlists, parasitics
-  and GDS differ throughout; the block draws 136.45 mW on the workload,
-  0.12 mW more than release 1.4 (Power, below).
+- The block draws 135.31 mW on the workload, 1.14 mW less than release
+  1.5 and 1.02 mW under release 1.4's 136.33 mW, mostly because a lane's
+  clock takes 1.11 mW against 1.38 mW (Power, below).
+- The lanes and the top were laid out again, and the compactor is release
+  1.5's to the byte. A lane holds 700 hold buffers (release 1.5: 779) and
+  the top 307 (366), so the lane's and the top's netlists, parasitics and
+  GDS differ throughout.
+- The top's registers now take the clock 575.4 ps after the ``clk`` pin
+  at SS, 20.4 ps earlier than in release 1.5. Every partition's mean
+  arrival lies within 9.4 ps of the top's at SS and 13.1 ps at FF, against
+  12.0 and 10.5 ps in release 1.5 (Clock, below).
+- Some margins are smaller (Timing at the ports, below). Flat timing's
+  worst setup fell from +26.5 to +15.3 ps (inside lane 2), the header pins
+  keep 26.7 ps of setup (release 1.5: 28.8 ps), the partitions' scan
+  inputs 14.1 ps of hold (17.1 ps), and ``scan_en`` 5,363.6 ps of setup at
+  the shift clock (6,031.3 ps).
 
-Changes from release 1.4
+Changes from release 1.5
 ------------------------
 
-Release 1.4's hand-off (``make handoff`` in its release run ``t27``) and
-this one (``make handoff`` on the layouts of ``t30`` and ``r30``) list 40
-files each in ``SHA256SUMS``. Nine are unchanged: ``aare_bin.lef``,
-``aare_bin.pins``, ``aare_bin_pins.csv``, ``bin_lane.lef``,
-``bin_compactor.lef``, the three spare tables and ``interface.rst``, so the
-outline, the pins, the abstracts and the spare cells are release 1.4's to
-the byte. The other 31 differ. The six constraint files differ from
-release 1.4's only in the register that each delay names as its
-reference, the one that stands for the mean clock arrival (Timing at the
-ports, below); every budget keeps its value.
+Release 1.5's hand-off (``make handoff`` in its release run ``t30``) and
+this one (``make handoff`` on the layouts of ``t34`` and ``r34``) list 40
+files each in ``SHA256SUMS``. Eighteen are unchanged: the compactor's
+eleven (``bin_compactor.lef``, ``bin_compactor.v``, its three timing
+models, its three parasitics files, its two constraint files and
+``bin_compactor_spares.csv``), ``aare_bin.lef``, ``aare_bin.pins``,
+``aare_bin_pins.csv``, ``aare_bin_spares.csv``, ``bin_lane.lef``,
+``bin_lane_spares.csv`` and ``interface.rst``. So the outline, the pins,
+the abstracts, the spare cells and the whole compactor are release 1.5's
+to the byte. The other 22 differ. The four constraint files of the top and
+the lane differ from release 1.5's only in the register that each delay
+names as its reference, the one that stands for the mean clock arrival
+(Timing at the ports, below); every budget keeps its value.
 
 The table gives the full SHA-256 of every changed file; that of these
 notes stands in ``SHA256SUMS`` alone. A GDS file carries the date of its
 writing on every structure, so ``aare_bin.gds`` of another build differs
-from this one in those dates alone. The release run's final DEFs and flight
-reports equal those of a working build of the same commit byte for byte
-(run record t30); the other hand-off files of that build were not
-compared.
+from this one in those dates alone. The compactor's final DEF equals
+release 1.5's byte for byte, because its new hold stage found no end
+under the margin and changed no cell (run record t34).
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Release 1.4
      - Release 1.5
+     - Release 1.5.1
    * - ``aare_bin.gds``
-     - da983cf19560a117953679d2fdb523fcdadb059e8e572c05ec6e8fa9dc6c0225
      - 629b41e5106f4c9c70d31d7d6f8e0d88e310a3c5ee4fcc7515393a30721e5506
+     - 222188bf844b6e6e5ddea13d9111c0983c1eb2af2b9cc927124a596d578a3bdd
    * - ``aare_bin.v``
-     - 1fb29a6c03bfd43646c265bcf209e3b8bc95105481ea9a5ba84f4f4de8eb66bf
      - 187d77add2ec28190d43f4a12c33b5b96860dc69385c7d1a34d86a2e4bf3b75d
+     - a5c99c38c84f2795ae631c64abd5e9c0cfe06c62b4e315aabec36c3a19d2baea
    * - ``aare_bin_FF.lib``
-     - d2a50c4f3af2091d6703ebbe15e14d48812240e253aa765b7920bf7e676e0bdc
      - ffb2f39ede533dbe0d716a7671d8990e257eb3327b2ff3490b980f027f1ba0de
+     - f90daca81504da16149324cc92bebea5f75a6e2a49fe6892c1b8682d51151225
    * - ``aare_bin_FF.spef``
-     - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
      - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
+     - e679ca1b760d10d0ab40c6601826122445fc4f54cf36e8a045484f4e3c4a73b7
    * - ``aare_bin_SS.lib``
-     - f313fdc62e391d7d3692e9e5e5ad3df548598953805978746f956db2250df442
      - d930cc85de3117e8e5cf00687684b4a17fbb737aa6cf48992c5ba5d1450fa889
+     - 28f6f618119655515b9ca4fbb685b07598b6ebc30abf58092f5c1f416037b5ae
    * - ``aare_bin_SS.spef``
-     - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
      - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
+     - e679ca1b760d10d0ab40c6601826122445fc4f54cf36e8a045484f4e3c4a73b7
    * - ``aare_bin_TT.lib``
-     - 97557ffe983e54cb59601ebb535da7d23e1ecfb94742781bdf5486b74a70752d
      - 170969444afef1703e538fe13e7180560a164768caceec05842ddb4b1fb222c4
+     - c557344c24dafe792ea30807dcce7df666a74acef97469574106fb37ff7e1af2
    * - ``aare_bin_TT.spef``
-     - baff6361a479a31da3634ae8ed04f887ca34400f6b043643c6da7fac0de0d021
      - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
+     - e679ca1b760d10d0ab40c6601826122445fc4f54cf36e8a045484f4e3c4a73b7
    * - ``aare_bin_func.sdc``
-     - b94389e0c25fa1b65075680f7354b2c00df13b8424b76a80125df9e128648e4a
      - df138b6d5c999ffd3f959ca1c033e7c2eb5bb9896c3c1b98091417b13477eaac
+     - e618dc4eaa3cf47a84090b35c9ca387c8c430c32b1425096bab43839c29520a7
    * - ``aare_bin_shift.sdc``
-     - 06b15061a835cdabcfc8effe90bbb28810df18c76ca821530ca2ce00877d2b68
      - 8ad539163ff530c9da01faa23686629b8a0d39b35a395e6830a80968a63256d9
-   * - ``bin_compactor.v``
-     - b0c9a9b728717bb0cde6e1e3901ef6ee31963bac09680b275d4c43a0b9d55385
-     - bc61343f883a1873efae9abc74751620c1d6e949b41aab520143bcab75e5897b
-   * - ``bin_compactor_FF.lib``
-     - 6808082679ea9f8aab0de47553304c1949deebcd2683e0f17c6fefc0f7b3bd37
-     - 194bfbb028b24583ffc29742e7f454c7c09816015290a775a04aa513e703cf73
-   * - ``bin_compactor_FF.spef``
-     - bd85ccc99630d410ade7b8981791bfef543fa6456a0495ae38035a47886e8589
-     - ad5efd83e585d8655709020d5e4b9adc7ff928413f84198a9c3f90fc655c0a6b
-   * - ``bin_compactor_SS.lib``
-     - 78b98bb1b3040c6dfd540e67bf980475a1300579c18038336ad1e5b5e92f31f0
-     - b4e31f9e65dd9f708a7939114c4799b70a44c07f35fede4ac0e608d8e74c5325
-   * - ``bin_compactor_SS.spef``
-     - 729374c035c3601acf5ff319b91ef1d16ac979fda35ef33b74af9b0ed2b020ac
-     - 52e1862566c4a009a1d3fc030b162101ee3da55c1c4bd0e0f7fc231a5fa352d1
-   * - ``bin_compactor_TT.lib``
-     - 725b7ec71de80b5cb797030996ac69a3b626b964e78f5a466ce0641a85b5bd96
-     - 4ca9847df2d663eedc0659851452f4486a1b160e93fea5b3008ea6fa26991cd7
-   * - ``bin_compactor_TT.spef``
-     - 12c087315b53438a2f6f29d6574da9fc61c7bcd02efcee48667a911ad13a23a0
-     - 43474570fc727c2219c709076f0ad4bfade923b45cf523b90db92c806b1f2ffe
-   * - ``bin_compactor_func.sdc``
-     - 1fd0e68579782418d965cb026612f5d63eee791e673a19ab97affb4304848cea
-     - e38f3464b97d3e33aaab9dd1659381758cfad8def1c2321875a9cfb18c4a618a
-   * - ``bin_compactor_shift.sdc``
-     - 8ead0220ab0c96579de78011d668da637288fa2b0a00c3fce796d7905292d61b
-     - 2406e7f9e698b7e55ec246e540e0f9d8feebe13614398edd5ea5565337e553fc
+     - 161c2a946d5ae5234f6fc19f3dcaf1effa555a59560f05170fe2d7eb56f8763e
    * - ``bin_lane.v``
-     - e907427a99eca13ff8f8dede1997fc6b4aa1cdd62e5ce8aa052d67576b5b686e
      - 21ceee3129df439e03486b52f0d2a2fae451188caa8f6bbac01c040941669fa3
+     - 8f7d13cc8e69b04a45e9afb89c0212d34943aad2a1cbd55322ea76e3e9f0c748
    * - ``bin_lane_FF.lib``
-     - 104e3ae80e35127c237080deb41a8c5a531a4dd38931933a334f5e0421d8c95a
      - 60d696307dc70778d53cdc76da4e63b96fbe608fc49e8bd2534cb4f90d87c332
+     - 4bd219ec7ad02846cf8cadef9898892abc7a69b68f9652511c6755383c2029b1
    * - ``bin_lane_FF.spef``
-     - e9ef545b43cef6b7c844e06665310c25cb5753a87ac676df3fc84d906dfe48d7
      - 8cbbf9e78cd6c126fb3d15a1eedca0be1efed137f194d9925ad8258b093c9ac6
+     - 0e0e1c1839cc52eb7e94a62972c01f0a77f09c7507558cc8657d28e29ec343af
    * - ``bin_lane_SS.lib``
-     - 9f25dd8ae9ec95e223faede94bff2c1bac9697c73ac5989dddf512bf43577ff4
      - bdbe8f0561c485a361ca7eb74818714b2d5d0240b38e535946a9f884b3584b80
+     - 2fe8ae0c38c9d00dbc286e1de375a45dbee7c4971ad9feb0bdf1f3fcd8804d9f
    * - ``bin_lane_SS.spef``
-     - 98a0d471e8dfe0edf2c4d44ddb0bb9b5c92ee7d259d08c24441dbe8fb6204795
      - e941356c9be4be3fa921e59acc2067fa2d303b81e60cf9d9a1acedbb2add2b7b
+     - 4afbd829095aad87eb03af68b236f3118fc3aa16dd031dfb3f0a6f98fe5729bf
    * - ``bin_lane_TT.lib``
-     - f14fad11049ec4c36d066f4cf122e0ad929dece174546eadd1a279038a483ba5
      - 7868b88bc2cfd2a1571a275707b6ab55129af82d65a9080ffaf5142a517c9a32
+     - 0b4fecb6d951c7515c99ed896a0e2dbde5ca0ef2b35286c81e0b99e12cf5abdf
    * - ``bin_lane_TT.spef``
-     - 9ac6505a9f7b0296df4b40e7d0b23509bb7b1ad769ffcdf988dcfd33d9f0eef7
      - d389ee5db4413a760d7b0ca8ef2ad7d92ef4277b86832dc394fc1a7b85943208
+     - bc83f9c859a1701b2ab85beabe8ebc569e686a832e0a2b77f1965f2c3d59d138
    * - ``bin_lane_func.sdc``
-     - 94a86204c377249b3cccb4fc85c91311174947d986c30070adea0bb22056b14e
      - 9b3e70f9d836eb476f673fd7206ece07a1e7a2380ad3f44135945a717992e6da
+     - 1a62964d903fcee6ffbf4c566f14af31caaf024b0fdb7f46f1cf4191fff11fb2
    * - ``bin_lane_shift.sdc``
-     - 3bf9b2e77ec78eeceb84acd60e3e68abde4d4ce4e50af8533b93ecd857896f96
      - 98c8bbb55aa3941c45b1ae201681cdced03f28ab8e1264bad378806b4e015419
+     - fa2bc77961d25e0b05859488c8ab8350503d0d59daae7edc1e63a45bdde1070a
    * - ``bus_plan.rst``
-     - 93fe7970173e02396f88b921d927855d7a9fd8aa3da0c3bd866f156c2f6216aa
      - fe5e472784fcabaf01750880057df63965c66755da953ae7685e9fc099f6d8da
+     - c6fff510aac042d27609666e9f0fec5e222b12e13bb7eb19b7d9b3706a4817e5
    * - ``spec.rst``
-     - a6c5ab698e5a97bf603ca5fdc3cb449a2123b36fc66d55830f7d3933cde05a11
      - bbcfab9d93f68e55ef60149c467375b3fee1a02d98e7315e00ff4e0dffe8f22d
-
+     - 065b1dc16d6dbd11d2aab3d0f765678eb7b169fbfd88af2061c05773ac8fb61a
 
 Hand-off
 --------
@@ -273,13 +257,13 @@ pad, 24 pads and 64 pin shapes a rail. The pin table gives every shape.
      - Leakage, included
      - Run
    * - lane, each of four
-     - 25.87
+     - 25.59
      - 22.76
-     - 1.38
-     - 1.35
-     - 0.38
-     - 0.84
-     - ``r30``
+     - 1.11
+     - 1.34
+     - 0.37
+     - 0.83
+     - ``r34``
    * - compactor
      - 31.31
      - 26.83
@@ -287,25 +271,29 @@ pad, 24 pads and 64 pin shapes a rail. The pin table gives every shape.
      - 1.57
      - 0.96
      - 1.04
-     - ``r30``
+     - ``r34``
    * - top, its own cells
      - 1.65
      - none
-     - 0.74
+     - 0.75
      - 0.82
-     - 0.09
+     - 0.08
      - 0.01
-     - ``t30``
+     - ``t34``
 
-The top's sign-off counts each lane at 25.87 mW and the compactor at
+The top's sign-off counts each lane at 25.59 mW and the compactor at
 31.31 mW, as their own runs give them, and adds its own cells, so the
-block draws 136.45 mW (run ``t30``), against 136.33 mW in release 1.4 (run
-``t27``), 135.8 mW in release 1.3 (run ``t23``) and 269.5 mW in release 1.2 (run ``t19``). The macros' column holds their Liberty power, which charges
-every clock edge that reaches them, and the stated estimates of 17 mW a
-lane and 20 mW for the compactor. By kind, the cells and the macros'
-Liberty models draw 7.12 mW of internal, 0.91 mW of switching and 0.84 mW
+block draws 135.31 mW (run ``t34``), against 136.45 mW in release 1.5 (run
+``t30``), 136.33 mW in release 1.4 (run ``t27``), 135.8 mW in release 1.3
+(run ``t23``) and 269.5 mW in release 1.2 (run ``t19``). A lane's clock
+draws 1.11 mW in run ``r34`` against 1.38 mW in run ``r30``, so the four
+lanes' clocks give 1.08 mW of the 1.14 mW that the block saves. The
+macros' column holds their Liberty power, which charges every clock edge
+that reaches them, and the stated estimates of 17 mW a lane and 20 mW for
+the compactor. By kind, the cells and the macros'
+Liberty models draw 6.90 mW of internal, 0.86 mW of switching and 0.83 mW
 of leakage power in a lane, 8.58, 1.69 and 1.04 mW in the compactor and
-1.15, 0.49 and 0.01 mW in the top's own cells. The activity comes from a
+1.16, 0.48 and 0.01 mW in the top's own cells. The activity comes from a
 simulation without cell delays, so glitch power is not in these figures.
 
 The static drop limit of 3% per rail is shared out, 2% to the top from the
@@ -329,27 +317,28 @@ breakdown").
      - 1%
      - 0.33% (2.30 mV)
      - 0.34% (2.39 mV)
-     - ``r30``
+     - ``r34``
    * - compactor
      - 1%
      - 0.53% (3.68 mV)
      - 0.52% (3.67 mV)
-     - ``r30``
+     - ``r34``
    * - top, pads to the partitions' pins
      - 2%
-     - 0.80% (5.58 mV)
+     - 0.80% (5.57 mV)
      - 0.67% (4.71 mV)
-     - ``t30``
+     - ``t34``
    * - block, the top and the worst partition
      - 3%
      - 1.33%
      - 1.19%
-     - ``t30``
+     - ``t34``
 
 Every level keeps its share on both rails. The block's row adds the top's
 worst drop to the worst partition's, as the shares do. The top's worst
-point lies at the middle of the compactor on both rails. In release 1.4
-the block's figures were 1.33% and 1.18% (run ``t27``), in release 1.3
+point lies at the middle of the compactor on both rails. In release 1.5
+the block's figures were the same (run ``t30``), in release 1.4 1.33% and
+1.18% (run ``t27``), in release 1.3
 1.24% and 1.16% (run ``t23``), in release 1.2
 2.74% and 2.52% (run ``t19``).
 
@@ -360,26 +349,29 @@ Clock
 shift. The block builds its own tree from the pin: a spine up the west
 channel with a branch to each partition's ``clk`` pin and one to the tree
 of the top's own registers (the specification, Clocking). The partitions'
-trees reach their registers about 350 ps after their pins at SS, so the
-top's registers hang behind a buffer 75 um up the channel and take their
-clock as late as the partitions' registers do. The chip's tree should end
+trees reach their registers about 330 ps (a lane) and 340 ps (the
+compactor) after their pins at SS (run ``r34``), so the top's registers
+hang behind a buffer 75 um up the channel and take their clock as late as
+the partitions' registers do. The chip's tree should end
 at the ``clk`` pin.
 
 The port budgets count from the mean arrival of the clock at the block's
-own port registers, which flat timing puts 595.8 ps after the pin at SS
-(late, derated) and 307.6 ps after it at FF (early), with the top's
-registers between 579.3 and 607.4 ps at SS (run ``t30``). That is 21.1 ps
-earlier at SS and 13.7 ps earlier at FF than in release 1.4 (616.9 and
-321.3 ps, run ``t27``), so a chip tree that lines the flattener's and the
+own port registers, which flat timing puts 575.4 ps after the pin at SS
+(late, derated) and 296.9 ps after it at FF (early), with the top's
+registers between 563.8 and 592.4 ps at SS (run ``t34``). That is 20.4 ps
+earlier at SS and 10.7 ps earlier at FF than in release 1.5 (595.8 and
+307.6 ps, run ``t30``), so a chip tree that lines the flattener's and the
 list memory's registers up with that mean reaches the block's ``clk``
-pin about that much earlier than it did for release 1.4. The block's
+pin about that much later than it did for release 1.5. The block's
 timing views give the insertion as their clock tree paths.
 
-Every partition's mean arrival lies within 12.0 ps of the top's registers
-at SS (lanes -12.0 to -1.3 ps, the compactor -6.6 ps) and within 10.5 ps
-at FF (lanes +1.8 to +10.5 ps, the compactor -0.9 ps), run ``t30``, inside
-the 20 ps of skew that the budgets keep. The bus plan, section Flight
-slacks, gives the arrivals of every level.
+Every partition's mean arrival lies within 9.4 ps of the top's registers
+at SS (lanes -3.7 to +9.0 ps, the compactor +9.4 ps) and within 13.1 ps
+at FF (lanes +0.4 to +13.1 ps, the compactor +7.6 ps), run ``t34``, inside
+the 20 ps of skew that the budgets keep. At FF that is wider than in
+release 1.5 (10.5 ps), and lanes 0 and 2 stand further from the top than
+the 10 ps that the release aims at (the specification, Clocking). The bus
+plan, section Flight slacks, gives the arrivals of every level.
 
 Reset
 -----
@@ -406,7 +398,7 @@ picks a register whose arrival at SS is about 16 ps later than the one that
 the flow and flat timing count from, so it reads the inputs about that much
 tighter (run ``t09``).
 
-.. list-table:: Port budgets and their slack in flat timing, run ``t30`` (ps)
+.. list-table:: Port budgets and their slack in flat timing, run ``t34`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -415,44 +407,44 @@ tighter (run ``t09``).
      - Hold at FF
    * - ``seg_valid``, ``seg_data``, ``seg_path_end``, ``seg_ready``
      - 380 (the flattener abuts)
-     - 70.6
-     - 17.7
+     - 64.9
+     - 16.2
    * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 470 (the list memory sits across a channel)
-     - 28.8
-     - 30.4
+     - 26.7
+     - 29.7
    * - ``lw0_*``
      - 470
-     - 66.2
-     - 35.7
+     - 77.1
+     - 26.3
    * - ``lw1_*``
      - 470
-     - 71.3
-     - 24.4
+     - 75.7
+     - 28.7
    * - ``lw2_*``
      - 470
-     - 83.0
-     - 23.9
+     - 81.9
+     - 24.3
    * - ``lw3_*``
      - 470
-     - 88.0
-     - 24.6
+     - 71.2
+     - 26.7
    * - ``reg_*``
      - 520
-     - 46.6
-     - 26.3
+     - 82.7
+     - 17.4
    * - ``scan_in`` to the partitions
      - 520
      - cut
-     - 17.1
+     - 14.1
    * - ``scan_out`` from the partitions
      - 520
      - cut
-     - 93.4
+     - 63.9
    * - ``scan_in`` and ``scan_out`` of the top's chains
      - 520
      - cut
-     - 29.8
+     - 20.4
 
 The register port registers its request pins before it decodes them, so
 ``reg_ack`` comes in the second cycle after a request starts (the interface
@@ -461,11 +453,12 @@ ignored and ``scan_out`` has no functional meaning, so that mode times the
 scan ports for hold alone ("cut"). The scan proof (``make scan-proof``)
 shows that no scan input reaches a functional register while ``scan_en``
 is low. In the scan shift mode every port has 2,000 ps outside, and the
-ports keep at least 7,350.8 ps of setup and 17.1 ps of hold (run ``t30``).
+ports keep at least 7,402.5 ps of setup and 14.1 ps of hold (run ``t34``).
 The scan enable, timed from its pin in the shift mode since release 1.4,
-keeps 6,031.3 ps of setup and 34.3 ps of hold at the shift clock; its
-latest arrival at an SE pin is 4,374.1 ps after the clock edge at SS, its
-2 ns outside included.
+keeps 5,363.6 ps of setup and 32.2 ps of hold at the shift clock; its
+latest arrival at an SE pin, in the compactor, is 5,038.7 ps after the
+clock edge at SS, its 2 ns outside included, 664.6 ps later than in
+release 1.5.
 The sign-off, which times the partitions by their timing views at SS, TT
 and FF, meets setup and hold at every corner in both modes (the sign-off
 excerpts give its figures). The figures of every flight are in the bus
@@ -481,7 +474,7 @@ are ``scan_in[k]`` and ``scan_out[k]`` there, on M4 and 0.096 um apart:
 ``scan_in[11]`` from 12.060 um and ``scan_out[0]`` to ``scan_out[11]`` from
 13.212 um (run ``t09``). The lengths below were counted in the final
 netlists and shifted through by ``make scan-sim`` on the netlists of runs
-``t30`` and ``r30``. The spare flops are on no chain.
+``t34`` and ``r34``. The spare flops are on no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -527,7 +520,7 @@ Every input is tied low through a TIELOx1 cell, the flop's clock too, and
 every output is open. The spares are in the netlists and parasitics of the
 hand-off, and the timing models have no arcs through them.
 
-.. list-table:: Spare cells by level, runs ``t30`` and ``r30``
+.. list-table:: Spare cells by level, runs ``t34`` and ``r34``
    :header-rows: 1
 
    * - Level
@@ -594,7 +587,7 @@ input high, so a cycle in which the list memory holds ``lwK_ready`` or
      - 10
 
 The netlist figures are from ``make latency-netlist`` on the netlists of
-runs ``t30`` and ``r30``. Inside the block the pass controller waits a
+runs ``t34`` and ``r34``. Inside the block the pass controller waits a
 drain count of 16 cycles before it trusts the lanes' flags, since a command
 takes 6 cycles to lane 3's queue and a flag 6 cycles back, and 4 cycles are
 kept in hand.

@@ -1,10 +1,11 @@
 Sign-off excerpts
 =================
 
-These are short excerpts of the sign-off command's reports for release 1.5,
-on the layouts that the hand-off holds. The figures are those of the release
-run (``r30`` for the partitions, ``t30`` for the top) on commit db3d1f6. The
-full reports are written under ``build/signoff_LEVEL/`` by ``make signoff``.
+These are short excerpts of the sign-off command's reports for release
+1.5.1, on the layouts that the hand-off holds. The figures are those of the
+release run (``r34`` for the partitions, ``t34`` for the top) on commit
+1a88b7d. The full reports are written under ``build/signoff_LEVEL/`` by
+``make signoff``.
 
 Verdicts
 --------
@@ -18,7 +19,7 @@ Verdicts
 The release run recorded its figures (``--record``), so its record check
 wrote ``runs/signoff.csv`` rather than compare with it. The release bars
 (``make signoff-release``) then compared each level with those records
-(run record "t30: the release run of 1.5").
+(run record "t34: the release run of 1.5.1").
 
 ``signoff/pending`` is empty.
 
@@ -30,11 +31,11 @@ the cells' own power (internal, switching and leakage, the macros' Liberty
 models included) plus the fixed estimates of the limits files for the
 macros, 17.0 mW a lane and 20.0 mW in the compactor, so the macro figures
 are estimates. The top's macro figure is the five partitions' totals, each
-lane counted with 25.87 mW and the compactor with 31.31 mW. Hold slack is
+lane counted with 25.59 mW and the compactor with 31.31 mW. Hold slack is
 the same in both modes at every level. Placed cells and cell area here are
 the sign-off's and take in the spare cells and their tie cells.
 
-.. list-table:: Sign-off figures, runs ``r30`` and ``t30``
+.. list-table:: Sign-off figures, runs ``r34`` and ``t34``
    :header-rows: 1
 
    * - Figure
@@ -42,64 +43,68 @@ the sign-off's and take in the spare cells and their tie cells.
      - Compactor
      - Top
    * - setup, functional, SS / TT / FF (ps)
-     - +35.7 / +99.6 / +135.8
+     - +23.0 / +117.6 / +145.8
      - +39.1 / +103.8 / +135.1
-     - +25.7 / +158.8 / +218.1
+     - +32.2 / +160.0 / +228.6
    * - setup, shift, SS / TT / FF (ns)
-     - +6.904 / +7.239 / +7.433
+     - +6.896 / +7.232 / +7.427
      - +6.193 / +6.770 / +7.092
-     - +6.015 / +6.644 / +7.002
+     - +5.370 / +6.219 / +6.691
    * - hold, both modes, SS / TT / FF (ps)
-     - +24.1 / +15.8 / +10.3
+     - +22.9 / +16.4 / +10.5
      - +22.6 / +17.1 / +9.3
-     - +42.7 / +24.9 / +15.0
+     - +41.3 / +25.6 / +12.2
    * - power (mW)
-     - 25.87
+     - 25.59
      - 31.31
-     - 136.45 (chip)
+     - 135.31 (chip)
    * - macros, with the fixed estimates (mW)
      - 22.76
      - 26.83
-     - 134.80 (the partitions)
+     - 133.66 (the partitions)
    * - clock, sequential, combinational (mW)
-     - 1.38, 1.35, 0.38
+     - 1.11, 1.34, 0.37
      - 1.95, 1.57, 0.96
-     - 0.74, 0.82, 0.09
+     - 0.75, 0.82, 0.08
    * - internal, switching, leakage (mW)
-     - 7.12, 0.91, 0.84
+     - 6.90, 0.86, 0.83
      - 8.58, 1.69, 1.04
-     - 1.15, 0.49, 0.01
+     - 1.16, 0.48, 0.01
    * - worst static drop
      - 0.34% (2.39 mV, VSS)
      - 0.53% (3.68 mV, VDD)
      - 0.80% (5.57 mV, VDD)
    * - placed cells with the spares, cell area
-     - 27,643, 4,121.0 um2
+     - 27,434, 4,089.8 um2
      - 22,382, 4,621.7 um2
-     - 6,771, 1,067.5 um2
+     - 6,679, 1,046.2 um2
    * - wire length (um)
-     - 190,710
+     - 194,377
      - 182,554
-     - 111,451
+     - 109,682
    * - mutants caught, all and control
      - 29 of 30, 19 of 20 (28 of 30 at a release)
      - 29 of 30, 18 of 20
      - 30 of 30, 20 of 20
 
-Release 1.4 drew 136.33 mW with a worst drop of 0.80% at the top (run
-``t27``), release 1.3 135.76 mW (run ``t23``).
+Against release 1.5 (runs ``r30`` and ``t30``) the lane lost 12.7 ps of
+setup at SS (+35.7 ps) and the top 2.9 ps of hold at FF (+15.0 ps), while
+the top gained 6.6 ps of setup (+25.7 ps) and lost 0.65 ns of shift-mode
+setup (+6.015 ns). The compactor's figures are release 1.5's. Release 1.5
+drew 136.45 mW (run ``t30``), release 1.4 136.33 mW with a worst drop of
+0.80% at the top (run ``t27``), release 1.3 135.76 mW (run ``t23``).
 
 Static drop
 -----------
 
 .. code-block:: text
 
-   aare_bin       drop/VDD 0.79643 % (at most 2), 5.57 mV at u_compactor (86.631, 43.393)
-   aare_bin       drop/VSS 0.67343 % (at most 2), 4.71 mV at u_compactor (86.631, 45.453)
+   aare_bin       drop/VDD 0.79614 % (at most 2), 5.57 mV at u_compactor (86.631, 43.393)
+   aare_bin       drop/VSS 0.67357 % (at most 2), 4.71 mV at u_compactor (86.631, 45.453)
    bin_compactor  drop/VDD 0.52629 % (at most 1), 3.68 mV at clkbuf_5_19__f_clk (143.748, 38.07)
    bin_compactor  drop/VSS 0.52386 % (at most 1), 3.67 mV at clkbuf_leaf_69_clk (143.748, 36.72)
-   bin_lane       drop/VDD 0.32871 % (at most 1), 2.3 mV at g_bank[2].u_bank.u_macro (38.44, 33.888)
-   bin_lane       drop/VSS 0.34186 % (at most 1), 2.39 mV at g_bank[3].u_bank.u_macro (114.758, 33.504)
+   bin_lane       drop/VDD 0.32857 % (at most 1), 2.3 mV at g_bank[2].u_bank.u_macro (38.44, 33.888)
+   bin_lane       drop/VSS 0.34171 % (at most 1), 2.39 mV at g_bank[3].u_bank.u_macro (114.758, 33.504)
 
 Worst paths
 -----------
@@ -107,19 +112,21 @@ Worst paths
 .. code-block:: text
 
    setup at SS, functional mode
-   bin_lane       +35.7 ps  rst_n to rst_q (D)
+   bin_lane       +23.0 ps  g_walker[1].u_walker.row_edge[1] to g_walker[1].u_walker.y_prev[7] (D)
    bin_compactor  +39.1 ps  hdr_ready to u_header_queue.count[5] (D)
-   aare_bin       +25.7 ps  hdr_ready to u_port_hdr.u_gate_skid.u_icg (ENA)
+   aare_bin       +32.2 ps  hdr_ready to u_port_hdr.out_valid (D)
 
    hold at FF, functional mode
-   bin_lane       +10.3 ps  u_setup.head[281] to u_setup.head[279] (SI)
+   bin_lane       +10.5 ps  u_setup.head[288] to u_setup.head[290] (SI)
    bin_compactor  +9.3 ps   rb_in[111] to g_lane[1].u_input_queue.g_entry[0].value[44] (D)
-   aare_bin       +15.0 ps  u_registers.scan_count[2] to u_registers.scan_count[1] (SI)
+   aare_bin       +12.2 ps  seg_data[42] to u_input_queue.input_entry[42] (D)
 
-None of these paths touches a memory, so none is an estimate. Three of
-them start at an input port, whose delay counts from the register that
-stands for the mean clock arrival, and the lane's and the top's worst hold
-paths end at scan inputs.
+None of these paths touches a memory, so none is an estimate. Four of them
+start at an input port, whose delay counts from the register that stands
+for the mean clock arrival, and the lane's worst hold path ends at a scan
+input. The lane's worst setup path now runs inside a walker, and the wider
+skew of the lane's new clock tree costs its setup 12.7 ps (run record
+t34).
 The top's sign-off times the partitions by their Liberty views, not flat.
 
 Mutants
@@ -161,7 +168,7 @@ Scan inputs
 
 .. code-block:: text
 
-   PASS  crossings    3 of 3 items passed
+   PASS  crossings    5 of 5 items passed
            note: listed with a reason, and not verified: other/scan_in
 
 The functional mode cuts setup on the scan-only flights, which makes the

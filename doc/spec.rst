@@ -861,9 +861,10 @@ Clock tree
 The tree builder first builds the tree of the top's own registers alone
 (register block, input queue, port stages and pass controller, 16 clock
 gates among them), balanced among themselves. The partitions' own trees
-reach their registers about 350 ps after their ``clk`` pins at SS, deeper
-than the top's, so the top's tree hangs behind a buffer of its own that
-stands 75 um up the channel from its branch. A long wire slows less than a
+reach their registers about 330 ps (a lane) and 340 ps (the compactor)
+after their ``clk`` pins at SS in run ``r34``, deeper than the top's, so
+the top's tree hangs behind a buffer of its own that stands 75 um up the
+channel from its branch. A long wire slows less than a
 cell from FF to SS, as a lane's tree does, so the top's registers and the
 partitions then move alike between the corners.
 
@@ -874,8 +875,8 @@ the lowest and the highest tap, at 165 um. Every tap has a branch buffer at
 its own height: one for the top's tree and one for each partition. Each
 branch takes the root's net or the center's and one of five sizes, and
 balance buffers beside a partition's pin may delay it further. In run
-``t30`` every branch takes the center's net, and lane 1 alone has a
-balance buffer.
+``t34`` every branch takes the center's net, and lanes 1 and 2 have a
+balance buffer each.
 
 Inside a partition each memory port's clock runs through a clock gate of
 its own, enabled by the port's enable, and the gate hangs on the tree ahead
@@ -883,19 +884,22 @@ of the registers around it: in a lane one tree buffer below the ``clk``
 pin, in the compactor two below it for the read ports and about level with
 the registers for the write ports, whose data have the least setup slack.
 The memories' inputs want 50 ps of hold, which the earlier clock gives
-them.
+them. A lane's register clusters are driven by a BUFx8 or a BUFx12f, and
+the BUFx16f is kept for the levels above them, because a BUFx16f at a
+cluster draws more than twice the power of a BUFx12f (run record r32).
 
 Balance
 ~~~~~~~
 
 The port budgets keep 20 ps of skew between the two ends of a flight, so
 every partition's mean clock arrival must lie within 20 ps of the top's
-registers' mean, at SS and at FF, and release 1.5 aims at 10 ps. Each partition's views give the mean clock arrival at its registers,
-late at SS and early at FF, derated as its constraints derate it. After the
-spine the flow takes a partition's mean as its pin's arrival plus that
-mean, at both corners, and gives each branch the input net and the size
-that bring both means nearest the top's, then adds balance buffers while
-they bring the partition nearer. The clock tree stage's estimate differs
+registers' mean, at SS and at FF, and the releases since 1.5 aim at
+10 ps. Each partition's views give the mean clock arrival at its
+registers, late at SS and early at FF, derated as its constraints derate
+it. After the spine the flow takes a partition's mean as its pin's arrival
+plus that mean, at both corners, and gives each branch the input net and
+the size that bring both means nearest the top's, then adds balance
+buffers while they bring the partition nearer. The clock tree stage's estimate differs
 from flat timing by an offset for each partition and corner, which the flow
 adds. ``make clock-offsets`` measures the offsets on a finished build, as
 flat timing's gap of each partition's mean from the top's less the stage's
@@ -906,25 +910,30 @@ base they moved by up to 13 ps from one top build to the next (run record
 r25). The offsets stand mainly for the placement estimate's pessimism on
 the top's clock wires. With release 1.5's partitions two builds in a row
 gave the same layout, and the release build measured the offsets within
-1.5 ps of the committed ones (run record t28). A lane's clock path slows
-14 to 24 ps less from FF to SS than the top registers', so lane 0 stays
-12.0 ps early at SS and lane 3 10.5 ps late at FF.
+1.5 ps of the committed ones (run record t28). Release 1.5.1's lanes have
+a shorter tree that spreads wider, and its release run kept the offsets
+measured on release 1.5's lanes. Flat timing measured them again up to
+11.1 ps from the committed ones (lane 0 at SS), so lane 0 stands 13.1 ps
+and lane 2 11.7 ps late at FF, beyond the 10 ps aimed at, while every
+partition is within 9.4 ps at SS. With the offsets of that run taken in
+half way, a working build after the release put every partition within
+10.2 ps of the top's registers (run record t34).
 
-.. list-table:: Mean clock arrival at the registers, flat timing, run ``t30`` (ps after the ``clk`` pin)
+.. list-table:: Mean clock arrival at the registers, flat timing, run ``t34`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
      - SS, late
      - FF, early
    * - top
-     - 595.8
-     - 307.6
+     - 575.4
+     - 296.9
    * - compactor
-     - 589.2
-     - 306.7
+     - 584.8
+     - 304.5
    * - lanes 0 to 3
-     - 583.8 to 594.5
-     - 309.4 to 318.1
+     - 571.7 to 584.4
+     - 297.3 to 310.0
 
 Every port flight pays the derate on the whole insertion delay, because an
 input or output delay counts from a reference register and gets no
@@ -1025,10 +1034,11 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t30`` the block draws 136.5 mW, which is 195 mA a
-rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (136.3 mW in
-run ``t27`` of release 1.4, 135.8 mW in run ``t23`` of release 1.3, and 269.5 mW in run ``t19`` of release 1.2,
-before the memories' clocks were gated).
+On the workload of run ``t34`` the block draws 135.3 mW, which is 193 mA a
+rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (136.5 mW in
+run ``t30`` of release 1.5, 136.3 mW in run ``t27`` of release 1.4,
+135.8 mW in run ``t23`` of release 1.3, and 269.5 mW in run ``t19`` of
+release 1.2, before the memories' clocks were gated).
 
 In the top's analysis the sign-off draws each partition's current at the
 partition's centre from every one of its M6 straps, and feeds each supply
@@ -1196,5 +1206,5 @@ reach check fails on it.
 
 ``make cell-counts`` counts the spare cells and their ties apart from the
 placed cells. The spares are 1 to 3% of each level's placed cells: in the
-release run ``t30``/``r30`` 300 in a lane (1.1%), 320 in the compactor
+release run ``t34``/``r34`` 300 in a lane (1.1%), 320 in the compactor
 (1.5%) and 190 at the top (2.9%).
