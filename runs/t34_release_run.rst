@@ -164,9 +164,24 @@ Cells and hold buffers
      - 190 and 38
      - 1,710 and 342
 
-27 of the lane's hold buffers sit on D pins (release 1.5: 75). None of the
-top's hold buffers starts on a net of the compactor. SLVT cells make up
-16.3, 1.4 and 7.5% of the placed cells.
+27 of the lane's hold buffers sit on D pins (release 1.5: 75). SLVT cells
+make up 16.3, 1.4 and 7.5% of the placed cells.
+
+None of the top's hold buffers starts a chain on a net of the compactor,
+which is how release 1.5's record counted the buffers on the compactor's
+flights to the port stages. A reading of the flight paths showed four of
+them (``hold1203`` to ``hold1205`` and ``hold1775``, 25 ps each) behind
+logic, ahead of ``u_port_hdr.out_valid``. ``scripts/port_stage_holds.py``
+traces every port-stage register's D-pin fan-in in the top's final DEF,
+through the top's cells back to a net of the compactor, and counts the
+hold buffers on those paths: 11 of 790 D pins' paths in this release and 17
+in release 1.5's final top, so release 1.5's figure of none was short. Both
+stand under the bar of 100. The script is not part of ``make signoff``.
+
+.. code-block:: text
+
+   11 hold buffers on paths from u_compactor to 790 port-stage D pins: hold1063 hold1067 hold1068
+     hold1069 hold1079 hold1080 hold1081 hold1203 hold1204 hold1205 hold1775
 
 Clock offsets on the new lanes
 ------------------------------
