@@ -174,7 +174,7 @@ them (``hold1203`` to ``hold1205`` and ``hold1775``, 25 ps each) behind
 logic, ahead of ``u_port_hdr.out_valid``. ``scripts/port_stage_holds.py``
 traces every port-stage register's D-pin fan-in in the top's final DEF,
 through the top's cells back to a net of the compactor, and counts the
-hold buffers on those paths: 11 of 790 D pins' paths in this release and 17
+hold buffers on those paths: 11 on the paths into 790 D pins in this release and 17
 in release 1.5's final top, so release 1.5's figure of none was short. Both
 stand under the bar of 100. The script is not part of ``make signoff``.
 
