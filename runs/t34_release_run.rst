@@ -278,4 +278,28 @@ hand-off, the abstracts (``aare_bin.lef``, ``bin_lane.lef``,
 ``interface.rst`` and every file of the compactor (netlist, timing views,
 parasitics and constraints) are unchanged; the lane's and the top's
 netlists, views, parasitics and constraints, the GDS and the documents
-differ. The integration notes give the checksums.
+differ. The integration notes then took the table of checksums in, the
+documents were committed and pulled into the clone with release 1.5.1's
+clock offsets kept (the regenerated ones would rebuild the top), and
+``make handoff`` ran again without rebuilding anything; each of the 21
+checksums that the notes give equals the one in its ``SHA256SUMS``.
+
+Release 1.5 from its commit
+---------------------------
+
+A clean clone checked out at db3d1f6, release 1.5's commit, ran ``make -j2
+aare_bin-flat THREADS=8`` in an empty build folder from 05:29:55 to
+05:34:20. The final DEFs of the lane, the compactor and the top and both
+flight reports equal those of release 1.5's release run ``t30`` byte for
+byte. Its sign-off was not run again.
+
+What was not checked
+--------------------
+
+- The working build with the regenerated offsets was not signed off, and
+  its power was not read.
+- ``.ci/run`` was not timed on this commit (run record t32 timed fee8409).
+- The top's flat timing was not run on the partitions that the ECO
+  rehearsals changed.
+- The compactor's ECO rehearsal was not run again on this build; its base
+  equals release 1.5's byte for byte (run record r31).
