@@ -1,5 +1,5 @@
 r31: the compactor's metal-only ECO rehearsal, tapped on buffered copies
-=======================================================================
+========================================================================
 
 Release 1.5's rehearsal of the compactor's metal-only ECO (run record
 ``t30``) met every check but setup, at +12.0 ps against the 15 ps that a
