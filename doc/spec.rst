@@ -861,7 +861,7 @@ Clock tree
 The tree builder first builds the tree of the top's own registers alone
 (register block, input queue, port stages and pass controller, 16 clock
 gates among them), balanced among themselves. The partitions' own trees
-reach their registers about 330 ps (a lane) and 340 ps (the compactor)
+reach their registers about 341 ps (a lane) and 354 ps (the compactor)
 after their ``clk`` pins at SS in run ``r34``, deeper than the top's, so
 the top's tree hangs behind a buffer of its own that stands 75 um up the
 channel from its branch. A long wire slows less than a
