@@ -130,7 +130,7 @@ under the margin and changed no cell (run record t34).
      - c6fff510aac042d27609666e9f0fec5e222b12e13bb7eb19b7d9b3706a4817e5
    * - ``spec.rst``
      - bbcfab9d93f68e55ef60149c467375b3fee1a02d98e7315e00ff4e0dffe8f22d
-     - 065b1dc16d6dbd11d2aab3d0f765678eb7b169fbfd88af2061c05773ac8fb61a
+     - 9a1e654c7beec3fcf1860fb73687873389cc84bebe73d9970978fe6cf13199b7
 
 Hand-off
 --------
