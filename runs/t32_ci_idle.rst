@@ -28,3 +28,20 @@ was 0.9 over the minute before the start.
 A first try ran the script under ``env -i`` and lost the tools' own
 environment (``FLOW_HOME``, from which the flow takes the kit's path), so synthesis stopped at once; CI
 keeps the machine's environment and empties HOME alone, as this run did.
+
+Release 1.5.1
+-------------
+
+A clean clone of commit 3298561, whose flow is release 1.5.1's with the
+top's regenerated clock offsets, ran ``.ci/run`` the same way from 05:37:35,
+again with the machine otherwise idle:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 417 s
+   PASS  mutants      2 of 2 items passed, 772 s
+   ci: 1 passed, 0 failed
+   rc=0 seconds=777
+
+That is 12 minutes 57 s. The lane's new settings change nothing before its
+tree stage, so the flow through placement did the same work as before.
