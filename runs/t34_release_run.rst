@@ -298,7 +298,8 @@ What was not checked
 
 - The working build with the regenerated offsets was not signed off, and
   its power was not read.
-- ``.ci/run`` was not timed on this commit (run record t32 timed fee8409).
+- ``.ci/run`` was timed on 3298561, whose flow is this commit's with the
+  regenerated offsets, not on 1a88b7d itself (run record t32).
 - The top's flat timing was not run on the partitions that the ECO
   rehearsals changed.
 - The compactor's ECO rehearsal was not run again on this build; its base
