@@ -377,16 +377,40 @@ module aare_bin
   // Header counts for the register port
   logic       hdr_up_fire;
   logic       hdr_up_pass_end;
-  logic       hdr_busy;
-  logic [3:0] lw_busy;
 
   assign hdr_up_fire = hdr_up_valid & hdr_up_ready;
   assign hdr_up_pass_end = (hdr_up_data[63:62] == HDR_PASS_END);
   assign header_sent = hdr_up_fire & !hdr_up_pass_end;
   assign pass_end_sent = hdr_up_fire & hdr_up_pass_end;
 
-  // Hold the pass-end header until every list-write register is empty and no list-write beat is
-  // offered, because it must leave behind the last list-write beat of its pass.
+  // Beats of the pass-end header's own pass still in each list-write register. The compactor offers that
+  // header only once every beat of its pass has left it, so they are the beats that the registers hold
+  // as the header enters. Beats of a later pass queue behind them.
+  logic [3:0][1:0] lw_entries;
+  logic [3:0]      lw_out_fire;
+  logic [3:0][1:0] lw_own;
+  logic [3:0][1:0] lw_own_next;
+  logic [3:0][1:0] lw_own_base;
+
+  assign lw_out_fire = {lw3_valid & lw3_ready, lw2_valid & lw2_ready, lw1_valid & lw1_ready,
+                        lw0_valid & lw0_ready};
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      lw_own_base[c] = pass_end_sent ? lw_entries[c] : lw_own[c];
+      lw_own_next[c] = (lw_own_base[c] == 2'd0) ? 2'd0 : lw_own_base[c] - {1'b0, lw_out_fire[c]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      lw_own <= '0;
+    end else begin
+      lw_own <= lw_own_next;
+    end
+  end
+
+  // Hold the pass-end header until the last list-write beat of its own pass has left on every channel
   top_port_stage #(.WIDTH(64)) u_port_hdr (
     .clk         (clk),
     .rst_n       (top_rst_n),
@@ -395,11 +419,11 @@ module aare_bin
     .in_ready    (hdr_up_ready),
     .in_data     (hdr_up_data),
     .in_wait     (hdr_up_pass_end),
-    .release_wait(!(|lw_busy) & !(|lw_up_valid)),
+    .release_wait(lw_own_next == '0),
     .out_valid   (hdr_valid),
     .out_ready   (hdr_ready),
     .out_data    (hdr_data),
-    .busy        (hdr_busy)
+    .entries     ()
   );
 
   top_port_stage #(.WIDTH(80)) u_port_lw0 (
@@ -414,7 +438,7 @@ module aare_bin
     .out_valid   (lw0_valid),
     .out_ready   (lw0_ready),
     .out_data    ({lw0_slot, lw0_record}),
-    .busy        (lw_busy[0])
+    .entries     (lw_entries[0])
   );
 
   top_port_stage #(.WIDTH(80)) u_port_lw1 (
@@ -429,7 +453,7 @@ module aare_bin
     .out_valid   (lw1_valid),
     .out_ready   (lw1_ready),
     .out_data    ({lw1_slot, lw1_record}),
-    .busy        (lw_busy[1])
+    .entries     (lw_entries[1])
   );
 
   top_port_stage #(.WIDTH(80)) u_port_lw2 (
@@ -444,7 +468,7 @@ module aare_bin
     .out_valid   (lw2_valid),
     .out_ready   (lw2_ready),
     .out_data    ({lw2_slot, lw2_record}),
-    .busy        (lw_busy[2])
+    .entries     (lw_entries[2])
   );
 
   top_port_stage #(.WIDTH(80)) u_port_lw3 (
@@ -459,7 +483,7 @@ module aare_bin
     .out_valid   (lw3_valid),
     .out_ready   (lw3_ready),
     .out_data    ({lw3_slot, lw3_record}),
-    .busy        (lw_busy[3])
+    .entries     (lw_entries[3])
   );
 
   // The top's own chains are stitched after synthesis
@@ -470,6 +494,6 @@ module aare_bin
   // taken from the lane below, whose view gives that pin no timing arc.
   logic unused_bits;
 
-  assign unused_bits = ^{sb_valid[4], sb_cmd[4], sb_data[4], rbc[4], rbc[1][3], rbc[2][3], rbc[3][3], scan_in[11:10], reg_wdata[31:16], hdr_busy};
+  assign unused_bits = ^{sb_valid[4], sb_cmd[4], sb_data[4], rbc[4], rbc[1][3], rbc[2][3], rbc[3][3], scan_in[11:10], reg_wdata[31:16]};
 
 endmodule

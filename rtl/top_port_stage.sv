@@ -19,7 +19,7 @@ module top_port_stage #(
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
-  output logic             busy
+  output logic [1:0]       entries
 );
 
   logic             out_full;
@@ -40,7 +40,7 @@ module top_port_stage #(
   assign out_free = !out_full | (out_valid & out_ready);
   assign load_out = out_free & (skid_valid | in_fire);
   assign load_skid = in_fire & !out_free;
-  assign busy = out_full | skid_valid;
+  assign entries = {1'b0, out_full} + {1'b0, skid_valid};
 
   assign out_full_next = out_free ? (skid_valid | in_fire) : 1'b1;
   assign out_wait_next = load_out ? (skid_valid ? skid_wait : in_wait) : out_wait;
