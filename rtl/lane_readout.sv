@@ -78,6 +78,31 @@ module lane_readout
     end
   end
 
+  // Stores that hold records. The scatter skips an empty store, and moves on in the cycle that reads a
+  // store's last record, so that records leave one a cycle across a change of store.
+  logic [WALKERS-1:0]    store_used;
+  logic [STORE_BITS-1:0] first_store;
+  logic [STORE_BITS-1:0] next_store;
+  logic                  scatter_last;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      store_used[w] = store_full[w] || (store_ptr[w] != 8'd0);
+    end
+    first_store = STORE_BITS'(WALKERS);
+    next_store = STORE_BITS'(WALKERS);
+    for (int w = WALKERS - 1; w >= 0; w--) begin
+      if (store_used[w]) begin
+        first_store = STORE_BITS'(w);
+        if (STORE_BITS'(w) > scatter_store) begin
+          next_store = STORE_BITS'(w);
+        end
+      end
+    end
+  end
+
+  assign scatter_last = (scatter_addr + 9'd1 == scatter_count);
+
   // One item a cycle
   logic       next_valid;
   logic [1:0] next_kind;
@@ -86,7 +111,7 @@ module lane_readout
   logic       next_half;
   logic       scatter_move;
 
-  assign scatter_move = scatter_on && !scatter_done && (scatter_addr == scatter_count);
+  assign scatter_move = issue && !scan_on && !scatter_done && scatter_last;
 
   always_comb begin
     next_valid = 1'b0;
@@ -100,7 +125,7 @@ module lane_readout
         next_kind = KIND_TILE;
         next_zero = !row_ok;
       end
-    end else if (scatter_on && !scatter_move) begin
+    end else if (scatter_on) begin
       next_valid = credit_ok;
       if (!scatter_done) begin
         next_kind = KIND_RECORD;
@@ -123,7 +148,17 @@ module lane_readout
     end
     for (int w = 0; w < WALKERS; w++) begin
       store_read[w] = issue && next_kind == KIND_RECORD && scatter_store == STORE_BITS'(w);
-      store_release[w] = scatter_move && scatter_store == STORE_BITS'(w);
+    end
+  end
+
+  // A store is released in the cycle after its last read, as the store's macro takes that read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_release <= '0;
+    end else begin
+      for (int w = 0; w < WALKERS; w++) begin
+        store_release[w] <= scatter_move && scatter_store == STORE_BITS'(w);
+      end
     end
   end
 
@@ -163,10 +198,10 @@ module lane_readout
 
   always_ff @(posedge clk) begin
     if (scatter_start) begin
-      scatter_store <= '0;
+      scatter_store <= first_store;
       scatter_addr <= 9'd0;
     end else if (scatter_move) begin
-      scatter_store <= scatter_store + 1'b1;
+      scatter_store <= next_store;
       scatter_addr <= 9'd0;
     end else if (issue && !scan_on && !scatter_done) begin
       scatter_addr <= scatter_addr + 9'd1;
