@@ -583,6 +583,7 @@ module bin_lane #(
 
   logic ended;
   logic drained;
+  logic stopped_written;
 
   assign drained = (&bank_idle) && !(|store_writing);
   assign lane_idle = setup_empty && !(|walker_busy) && drained;
@@ -590,12 +591,20 @@ module bin_lane #(
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       stop_flag <= 1'b0;
+      stopped_written <= 1'b0;
       ended <= 1'b0;
     end else begin
       if (stop_now) begin
         stop_flag <= 1'b1;
       end else if (resume_now) begin
         stop_flag <= 1'b0;
+      end
+      // Halted walkers write nothing more, so the updates stay written until the resume, while the
+      // scan's counter clears take the banks.
+      if (resume_now) begin
+        stopped_written <= 1'b0;
+      end else if (stop_flag && drained) begin
+        stopped_written <= 1'b1;
       end
       // A resume leaves ended set. The end command has then left the queue for good, and a
       // continuation pass that was stopped in its drain still waits for every lane's ended flag.
@@ -620,7 +629,7 @@ module bin_lane #(
     status = '0;
     status[STS_CREDIT] = pop;
     status[STS_ENDED] = ended;
-    status[STS_STOPPED] = stop_flag && drained;
+    status[STS_STOPPED] = (stop_flag && drained) || stopped_written;
     status[STS_FULL] = |store_full;
     status[STS_BUSY] = (|walker_busy) && !halt;
     status[STS_RECORDS +: 2] = records;
