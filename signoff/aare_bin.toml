@@ -109,3 +109,22 @@ build = "python3 tests/faults/late_store_enable.py"
 command = "make latency-netlist -o build/aare_bin/aare_bin.v -o build/bin_lane/views/bin_lane.v -o build/bin_compactor/views/bin_compactor.v"
 says = "the bound is 13"
 needs = ["build/aare_bin/aare_bin.v", "build/bin_lane/views/bin_lane.v", "build/bin_compactor/views/bin_compactor.v"]
+
+[[fault]]
+name = "slvt_lane"
+build = "python3 tests/faults/slvt_lane.py"
+command = "make slvt-share -o build/bin_lane/bin_lane.odb -o build/bin_compactor/bin_compactor.odb -o build/aare_bin/9_final.odb"
+says = "bin_lane: SLVT share"
+needs = ["build/bin_lane/bin_lane.def", "build/bin_compactor/bin_compactor.def", "build/aare_bin/9_final.def",
+  "build/bin_lane/views/bin_lane.lef", "build/bin_compactor/views/bin_compactor.lef"]
+
+[[fault]]
+name = "slow_lane_path"
+build = "sh tests/faults/slow_lane_path.sh"
+command = "make aare_bin-flat -o build/aare_bin/9_final.odb -o build/aare_bin/aare_bin_func.sdc -o build/aare_bin/aare_bin_shift.sdc -o build/bin_lane/views/bin_lane_TT.lib -o build/bin_compactor/views/bin_compactor_TT.lib"
+says = "1 whole-design sides missed"
+needs = ["build/aare_bin/aare_bin.v", "build/aare_bin/aare_bin_SS.spef", "build/aare_bin/aare_bin_FF.spef",
+  "build/bin_lane/views/bin_lane.v", "build/bin_lane/views/bin_lane_SS.spef", "build/bin_lane/views/bin_lane_FF.spef",
+  "build/bin_compactor/views/bin_compactor.v", "build/bin_compactor/views/bin_compactor_SS.spef",
+  "build/bin_compactor/views/bin_compactor_FF.spef"]
+release = true
