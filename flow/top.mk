@@ -152,6 +152,12 @@ aare_bin-check: $(TOP_BUILD)/9_final.odb scripts/check_top_floorplan.py
 		> $(TOP_BUILD)/logs/check.log 2>&1 || { cat $(TOP_BUILD)/logs/check.log; exit 1; }
 	cat $(TOP_BUILD)/logs/check.log
 
+# SLVT share of every level's placed cells and of the chip's
+.PHONY: slvt-share
+slvt-share: $(BUILD)/bin_lane/bin_lane.odb $(BUILD)/bin_compactor/bin_compactor.odb $(TOP_BUILD)/9_final.odb \
+		scripts/slvt_share.py
+	python3 scripts/slvt_share.py $(BUILD) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_VIEW_LEFS)
+
 # Constraints of each mode as the final layout resolves their reference register, for flat timing and the hand-off
 $(TOP_BUILD)/aare_bin_%.sdc: $(TOP_BUILD)/9_final.odb flow/top/modes.tcl constraints/aare_bin_%.sdc
 	$(call layout,aare_bin,top/modes,$(TOP_BUILD)/9_final.odb,$(TOP_BUILD)/aare_bin_$*,SDC=constraints/aare_bin_$*.sdc)
@@ -302,14 +308,15 @@ SIGNOFF_PARTITIONS := bin_lane bin_compactor
 SIGNOFF_TOP := aare_bin
 SIGNOFF_BUILT := bin_lane-views bin_compactor-views aare_bin-views
 PARTITION_SIGNOFF_THREADS ?= 7
-# Own checks, as make targets: flat timing, the floorplan checks of every level, the scan proof behind
+# Own checks, as make targets: flat timing, the floorplan checks of every level, the SLVT share of every
+# level and of the chip, the scan proof behind
 # the functional mode's scan exceptions with its planted fault, and the netlist simulations of the scan
 # chains, of unknown outputs after reset and of the latency bounds, the open corner case of the
 # crossing rule and the reach of the spare cells with its missing cluster, then two reports: the clock
 # offsets that this build measures against the committed ones, and the scan enable at the SE pins of every
 # level. A partition's floorplan check reads its placed stage, since the utilization bar is a placement
 # figure and fill cells count as cells after routing.
-SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check \
+SIGNOFF_CHECKS := aare_bin-flat aare_bin-check bin_lane-check bin_compactor-check slvt-share \
 	bin_lane-scan-proof bin_compactor-scan-proof aare_bin-scan-proof scan-proof-negative \
 	scan-sim xcheck latency-netlist corner_crossing \
 	bin_lane-spare-reach bin_compactor-spare-reach aare_bin-spare-reach spare-reach-negative \

@@ -193,17 +193,32 @@ if {$mode eq "shift"} {
   }
 }
 
-# Whole design, both corners
+# Whole design, both corners: every path of every level with the clock that the top delivers. Setup
+# keeps the 15 ps that each level's sign-off keeps; hold is met at zero.
+set design_bars {max 15.0 min 0.0}
+set design_missed 0
 puts $table ""
 foreach {corner delay} {slow max fast min} {
+  set side [expr {$delay eq "max" ? "setup" : "hold"}]
   set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-  puts $table [format "worst %s slack at the %s corner: %.1f ps" \
-    [expr {$delay eq "max" ? "setup" : "hold"}] $corner [get_property [lindex $ends 0] slack]]
+  if {![llength $ends]} {
+    puts $table "worst $side slack at the $corner corner: no path"
+    incr design_missed
+    continue
+  }
+  set worst [lindex $ends 0]
+  set slack [get_property $worst slack]
+  set bar [dict get $design_bars $delay]
+  set verdict [expr {[string is double -strict $slack] && $slack >= $bar ? "met" : "MISSED"}]
+  if {$verdict ne "met"} { incr design_missed }
+  puts $table [format "worst %s slack at the %s corner: %.1f ps at %s, bar %.1f ps: %s" $side $corner \
+    $slack [get_full_name [get_property $worst endpoint]] $bar $verdict]
 }
 close $detail
 puts $table "$missed flight sides missed or unconstrained"
+puts $table "$design_missed whole-design sides missed"
 close $table
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $out/setup_slow_$mode.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $out/hold_fast_$mode.rpt
 
-if {$missed} { exit 1 }
+if {$missed || $design_missed} { exit 1 }
