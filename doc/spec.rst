@@ -265,8 +265,10 @@ merges the two when they fall into one word. Both change the same half of
 one word in one cycle only when a row's crossing goes to tile (r, 0)
 together with a record of that tile, at the window's left side. The
 lane's arbiter grants a walker either all its updates of a cycle or none.
-It serves the walker with the older segment first and stalls a walker
-that loses.
+A walker waits while a walker with an older segment asks for one of its
+banks, whether or not that walker is served. While a row's crossing waits
+behind records of zero height, its walker also asks with each of them for
+the bank that the crossing would take.
 
 After reset each lane writes zero into every counter word, which takes 128
 cycles. The segment input is not ready until every lane has done so.
@@ -278,9 +280,9 @@ A lane has ``WALKERS`` walkers, each with its own record store of 256
 records (fakeram_256x64). A segment that the lane keeps goes to the next
 free walker, lowest index first. A walker visits each lane row of the
 segment once and emits one record a cycle, clipped to one tile. A row's
-crossing is made in the cycle of the record that decides cc, or with
-another of the row's records when that one lies outside the window, or
-in a cycle of its own for a row with no record in the window.
+crossing is made in the cycle of the record that decides cc, or with the
+row's record of tile (r, 0) when cc lies left of the window, or in a
+cycle of its own for a row with no record in the window.
 
 The setup stage picks the walker's first row so that the first record
 comes out early: an estimate of the first lane row in which the segment
@@ -387,8 +389,8 @@ A pass ends in one of three ways:
 
 A ``PASS_END`` write stays pending through stops and continuations until
 its segment has been broadcast. It does nothing if no segment was accepted
-since the last pass ended, or if its segment ended a pass by its path-end
-flag.
+since the last pass that a path-end flag or a ``PASS_END`` write ended, or
+if its segment ended a pass by its path-end flag.
 
 For the first two the controller stops broadcasting and sends an end
 command behind the last segment, so each lane finishes its queue first.
@@ -458,9 +460,9 @@ therefore scans in exactly W x ceil(H / 4) steps, one a cycle, plus the
 fill, if and only if every run of n >= 2 consecutive steps that another
 step follows issues at most n + 26 headers. A run that issues one header
 more delays every later step by exactly one cycle, and in general each
-cycle of a stall lowers the occupancy by one. For example, eight steps in
-a row with a header in each of the four rows (32 headers) pass without a
-stall, and a ninth such step waits one cycle. The 188-header pass of
+cycle of a stall lowers the occupancy by one. For example, nine steps in
+a row with a header in each of the four rows (36 headers) pass without a
+stall, and the step after them waits one cycle. The 188-header pass of
 review finding R29 peaks at 23 and scans in 1,024 cycles. A pass whose
 headers outnumber its steps by more than 26 over some run is bound by the
 header rate, one header a cycle, whatever its total. The figures of the
@@ -512,7 +514,22 @@ the stores. ``BIN_CYCLES`` counts the cycles of the bin and drain phases
 in which some lane reports, as seen at the top, a walker that holds a
 segment and is not halted by a stop. Since the input carries one segment a cycle, only
 segments that average more than 0.75 x 4 x ``WALKERS`` records can reach
-the target. The workload states its segment statistics.
+the target.
+
+The workload is the top-level testbench's ``+test=workload`` run, six
+passes of the full 64 x 64 window with every ready held high. Each pass
+sends 34 segments back to back in random order: three rectangles whose
+vertical edges run nearly the whole window height (their horizontal edges
+are dropped), twelve steep edges of that height leaning by up to 700 u,
+and ten random segments of assorted lengths and angles, some outside the
+window. The last one's path-end flag ends the pass, and no pass ends on a
+full store. Its 204 segments write 7,937 records, 38.9 a segment, and it
+sustains 83.4% in run ``t34``.
+
+Closed paths of 6 to 14 edges with radius 6 to 24 tiles and of 4 to 8
+edges with radius 16 to 30 tiles, measured by the port bench's
+``+test=closed_paths`` run, average XX and XX records a segment and
+sustain only XX% and XX% in run ``XX``, which misses the target.
 
 A full pass scans in 1,024 cycles plus the pipeline fill, unless it has
 more headers than that, and scatters four records a cycle.
