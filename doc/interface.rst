@@ -290,7 +290,8 @@ may present the next request from edge 13 on.
      - ``STATUS``
      - r
      - 
-     - 0 ready, 3:1 phase (0 bin, 1 drain, 2 scan, 3 scatter), 4
+     - 0 ready (every lane has cleared its counter banks since reset), 3:1
+       phase (0 bin or no pass open, 1 drain, 2 scan, 3 scatter), 4
        continuation
    * - 6
      - ``PASSES``
@@ -336,14 +337,18 @@ Where requests meet
 - A new pass takes the shadows at the edge at which, with no pass open,
   the binner accepts a segment or holds one in its input queue. A write
   taken at an earlier edge belongs to the pass, and one taken at that edge
-  or later to the next pass.
+  or later to the next pass. While a segment waits for the next pass, that
+  pass takes the shadows at most two edges after the pass-end header of the
+  pass before moves, and possibly long before it moves. Which pass takes a
+  write made between the segment's acceptance and two edges after that
+  header moves is therefore free.
 - A write to ``PASS_END`` ends the pass after the last segment accepted
   before its take edge (whether a segment accepted at the take edge
   itself belongs to the pass is free), in whatever phase it comes and across stops and
   continuations. It does nothing if no segment was accepted since the
-  last pass ended, or if that segment already ended a pass by its
-  path-end flag. Two writes with no segment accepted between them end
-  one pass.
+  last pass that a path-end flag or a ``PASS_END`` write ended, or if that
+  segment already ended a pass by its path-end flag. Two writes with no
+  segment accepted between them end one pass.
 - A path-end segment ends the pass after it when ``pass_per_path`` was
   set at the start of the pass, whatever the host writes meanwhile.
 - Counters read the value they held in the cycle that ends at the edge
@@ -467,7 +472,8 @@ outputs are left open.
      - 
 
 An in-order command takes a queue entry, and so a credit. Code 7 is
-ignored.
+ignored. Between a stop and its resume the broadcast brings the lane no
+in-order command.
 
 .. list-table:: Status slot (8 bits of ``sbc_*``)
    :header-rows: 1
