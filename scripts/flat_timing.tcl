@@ -154,15 +154,41 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   }
   dict lappend arrivals $level [list $late $early]
 }
+set means {}
 foreach level {top u_compactor u_lane0 u_lane1 u_lane2 u_lane3} {
+  if {![dict exists $arrivals $level]} { error "no clocked register at $level" }
   set late [lmap pair [dict get $arrivals $level] { lindex $pair 0 }]
   set early [lmap pair [dict get $arrivals $level] { lindex $pair 1 }]
   set count [llength $late]
+  set late_mean [expr {[tcl::mathop::+ {*}$late] / $count}]
+  set early_mean [expr {[tcl::mathop::+ {*}$early] / $count}]
+  dict set means $level [list $late_mean $early_mean]
   puts $table [format "%-12s %8d %8.1f (%5.1f-%5.1f) %8.1f (%5.1f-%5.1f) %10d" $level $count \
-    [expr {[tcl::mathop::+ {*}$late] / $count}] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-    [expr {[tcl::mathop::+ {*}$early] / $count}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+    $late_mean [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+    $early_mean [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
     [expr {[dict exists $unclocked $level] ? [dict get $unclocked $level] : 0}]]
 }
+
+# Each partition's mean from the top registers' mean. The port budgets leave 20 ps of skew between the
+# levels, which fails the run; release 1.5's aims of 10 ps and of a top mean of 600 ps at SS are judged
+# and printed beside it.
+set skew_limit 20.0
+set skew_aim 10.0
+set skew_missed 0
+set top_mean_aim 600.0
+lassign [dict get $means top] top_late top_early
+puts $table ""
+puts $table [format "%-12s %10s %10s %22s %14s" "clock mean" "SS ps" "FF ps" "limit 20 ps (budgets)" "aim 10 ps"]
+foreach level {u_compactor u_lane0 u_lane1 u_lane2 u_lane3} {
+  lassign [dict get $means $level] late early
+  set worst [expr {max(abs($late - $top_late), abs($early - $top_early))}]
+  set verdict [expr {$worst <= $skew_limit ? "met" : "MISSED"}]
+  if {$verdict ne "met"} { incr skew_missed }
+  puts $table [format "%-12s %+10.1f %+10.1f %22s %14s" $level [expr {$late - $top_late}] \
+    [expr {$early - $top_early}] $verdict [expr {$worst <= $skew_aim ? "met" : "missed"}]]
+}
+puts $table [format "top registers' mean at SS %.1f ps, aim %.0f ps: %s" $top_late $top_mean_aim \
+  [expr {$top_late <= $top_mean_aim ? "met" : "missed"}]]
 
 # Scan enable at the SE pins of the scan flops and clock gates of each level, late at SS
 if {$mode eq "shift"} {
@@ -217,8 +243,9 @@ foreach {corner delay} {slow max fast min} {
 close $detail
 puts $table "$missed flight sides missed or unconstrained"
 puts $table "$design_missed whole-design sides missed"
+puts $table "$skew_missed partition clock means over the budgets' 20 ps"
 close $table
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $out/setup_slow_$mode.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $out/hold_fast_$mode.rpt
 
-if {$missed || $design_missed} { exit 1 }
+if {$missed || $design_missed || $skew_missed} { exit 1 }
