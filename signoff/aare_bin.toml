@@ -47,6 +47,15 @@ files = [
 ]
 plusargs = ["+test=entry_steps"]
 
+# Pass-end headers under held ready and the scatter rate at the top's ports, beside the locked top-level
+# bench. Its closed_paths run, which measures the binning rate on closed paths, is left to scripts/run_bench.sh.
+[[extra_bench]]
+top = "aare_port_tb"
+files = [
+  "tb/aare_ref_pkg.sv", "tb/aare_port_tb.sv"
+]
+plusargs = ["+test=pass_end_wait", "+test=scatter_steady +seed=1", "+test=scatter_steady +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -87,6 +87,18 @@ files = [
 ]
 plusargs = ["+test=entry_steps"]
 
+# Pass-end headers under held ready and the scatter rate at the top's ports, beside the locked top-level
+# bench. Its closed_paths run, which measures the binning rate on closed paths, is left to scripts/run_bench.sh.
+[[extra_bench]]
+top = "aare_port_tb"
+files = [
+  "rtl/lane_arbiter.sv", "rtl/lane_bank.sv", "rtl/lane_queue.sv", "rtl/lane_readout.sv", "rtl/lane_recip.sv",
+  "rtl/lane_row.sv", "rtl/lane_setup.sv", "rtl/lane_walker.sv", "rtl/bin_lane.sv", "rtl/top_input_queue.sv",
+  "rtl/top_pass_control.sv", "rtl/top_port_stage.sv", "rtl/top_registers.sv", "rtl/top_reset_pin.sv",
+  "rtl/top_reset_tap.sv", "rtl/aare_bin.sv", "tb/aare_ref_pkg.sv", "tb/aare_port_tb.sv"
+]
+plusargs = ["+test=pass_end_wait", "+test=scatter_steady +seed=1", "+test=scatter_steady +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

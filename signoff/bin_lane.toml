@@ -112,6 +112,26 @@ files = [
 ]
 plusargs = ["+test=entry_steps"]
 
+# Pass-end headers under held ready and the scatter rate at the top's ports, beside the locked top-level
+# bench. Its closed_paths run, which measures the binning rate on closed paths, is left to scripts/run_bench.sh.
+[[extra_bench]]
+top = "aare_port_tb"
+files = [
+  "rtl/cmp_header_queue.sv", "rtl/cmp_pass_control.sv", "rtl/cmp_queue.sv", "rtl/cmp_scan.sv",
+  "rtl/cmp_scatter_slice.sv", "rtl/bin_compactor.sv", "rtl/top_input_queue.sv", "rtl/top_pass_control.sv",
+  "rtl/top_port_stage.sv", "rtl/top_registers.sv", "rtl/top_reset_pin.sv", "rtl/top_reset_tap.sv",
+  "rtl/aare_bin.sv", "tb/aare_ref_pkg.sv", "tb/aare_port_tb.sv"
+]
+plusargs = ["+test=pass_end_wait", "+test=scatter_steady +seed=1", "+test=scatter_steady +seed=2"]
+
+# The lane alone, for its stopped flag and its scatter across a change of store, which the top's ports don't
+# show. A bench may not override a parameter, so the sign-off runs it with the default walkers, and
+# scripts/run_bench.sh also with three.
+[[extra_bench]]
+top = "bin_lane_tb"
+files = ["tb/aare_ref_pkg.sv", "tb/bin_lane_tb.sv"]
+plusargs = ["+test=stopped_hold", "+test=scatter_steady"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
