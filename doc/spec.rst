@@ -528,8 +528,10 @@ sustains 83.4% in run ``t34``.
 
 Closed paths of 6 to 14 edges with radius 6 to 24 tiles and of 4 to 8
 edges with radius 16 to 30 tiles, measured by the port bench's
-``+test=closed_paths`` run, average XX and XX records a segment and
-sustain only XX% and XX% in run ``XX``, which misses the target.
+``+test=closed_paths`` run with seeds 1 to 4, average 10.4 to 11.6 and
+23.9 to 25.0 records a segment and sustain only 68.9 to 73.3% and 71.6 to
+73.1% in run ``t36``, which misses the target: crossings of a path's
+edges meet in the counter banks, where a walker that loses stalls.
 
 A full pass scans in 1,024 cycles plus the pipeline fill, unless it has
 more headers than that, and scatters four records a cycle.
