@@ -557,12 +557,12 @@ module aare_port_tb;
     cycles(20);
   endtask
 
-  // Item 1: pass-end headers follow their own pass's beats, whatever the next pass does
+  // Pass-end headers follow their own pass's beats, whatever the next pass does
   task automatic test_pass_end_wait();
     segment_t second[$];
     pass_config_t eight_by_eight = window(8, 8, 'h0400);
 
-    // The issue's input: lw1 held 600 cycles, lw0 waiting for the first pass's pass-end header
+    // lw1 held 600 cycles, lw0 waiting for the first pass's pass-end header
     second_pass_segments(second);
     held_passes("held lw1, lw0 in pass order", 32, 600, 3000, second);
 
@@ -592,7 +592,7 @@ module aare_port_tb;
     end
   endtask
 
-  // Item 2. The specification, Scatter: "Each lane reads its stores in order, store 0 first, one record a
+  // The specification, Scatter: "Each lane reads its stores in order, store 0 first, one record a
   // cycle". With every ready high, each channel's records of a pass therefore leave on consecutive edges,
   // across the change from one store to the next.
   task automatic test_scatter_steady();
@@ -733,7 +733,7 @@ module aare_port_tb;
       fail($sformatf("%s: binning rate %.1f%% of 4 x %0d records a cycle, under 75%%", name, efficiency, WALKERS));
   endtask
 
-  // Item 4: the binning rate on closed paths
+  // Binning rate on closed paths
   task automatic test_closed_paths();
     closed_path_passes("closed_paths_small", 6, 14, 6, 24, 3);
     closed_path_passes("closed_paths_large", 4, 8, 16, 30, 3);

@@ -469,7 +469,7 @@ module bin_lane_tb;
     cycles(4);
   endtask
 
-  // Item 3: stopped holds from the stop through the scan until the resume
+  // Stopped holds from the stop through the scan until the resume
   task automatic test_stopped_hold();
     pass_config_t cfg = config_from_registers(0, 0, 'h3f3f, 0);
     segment_t segments[$];
@@ -557,7 +557,7 @@ module bin_lane_tb;
     scatter_pass("stopped_hold, scatter", bag, total, 0);
   endtask
 
-  // Item 2 in one lane: a pass's records leave one a cycle across every change of store
+  // A pass's records leave one a cycle across every change of store
   task automatic test_scatter_steady();
     pass_config_t cfg = config_from_registers(0, 0, 'h3f3f, 0);
     for (int p = 0; p < 2; p++) begin
