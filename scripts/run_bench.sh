@@ -101,7 +101,7 @@ done
 
 # The lane alone, with the default walkers and with three
 for folder in bin_lane_tb bin_lane_tb_w3; do
-  for test in stopped_hold scatter_steady; do
+  for test in stopped_hold scatter_steady side_rows; do
     name=${folder#bin_}.$test
     log="$build/run.$name.log"
     timeout 600 "$build/$folder/Vbin_lane_tb" +verilator+seed+1 +test=$test +period_ns=$period > "$log" 2>&1

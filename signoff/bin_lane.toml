@@ -125,12 +125,12 @@ files = [
 plusargs = ["+test=pass_end_wait", "+test=scatter_steady +seed=1", "+test=scatter_steady +seed=2"]
 
 # The lane alone, for its stopped flag and its scatter across a change of store, which the top's ports don't
-# show. A bench may not override a parameter, so the sign-off runs it with the default walkers, and
+# show, and for rows that reach the window from beside it. A bench may not override a parameter, so the sign-off runs it with the default walkers, and
 # scripts/run_bench.sh also with three.
 [[extra_bench]]
 top = "bin_lane_tb"
 files = ["tb/aare_ref_pkg.sv", "tb/bin_lane_tb.sv"]
-plusargs = ["+test=stopped_hold", "+test=scatter_steady"]
+plusargs = ["+test=stopped_hold", "+test=scatter_steady", "+test=side_rows"]
 
 [[inserted]]
 hold = { scan_en = 0 }

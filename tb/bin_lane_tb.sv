@@ -582,6 +582,59 @@ module bin_lane_tb;
     end
   endtask
 
+  // Rows that reach the window from beside it: segments between the first column and the tiles left of
+  // the window, and between the last column and the tiles right of it, in both directions, in a window of
+  // columns 4 to 11 and in one of column 4 alone
+  task automatic test_side_rows();
+    pass_config_t windows[2];
+    windows[0] = config_from_registers(0, 4, 'h3f07, 0);
+    windows[1] = config_from_registers(0, 4, 'h3f00, 0);
+    foreach (windows[w]) begin
+      pass_config_t cfg = windows[w];
+      pass_model model = new(cfg);
+      int bag[longint unsigned];
+      int total = 0;
+      int left = 256 * cfg.ox;
+      int right = 256 * (cfg.ox + cfg.width);
+      in_order(CMD_CONFIG, config_data(cfg));
+      for (int n = 0; n < 64; n++) begin
+        segment_t s;
+        int x_in;
+        int x_out;
+        int y0;
+        int y1;
+        y0 = random_range(0, 256 * cfg.height - 1);
+        y1 = y0 + random_range(-900, 900);
+        if (y1 < 0)
+          y1 = 0;
+        if (y1 > 256 * cfg.height - 1)
+          y1 = 256 * cfg.height - 1;
+        if (y1 == y0)
+          y1 = (y0 > 0) ? y0 - 1 : y0 + 1;
+        if (n % 4 < 2) begin
+          x_in = random_range(left, left + 255);
+          x_out = random_range(0, left - 1);
+        end else begin
+          x_in = random_range(right - 256, right - 1);
+          x_out = random_range(right, right + 1023);
+        end
+        if (n % 2 == 0)
+          s = make_segment(x_out, y0, x_in, y1);
+        else
+          s = make_segment(x_in, y0, x_out, y1);
+        model.add_segment(s);
+        lane_records(s, cfg, bag, total);
+        in_order(CMD_SEGMENT, segment_bits(s));
+      end
+      in_order(CMD_END);
+      wait_flag(1, "ended after the end command", 3000);
+      $display("side_rows, window %0d: %0d columns, %0d records in lane 0", w, cfg.width, total);
+      scan_pass($sformatf("side_rows, window %0d, scan", w), cfg, model);
+      scatter_pass($sformatf("side_rows, window %0d, scatter", w), bag, total, 1);
+      cycles(10);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -595,6 +648,8 @@ module bin_lane_tb;
       test_stopped_hold();
     else if (test_name == "scatter_steady")
       test_scatter_steady();
+    else if (test_name == "side_rows")
+      test_side_rows();
     else
       fail($sformatf("unknown test %s", test_name));
     $display("%s: %0d record-bus items, %0d cycles", test_name, item_kind.size(), cycle);
