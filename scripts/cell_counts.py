@@ -25,13 +25,14 @@ LEVELS = {"bin_lane": "bin_lane/bin_lane.def", "bin_compactor": "bin_compactor/b
 CHIP = {"bin_lane": 4, "bin_compactor": 1, "aare_bin": 1}
 HEADINGS = ["lane", "compactor", "top", "chip, four lanes"]
 
-# Names that the repair commands give, and those that flow/cts.tcl and flow/top/cts.tcl give their clock buffers
+# Names that the repair commands give, those that flow/cts.tcl and flow/top/cts.tcl give their clock buffers,
+# and the ECO stage's port buffers
 NAMED_CAUSES = [
     (r"hold\d+", "hold buffers"),
     (r"clkbuf_.*|.*_clkbuf|gate_clkbuf_\d+|clkbalance_.*|clkspine_.*", "clock tree buffers"),
     (r"remap\d+", "timing repair, rebuilt logic added"),
     (r"(rebuffer|load_slew)\d+", "timing repair buffers"),
-    (r"(input|output)\d+", "port buffers"),
+    (r"(input|output)\d+|port_buffer\d+", "port buffers"),
 ]
 CHAIN_NAMES = r"(hold|rebuffer|load_slew|input|output)\d+"
 # The buses that pass through a lane; at the top, every pin of a partition
