@@ -1,20 +1,20 @@
 name,figure,value
 aare_bin,bench_banks_bin_efficiency_pct,94.1
 aare_bin,bench_bin_efficiency_pct,83.4
-aare_bin,bench_cycles,10879
+aare_bin,bench_cycles,10873
 aare_bin,bench_fill_scan_cycles,1038
-aare_bin,cell_area_um2,1046.16
+aare_bin,cell_area_um2,1076.24
 aare_bin,core_area_um2,66664
 aare_bin,die_area_um2,66664
 aare_bin,excepted_endpoints,24
 aare_bin,exceptions,3
-aare_bin,hold_slack_ns,0.01215
+aare_bin,hold_slack_ns,0.011041
 aare_bin,period_ns,0.943
-aare_bin,power_mw,135.308
-aare_bin,setup_slack_ns,0.032249
-aare_bin,synth_cells,4753
-aare_bin,timed_endpoints,11789
-aare_bin,wire_length_um,109682
+aare_bin,power_mw,136.473
+aare_bin,setup_slack_ns,0.042559
+aare_bin,synth_cells,4810
+aare_bin,timed_endpoints,11829
+aare_bin,wire_length_um,111259
 aare_bin_eco,bench_banks_bin_efficiency_pct,94.1
 aare_bin_eco,bench_bin_efficiency_pct,83.4
 aare_bin_eco,bench_cycles,10879
@@ -33,7 +33,7 @@ aare_bin_eco,timed_endpoints,10096
 aare_bin_eco,wire_length_um,112118
 bin_compactor,bench_banks_bin_efficiency_pct,94.1
 bin_compactor,bench_bin_efficiency_pct,83.4
-bin_compactor,bench_cycles,10879
+bin_compactor,bench_cycles,10873
 bin_compactor,bench_fill_scan_cycles,1038
 bin_compactor,cell_area_um2,4621.66
 bin_compactor,core_area_um2,9939.39
@@ -42,7 +42,7 @@ bin_compactor,excepted_endpoints,4
 bin_compactor,exceptions,3
 bin_compactor,hold_slack_ns,0.009331
 bin_compactor,period_ns,0.943
-bin_compactor,power_mw,31.3131
+bin_compactor,power_mw,31.3174
 bin_compactor,setup_slack_ns,0.039132
 bin_compactor,synth_cells,17744
 bin_compactor,timed_endpoints,46841
@@ -65,18 +65,18 @@ bin_compactor_eco,timed_endpoints,38014
 bin_compactor_eco,wire_length_um,195954
 bin_lane,bench_banks_bin_efficiency_pct,94.1
 bin_lane,bench_bin_efficiency_pct,83.4
-bin_lane,bench_cycles,10879
+bin_lane,bench_cycles,10873
 bin_lane,bench_fill_scan_cycles,1038
-bin_lane,cell_area_um2,4089.78
+bin_lane,cell_area_um2,4144.42
 bin_lane,core_area_um2,10103.7
 bin_lane,die_area_um2,10342.1
 bin_lane,excepted_endpoints,268
 bin_lane,exceptions,7
-bin_lane,hold_slack_ns,0.010522
+bin_lane,hold_slack_ns,0.010176
 bin_lane,max_delays_ns,10.943
 bin_lane,period_ns,0.943
-bin_lane,power_mw,25.5856
-bin_lane,setup_slack_ns,0.023049
-bin_lane,synth_cells,24160
-bin_lane,timed_endpoints,24837
-bin_lane,wire_length_um,194377
+bin_lane,power_mw,25.8746
+bin_lane,setup_slack_ns,0.023317
+bin_lane,synth_cells,24112
+bin_lane,timed_endpoints,24852
+bin_lane,wire_length_um,196538
