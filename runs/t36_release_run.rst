@@ -122,6 +122,23 @@ PARTITION_SIGNOFF_THREADS=8`` after it.
    bin_lane: SIGNOFF PASS bin_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    TOP_RELEASE_LINE
 
+The metal-only ECO rehearsals then ran on the release build (``make
+LEVEL-metal-eco-signoff LEVEL-metal-eco-refusal THREADS=3``). The
+compactor's passes frozen, equivalence, slack and electrical with +17.2 ps
+of setup and +9.2 ps of hold. The lane's fails its slack:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 304 s
+           fail setup/func/SS: -0.029587 ns (at least 0), station_cmd[1]$_DFF_P_/QN to spare_01_dff_1/D; 1 of 9723 endpoints miss, by 0.02959 ns in all
+
+The patch taps the base's net ``_26590_`` (a NOR2 of the scan and scatter
+decode, 0.98 ns after the edge) and its five gates stand on spares of
+clusters 06, 00 and 01; the first two drive 7.5 and 5.7 fF of wire, and
+the five gates with their wires take 276 ps. Both refusal checks pass (the
+lane's nearest free flop 6.5 um away at a reach of 2 um, the compactor's
+9.5 um).
+
 The binning rate on closed paths comes from ``scripts/run_bench.sh`` on
 the release commit's RTL (the port bench's ``closed_paths`` run, seeds 1
 to 4), not from the sign-off: 68.9 to 73.3% on paths of 6 to 14 edges

@@ -86,3 +86,7 @@ r33,bin_lane,final,15.3,0.0,10.7,1 track on 1 gcell edge,0,4089.8,27074,59.0,hol
 r34,bin_lane,sign-off,23.0,0.0,10.5,1 track on 1 gcell edge,0,4089.8,27074,59.0,release run 1.5.1 (commit 1a88b7d); SIGNOFF PASS; 300 spares and 60 ties apart; 700 hold buffers; power 25.59 mW; drop 0.33% and 0.34%
 r34,bin_compactor,sign-off,39.1,0.0,9.3,1 track on 1 gcell edge,0,4621.7,21998,66.7,release run 1.5.1; SIGNOFF PASS; final DEF equal to release 1.5's; 1701 hold buffers; power 31.31 mW; drop 0.53% and 0.52%
 t34,aare_bin,sign-off,32.2,0.0,12.2,1 gcell edge,0,1046.2,6451,not read,release run 1.5.1; SIGNOFF PASS; flat timing meets every flight (+15.3 / +10.7 ps); partition means -3.7 to +9.4 ps (SS) and +0.4 to +13.1 ps (FF); offsets measured up to 11.1 ps from the committed; chip 136745 placed cells and 4808 hold buffers; power 135.31 mW; drop 0.80% and 0.67%
+r35,bin_lane,final,15.6,0.0,10.6,1 track on 1 gcell edge,0,4144.4,27583,59.8,working build of the mended RTL (THREADS=8); tree builder's own clusters: 488 clock buffers; latency 290.0-298.9 ps at SS; cluster sizes 20/24/30 tried at the tree stage and not kept (size 30: lane final setup +28.5 ps but compactor mean +38.3 ps from the top's in flat timing)
+t36,aare_bin,sign-off,42.6,0.0,11.0,1 gcell edge,0,1076.2,6692,not read,release run 1.6 (commit 384d0da); SIGNOFF PASS; flat timing +15.6 / +10.6 ps and every flight met; partition means +3.3 to +18.9 ps (SS) and +6.8 to +18.0 ps (FF); offsets measured up to 18.8 ps from the committed; chip 139026 placed cells and 5844 hold buffers; power 136.47 mW; drop 0.80% and 0.67%
+r36,bin_lane,sign-off,23.3,0.0,10.2,1 track on 1 gcell edge,0,4144.4,27584,59.8,release run 1.6 (commit 384d0da); SIGNOFF PASS; 300 spares and 60 ties apart; 927 hold buffers; ECO stage buffered lane_id[1]; power 25.87 mW (clock 1.388 mW); drop 0.33% and 0.34%; metal-only ECO rehearsal setup -29.6 ps (missed)
+r36,bin_compactor,sign-off,39.1,0.0,9.3,1 track on 1 gcell edge,0,4621.7,21998,66.7,release run 1.6; SIGNOFF PASS; final DEF equal to release 1.5.1's; 1701 hold buffers; power 31.32 mW; drop 0.53% and 0.52%; metal-only ECO rehearsal setup +17.2 ps
