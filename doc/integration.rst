@@ -9,34 +9,49 @@ around it and what chip integration gets. ``make handoff`` writes them into
 the hand-off folder as its ``README.rst``. The figures name the run that
 made them: ``t`` runs are the top's, ``r`` runs the partitions'.
 
-This is release 1.5.1, commit 1a88b7d (tag ``v1.5.1``). It is release 1.5
-with a new clock tree in the lanes, whose register clusters are driven by
-smaller buffers, and a hold stage at FF in each partition. The metal-only
-ECO stage now taps buffered copies of a net, which was rehearsed only and
-changes no file of the hand-off. Its release run (``t34`` for the top,
-``r34`` for the partitions) rebuilt every level from a clean checkout and
-ran the whole sign-off on it, and ``make handoff`` writes its hand-off.
+This is release 1.6, commit 384d0da (tag ``v1.6``). It is release 1.5.1
+with three faults of the RTL mended, two of which show at the ports, and
+with an ECO stage that also buffers an input port that reaches logic
+without a buffer. Its release run (``t36`` for the top, ``r36`` for the
+partitions) rebuilt every level from a clean checkout and ran the whole
+sign-off on it, and ``make handoff`` writes its hand-off.
 
-The block does at its ports what release 1.5 did, and its outline, pins
-and budgets are those of release 1.5. For an integrator these things
-changed:
+The block keeps the pins, outline and budgets of release 1.5.1, and the
+third mend, of a lane's stopped flag, stays inside the block. For an
+integrator these things changed (figures of runs ``t36`` and ``r36``
+against release 1.5.1's ``t34`` and ``r34``):
 
-- The block draws 135.31 mW on the workload, 1.14 mW less than release
-  1.5 and 1.02 mW under release 1.4's 136.33 mW, mostly because a lane's
-  clock takes 1.11 mW against 1.38 mW (Power, below).
+- A pass-end header leaves once the last list-write beat of its own pass
+  has left on every channel. In release 1.5.1 it also waited for a later
+  pass's beats in the list-write output registers, and it could wait for
+  ever where the list memory waits for the header before it takes them.
+- A lane's records leave one a cycle across a change of record store. With
+  every ready input high, a pass's list-write beats come without the idle
+  cycle that release 1.5.1 had at each change of store and before the end
+  of the pass.
+- The block draws 136.47 mW on the workload, 1.16 mW more than release
+  1.5.1 and 0.14 mW over the 136.33 mW of release 1.4 (run ``t27``),
+  mostly because a lane's clock takes 1.388 mW against 1.114 mW (Power,
+  below).
 - The lanes and the top were laid out again, and the compactor is release
-  1.5's to the byte. A lane holds 700 hold buffers (release 1.5: 779) and
-  the top 307 (366), so the lane's and the top's netlists, parasitics and
-  GDS differ throughout.
-- The top's registers now take the clock 575.4 ps after the ``clk`` pin
-  at SS, 20.4 ps earlier than in release 1.5. Every partition's mean
-  arrival lies within 9.4 ps of the top's at SS and 13.1 ps at FF, against
-  12.0 and 10.5 ps in release 1.5 (Clock, below).
-- Some margins are smaller (Timing at the ports, below). Flat timing's
-  worst setup fell from +26.5 to +15.3 ps (inside lane 2), the header pins
-  keep 26.7 ps of setup (release 1.5: 28.8 ps), the partitions' scan
-  inputs 14.1 ps of hold (17.1 ps), and ``scan_en`` 5,363.6 ps of setup at
-  the shift clock (6,031.3 ps).
+  1.5.1's to the byte. A lane's clock tree has 488 buffers (release 1.5.1:
+  283) and the lane holds 927 hold buffers (700), the top 435 (307), and
+  the ECO stage buffers the lane's ``lane_id[1]``, so the lane's and the
+  top's netlists, parasitics and GDS differ throughout.
+- The top's registers now take the clock 582.8 ps after the ``clk`` pin
+  at SS, 7.4 ps later than in release 1.5.1. Every partition's mean
+  arrival lies within 18.9 ps of the top's at SS and 18.0 ps at FF,
+  against 9.4 and 13.1 ps in release 1.5.1 (Clock, below).
+- Flat timing's worst setup is +15.6 ps, inside lane 3 (release 1.5.1:
+  +15.3 ps, inside lane 2). At the ports the header pins keep 51.6 ps of
+  setup (26.7 ps) and the list-write pins 42.7 ps or more (71.2 ps), the
+  partitions' scan inputs keep 12.7 ps of hold (14.1 ps), and ``scan_en``
+  keeps 5,472.9 ps of setup at the shift clock (5,363.6 ps). Timing at
+  the ports, below, gives every port.
+- The interface description (``interface.rst``) states more exactly which
+  pass takes a register write made while a segment waits for the next
+  pass, when a ``PASS_END`` write does nothing, and what ``STATUS``
+  reports.
 
 Changes from release 1.5
 ------------------------
@@ -257,44 +272,47 @@ pad, 24 pads and 64 pin shapes a rail. The pin table gives every shape.
      - Leakage, included
      - Run
    * - lane, each of four
-     - 25.59
+     - 25.87
      - 22.76
-     - 1.11
-     - 1.34
+     - 1.39
+     - 1.35
      - 0.37
      - 0.83
-     - ``r34``
+     - ``r36``
    * - compactor
-     - 31.31
-     - 26.83
+     - 31.32
+     - 26.84
      - 1.95
      - 1.57
      - 0.96
      - 1.04
-     - ``r34``
+     - ``r36``
    * - top, its own cells
-     - 1.65
+     - 1.66
      - none
-     - 0.75
-     - 0.82
-     - 0.08
+     - 0.73
+     - 0.83
+     - 0.09
      - 0.01
-     - ``t34``
+     - ``t36``
 
-The top's sign-off counts each lane at 25.59 mW and the compactor at
-31.31 mW, as their own runs give them, and adds its own cells, so the
-block draws 135.31 mW (run ``t34``), against 136.45 mW in release 1.5 (run
-``t30``), 136.33 mW in release 1.4 (run ``t27``), 135.8 mW in release 1.3
-(run ``t23``) and 269.5 mW in release 1.2 (run ``t19``). A lane's clock
-draws 1.11 mW in run ``r34`` against 1.38 mW in run ``r30``, so the four
-lanes' clocks give 1.08 mW of the 1.14 mW that the block saves. The
-macros' column holds their Liberty power, which charges every clock edge
-that reaches them, and the stated estimates of 17 mW a lane and 20 mW for
-the compactor. By kind, the cells and the macros'
-Liberty models draw 6.90 mW of internal, 0.86 mW of switching and 0.83 mW
-of leakage power in a lane, 8.58, 1.69 and 1.04 mW in the compactor and
-1.16, 0.48 and 0.01 mW in the top's own cells. The activity comes from a
-simulation without cell delays, so glitch power is not in these figures.
+The top's sign-off counts each lane at 25.87 mW and the compactor at
+31.32 mW, as their own runs give them, and adds its own cells, so the
+block draws 136.47 mW (run ``t36``), against 135.31 mW in release 1.5.1
+(run ``t34``), 136.45 mW in release 1.5 (run ``t30``), 136.33 mW in
+release 1.4 (run ``t27``), 135.8 mW in release 1.3 (run ``t23``) and
+269.5 mW in release 1.2 (run ``t19``). A lane's clock draws 1.388 mW in
+run ``r36`` against 1.114 mW in run ``r34``, because the mended lane
+placed differently and the tree builder clustered its registers under
+more buffers. The four lanes' clocks thus give 1.10 mW of the 1.16 mW
+that the block draws more. The macros' column holds their Liberty power, which
+charges every clock edge that reaches them, and the stated estimates of
+17 mW a lane and 20 mW for the compactor. By kind, the cells and the
+macros' Liberty models draw 7.14 mW of internal, 0.90 mW of switching and
+0.83 mW of leakage power in a lane, 8.58, 1.69 and 1.04 mW in the
+compactor and 1.16, 0.49 and 0.01 mW in the top's own cells. The activity
+comes from a simulation without cell delays, so glitch power is not in
+these figures.
 
 The static drop limit of 3% per rail is shared out, 2% to the top from the
 pads to the partitions' pins and 1% to each partition. The drop was
@@ -317,30 +335,31 @@ breakdown").
      - 1%
      - 0.33% (2.30 mV)
      - 0.34% (2.39 mV)
-     - ``r34``
+     - ``r36``
    * - compactor
      - 1%
      - 0.53% (3.68 mV)
      - 0.52% (3.67 mV)
-     - ``r34``
+     - ``r36``
    * - top, pads to the partitions' pins
      - 2%
-     - 0.80% (5.57 mV)
-     - 0.67% (4.71 mV)
-     - ``t34``
+     - 0.80% (5.58 mV)
+     - 0.67% (4.72 mV)
+     - ``t36``
    * - block, the top and the worst partition
      - 3%
      - 1.33%
      - 1.19%
-     - ``t34``
+     - ``t36``
 
 Every level keeps its share on both rails. The block's row adds the top's
 worst drop to the worst partition's, as the shares do. The top's worst
-point lies at the middle of the compactor on both rails. In release 1.5
-the block's figures were the same (run ``t30``), in release 1.4 1.33% and
-1.18% (run ``t27``), in release 1.3
-1.24% and 1.16% (run ``t23``), in release 1.2
-2.74% and 2.52% (run ``t19``).
+point lies at the middle of the compactor on both rails. The top's drop
+is 0.01 mV higher on each rail than in release 1.5.1 (run ``t34``), and
+the block's figures are the same as in releases 1.5.1 and 1.5 (runs
+``t34`` and ``t30``). They were 1.33% and 1.18% in release 1.4 (run
+``t27``), 1.24% and 1.16% in release 1.3 (run ``t23``) and 2.74% and
+2.52% in release 1.2 (run ``t19``).
 
 Clock
 -----
@@ -349,29 +368,31 @@ Clock
 shift. The block builds its own tree from the pin: a spine up the west
 channel with a branch to each partition's ``clk`` pin and one to the tree
 of the top's own registers (the specification, Clocking). The partitions'
-trees reach their registers about 330 ps (a lane) and 340 ps (the
-compactor) after their pins at SS (run ``r34``), so the top's registers
+trees reach their registers about 337 ps (a lane) and 340 ps (the
+compactor) after their pins at SS (run ``r36``), so the top's registers
 hang behind a buffer 75 um up the channel and take their clock as late as
 the partitions' registers do. The chip's tree should end
 at the ``clk`` pin.
 
 The port budgets count from the mean arrival of the clock at the block's
-own port registers, which flat timing puts 575.4 ps after the pin at SS
-(late, derated) and 296.9 ps after it at FF (early), with the top's
-registers between 563.8 and 592.4 ps at SS (run ``t34``). That is 20.4 ps
-earlier at SS and 10.7 ps earlier at FF than in release 1.5 (595.8 and
-307.6 ps, run ``t30``), so a chip tree that lines the flattener's and the
+own port registers, which flat timing puts 582.8 ps after the pin at SS
+(late, derated) and 298.4 ps after it at FF (early), with the top's
+registers between 566.1 and 594.6 ps at SS (run ``t36``). That is 7.4 ps
+later at SS and 1.5 ps later at FF than in release 1.5.1 (575.4 and
+296.9 ps, run ``t34``), so a chip tree that lines the flattener's and the
 list memory's registers up with that mean reaches the block's ``clk``
-pin about that much later than it did for release 1.5. The block's
+pin about that much earlier than it did for release 1.5.1. The block's
 timing views give the insertion as their clock tree paths.
 
-Every partition's mean arrival lies within 9.4 ps of the top's registers
-at SS (lanes -3.7 to +9.0 ps, the compactor +9.4 ps) and within 13.1 ps
-at FF (lanes +0.4 to +13.1 ps, the compactor +7.6 ps), run ``t34``, inside
-the 20 ps of skew that the budgets keep. At FF that is wider than in
-release 1.5 (10.5 ps), and lanes 0 and 2 stand further from the top than
-the 10 ps that the release aims at (the specification, Clocking). The bus
-plan, section Flight slacks, gives the arrivals of every level.
+Every partition's mean arrival lies within 18.9 ps of the top's registers
+at SS (lanes +6.5 to +18.9 ps, the compactor +3.3 ps) and within 18.0 ps
+at FF (lanes +6.8 to +18.0 ps, the compactor +6.8 ps), run ``t36``, inside
+the 20 ps of skew that the budgets keep, which flat timing holds. That is
+wider than in release 1.5.1 (9.4 and 13.1 ps, run ``t34``), and every
+lane stands further from the top than the 10 ps that the release aims at,
+lane 2 at both corners and the others at one (the specification,
+Clocking). The bus plan, section Flight slacks, gives the arrivals of
+every level.
 
 Reset
 -----
@@ -398,7 +419,7 @@ picks a register whose arrival at SS is about 16 ps later than the one that
 the flow and flat timing count from, so it reads the inputs about that much
 tighter (run ``t09``).
 
-.. list-table:: Port budgets and their slack in flat timing, run ``t34`` (ps)
+.. list-table:: Port budgets and their slack in flat timing, run ``t36`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -408,43 +429,43 @@ tighter (run ``t09``).
    * - ``seg_valid``, ``seg_data``, ``seg_path_end``, ``seg_ready``
      - 380 (the flattener abuts)
      - 64.9
-     - 16.2
+     - 18.5
    * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 470 (the list memory sits across a channel)
-     - 26.7
-     - 29.7
+     - 51.6
+     - 23.3
    * - ``lw0_*``
      - 470
-     - 77.1
-     - 26.3
+     - 43.7
+     - 15.9
    * - ``lw1_*``
      - 470
-     - 75.7
-     - 28.7
+     - 42.7
+     - 19.9
    * - ``lw2_*``
      - 470
-     - 81.9
-     - 24.3
+     - 60.2
+     - 19.1
    * - ``lw3_*``
      - 470
-     - 71.2
-     - 26.7
+     - 42.8
+     - 16.0
    * - ``reg_*``
      - 520
-     - 82.7
-     - 17.4
+     - 72.6
+     - 21.1
    * - ``scan_in`` to the partitions
      - 520
      - cut
-     - 14.1
+     - 12.7
    * - ``scan_out`` from the partitions
      - 520
      - cut
-     - 63.9
+     - 102.8
    * - ``scan_in`` and ``scan_out`` of the top's chains
      - 520
      - cut
-     - 20.4
+     - 20.0
 
 The register port registers its request pins before it decodes them, so
 ``reg_ack`` comes in the second cycle after a request starts (the interface
@@ -453,12 +474,12 @@ ignored and ``scan_out`` has no functional meaning, so that mode times the
 scan ports for hold alone ("cut"). The scan proof (``make scan-proof``)
 shows that no scan input reaches a functional register while ``scan_en``
 is low. In the scan shift mode every port has 2,000 ps outside, and the
-ports keep at least 7,402.5 ps of setup and 14.1 ps of hold (run ``t34``).
+ports keep at least 7,400.1 ps of setup and 12.7 ps of hold (run ``t36``).
 The scan enable, timed from its pin in the shift mode since release 1.4,
-keeps 5,363.6 ps of setup and 32.2 ps of hold at the shift clock; its
-latest arrival at an SE pin, in the compactor, is 5,038.7 ps after the
-clock edge at SS, its 2 ns outside included, 664.6 ps later than in
-release 1.5.
+keeps 5,472.9 ps of setup and 26.3 ps of hold at the shift clock. Its
+latest arrival at an SE pin, in lane 3, is 4,931.4 ps after the clock
+edge at SS, its 2 ns outside included, 107.3 ps earlier than the
+5,038.7 ps of release 1.5.1, which was in the compactor (run ``t34``).
 The sign-off, which times the partitions by their timing views at SS, TT
 and FF, meets setup and hold at every corner in both modes (the sign-off
 excerpts give its figures). The figures of every flight are in the bus
@@ -474,7 +495,7 @@ are ``scan_in[k]`` and ``scan_out[k]`` there, on M4 and 0.096 um apart:
 ``scan_in[11]`` from 12.060 um and ``scan_out[0]`` to ``scan_out[11]`` from
 13.212 um (run ``t09``). The lengths below were counted in the final
 netlists and shifted through by ``make scan-sim`` on the netlists of runs
-``t34`` and ``r34``. The spare flops are on no chain.
+``t36`` and ``r36``. The spare flops are on no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -485,12 +506,12 @@ netlists and shifted through by ``make scan-sim`` on the netlists of runs
      - Output
    * - 0, 2, 4, 6
      - lanes 0, 1, 2 and 3, first chain
-     - 2,307
+     - 2,309
      - inverted
    * - 1, 3, 5, 7
      - lanes 0, 1, 2 and 3, second chain
-     - 2,308
-     - as shifted in
+     - 2,309
+     - inverted
    * - 8
      - the compactor, first chain
      - 4,332
@@ -501,7 +522,7 @@ netlists and shifted through by ``make scan-sim`` on the netlists of runs
      - inverted
    * - 10
      - the top, south channel
-     - 790
+     - 798
      - as shifted in
    * - 11
      - the top, west channel
@@ -520,7 +541,7 @@ Every input is tied low through a TIELOx1 cell, the flop's clock too, and
 every output is open. The spares are in the netlists and parasitics of the
 hand-off, and the timing models have no arcs through them.
 
-.. list-table:: Spare cells by level, runs ``t34`` and ``r34``
+.. list-table:: Spare cells by level, runs ``t36`` and ``r36``
    :header-rows: 1
 
    * - Level
@@ -545,7 +566,7 @@ hand-off, and the timing models have no arcs through them.
      - 19
      - 190
      - 38
-     - 2.9%
+     - 2.8%
      - 27.57 um (nand2)
 
 Each level's spare table (``LEVEL_spares.csv``) has a row for every spare
@@ -587,10 +608,13 @@ input high, so a cycle in which the list memory holds ``lwK_ready`` or
      - 10
 
 The netlist figures are from ``make latency-netlist`` on the netlists of
-runs ``t34`` and ``r34``. Inside the block the pass controller waits a
-drain count of 16 cycles before it trusts the lanes' flags, since a command
-takes 6 cycles to lane 3's queue and a flag 6 cycles back, and 4 cycles are
-kept in hand.
+runs ``t36`` and ``r36``. A segment that enters the window from beside it
+just below a lane-3 row has its first record in lane 3 in cycle 13, as the
+specification's model gives, which is still within the bound (14 of the
+139 entering segments of that run). Inside the block the pass controller
+waits a drain count of 16 cycles before it trusts the lanes' flags, since
+a command takes 6 cycles to lane 3's queue and a flag 6 cycles back, and
+4 cycles are kept in hand.
 
 Using the lists
 ---------------
