@@ -120,7 +120,7 @@ PARTITION_SIGNOFF_THREADS=8`` after it.
 
    bin_compactor: SIGNOFF PASS bin_compactor: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    bin_lane: SIGNOFF PASS bin_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-   TOP_RELEASE_LINE
+   aare_bin: SIGNOFF PASS aare_bin: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The metal-only ECO rehearsals then ran on the release build (``make
 LEVEL-metal-eco-signoff LEVEL-metal-eco-refusal THREADS=3``). The
