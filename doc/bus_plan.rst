@@ -399,9 +399,9 @@ These budgets keep 20 ps of skew between the two ends of a flight. The
 top's clock spine puts every partition within 20 ps of the top's own
 registers at SS and at FF (the specification, Clocking), so the budgets
 hold on the top's side of every flight as well. Flat timing checks every
-flight with the clock as built (Flight slacks below). In release 1.5.1's
-run ``t34`` every partition stands within 9.4 ps of the top's registers at
-SS and 13.1 ps at FF.
+flight with the clock as built (Flight slacks below). In release 1.6's
+run ``t36`` every partition stands within 18.9 ps of the top's registers
+at SS and 18.0 ps at FF.
 
 The sign-off configurations of both partitions give these figures as their
 port budgets, so the sign-off fails an SDC that is easier than this table.
@@ -431,79 +431,80 @@ and cuts setup on the scan-only flights ("cut" below). The shift mode runs
 the clock at 10 ns and, since release 1.4, leaves ``scan_en`` free, timed
 from its port at one scan period (the specification, Test), so it times the
 functional D pins as well as the scan inputs. The figures are from the
-release run ``t34`` of release 1.5.1, which built every level again from
+release run ``t36`` of release 1.6, which built every level again from
 RTL.
 
-.. csv-table:: Worst slack of each flight, run ``t34`` (ps)
+.. csv-table:: Worst slack of each flight, run ``t36`` (ps)
    :header: "Flight", "Functional, setup at SS", "Functional, hold at FF", "Shift, setup at SS", "Shift, hold at FF"
 
-   "``sb``, broadcast register to lane 0", 343.4, 46.8, 9400.4, 46.8
-   "``sb``, lane 0 to lane 1", 350.5, 106.4, 9407.5, 106.4
-   "``sb``, lane 1 to lane 2", 357.3, 81.0, 9414.3, 81.0
-   "``sb``, lane 2 to lane 3", 339.7, 96.0, 9396.7, 96.0
-   "``sbc``, lane 3 to lane 2", 445.7, 76.7, 9502.7, 76.7
-   "``sbc``, lane 2 to lane 1", 423.7, 92.8, 9480.7, 92.8
-   "``sbc``, lane 1 to lane 0", 433.1, 66.2, 9490.1, 66.2
-   "``sbc``, lane 0 to the pass controller", 345.4, 72.1, 9402.4, 72.1
-   "``rb``, lane 3 to lane 2", 272.1, 95.2, 9329.1, 88.8
-   "``rb``, lane 2 to lane 1", 257.9, 106.2, 9314.9, 106.2
-   "``rb``, lane 1 to lane 0", 262.2, 79.9, 9319.2, 79.9
-   "``rb``, lane 0 to the compactor", 261.0, 79.1, 9318.0, 79.1
-   "``rbc``, compactor to lane 0", 400.8, 76.8, 9457.8, 76.8
-   "``rbc``, lane 0 to lane 1", 364.1, 116.0, 9421.1, 116.0
-   "``rbc``, lane 1 to lane 2", 372.8, 88.8, 9429.8, 88.8
-   "``rbc``, lane 2 to lane 3", 359.9, 106.6, 9416.9, 106.6
-   "``hdr``, compactor to port stage", 79.7, 51.4, 9136.7, 51.4
-   "``hdr``, port stage to pins", 26.7, 29.7, 7554.0, 22.2
-   "``lw0``, compactor to port stage", 151.9, 69.1, 9209.2, 69.1
-   "``lw0``, port stage to pins", 77.1, 26.3, 7604.1, 20.5
-   "``lw1``, compactor to port stage", 155.6, 55.6, 9213.0, 55.6
-   "``lw1``, port stage to pins", 75.7, 28.7, 7602.7, 26.0
-   "``lw2``, compactor to port stage", 198.5, 57.4, 9255.8, 57.4
-   "``lw2``, port stage to pins", 81.9, 24.3, 7609.2, 16.9
-   "``lw3``, compactor to port stage", 132.5, 63.6, 9189.8, 63.6
-   "``lw3``, port stage to pins", 71.2, 26.7, 7598.6, 19.3
-   "pass controller and compactor (``ctl``, ``sts``)", 228.7, 49.3, 9285.7, 49.3
-   "reset taps", 552.0, 30.7, 9609.0, 30.7
-   "scan inputs of the partitions", cut, 14.1, 7429.9, 14.1
-   "scan outputs of the partitions", cut, 63.9, 7402.5, 63.9
-   "segment input", 64.9, 16.2, 7501.9, 16.2
-   "register port", 82.7, 17.4, 7659.7, 17.4
-   "scan chains of the top", cut, 20.4, 7664.8, 20.4
-   "``scan_en`` at the shift clock", , , 5363.6, 32.2
+   "``sb``, broadcast register to lane 0", 291.9, 50.4, 9348.9, 50.4
+   "``sb``, lane 0 to lane 1", 350.3, 98.4, 9407.3, 98.4
+   "``sb``, lane 1 to lane 2", 351.5, 78.0, 9408.5, 78.0
+   "``sb``, lane 2 to lane 3", 333.7, 92.8, 9390.7, 92.8
+   "``sbc``, lane 3 to lane 2", 368.7, 82.8, 9425.7, 82.8
+   "``sbc``, lane 2 to lane 1", 350.7, 97.0, 9407.7, 97.0
+   "``sbc``, lane 1 to lane 0", 351.2, 78.5, 9408.2, 78.5
+   "``sbc``, lane 0 to the pass controller", 324.8, 72.6, 9381.8, 72.6
+   "``rb``, lane 3 to lane 2", 298.6, 112.0, 9342.2, 105.0
+   "``rb``, lane 2 to lane 1", 265.6, 122.7, 9322.6, 122.7
+   "``rb``, lane 1 to lane 0", 270.0, 101.3, 9327.0, 101.3
+   "``rb``, lane 0 to the compactor", 246.1, 93.7, 9303.1, 93.7
+   "``rbc``, compactor to lane 0", 393.9, 87.3, 9450.9, 87.3
+   "``rbc``, lane 0 to lane 1", 355.3, 125.1, 9412.3, 125.1
+   "``rbc``, lane 1 to lane 2", 354.3, 104.2, 9411.3, 104.2
+   "``rbc``, lane 2 to lane 3", 335.5, 117.7, 9392.5, 117.7
+   "``hdr``, compactor to port stage", 104.5, 52.7, 9161.9, 52.7
+   "``hdr``, port stage to pins", 51.6, 23.3, 7578.8, 23.3
+   "``lw0``, compactor to port stage", 354.7, 48.0, 9411.7, 48.0
+   "``lw0``, port stage to pins", 43.7, 15.9, 7570.8, 15.9
+   "``lw1``, compactor to port stage", 349.8, 44.2, 9406.8, 44.2
+   "``lw1``, port stage to pins", 42.7, 19.9, 7569.9, 19.9
+   "``lw2``, compactor to port stage", 351.5, 51.0, 9408.5, 51.0
+   "``lw2``, port stage to pins", 60.2, 19.1, 7587.7, 19.1
+   "``lw3``, compactor to port stage", 284.0, 45.7, 9341.0, 45.7
+   "``lw3``, port stage to pins", 42.8, 16.0, 7570.0, 16.0
+   "pass controller and compactor (``ctl``, ``sts``)", 205.2, 47.2, 9262.2, 47.2
+   "reset taps", 534.8, 39.8, 9591.8, 39.8
+   "scan inputs of the partitions", cut, 12.7, 7400.1, 12.7
+   "scan outputs of the partitions", cut, 102.8, 7416.1, 102.8
+   "segment input", 64.9, 18.5, 7501.9, 18.5
+   "register port", 72.6, 21.1, 7649.6, 21.1
+   "scan chains of the top", cut, 20.0, 7632.0, 20.0
+   "``scan_en`` at the shift clock", , , 5472.9, 26.3
 
 Every flight meets in both modes. The buses of the partitions keep at
-least 257.9 ps of setup (``rb`` from lane 2 to lane 1) and 46.8 ps of hold
-(``sb`` from the broadcast register into lane 0). The least setup of the
-functional mode is 26.7 ps on the header port stage to its pins, followed
-by the segment input's 64.9 ps. The least hold is 14.1 ps on the scan
-inputs of the partitions and 16.2 ps on the segment input, in both modes.
-The switch of ``scan_en`` between shift and capture, the table's last row,
-is timed in the shift mode alone; its latest arrival at the SE pins is
-3,730.2 ps at the top's registers, 5,038.7 ps in the compactor and 3,975.2
-to 4,373.6 ps in the lanes.
+least 246.1 ps of setup (``rb`` from lane 0 to the compactor) and 50.4 ps
+of hold (``sb`` from the broadcast register into lane 0). The least setup
+of the functional mode is 42.7 ps, on the list-write port stages to their
+pins (``lw1``, with ``lw3`` and ``lw0`` within 1 ps of it), followed by
+the header pins' 51.6 ps. The least hold is 12.7 ps on the scan inputs of
+the partitions and 15.9 ps on ``lw0``'s port stage to its pins, in both
+modes. The switch of ``scan_en`` between shift and capture, the table's
+last row, is timed in the shift mode alone; its latest arrival at the SE
+pins is 3,831.9 ps at the top's registers, 4,424.7 ps in the compactor and
+4,593.0 to 4,931.4 ps in the lanes.
 
-Against release 1.5's run ``t30``, the flights from the compactor to the
-port stages lost setup, although the compactor's layout is the same. The
-header flight fell from 133.7 to 79.7 ps, and the list-write flights from
-197.3 to 291.8 ps down to 132.5 to 198.5 ps. The list-write flights'
-worst paths end at the header port stage's ``out_valid`` register, as in
-release 1.5, but now run through four hold buffers of the top in front of
-it, about 105 ps. The header port
-stage to its pins fell from 28.8 to 26.7 ps and is still the least
-functional setup, while the register port rose from 46.6 to 82.7 ps. The
-least hold, on the partitions' scan inputs, fell from 17.1 to 14.1 ps, and
-the broadcast into lane 0 from 55.7 to 46.8 ps. The ``scan_en`` switch
-keeps 5,363.6 ps of setup (6,031.3 ps in release 1.5), because it reaches
-the compactor's SE pins 664.6 ps later. The top's registers take the clock
-20.4 ps earlier at SS (575.4 against 595.8 ps), which the port budgets
-count from.
+Against release 1.5.1's run ``t34``, the flights from the compactor to the
+port stages gained setup. The header flight rose from 79.7 to 104.5 ps,
+and its worst path now ends at the count of list-write beats that holds a
+pass-end header back (``lw_own``). The list-write flights rose from 132.5
+to 198.5 ps up to 284.0 to 354.7 ps. The list-write port stages to their
+pins fell from 71.2 to 81.9 ps down to 42.7 to 60.2 ps, and are now the
+least functional setup, while the header port stage to its pins rose from
+26.7 to 51.6 ps and the register port fell from 82.7 to 72.6 ps. The least
+hold, on the partitions' scan inputs, fell from 14.1 to 12.7 ps. The
+broadcast into lane 0 fell from 343.4 to 291.9 ps of setup, and the
+``sbc`` flights between lanes from 423.7 to 445.7 ps down to 350.7 to
+368.7 ps. The ``scan_en`` switch keeps 5,472.9 ps of setup (5,363.6 ps in
+release 1.5.1), and its latest arrival is now in lane 3. The top's
+registers take the clock 7.4 ps later at SS (582.8 against 575.4 ps),
+which the port budgets count from.
 
 Flat timing also gives the clock arrival at the registers of each level,
 late at SS and early at FF, each with the 5% derate of its side. The top's
 own registers are the ones that the port budgets count from.
 
-.. list-table:: Clock arrival at the registers, run ``t34`` (ps after the ``clk`` pin)
+.. list-table:: Clock arrival at the registers, run ``t36`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
@@ -512,52 +513,57 @@ own registers are the ones that the port budgets count from.
      - Mean at FF (range)
      - From the top's mean, SS and FF
    * - top's own
-     - 1,668
-     - 575.4 (563.8 to 592.4)
-     - 296.9 (287.3 to 306.1)
+     - 1,676
+     - 582.8 (566.1 to 594.6)
+     - 298.4 (288.3 to 310.9)
      -
    * - ``u_compactor``
      - 8,673
-     - 584.8 (442.3 to 629.5)
-     - 304.5 (232.7 to 325.4)
-     - +9.4 and +7.6
+     - 586.0 (443.6 to 630.7)
+     - 305.2 (233.4 to 326.1)
+     - +3.3 and +6.8
    * - ``u_lane0``
-     - 4,621
-     - 578.9 (449.9 to 614.4)
-     - 310.0 (239.3 to 326.6)
-     - +3.5 and +13.1
+     - 4,624
+     - 590.2 (446.4 to 628.1)
+     - 313.1 (236.6 to 329.1)
+     - +7.4 and +14.7
    * - ``u_lane1``
-     - 4,621
-     - 578.0 (449.0 to 613.5)
-     - 297.3 (226.6 to 313.9)
-     - +2.6 and +0.4
+     - 4,624
+     - 595.1 (451.3 to 633.0)
+     - 305.3 (228.8 to 321.2)
+     - +12.3 and +6.8
    * - ``u_lane2``
-     - 4,621
-     - 584.4 (455.4 to 619.9)
-     - 308.6 (237.9 to 325.3)
-     - +9.0 and +11.7
+     - 4,624
+     - 601.7 (458.0 to 639.6)
+     - 316.5 (240.0 to 332.4)
+     - +18.9 and +18.0
    * - ``u_lane3``
-     - 4,423
-     - 571.7 (442.9 to 607.4)
-     - 305.1 (234.5 to 321.9)
-     - -3.7 and +8.2
+     - 4,426
+     - 589.3 (445.5 to 627.2)
+     - 313.0 (236.6 to 329.0)
+     - +6.5 and +14.6
 
 In the functional mode 198 registers of lane 3 get no clock, because the
 tied inputs from the north hold their clock gate off. The shift mode clocks
-all 4,621. Every partition stands within 9.4 ps of the top's registers at
-SS and 13.1 ps at FF, inside the 20 ps that the budgets keep (the
-specification, Clocking), but lane 0 (+13.1 ps) and lane 2 (+11.7 ps) at
-FF miss the 10 ps that the release aims at. The top balances each
-partition on the mean register arrival that its timing views give, at SS
-and at FF, corrected by the offsets that ``make clock-offsets`` measures
-from flat timing (the specification, Clocking). The committed offsets were
-measured on release 1.5's lanes, and on the new lanes flat timing measured
-them again up to 11.1 ps away (lane 0 at SS, run record t34). In release
-1.5's run ``t30`` the partitions stood -12.0 to -1.3 ps from the top at SS
-and -0.9 to +10.5 ps at FF, with the top's mean at 595.8 ps at SS; in
-release 1.3's run ``t23`` they stood -13.5 to +0.1 ps from the top at SS and
--5.5 to +7.3 ps at FF, with the top's mean at 632.9 ps at SS; in run
-``t19`` of release 1.2 they stood -16.7 to +19.9 ps and -13.1 to -0.9 ps.
+all 4,624. Every partition stands within 18.9 ps of the top's registers at
+SS and 18.0 ps at FF, inside the 20 ps that the budgets keep (the
+specification, Clocking), but only the compactor is within the 10 ps that
+the release aims at. Lane 2 misses it at both corners (+18.9 and +18.0
+ps), lane 1 at SS (+12.3 ps), and lanes 0 and 3 at FF (+14.7 and +14.6
+ps). The top balances each partition on the mean register arrival
+that its timing views give, at SS and at FF, corrected by the offsets that
+``make clock-offsets`` measures from flat timing (the specification,
+Clocking). Release 1.6 was built with offsets measured on a working
+build of its lanes before the ECO stage buffered the lane's ``lane_id[1]``
+port (run record r35), and flat timing of the release run measured them
+again up to 18.8 ps away (lane 3 at SS). In release 1.5.1's run ``t34``
+the partitions stood -3.7 to +9.4 ps from the top at SS and +0.4 to
++13.1 ps at FF, with the top's mean at 575.4 ps at SS; in release 1.5's
+run ``t30`` they stood -12.0 to -1.3 ps from the top at SS and -0.9 to
++10.5 ps at FF, with the top's mean at 595.8 ps at SS; in release 1.3's run
+``t23`` they stood -13.5 to +0.1 ps from the top at SS and -5.5 to +7.3 ps
+at FF, with the top's mean at 632.9 ps at SS; in run ``t19`` of release
+1.2 they stood -16.7 to +19.9 ps and -13.1 to -0.9 ps.
 
 Estimates and open points
 -------------------------

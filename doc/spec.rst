@@ -524,7 +524,7 @@ are dropped), twelve steep edges of that height leaning by up to 700 u,
 and ten random segments of assorted lengths and angles, some outside the
 window. The last one's path-end flag ends the pass, and no pass ends on a
 full store. Its 204 segments write 7,937 records, 38.9 a segment, and it
-sustains 83.4% in run ``t34``.
+sustains 83.4% in run ``t36``.
 
 Closed paths of 6 to 14 edges with radius 6 to 24 tiles and of 4 to 8
 edges with radius 16 to 30 tiles, measured by the port bench's
@@ -880,8 +880,8 @@ Clock tree
 The tree builder first builds the tree of the top's own registers alone
 (register block, input queue, port stages and pass controller, 16 clock
 gates among them), balanced among themselves. The partitions' own trees
-reach their registers about 341 ps (a lane) and 354 ps (the compactor)
-after their ``clk`` pins at SS in run ``r34``, deeper than the top's, so
+reach their registers about 352 ps (a lane) and 354 ps (the compactor)
+after their ``clk`` pins at SS in run ``r36``, deeper than the top's, so
 the top's tree hangs behind a buffer of its own that stands 75 um up the
 channel from its branch. A long wire slows less than a
 cell from FF to SS, as a lane's tree does, so the top's registers and the
@@ -894,7 +894,7 @@ the lowest and the highest tap, at 165 um. Every tap has a branch buffer at
 its own height: one for the top's tree and one for each partition. Each
 branch takes the root's net or the center's and one of five sizes, and
 balance buffers beside a partition's pin may delay it further. In run
-``t34`` every branch takes the center's net, and lanes 1 and 2 have a
+``t36`` every branch takes the center's net, and lanes 1 and 2 have a
 balance buffer each.
 
 Inside a partition each memory port's clock runs through a clock gate of
@@ -929,30 +929,33 @@ base they moved by up to 13 ps from one top build to the next (run record
 r25). The offsets stand mainly for the placement estimate's pessimism on
 the top's clock wires. With release 1.5's partitions two builds in a row
 gave the same layout, and the release build measured the offsets within
-1.5 ps of the committed ones (run record t28). Release 1.5.1's lanes have
-a shorter tree that spreads wider, and its release run kept the offsets
-measured on release 1.5's lanes. Flat timing measured them again up to
-11.1 ps from the committed ones (lane 0 at SS), so lane 0 stands 13.1 ps
-and lane 2 11.7 ps late at FF, beyond the 10 ps aimed at, while every
-partition is within 9.4 ps at SS. With the offsets of that run taken in
-half way, a working build after the release put every partition within
-10.2 ps of the top's registers (run record t34).
+1.5 ps of the committed ones (run record t28). Release 1.6's lanes have a
+later tree of smaller clusters, and release 1.6 was built with offsets
+measured on a working build of them before the ECO stage buffered the
+lane's ``lane_id[1]`` port (run record r35). Flat timing of the release
+run ``t36`` measured the offsets up to 18.8 ps from those (lane 3 at SS).
+The lanes stand 6.5 to 18.9 ps after the top's registers at SS and 6.8 to
+18.0 ps at FF, within the budgets' 20 ps but beyond the 10 ps aimed at,
+and the compactor within 6.8 ps. The offsets measured on that run are
+committed, taken in half way, and a copy of the release build rebuilt with
+them from the top's tree stage gives +1.5 to +7.9 ps at SS and +4.6 to
++15.1 ps at FF, but it was not signed off.
 
-.. list-table:: Mean clock arrival at the registers, flat timing, run ``t34`` (ps after the ``clk`` pin)
+.. list-table:: Mean clock arrival at the registers, flat timing, run ``t36`` (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Registers
      - SS, late
      - FF, early
    * - top
-     - 575.4
-     - 296.9
+     - 582.8
+     - 298.4
    * - compactor
-     - 584.8
-     - 304.5
+     - 586.0
+     - 305.2
    * - lanes 0 to 3
-     - 571.7 to 584.4
-     - 297.3 to 310.0
+     - 589.3 to 601.7
+     - 305.3 to 316.5
 
 Every port flight pays the derate on the whole insertion delay, because an
 input or output delay counts from a reference register and gets no
@@ -1053,11 +1056,12 @@ sign-off on the testbench's workload, and the memories' part of it rests
 on the stated estimates (2.5 mW for each 128 x 64 and 3.5 mW for each
 256 x 64 macro, 17 mW a lane and 20 mW for the compactor). The integration
 notes, section Power, give the power and the drop of each level as built.
-On the workload of run ``t34`` the block draws 135.3 mW, which is 193 mA a
-rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (136.5 mW in
-run ``t30`` of release 1.5, 136.3 mW in run ``t27`` of release 1.4,
-135.8 mW in run ``t23`` of release 1.3, and 269.5 mW in run ``t19`` of
-release 1.2, before the memories' clocks were gated).
+On the workload of run ``t36`` the block draws 136.5 mW, which is 195 mA a
+rail, 8 mA a pad and about 2.0 W per mm2 over its 0.0667 mm2 (135.3 mW in
+run ``t34`` of release 1.5.1, 136.5 mW in run ``t30`` of release 1.5,
+136.3 mW in run ``t27`` of release 1.4, 135.8 mW in run ``t23`` of release
+1.3, and 269.5 mW in run ``t19`` of release 1.2, before the memories'
+clocks were gated).
 
 In the top's analysis the sign-off draws each partition's current at the
 partition's centre from every one of its M6 straps, and feeds each supply
@@ -1225,5 +1229,5 @@ reach check fails on it.
 
 ``make cell-counts`` counts the spare cells and their ties apart from the
 placed cells. The spares are 1 to 3% of each level's placed cells: in the
-release run ``t34``/``r34`` 300 in a lane (1.1%), 320 in the compactor
-(1.5%) and 190 at the top (2.9%).
+release run ``t36``/``r36`` 300 in a lane (1.1%), 320 in the compactor
+(1.5%) and 190 at the top (2.8%).
