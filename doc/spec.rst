@@ -903,9 +903,11 @@ of the registers around it: in a lane one tree buffer below the ``clk``
 pin, in the compactor two below it for the read ports and about level with
 the registers for the write ports, whose data have the least setup slack.
 The memories' inputs want 50 ps of hold, which the earlier clock gives
-them. A lane's register clusters are driven by a BUFx8 or a BUFx12f, and
-the BUFx16f is kept for the levels above them, because a BUFx16f at a
-cluster draws more than twice the power of a BUFx12f (run record r32).
+them. The tree builder is given the BUFx8 and the BUFx12f for the lane's
+register clusters and the BUFx16f for the levels above them, because a
+BUFx16f at a cluster draws more than twice the power of a BUFx12f (run
+record r32); in run ``r36`` 8 of the 53 leaf buffers of the lane's
+ungated clock are BUFx16f all the same.
 
 Balance
 ~~~~~~~

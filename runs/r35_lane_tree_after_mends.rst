@@ -95,8 +95,8 @@ Clock offsets
 
 Two passes of ``make clock-offsets`` on the working build with the
 builder's own tree. The first moved the offsets half way to the
-measurement and the top's spine took other branch cells; the second left
-the layout as it was.
+measurement and changed the top's tree (the top registers' mean went from
+611.0 to 608.6 ps at SS); the second left the layout as it was.
 
 .. list-table:: Partition means from the top registers', flat timing, SS / FF (ps)
    :header-rows: 1
