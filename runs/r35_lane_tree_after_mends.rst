@@ -1,5 +1,5 @@
 r35: the lane's clock tree after the RTL mends
-=============================================
+==============================================
 
 The mends of release 1.6 add three registers to the lane (the stopped
 flag's hold and two store releases) and change the scatter's logic. The
