@@ -53,99 +53,104 @@ against release 1.5.1's ``t34`` and ``r34``):
   pass, when a ``PASS_END`` write does nothing, and what ``STATUS``
   reports.
 
-Changes from release 1.5
-------------------------
+Changes from release 1.5.1
+--------------------------
 
-Release 1.5's hand-off (``make handoff`` in its release run ``t30``) and
-this one (``make handoff`` on the layouts of ``t34`` and ``r34``) list 40
-files each in ``SHA256SUMS``. Eighteen are unchanged: the compactor's
+Release 1.5.1's hand-off (``make handoff`` in its release run ``t34``) and
+this one (``make handoff`` on the layouts of ``t36`` and ``r36``) list 40
+files each in ``SHA256SUMS``. Seventeen are unchanged: the compactor's
 eleven (``bin_compactor.lef``, ``bin_compactor.v``, its three timing
 models, its three parasitics files, its two constraint files and
 ``bin_compactor_spares.csv``), ``aare_bin.lef``, ``aare_bin.pins``,
-``aare_bin_pins.csv``, ``aare_bin_spares.csv``, ``bin_lane.lef``,
-``bin_lane_spares.csv`` and ``interface.rst``. So the outline, the pins,
-the abstracts, the spare cells and the whole compactor are release 1.5's
-to the byte. The other 22 differ. The four constraint files of the top and
-the lane differ from release 1.5's only in the register that each delay
-names as its reference, the one that stands for the mean clock arrival
-(Timing at the ports, below); every budget keeps its value.
+``aare_bin_pins.csv``, ``aare_bin_spares.csv``, ``bin_lane.lef`` and
+``bin_lane_spares.csv``. So the outline, the pins, the abstracts, the spare
+cells and the whole compactor are release 1.5.1's to the byte. The other
+23 differ: the top's and the lane's netlists, timing models, parasitics and
+constraints, the merged GDS, the specification, the bus plan, the
+interface description and these notes. The four constraint files of the top and the lane
+differ from release 1.5.1's only in the register that each delay names as
+its reference, the one that stands for the mean clock arrival (Timing at
+the ports, below); every budget keeps its value.
 
 The table gives the full SHA-256 of every changed file; that of these
 notes stands in ``SHA256SUMS`` alone. A GDS file carries the date of its
 writing on every structure, so ``aare_bin.gds`` of another build differs
-from this one in those dates alone. The compactor's final DEF equals
-release 1.5's byte for byte, because its new hold stage found no end
-under the margin and changed no cell (run record t34).
+from this one in those dates alone. Release 1.5.1's views, rebuilt from its
+commit 1a88b7d in an empty build folder on the machine of run ``t36``,
+equal its release run's hand-off byte for byte but for the GDS.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Release 1.5
      - Release 1.5.1
+     - Release 1.6
    * - ``aare_bin.gds``
-     - 629b41e5106f4c9c70d31d7d6f8e0d88e310a3c5ee4fcc7515393a30721e5506
      - 222188bf844b6e6e5ddea13d9111c0983c1eb2af2b9cc927124a596d578a3bdd
+     - 01d858390703b6dc4784cb65b6d8080fcf5b368dc5137e519b46e3d49b0f5189
    * - ``aare_bin.v``
-     - 187d77add2ec28190d43f4a12c33b5b96860dc69385c7d1a34d86a2e4bf3b75d
      - a5c99c38c84f2795ae631c64abd5e9c0cfe06c62b4e315aabec36c3a19d2baea
+     - 5159363620e84741f24b61c8296a7c015f068d5ef7fc5e313a5a1d7a9e106be5
    * - ``aare_bin_FF.lib``
-     - ffb2f39ede533dbe0d716a7671d8990e257eb3327b2ff3490b980f027f1ba0de
      - f90daca81504da16149324cc92bebea5f75a6e2a49fe6892c1b8682d51151225
+     - 5a1ba5aa8cfad22bbdfa335f91751204fbab0246ca5a9da57fe066be68570ab5
    * - ``aare_bin_FF.spef``
-     - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
      - e679ca1b760d10d0ab40c6601826122445fc4f54cf36e8a045484f4e3c4a73b7
+     - ae68a1927368a008fa5072a5d41637a0c15719f8111a20b804d2f7d574914f12
    * - ``aare_bin_SS.lib``
-     - d930cc85de3117e8e5cf00687684b4a17fbb737aa6cf48992c5ba5d1450fa889
      - 28f6f618119655515b9ca4fbb685b07598b6ebc30abf58092f5c1f416037b5ae
+     - f18d2e8db2894f98eed14de2d733c7c5b008483b1faf09f246ea90cb58ac8e3e
    * - ``aare_bin_SS.spef``
-     - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
      - e679ca1b760d10d0ab40c6601826122445fc4f54cf36e8a045484f4e3c4a73b7
+     - ae68a1927368a008fa5072a5d41637a0c15719f8111a20b804d2f7d574914f12
    * - ``aare_bin_TT.lib``
-     - 170969444afef1703e538fe13e7180560a164768caceec05842ddb4b1fb222c4
      - c557344c24dafe792ea30807dcce7df666a74acef97469574106fb37ff7e1af2
+     - 0d377896e28a3dae686e0e41eb2eadb3e1098c7751e008218b2ce4e993914d56
    * - ``aare_bin_TT.spef``
-     - 4103ad445306bff8749cea12bf6d862b702e47bd2ee0e117c616187b4dca14be
      - e679ca1b760d10d0ab40c6601826122445fc4f54cf36e8a045484f4e3c4a73b7
+     - ae68a1927368a008fa5072a5d41637a0c15719f8111a20b804d2f7d574914f12
    * - ``aare_bin_func.sdc``
-     - df138b6d5c999ffd3f959ca1c033e7c2eb5bb9896c3c1b98091417b13477eaac
      - e618dc4eaa3cf47a84090b35c9ca387c8c430c32b1425096bab43839c29520a7
+     - 18cb8557ff89a8db7d4bab3718e559fbaad744634d3332fbcc102f02caaccf31
    * - ``aare_bin_shift.sdc``
-     - 8ad539163ff530c9da01faa23686629b8a0d39b35a395e6830a80968a63256d9
      - 161c2a946d5ae5234f6fc19f3dcaf1effa555a59560f05170fe2d7eb56f8763e
+     - 014719adbccc70f37b724bb90ec2ddf0aef7574227fc1818a7e723911f3004a1
    * - ``bin_lane.v``
-     - 21ceee3129df439e03486b52f0d2a2fae451188caa8f6bbac01c040941669fa3
      - 8f7d13cc8e69b04a45e9afb89c0212d34943aad2a1cbd55322ea76e3e9f0c748
+     - aa11c76270566215570b74c4bdb85cd349cef058f4b4609b31b3d5251ad0772d
    * - ``bin_lane_FF.lib``
-     - 60d696307dc70778d53cdc76da4e63b96fbe608fc49e8bd2534cb4f90d87c332
      - 4bd219ec7ad02846cf8cadef9898892abc7a69b68f9652511c6755383c2029b1
+     - 95444651e7d45fb9369f893cdeada3036895490bfbabda4c3eafc41b7ff5bcc8
    * - ``bin_lane_FF.spef``
-     - 8cbbf9e78cd6c126fb3d15a1eedca0be1efed137f194d9925ad8258b093c9ac6
      - 0e0e1c1839cc52eb7e94a62972c01f0a77f09c7507558cc8657d28e29ec343af
+     - 225df9a9007d6c29cb2e145810f0da979289cdac186d208a14023484b38153db
    * - ``bin_lane_SS.lib``
-     - bdbe8f0561c485a361ca7eb74818714b2d5d0240b38e535946a9f884b3584b80
      - 2fe8ae0c38c9d00dbc286e1de375a45dbee7c4971ad9feb0bdf1f3fcd8804d9f
+     - a6ceeacf4afe64706a821bb5bb6442500c778ec4f2d1d3602774699392868edd
    * - ``bin_lane_SS.spef``
-     - e941356c9be4be3fa921e59acc2067fa2d303b81e60cf9d9a1acedbb2add2b7b
      - 4afbd829095aad87eb03af68b236f3118fc3aa16dd031dfb3f0a6f98fe5729bf
+     - 3d8848efb844863cdc2ae31d942b067d12ea5f4ba595257ea4fb6dfdd46c0a9b
    * - ``bin_lane_TT.lib``
-     - 7868b88bc2cfd2a1571a275707b6ab55129af82d65a9080ffaf5142a517c9a32
      - 0b4fecb6d951c7515c99ed896a0e2dbde5ca0ef2b35286c81e0b99e12cf5abdf
+     - 8e5c7068bf6d6bc7cfc8d04cd7e37e0977b62a5f53cfdb0fefc88a06e4762aca
    * - ``bin_lane_TT.spef``
-     - d389ee5db4413a760d7b0ca8ef2ad7d92ef4277b86832dc394fc1a7b85943208
      - bc83f9c859a1701b2ab85beabe8ebc569e686a832e0a2b77f1965f2c3d59d138
+     - b9714e285a05f8d404287f9cd58e8d5069a18daa1b23dfe85984e4e12351ad93
    * - ``bin_lane_func.sdc``
-     - 9b3e70f9d836eb476f673fd7206ece07a1e7a2380ad3f44135945a717992e6da
      - 1a62964d903fcee6ffbf4c566f14af31caaf024b0fdb7f46f1cf4191fff11fb2
+     - 243487b1de324ea30b44232e2eac18bb6bcf3ef98d41a02e3a678e8da90ca81d
    * - ``bin_lane_shift.sdc``
-     - 98c8bbb55aa3941c45b1ae201681cdced03f28ab8e1264bad378806b4e015419
      - fa2bc77961d25e0b05859488c8ab8350503d0d59daae7edc1e63a45bdde1070a
+     - d723272457e8ac4a6e9fd6d6120d7167a53bf3fc81ac6020833c101de110e039
    * - ``bus_plan.rst``
-     - fe5e472784fcabaf01750880057df63965c66755da953ae7685e9fc099f6d8da
      - c6fff510aac042d27609666e9f0fec5e222b12e13bb7eb19b7d9b3706a4817e5
+     - 23d3596220775fa914e87763085b25f458134044d0901e94c1d4d58dcf48f88e
+   * - ``interface.rst``
+     - ad5f5f01abd84d159de0f830d3ebd4d88e257eea5cb2c43c21b2336506078322
+     - 9553455a8f7e951a3194ebea71a1163c6ca8ed6ccee93f0d2fbad4276a7a04cd
    * - ``spec.rst``
-     - bbcfab9d93f68e55ef60149c467375b3fee1a02d98e7315e00ff4e0dffe8f22d
      - 9a1e654c7beec3fcf1860fb73687873389cc84bebe73d9970978fe6cf13199b7
+     - 55baf896b73493749da47f80b899127a929d1edc0e95f115efab4807b73e1f1d
 
 Hand-off
 --------
