@@ -144,3 +144,13 @@ the release commit's RTL (the port bench's ``closed_paths`` run, seeds 1
 to 4), not from the sign-off: 68.9 to 73.3% on paths of 6 to 14 edges
 (10.4 to 11.6 records a segment) and 71.6 to 73.1% on paths of 4 to 8
 edges (23.9 to 25.0 records a segment), against 75%.
+
+``make handoff`` on the release build, with the documents of release 1.6
+as committed after the run, wrote 41 files; the 22 checksums in the
+integration notes equal its ``SHA256SUMS``. Release 1.5.1's commit
+1a88b7d, checked out into an empty build folder on the same machine, built
+every level, flat timing and its hand-off (``make -j2 aare_bin-flat
+THREADS=8``, then ``make handoff``): all of its views equal those of release
+1.5.1's release run byte for byte but for ``aare_bin.gds``, whose
+structures carry the date of their writing, and its lane's tree stage gives
+release 1.5.1's 283 clock buffers again (run record r35).
