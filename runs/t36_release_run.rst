@@ -154,3 +154,8 @@ THREADS=8``, then ``make handoff``): all of its views equal those of release
 1.5.1's release run byte for byte but for ``aare_bin.gds``, whose
 structures carry the date of their writing, and its lane's tree stage gives
 release 1.5.1's 283 clock buffers again (run record r35).
+
+CI on release 1.6's flow and benches: ``.ci/run`` on a clean clone of
+45c49cc with an empty HOME, on an idle machine, printed ``ci: 1 passed, 0
+failed`` after 734 s (12 minutes 14 s), with the port and lane benches in
+the function checks.
