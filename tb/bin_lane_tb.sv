@@ -597,12 +597,15 @@ module bin_lane_tb;
       int left = 256 * cfg.ox;
       int right = 256 * (cfg.ox + cfg.width);
       in_order(CMD_CONFIG, config_data(cfg));
-      for (int n = 0; n < 64; n++) begin
+      for (int n = 0; n < 96; n++) begin
         segment_t s;
+        int kind;
         int x_in;
         int x_out;
         int y0;
         int y1;
+        // Drawn per segment, so that each walker gets every kind whatever the order in which walkers take them
+        kind = random_range(0, 3);
         y0 = random_range(0, 256 * cfg.height - 1);
         y1 = y0 + random_range(-900, 900);
         if (y1 < 0)
@@ -611,14 +614,14 @@ module bin_lane_tb;
           y1 = 256 * cfg.height - 1;
         if (y1 == y0)
           y1 = (y0 > 0) ? y0 - 1 : y0 + 1;
-        if (n % 4 < 2) begin
+        if (kind < 2) begin
           x_in = random_range(left, left + 255);
           x_out = random_range(0, left - 1);
         end else begin
           x_in = random_range(right - 256, right - 1);
           x_out = random_range(right, right + 1023);
         end
-        if (n % 2 == 0)
+        if (kind % 2 == 0)
           s = make_segment(x_out, y0, x_in, y1);
         else
           s = make_segment(x_in, y0, x_out, y1);
