@@ -106,10 +106,15 @@ its hold stage at FF changed no cell.
 
 The lane's new draw of mutants has control mutant 112 alive (``lane_row.sv``
 line 70, the term of ``one_col`` for a row whose last column is the
-window's first, held at 0). The lane bench's ``side_rows`` run was added
-after the release commit: it fails on a copy of the RTL with that mutation
-for seeds 1 to 3 and passes on the RTL; the sign-off's mutant run was not
-repeated.
+window's first, held at 0 in walker 0's row unit). The lane bench's
+``side_rows`` run was added after the release commit. It fails on a copy
+of the RTL with the mutation in every walker (wrong scan counts, or the
+walkers stop taking segments), and passes on the RTL and on copies with
+the mutation in walker 0 alone or in walker 1 alone (seeds 0 to 3). The
+sign-off's mutant run on the lane, repeated with it (``signoff run
+signoff/bin_lane.toml --only lock,design,bench,coverage,mutants``), passes
+its bars and still lists 112: all 93.3% and control 90.0% by the
+top-level bench alone.
 
 The release bars then ran on the same build: ``make signoff-release
 RELEASE_LEVELS="bin_lane bin_compactor" PARTITION_SIGNOFF_THREADS=3``
