@@ -154,9 +154,9 @@ Mutants
 Lane mutant 28 is caught by the entry bench, which the sign-off runs as an
 extra bench in this recorded run; the release bars count the top-level
 bench alone and list it again (run record r29). Lane control mutant 112
-is caught by the lane bench's ``side_rows`` run, which was added after the
-release commit, and the sign-off's mutant run has not been repeated with
-it (run record t36). The other survivors are not caught by any bench.
+also survives the lane bench's ``side_rows`` run, which was added after
+the release commit, in a repeated mutant run of the lane (run record t36).
+The other survivors are not caught by any bench either.
 
 Scan enable
 -----------
